@@ -1,0 +1,560 @@
+Lampasas-VCC interface
+======================
+
+This page specifies everything that can be seen at the ports and registers of
+``lampasas_vcc``. The testbench and the reference model are written from it.
+``LANES`` is the number of site lanes (2 in this design). Fixed-point numbers
+written as 10.6 are unsigned, with 10 integer and 6 fraction bits, so 4.0 is
+``0x0100``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.125 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low. Synchronized to ``clk`` inside the block.
+   * - ``s_axis_pix_tdata``
+     - in
+     - 64
+     - Eight pixels. Byte ``i`` (bits ``8i+7:8i``) is pixel ``8j+i`` of the
+       line, where ``j`` is the beat's index in the line.
+   * - ``s_axis_pix_tvalid``
+     - in
+     - 1
+     - A beat is present. There is no ``tready``: the block takes every beat.
+   * - ``s_axis_pix_tuser``
+     - in
+     - 1
+     - Frame start, on the first beat of a frame.
+   * - ``s_axis_pix_tlast``
+     - in
+     - 1
+     - Line end, on the last beat of each line.
+   * - ``m_axis_rec_tdata``
+     - out
+     - 64
+     - Record beat or frame-end beat.
+   * - ``m_axis_rec_tvalid``
+     - out
+     - 1
+     - A beat is offered. It stays high, with the beat unchanged, until taken.
+   * - ``m_axis_rec_tready``
+     - in
+     - 1
+     - The aggregator takes the beat.
+   * - ``m_axis_rec_tlast``
+     - out
+     - 1
+     - High on a frame-end beat, which closes the frame's packet.
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low. Synchronized to ``pclk`` inside the block.
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - 12, 1, 1, 1, 32
+     - APB requester signals (AMBA APB, without ``pprot`` and ``pstrb``).
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - APB completer signals.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in normal operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: each reset pin drives its domain directly. Held low in
+       normal operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains. Chain 7 holds the ``pclk`` flops, chains 0 to 6 the
+       ``clk`` flops.
+
+Pixel stream
+------------
+
+A beat is taken on every rising edge of ``clk`` at which ``s_axis_pix_tvalid``
+is high and the core is out of reset. A frame begins with the beat that carries
+``tuser``, which is beat 0 of line 0. Each line ends with the beat that carries
+``tlast``. A line has at most 64 beats (512 pixels). Beats that arrive before
+the first ``tuser`` after a core reset, or while the core is disabled, are
+ignored.
+
+The block expects a regular stream and counts three framing errors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Error
+     - What the block does
+   * - ``tuser`` in mid-line
+     - The line in progress ends before this beat, the frame ends early (see
+       below), and this beat is beat 0 of a new frame.
+   * - Line longer than 64 beats
+     - Beats from the 65th up to and including the ``tlast`` beat are ignored.
+       The line ends with its ``tlast``.
+   * - Frame ended early
+     - A ``tuser`` arrives before the frame's last site row has been placed.
+       Rows not yet begun are skipped, and the frame is closed as described
+       under `Frames and site rows`_.
+
+A ``tuser`` in mid-line that also ends a frame early counts as one error. A beat
+with both ``tuser`` and ``tlast`` is a frame whose line 0 has one beat, which is
+not an error.
+
+The block relies on the stream giving it time to finish each row. From the
+last beat of a row's placement line to the first beat of the next row's
+placement line there must be at least ``ceil(S / LANES) + 4`` cycles, and from
+the last row's placement line to line ``ROW_FIRST + 2`` of the next frame at
+least ``2 * ceil(S / LANES) + 8`` cycles. Lines of 40 beats or more always give
+this under the commit rules. Where a stream breaks this rule, the values and
+classes of the affected sites are not specified, but every row still yields
+its sites in order and the frame still ends with its frame-end beat.
+
+Frames and site rows
+--------------------
+
+Site row ``r`` (0 to ``ROWS - 1``) lies on line ``y = ROW_FIRST + r *
+ROW_PITCH``. Its sites are placed while line ``y + 2`` arrives, because their
+5 x 5 windows cover lines ``y - 2`` to ``y + 2``. Every row has exactly ``S``
+sites, numbered ``n = 0`` to ``S - 1``, and site ``n`` is handled by lane
+``n mod LANES``.
+
+Positions are 10.6 numbers. Site 0 lies at ``X(0) = ORIGIN``, and each later
+site one step on:
+
+.. code-block:: text
+
+   X(n)    = X(n-1) + step(n)
+   step(n) = max(PITCH + c(n-24), MIN_STEP)
+   c(m)    = +GAIN if the +1 score won at site m, -GAIN if the -1 score won,
+             0 if the centre won or tied, and 0 for m < 0 and for fill sites
+
+``MIN_STEP`` is 8.0 pixels divided by ``LANES``: 4.0 (``0x0100``) at two lanes,
+8.0 at one and 171/64 (``0x00AB``) at three. The clamp keeps every 8-pixel word
+to at most ``LANES`` sites, so placement never falls behind the stream. The
+correction queue starts empty in each row, so the first 24 sites of a row are
+uncorrected and the last 24 corrections are dropped.
+
+The site's pixel column is the integer part ``x(n) = X(n) >> 6``. Site ``n``
+is placed in the cycle in which beat ``(x(n) + 3) >> 3`` of line ``y + 2``
+arrives, the beat that holds pixel ``x + 3``. A site whose beat never arrives
+before the line's ``tlast`` (its window would pass the line end) is a fill
+site. At the line end, the remaining sites of the row are issued as fill sites,
+``LANES`` per cycle. A fill site has no pixels, its value is invalid, and it
+makes no correction.
+
+After the last row has been placed, the block issues one more row of ``S`` fill
+sites (the flush row), which lets the last row be classified like any other,
+and then closes the frame with a frame-end beat. The same happens when a frame
+ends early, after the last row that was begun. A frame in which no row was
+begun ends with the frame-end beat alone.
+
+Site values
+-----------
+
+The window of site ``n`` holds pixels ``p[i][k]`` of line ``y - 2 + i`` and
+column ``x - 3 + k``, for ``i = 0..4`` and ``k = 0..6``. Tap ``t = 5*i + j``
+(``i, j = 0..4``) of the template is +1 where bit ``t`` of ``TEMPLATE_POS`` is
+set, -1 where bit ``t`` of ``TEMPLATE_NEG`` is set, and 0 elsewhere. The
+correlator scores the three offsets ``d = -1, 0, +1``:
+
+.. code-block:: text
+
+   score(d) = sum over i, j of template(t) * p[i][j + 1 + d]
+
+The peak offset ``d*`` is +1 when ``score(+1)`` is greater than both other
+scores, -1 when ``score(-1)`` is greater than both others, and 0 otherwise, so
+any tie leaves the centre. The site's footprint value is the exact sum of the
+pixels that ``MASK`` selects at the peak:
+
+.. code-block:: text
+
+   value = sum over i, j with bit t of MASK set of p[i][j + 1 + d*]
+
+A value is at most 25 x 255 = 6375. A fill site's value is invalid.
+
+Classification
+--------------
+
+Site ``(r, c)`` is classified once row ``r + 1`` has reached column ``c + 1``.
+Its ten reference values are the eight lattice neighbors ``(r + a, c + b)`` for
+``a, b`` in -1, 0, +1 (without the site itself), and the two sisters
+``(r - R, c)`` and ``(r - 2R, c)``, where ``R`` is ``REPEAT``. A reference is
+invalid where its site does not exist in the frame (row below 0, the flush row,
+column -1 or ``S``) or is a fill site.
+
+A site is unclassified if its own value or any reference is invalid. So the
+first and last site of every row, the first and last row, and every row below
+``2R`` are always unclassified. Otherwise the references are sorted in
+ascending order, ``v3``, ``v5`` and ``v8`` are the 3rd, 5th and 8th smallest,
+and:
+
+.. code-block:: text
+
+   m     = (K * (v8 - v3)) >> 2
+   lower = max(v5 - m - OFFSET, 0)
+   upper = min(v5 + m + OFFSET, 65535)
+
+The site is an open if its value is below ``lower``, a short if it is above
+``upper``, and normal otherwise.
+
+Classification runs in column order. Site ``(r, c)`` for ``c < S - 1`` is
+classified in the cycle that follows from the placement of ``(r + 1, c + 1)``,
+so the sites whose right-hand lower neighbors were placed on one beat are
+classified in one cycle. The last site ``(r, S - 1)`` is classified one cycle
+after ``(r + 1, S - 1)``. Fill sites are placed ``LANES`` per cycle in order,
+starting in a cycle of their own.
+
+Record beats
+------------
+
+A record beat carries the sites of one row that were classified in one cycle,
+in column order, at most ``LANES`` of them. It is written when any of its sites
+is an open or a short, and for every classification cycle when ``REPORT_ALL``
+is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63:55
+     - Row ``r`` (0 to 511)
+   * - 54:47
+     - Column of the first site in the beat
+   * - 46:45
+     - Number of sites in the beat (1 to ``LANES``)
+   * - 44:30
+     - Site 2: class in 44:43, value in 42:30 (zero when absent)
+   * - 29:15
+     - Site 1: class in 29:28, value in 27:15 (zero when absent)
+   * - 14:0
+     - Site 0: class in 14:13, value in 12:0
+
+The class is 0 for normal, 1 for open, 2 for short and 3 for unclassified. The
+value is the site's footprint value, or ``0x1FFF`` when it is invalid.
+``tlast`` is low.
+
+A frame-end beat follows the frame's last record beat, with ``tlast`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63:56
+     - Reserved, zero
+   * - 55:48
+     - Framing errors counted during the frame, saturating at 255
+   * - 47:32
+     - Shorts in the frame, saturating at 65535
+   * - 31:16
+     - Opens in the frame, saturating at 65535
+   * - 15:0
+     - Frame number: 0 for the first frame after a core reset, then one more
+       for each frame, wrapping
+
+Only frames that start while the core is enabled are processed, numbered and
+closed. The latency from the pixel beat that holds the last neighbor of a site
+(the placement beat of ``(r + 1, c + 1)``, or of ``(r + 1, S - 1)`` for the last
+site) to the record beat at the port is fixed while ``m_axis_rec_tready`` is
+high, and at most 24 cycles. At most one beat is made per cycle, so beats never
+queue while ``tready`` is high.
+
+Record FIFO and overflow
+------------------------
+
+Beats wait in a 16-entry FIFO in front of the output register. While
+``m_axis_rec_tready`` is low the FIFO fills, and:
+
+* A record beat that finds the FIFO full, or a frame-end beat waiting, is
+  dropped and counted in ``DROPPED_RECORDS``.
+* A frame-end beat that finds the FIFO full waits in a holding register and
+  enters the FIFO at the first free entry, ahead of any later beat. Record
+  beats that arrive while it waits are dropped.
+* A frame-end beat that arrives while another one is still waiting is dropped
+  together with its frame, whose record beats were all dropped while it ran,
+  and is counted in ``DROPPED_FRAMES``.
+
+So overflow can lose site records and whole frames, but every packet on
+``m_axis_rec`` ends with its own frame-end beat, and frame numbers show any
+frame that was lost.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses (``paddr[1:0]`` is ignored).
+Every transfer completes with ``pready`` high in its access phase, without
+wait states. Unused bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 16 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x4C5601nn``
+     - 31:16 ``0x4C56``, 15:8 version 1, 7:0 ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``ENABLE``, 1 ``REPORT_ALL``
+   * - 0x008
+     - ``COMMIT``
+     - RW
+     - 0
+     - Write 1 to bit 0 to commit. Reads: 0 commit pending, 1 last commit
+       refused
+   * - 0x010
+     - ``ORIGIN``
+     - RW
+     - ``0x00C0``
+     - 15:0 position of site 0, 10.6
+   * - 0x014
+     - ``PITCH``
+     - RW
+     - ``0x0200``
+     - 15:0 lattice pitch along the line, 10.6
+   * - 0x018
+     - ``GAIN``
+     - RW
+     - ``0x0008``
+     - 15:0 correction per site, 10.6
+   * - 0x01C
+     - ``SITES``
+     - RW
+     - 64
+     - 7:0 sites per row ``S``
+   * - 0x020
+     - ``ROWS``
+     - RW
+     - 16
+     - 9:0 site rows per frame
+   * - 0x024
+     - ``ROW_FIRST``
+     - RW
+     - 2
+     - 7:0 line of row 0
+   * - 0x028
+     - ``ROW_PITCH``
+     - RW
+     - 8
+     - 7:0 lines from one row to the next
+   * - 0x02C
+     - ``REPEAT``
+     - RW
+     - 4
+     - 4:0 array repeat ``R`` in rows
+   * - 0x030
+     - ``K``
+     - RW
+     - 4
+     - 3:0 spread factor
+   * - 0x034
+     - ``OFFSET``
+     - RW
+     - ``0x0040``
+     - 15:0 threshold offset
+   * - 0x038
+     - ``TEMPLATE_POS``
+     - RW
+     - 0
+     - 24:0 taps of weight +1
+   * - 0x03C
+     - ``TEMPLATE_NEG``
+     - RW
+     - 0
+     - 24:0 taps of weight -1
+   * - 0x040
+     - ``MASK``
+     - RW
+     - ``0x000739C0``
+     - 24:0 footprint taps (the centre 3 x 3 at reset)
+   * - 0x080
+     - ``FRAME``
+     - RO
+     - 0
+     - 15:0 number of the last closed frame
+   * - 0x084
+     - ``OPENS``
+     - RO
+     - 0
+     - 15:0 opens in that frame
+   * - 0x088
+     - ``SHORTS``
+     - RO
+     - 0
+     - 15:0 shorts in that frame
+   * - 0x08C
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - 15:0 framing errors since the core reset, saturating
+   * - 0x090
+     - ``DROPPED_RECORDS``
+     - RO
+     - 0
+     - 15:0 record beats dropped since the core reset, saturating
+   * - 0x094
+     - ``DROPPED_FRAMES``
+     - RO
+     - 0
+     - 15:0 frames dropped since the core reset, saturating
+
+A write to ``ID``, to a status register (0x080 to 0x094) or to an unused
+address completes with ``pslverr`` high and changes nothing. A read of an
+unused address returns zero without error. ``pslverr`` is low on every other
+transfer unless stated below.
+
+Committing a configuration
+--------------------------
+
+Software writes ``CTRL`` and the registers from 0x010 to 0x040, then writes 1
+to ``COMMIT``. The commit copies them into a committed set, which no reset
+clears, and raises a request to the core. ``COMMIT`` bit 0 reads 1 from that
+write until the core has taken the set and the handshake has returned, which
+takes a few ``pclk`` cycles once the core takes it.
+
+A commit is refused, with ``pslverr`` high, ``COMMIT`` bit 1 set and nothing
+changed, if the registers break any of these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Rule
+   * - ``PITCH``
+     - ``MIN_STEP <= PITCH <= 64.0``
+   * - ``GAIN``
+     - ``GAIN <= 8.0``
+   * - ``ORIGIN``
+     - ``3.0 <= ORIGIN < 509.0``, so that site 0's window lies in the line
+   * - ``SITES``
+     - ``1 <= S <= 128`` at one or two lanes, ``S <= 192`` at three
+   * - ``ROWS``
+     - ``1 <= ROWS <= 512``
+   * - ``ROW_FIRST``
+     - ``ROW_FIRST >= 2``
+   * - ``ROW_PITCH``
+     - ``ROW_PITCH >= 3``
+   * - ``REPEAT``
+     - ``1 <= R <= 16`` and ``2 * R * ceil(S / 16) <= 256`` (the history
+       holds ``2R`` rows of ``ceil(S / 16)`` words in each bank)
+   * - ``TEMPLATE_POS``, ``TEMPLATE_NEG``
+     - No tap set in both
+
+A successful commit clears ``COMMIT`` bit 1. While a commit is pending, a write
+to ``CTRL``, to 0x010 to 0x040 or to ``COMMIT`` is refused with ``pslverr``
+and changes nothing. Reads are always allowed.
+
+The core takes a pending commit at the next frame start, or at once while it is
+disabled. Sites already in the pipeline keep the settings of their own frame,
+because each stage loads its fields only when the frame-start marker that
+follows the old frame's last site reaches it. A frame therefore runs entirely
+on one configuration. A commit that arrives after a frame has started waits for
+the next frame start.
+
+Status
+------
+
+When a frame-end beat is formed, the core copies the frame number, the frame's
+opens and shorts, and the three error totals into a snapshot that no reset
+clears, and sends it to the APB side with a four-phase handshake. The APB side
+updates ``FRAME`` to ``DROPPED_FRAMES`` together, on one ``pclk`` edge, so a
+read always returns a value from a single snapshot. If the previous snapshot is
+still crossing when a frame ends, the registers skip that frame. A status read
+that meets an update returns either the old or the new value of that register.
+
+Resets
+------
+
+Each reset pin is synchronized to its own clock and asserts its domain's
+synchronous reset within three cycles. The two domains reset independently.
+
+``rst_n`` resets the core alone. The pipeline, the FIFO, the output register
+and the counters clear, ``m_axis_rec_tvalid`` falls, the frame number restarts
+at 0, pixel beats are ignored until the next ``tuser``, and the core is
+disabled until it takes a commit. A commit still pending from the APB side is
+then taken as usual, at once, because the core is disabled. The APB registers,
+the committed set and the status registers keep their values.
+
+``presetn`` resets the APB side alone. The registers at 0x004 to 0x040, the
+``COMMIT`` bits and the status registers return to their reset values. The
+committed set is kept, and the core keeps its configuration and keeps running.
+If ``presetn`` drops a pending commit, the core runs on either the old or the
+committed configuration, never on a mixture or on reset values, because it
+reads only the committed set.
+
+No port accepts a transfer while the logic behind it is in reset: pixel beats
+are ignored, ``m_axis_rec_tvalid`` is low, and ``pready`` is low while the APB
+side is in reset. An access in the first cycle after a reset ends is served
+normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Configuration write while a commit is pending
+     - Refused with ``pslverr``; the register keeps its value.
+   * - Commit whose rules fail
+     - Refused with ``pslverr``; ``COMMIT`` bit 1 set; committed set unchanged.
+   * - Status read during a snapshot update
+     - Each register returns either its old or its new value; the six update
+       on one edge.
+   * - FIFO full when a beat arrives
+     - As in `Record FIFO and overflow`_.
+   * - Row buffer read and write of one word
+     - Never on one edge: a word is read for a row before it is rewritten. The
+       read returns the stored rows, the write then stores the newer ones.
+   * - History read and write of one word
+     - The single-port history reads the word of row ``r - 2R`` before row
+       ``r`` overwrites it, in different cycles.
+   * - Line buffer read and write
+     - A beat reads its column of the four stored lines, and the live word is
+       written one cycle later, so a read and a write of one address never
+       meet on one edge in a line of two or more beats. For a line of one
+       beat the next line's read of that column returns the new word.
+   * - ``tuser`` in mid-line, a line longer than 64 beats, a frame ended early
+     - As in `Pixel stream`_.
+   * - ``tlast`` and ``tuser`` on one beat
+     - A frame whose line 0 has one beat; not an error.
+   * - Commit taken at a frame start while the previous frame is in flight
+     - The previous frame's sites keep its settings; the new frame uses the
+       new ones from its first site.
