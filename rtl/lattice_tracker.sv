@@ -1,0 +1,687 @@
+// Places the lattice sites of every row on the pixel beats and hands them to
+// the lanes. The line logic follows frames, lines and site rows from the beats,
+// and the engine issues each row's sites, fills and flushes rows and launches
+// the frame markers. Site positions come from one loop that advances by up to
+// two sites a cycle, so the tracker serves one or two lanes.
+module lattice_tracker
+  import vcc_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  config_t cfg,
+  input  logic cfg_request,
+  output logic cfg_take,
+  input  logic beat_valid,
+  input  logic beat_first,
+  input  logic beat_start,
+  input  logic beat_end,
+  input  logic beat_mid_line,
+  input  logic beat_long_line,
+  input  logic [5:0] beat_col,
+  input  slot_t [LANES-1:0] peak_slot,
+  input  logic [LANES-1:0][1:0] peak,
+  output slot_t [LANES-1:0] place_slot,
+  output logic [LANES-1:0][2:0] place_offset,
+  output logic [15:0] framing_errors,
+  output logic [7:0] frame_errors
+);
+
+  localparam logic [15:0] MIN_STEP = 16'((512 + LANES - 1) / LANES);
+
+  localparam int FRAMES = 8;
+
+  // Positions are kept 3.0 pixels on, so that bits 15:9 give the beat that
+  // holds the window's right-hand column and bits 8:6 its place in that beat
+  localparam logic [15:0] BIAS = 16'h00C0;
+
+  // The correction queue is read at site n - 20, which is 12 at the row start
+  localparam logic [4:0] READ_START = 5'd12;
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_START,
+    ENGINE_OPEN,
+    ENGINE_PLACE,
+    ENGINE_FILL,
+    ENGINE_CLOSE
+  } engine_state_t;
+
+  engine_state_t state;
+  engine_state_t state_next;
+  logic took;
+  logic enabled;
+  logic streaming;
+
+  // Frame queue: the engine works on the head, the line logic on the newest
+  logic [FRAMES-1:0] frame_take;
+  logic [FRAMES-1:0] frame_done;
+  logic [FRAMES-1:0][7:0] frame_count_errors;
+  logic [2:0] frame_head;
+  logic [3:0] frame_count;
+  logic [2:0] frame_newest;
+  logic [2:0] frame_tail;
+  logic head_valid;
+  logic head_take;
+  logic head_done;
+  logic next_take;
+
+  // Line logic
+  logic ll_open;
+  logic [16:0] line_index;
+  logic line_step;
+  logic [17:0] row_wait;
+  logic [17:0] wait_start;
+  logic [17:0] wait_start_line;
+  logic [17:0] wait_line;
+  logic [17:0] wait_row;
+  logic [17:0] wait_row_line;
+  logic row_due;
+  logic [9:0] head_rows;
+  logic more_rows;
+  logic last_row;
+  logic row_line_open;
+  logic sched;
+  logic row_begin;
+  logic complete;
+  logic start_seen;
+  logic push;
+  logic drop;
+  logic error_event;
+
+  // Engine
+  logic head_open;
+  logic [9:0] rows_issued;
+  logic [9:0] cur_row;
+  logic flush;
+  logic [7:0] site;
+  logic [7:0] left;
+  logic [1:0] since_site;
+  logic [3:0] end_wait;
+  logic owed;
+  logic live_start;
+  logic loop_run;
+  logic placing;
+  logic line_over;
+  logic reach0;
+  logic reach1;
+  logic place0;
+  logic two;
+  logic place1;
+  logic fill0;
+  logic fill1;
+  logic issue0;
+  logic issue1;
+  logic row_finished;
+  logic in_row;
+  logic start_row;
+  logic start_flush;
+  logic frame_begin;
+  logic close_emit;
+
+  // Position loop
+  logic [15:6] pos0;
+  logic [15:0] pos1;
+  logic [15:0] pos_one;
+  logic [15:0] pos_two;
+  logic [15:0] step2;
+  logic [15:0] step3;
+  logic [15:0] pair23;
+  logic [1:0] code3;
+  logic [4:0] read_ptr;
+  logic [31:0][1:0] corr;
+  logic [1:0] code_a;
+  logic [1:0] code_b;
+  logic [15:0] step_a;
+  logic [15:0] step_b;
+  logic [15:0] pair_3a;
+  logic [15:0] pair_ab;
+
+  // Steps of the current configuration
+  logic [1:0] derive_left;
+  logic [15:6] start_pos0;
+  logic [15:0] start_pos1;
+  logic [15:0] step_plus;
+  logic [16:0] step_diff;
+  logic [15:0] step_minus;
+  logic [15:0] pair_zero_plus;
+  logic [15:0] pair_plus_plus;
+  logic [15:0] pair_zero_minus;
+  logic [15:0] pair_plus_minus;
+  logic [15:0] pair_minus_minus;
+
+  logic [15:0] framing_total;
+  slot_t [LANES-1:0] slot_next;
+  logic [LANES-1:0][2:0] offset_next;
+
+  logic derive_clk;
+  logic frame_clk;
+  logic line_clk;
+  logic rows_clk;
+  logic issue_clk;
+  logic loop_clk;
+  logic count_clk;
+  logic total_clk;
+  logic report_clk;
+
+  // Configuration take: at a frame start that found a commit waiting, or at
+  // once while the core is disabled. The frame behind the one that closes takes
+  // its commit while the end marker waits, since no stage reads cfg then.
+  assign cfg_take = cfg_request && !took
+      && ((state == ENGINE_IDLE && (head_valid ? head_take : !enabled))
+          || (state == ENGINE_CLOSE && frame_count > 4'd1 && next_take));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      derive_left <= 2'd0;
+    end else if (cfg_take) begin
+      derive_left <= 2'd3;
+    end else if (derive_left != 2'd0) begin
+      derive_left <= derive_left - 2'd1;
+    end
+  end
+
+  // The derived values settle over the three cycles after a take. The row
+  // start needs the first, and the clamped step all three, which no row uses
+  // that early.
+  clock_gate u_gate_derive (
+    .clk(clk),
+    .enable(derive_left != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(derive_clk)
+  );
+
+  always_ff @(posedge derive_clk) begin
+    start_pos0 <= cfg.origin[15:6] + BIAS[15:6];
+    start_pos1 <= cfg.origin + cfg.pitch + BIAS;
+    step_plus <= cfg.pitch + cfg.gain;
+    step_diff <= {1'b0, cfg.pitch} - {1'b0, cfg.gain};
+    step_minus <= (step_diff[16] || step_diff[15:0] < MIN_STEP) ? MIN_STEP : step_diff[15:0];
+    pair_zero_plus <= cfg.pitch + step_plus;
+    pair_plus_plus <= {step_plus[14:0], 1'b0};
+    pair_zero_minus <= cfg.pitch + step_minus;
+    pair_plus_minus <= step_plus + step_minus;
+    pair_minus_minus <= {step_minus[14:0], 1'b0};
+  end
+
+  // Frame queue
+  assign head_valid = frame_count != 4'd0;
+  assign head_take = frame_take[frame_head];
+  assign head_done = frame_done[frame_head];
+  assign next_take = frame_take[frame_head + 3'd1];
+  assign frame_newest = frame_head + frame_count[2:0] - 3'd1;
+  assign frame_tail = frame_head + frame_count[2:0];
+
+  assign frame_begin = state == ENGINE_START && head_valid && !drop;
+  assign drop = state == ENGINE_START && took && !cfg.enable && head_valid;
+
+  // A frame start that finds the queue full is not taken up, so its frame is
+  // neither numbered nor closed. Only a run of one-beat frames gets there.
+  assign start_seen = beat_start && enabled && !drop;
+  assign push = start_seen && frame_count != 4'(FRAMES);
+
+  // A tuser in mid-line that also ends the frame early is one error
+  assign error_event = streaming && (beat_long_line || (start_seen && (beat_mid_line || ll_open)));
+
+  clock_gate u_gate_frame (
+    .clk(clk),
+    .enable(push || (ll_open && error_event)),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    for (int i = 0; i < FRAMES; i++) begin
+      if (push && frame_tail == 3'(i)) begin
+        frame_count_errors[i] <= 8'd0;
+      end else if (ll_open && error_event && frame_newest == 3'(i) && frame_count_errors[i] != 8'hFF) begin
+        frame_count_errors[i] <= frame_count_errors[i] + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FRAMES; i++) begin
+      if (push && frame_tail == 3'(i)) begin
+        frame_take[i] <= cfg_request;
+        frame_done[i] <= 1'b0;
+      end else if (ll_open && (start_seen || complete) && frame_newest == 3'(i)) begin
+        frame_done[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_head <= 3'd0;
+      frame_count <= 4'd0;
+    end else if (drop) begin
+      frame_count <= 4'd0;
+    end else begin
+      if (close_emit) begin
+        frame_head <= frame_head + 3'd1;
+      end
+      frame_count <= frame_count + 4'(push) - 4'(close_emit);
+    end
+  end
+
+  // Line logic: line count of the newest frame and its site rows. row_wait
+  // counts the lines to the next row's placement line; a row that could not
+  // begin on its line begins on the next line start.
+  assign sched = ll_open && head_open && frame_count == 4'd1;
+  assign line_step = ll_open && beat_end && !start_seen;
+  assign row_due = row_wait[17] || row_wait == 18'd0;
+  assign row_begin = sched && beat_valid && beat_first && !beat_start && more_rows && row_due;
+  assign last_row = row_begin ? head_rows + 10'd1 == cfg.rows : !more_rows;
+  assign complete = ll_open && !beat_start && beat_end && (row_begin || row_line_open) && last_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ll_open <= 1'b0;
+      streaming <= 1'b0;
+      row_line_open <= 1'b0;
+      more_rows <= 1'b0;
+    end else begin
+      if (drop) begin
+        ll_open <= 1'b0;
+        streaming <= 1'b0;
+      end else if (start_seen) begin
+        ll_open <= push;
+        streaming <= 1'b1;
+      end else if (complete) begin
+        ll_open <= 1'b0;
+      end
+
+      if (row_begin) begin
+        row_line_open <= !beat_end;
+      end else if (beat_end || beat_start) begin
+        row_line_open <= 1'b0;
+      end
+
+      if (frame_begin) begin
+        more_rows <= 1'b1;
+      end else if (row_begin) begin
+        more_rows <= !last_row;
+      end
+    end
+  end
+
+  clock_gate u_gate_line (
+    .clk(clk),
+    .enable(start_seen || line_step),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (start_seen) begin
+      line_index <= {16'd0, beat_end};
+    end else begin
+      line_index <= line_index + 17'd1;
+    end
+  end
+
+  clock_gate u_gate_rows (
+    .clk(clk),
+    .enable(frame_begin || row_begin || line_step),
+    .test_enable(scan_en),
+    .gated_clk(rows_clk)
+  );
+
+  assign wait_start = {10'd0, cfg.row_first} + 18'd2 - {1'b0, line_index};
+  assign wait_start_line = {10'd0, cfg.row_first} + 18'd1 - {1'b0, line_index};
+  assign wait_line = row_wait - 18'd1;
+  assign wait_row = row_wait + {10'd0, cfg.row_pitch};
+  assign wait_row_line = row_wait + {10'd0, cfg.row_pitch} - 18'd1;
+
+  always_ff @(posedge rows_clk) begin
+    if (frame_begin) begin
+      row_wait <= line_step ? wait_start_line : wait_start;
+      head_rows <= 10'd0;
+    end else begin
+      if (row_begin) begin
+        row_wait <= line_step ? wait_row_line : wait_row;
+      end else begin
+        row_wait <= wait_line;
+      end
+      head_rows <= head_rows + 10'(row_begin);
+    end
+  end
+
+  // Engine
+  assign owed = rows_issued != head_rows;
+
+  // A row's first site comes at least three cycles after the last site of the
+  // row before: the neighbor gather reads its row buffers for the next row in
+  // the cycle after a row ends, and that read takes two cycles.
+  assign live_start = state == ENGINE_OPEN && row_begin && !owed && since_site == 2'd2 && !derive_left[1];
+  assign loop_run = state == ENGINE_PLACE || live_start;
+  assign placing = loop_run && beat_valid && !beat_start;
+  assign line_over = beat_end || beat_mid_line;
+
+  // A site is due once the beat that holds its right-hand window column has come
+  assign reach0 = pos0[15:9] <= {1'b0, beat_col};
+  assign reach1 = pos1[15:9] <= {1'b0, beat_col};
+  assign place0 = placing && left != 8'd0 && reach0;
+  assign two = LANES > 1 && left > 8'd1 && reach1;
+  assign place1 = place0 && two;
+  assign fill0 = state == ENGINE_FILL;
+  assign fill1 = fill0 && LANES > 1 && left > 8'd1;
+  assign issue0 = place0 || fill0;
+  assign issue1 = place1 || fill1;
+  assign row_finished = issue1 ? left == 8'd2 : (issue0 ? left == 8'd1 : left == 8'd0);
+  assign in_row = state == ENGINE_PLACE || state == ENGINE_FILL;
+
+  assign start_row = live_start || (state == ENGINE_OPEN && owed && since_site != 2'd0);
+  assign start_flush = state == ENGINE_OPEN && !owed && head_done && head_rows != 10'd0 && since_site != 2'd0;
+  // The packer reads frame_errors when the end marker reaches it, 14 cycles
+  // after the launch, so end markers are kept at least 16 cycles apart. Only
+  // frames of a few lines come that close.
+  assign close_emit = state == ENGINE_CLOSE && since_site == 2'd2 && end_wait == 4'd0;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      ENGINE_IDLE: begin
+        if (head_valid || cfg_take) begin
+          state_next = ENGINE_START;
+        end
+      end
+      ENGINE_START: begin
+        state_next = frame_begin ? ENGINE_OPEN : ENGINE_IDLE;
+      end
+      ENGINE_OPEN: begin
+        if (live_start) begin
+          if (!line_over) begin
+            state_next = ENGINE_PLACE;
+          end else if (!row_finished) begin
+            state_next = ENGINE_FILL;
+          end
+        end else if (start_row || start_flush) begin
+          state_next = ENGINE_FILL;
+        end else if (!owed && head_done && head_rows == 10'd0) begin
+          state_next = ENGINE_CLOSE;
+        end
+      end
+      ENGINE_PLACE: begin
+        if (line_over) begin
+          state_next = row_finished ? ENGINE_OPEN : ENGINE_FILL;
+        end
+      end
+      ENGINE_FILL: begin
+        if (row_finished) begin
+          state_next = flush ? ENGINE_CLOSE : ENGINE_OPEN;
+        end
+      end
+      ENGINE_CLOSE: begin
+        if (close_emit) begin
+          state_next = frame_count > 4'd1 ? ENGINE_START : ENGINE_IDLE;
+        end
+      end
+      default: begin
+        state_next = ENGINE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ENGINE_IDLE;
+      took <= 1'b0;
+      enabled <= 1'b0;
+      head_open <= 1'b0;
+      flush <= 1'b0;
+      since_site <= 2'd2;
+      end_wait <= 4'd0;
+    end else begin
+      state <= state_next;
+      if (cfg_take) begin
+        took <= 1'b1;
+      end else if (state == ENGINE_START) begin
+        took <= 1'b0;
+      end
+      if (state == ENGINE_START && took) begin
+        enabled <= cfg.enable;
+      end
+
+      if (frame_begin) begin
+        head_open <= 1'b1;
+      end else if (close_emit) begin
+        head_open <= 1'b0;
+      end
+
+      if (start_row) begin
+        flush <= 1'b0;
+      end else if (start_flush) begin
+        flush <= 1'b1;
+      end
+
+      if (issue0) begin
+        since_site <= 2'd0;
+      end else if (since_site != 2'd2) begin
+        since_site <= since_site + 2'd1;
+      end
+
+      if (close_emit) begin
+        end_wait <= 4'd15;
+      end else if (end_wait != 4'd0) begin
+        end_wait <= end_wait - 4'd1;
+      end
+    end
+  end
+
+  clock_gate u_gate_issue (
+    .clk(clk),
+    .enable(frame_begin || start_row || start_flush),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (frame_begin) begin
+      rows_issued <= 10'd0;
+    end else if (start_row) begin
+      rows_issued <= rows_issued + 10'd1;
+      cur_row <= rows_issued;
+    end else begin
+      cur_row <= head_rows;
+    end
+  end
+
+  // Site counters of the row being placed or filled. They load the row start
+  // in OPEN, which always lies between two rows.
+  clock_gate u_gate_count (
+    .clk(clk),
+    .enable(!in_row || issue0),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!issue0) begin
+      site <= 8'd0;
+      left <= cfg.sites;
+    end else if (issue1) begin
+      site <= site + 8'd2;
+      left <= left - 8'd2;
+    end else begin
+      site <= site + 8'd1;
+      left <= left - 8'd1;
+    end
+  end
+
+  // Correction queue, indexed by site modulo 32 and cleared between rows.
+  // Peaks of another row, late from the one before, are not written.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      if (state != ENGINE_PLACE) begin
+        corr[e] <= 2'b00;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          if (peak_slot[l].valid && !peak_slot[l].fill && peak_slot[l].row == cur_row
+              && peak_slot[l].col[4:0] == 5'(e)) begin
+            corr[e] <= peak[l];
+          end
+        end
+      end
+    end
+  end
+
+  // Steps for the next candidates. Peak 2'b01 is +GAIN, 2'b11 is -GAIN.
+  assign code_a = corr[read_ptr];
+  assign code_b = corr[read_ptr + 5'd1];
+
+  always_comb begin
+    case (code_a)
+      2'b01: step_a = step_plus;
+      2'b11: step_a = step_minus;
+      default: step_a = cfg.pitch;
+    endcase
+    case (code_b)
+      2'b01: step_b = step_plus;
+      2'b11: step_b = step_minus;
+      default: step_b = cfg.pitch;
+    endcase
+    case ({code3, code_a})
+      4'b0101: pair_3a = pair_plus_plus;
+      4'b0111, 4'b1101: pair_3a = pair_plus_minus;
+      4'b1111: pair_3a = pair_minus_minus;
+      4'b0100, 4'b0110, 4'b0001, 4'b1001: pair_3a = pair_zero_plus;
+      4'b1100, 4'b1110, 4'b0011, 4'b1011: pair_3a = pair_zero_minus;
+      default: pair_3a = {cfg.pitch[14:0], 1'b0};
+    endcase
+    case ({code_a, code_b})
+      4'b0101: pair_ab = pair_plus_plus;
+      4'b0111, 4'b1101: pair_ab = pair_plus_minus;
+      4'b1111: pair_ab = pair_minus_minus;
+      4'b0100, 4'b0110, 4'b0001, 4'b1001: pair_ab = pair_zero_plus;
+      4'b1100, 4'b1110, 4'b0011, 4'b1011: pair_ab = pair_zero_minus;
+      default: pair_ab = {cfg.pitch[14:0], 1'b0};
+    endcase
+  end
+
+  // Position loop. pos0 and pos1 hold X(n) and X(n+1), step2 and step3 the
+  // steps to n+2 and n+3, and pair23 their sum, so that one adder on pos1
+  // gives each new position. Between rows the loop holds the row start.
+  assign pos_one = pos1 + step2;
+  assign pos_two = pos1 + pair23;
+
+  clock_gate u_gate_loop (
+    .clk(clk),
+    .enable(state != ENGINE_PLACE || place0),
+    .test_enable(scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    if (!place0) begin
+      pos0 <= start_pos0;
+      pos1 <= start_pos1;
+      step2 <= cfg.pitch;
+      step3 <= cfg.pitch;
+      pair23 <= {cfg.pitch[14:0], 1'b0};
+      code3 <= 2'b00;
+      read_ptr <= READ_START;
+    end else if (two) begin
+      pos0 <= pos_one[15:6];
+      pos1 <= pos_two;
+      step2 <= step_a;
+      step3 <= step_b;
+      pair23 <= pair_ab;
+      code3 <= code_b;
+      read_ptr <= read_ptr + 5'd2;
+    end else begin
+      pos0 <= pos1[15:6];
+      pos1 <= pos_one;
+      step2 <= step3;
+      step3 <= step_a;
+      pair23 <= pair_3a;
+      code3 <= code_a;
+      read_ptr <= read_ptr + 5'd1;
+    end
+  end
+
+  // Slots for the lanes: site n goes to lane n mod LANES
+  always_comb begin
+    logic lane_first;
+    logic lane_second;
+    logic [9:0] site_row;
+
+    lane_first = (LANES == 1) ? 1'b0 : site[0];
+    lane_second = (LANES == 1) ? 1'b0 : !site[0];
+    site_row = live_start ? rows_issued : cur_row;
+
+    for (int l = 0; l < LANES; l++) begin
+      slot_next[l] = '0;
+      offset_next[l] = 3'd0;
+      if (state == ENGINE_START) begin
+        slot_next[l].frame_start = frame_begin;
+        slot_next[l].load = took;
+      end
+      slot_next[l].frame_end = close_emit;
+    end
+
+    if (issue0) begin
+      slot_next[lane_first].valid = 1'b1;
+      slot_next[lane_first].fill = fill0;
+      slot_next[lane_first].row = site_row;
+      slot_next[lane_first].col = site;
+      slot_next[lane_first].last = left == 8'd1;
+      offset_next[lane_first] = fill0 ? 3'd0 : pos0[8:6];
+    end
+
+    if (issue1) begin
+      slot_next[lane_second].valid = 1'b1;
+      slot_next[lane_second].fill = fill1;
+      slot_next[lane_second].row = site_row;
+      slot_next[lane_second].col = site + 8'd1;
+      slot_next[lane_second].last = left == 8'd2;
+      offset_next[lane_second] = fill1 ? 3'd0 : pos1[8:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_slot <= '0;
+    end else begin
+      place_slot <= slot_next;
+    end
+    place_offset <= offset_next;
+  end
+
+  // Framing error counters
+  clock_gate u_gate_total (
+    .clk(clk),
+    .enable(!rst_n || (error_event && framing_total != 16'hFFFF)),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (!rst_n) begin
+      framing_total <= 16'd0;
+    end else begin
+      framing_total <= framing_total + 16'd1;
+    end
+  end
+
+  clock_gate u_gate_report (
+    .clk(clk),
+    .enable(!rst_n || close_emit),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (!rst_n) begin
+      frame_errors <= 8'd0;
+    end else begin
+      frame_errors <= frame_count_errors[frame_head];
+    end
+  end
+
+  assign framing_errors = framing_total;
+
+endmodule
