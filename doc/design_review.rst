@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the same two documents. Each
+row is a case that failed, how severe it was, what was changed, and the test or
+run that covers it. Run names are the testbench's ``+test=`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two lanes at pitch 4.0, gain 0.5, origin 1 px right of the lattice.
+       Sites 0 to 23 all score best at -1, the steps to sites 24 to 47 shrink
+       to 3.5 px, three sites fall in one word, placement lags, and site 47's
+       pixels have left the window before it is extracted.
+     - high
+     - Every corrected step is clamped to at least ``8 / LANES`` pixels, so
+       no word holds more than ``LANES`` sites and latency stays fixed.
+     - ``clamp_origin``: every site's value and class against the model, no
+       site lost
+   * - R2
+     - Three lanes allow 190 sites a row (95 a parity, 12 history words), so
+       32 history rows need 384 words of the 256 in a bank, and a 7-bit site
+       index overflows.
+     - high
+     - The site index is 8 bits. A commit is refused unless
+       ``2R * ceil(S / 16) <= 256``.
+     - ``history_limit``: a frame at the limit (S = 128, R = 16) and a commit
+       one row past it refused
+   * - R3
+     - Frame F's last row is still in the correlator and classifier when frame
+       F+1's ``tuser`` arrives with a commit, so its records use F+1's
+       settings and the counts mix.
+     - medium
+     - The tracker takes the commit at the frame start and a marker carries
+       the change down each lane; each stage loads its own fields when the
+       marker reaches it.
+     - ``commits``: back-to-back frames with template, mask, K, offset and
+       report-all changed, each record against its own frame
+   * - R4
+     - Asynchronous resets into the pipeline and FIFO leave those flops off
+       the scan chains, because ASAP7's scan flop has no asynchronous clear.
+     - high
+     - Synchronous resets throughout, reset synchronizers of plain scan
+       flops, ``test_mode`` selecting each reset pin directly.
+     - Scan chain check (every flop on a chain); ``core_reset`` and
+       ``apb_reset`` reset each domain alone in mid-traffic
+   * - R5
+     - ``presetn`` clears the request while the core still sees it for two
+       or three edges; a ``tuser`` then loads reset values. Likewise ``rst_n``
+       during a status snapshot.
+     - high
+     - The commit copies the registers into a committed set and the status
+       into a snapshot that no reset clears; the core takes a request only
+       while its synchronized level is high.
+     - ``apb_reset``: ``presetn`` at several offsets around a pending commit;
+       ``core_reset``: ``rst_n`` around a frame-end snapshot
+   * - R6
+     - The line buffer that held line ``y - 2`` is read and written at one
+       column on one edge, which the macro does not define.
+     - medium
+     - The live word is written one cycle after its column is read. A line of
+       one beat, whose word the next line reads at once, is served from the
+       write data.
+     - The project's macro model returns unknown data and reports an error on
+       such an access, in every run; ``framing`` has a line of one beat
+   * - R7
+     - Lane 0 classifies even sites but needs 6 of its 10 values from the odd
+       row buffer and lane 1's integrator, across the 197 um core every cycle.
+     - medium
+     - Neighbor gather and all rank units in the centre; each memory
+       registers its read data at its pins; references registered next to
+       each rank unit.
+     - Placed timing of the gather-to-rank paths; the report of the worst 200
+       paths through the rank units
+   * - R8
+     - The record outputs' 445 ps was taken from the clock pin, so insertion
+       delay seemed to eat it.
+     - not a fault
+     - Port delays count from the mean clock arrival, so the flop has
+       889 - 445 - 27 = 417 ps; the output registers sit within about 10 um
+       of the record pins.
+     - Sign-off port budget and clock checks at SS
+   * - C1
+     - Two lanes, pitch 4.0, origin 3, 127 sites. Corrections push row
+       ``r + 1``'s site 126 past the line end, so the row ends short,
+       ``(r, 125)`` is never classified, and row ``r + 2`` ranks a stale row
+       buffer value as its neighbor.
+     - high
+     - Every row has exactly ``S`` sites: those past the line end become fill
+       sites with an invalid value, and a site with any invalid reference is
+       unclassified.
+     - ``short_rows``
+   * - C2
+     - A commit written just after a frame start reaches the classifier's
+       load point before the frame's marker, so one frame runs on old tracker
+       and new classifier settings.
+     - high
+     - The marker carries a load bit that the tracker sets only when it took
+       a synchronized request; stages load only on that bit; the acknowledge
+       waits until the last stage has loaded.
+     - ``commits``: a commit just after a frame start
+   * - C3
+     - Nothing triggers the last row's classification or the frame-end beat
+       when the stream stops after a frame.
+     - high
+     - A programmed row count; after the last row a flush row of fill sites
+       classifies it, then the frame-end beat. An early ``tuser`` closes the
+       frame the same way and counts a framing error.
+     - ``short_rows`` and ``workload`` end with no later ``tuser``;
+       ``framing`` ends a frame early
+   * - C4
+     - Two lanes, pitch 4.0 (the minimum), gain 1/8, origin 1 px left of the
+       lattice. The 24-site delay lets 31 corrections of +1/8 through, the
+       position ends 2.875 px right of the lattice, and every -1 correction
+       that follows is removed by the clamp, so the tracker never recovers.
+     - medium
+     - Open. A fix needs placements that may lag by a word (an extra slab
+       word and a short queue, with the clamp applied only when the queue
+       would overflow). At pitches above the minimum the clamp does not bind
+       and the tracker recovers.
+     - Model test ``clamp_overshoot``, listed as a known miss
+   * - C5
+     - The aggregator holds ``tready`` low at a frame's end; the FIFO is full
+       when the frame-end beat is formed, the beat is dropped with its
+       ``tlast``, and two frames merge into one packet.
+     - medium
+     - A frame-end beat that finds the FIFO full waits in a holding register
+       and enters first; records are dropped meanwhile; a second frame end
+       while one waits drops that whole frame and counts it.
+     - ``backpressure``
+   * - C6
+     - A 512-pixel line at pitch 4.0 carries at most 127 sites with valid
+       windows, so sites per line cycle is 127/64 = 1.984, below the 2.0 the
+       throughput figure asks for.
+     - low
+     - The figure is measured over the busiest line's run of back-to-back
+       classification beats, leaving out the run's first and last beats,
+       which a row's ends make partial. Origins below 3.0 are refused.
+     - ``workload`` (``FIGURE sites_per_cycle``)
+   * - D1
+     - A line of one beat is written one cycle after it is read, and the next
+       line reads that column in the same cycle.
+     - medium
+     - The read is served from the write data (see R6).
+     - ``framing``
+   * - D2
+     - A row's fill sites or a frame's flush row may still be issuing when
+       the next row's placement line begins, if lines are very short.
+     - low
+     - Not fixed in the design; the interface states the cycles the stream
+       must leave, which lines of 40 beats or more always give, and that only
+       the values of affected sites are then unspecified.
+     - Not tested (the stream rule keeps every run within it)

@@ -1,0 +1,328 @@
+Lampasas-VCC specification
+==========================
+
+Lampasas-VCC finds open and short contacts in voltage-contrast images. It
+takes eight pixels a cycle from the digitizer, predicts where each contact (a
+site) lies on a regular lattice, locks onto it with a template, integrates the
+site's brightness, and compares that value with its eight lattice neighbors and
+two sister sites from earlier array repeats. A site much darker than its
+neighborhood is an open, and one much brighter is a short. The block is one
+ASAP7 hard macro, and the ASIC places four of them side by side, one per
+beamlet group.
+
+What is seen at the ports and registers is specified in ``interface.rst``. This
+page explains how the block is built: its units, memories, pipeline, clocks,
+test structure and floorplan, with the main sizes and margins worked out.
+
+Data flow
+---------
+
+Everything runs on the core clock ``clk`` (1.125 GHz, 889 ps) except the APB
+registers on ``pclk`` (100 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Function
+   * - Pixel input
+     - ``pixel_in``
+     - Registers the stream at the pins, counts beats and lines, detects
+       framing errors
+   * - Line buffers
+     - ``line_buffers``
+     - Four 1R1W 64x64 register files, one line each, rotated by line; give a
+       column of five lines (four stored and the live one) each beat
+   * - Window
+     - ``window_slab``
+     - The last three columns of the five lines, 5 x 24 pixels
+   * - Tracker
+     - ``lattice_tracker``
+     - Places up to ``LANES`` sites a cycle and hands site ``n`` to lane
+       ``n mod LANES``; rows, fill and flush sites, frame markers
+   * - Site lane (x ``LANES``)
+     - ``site_lane``
+     - ``window_extract``, ``correlator``, ``peak_select``,
+       ``footprint_integrator``, then ``rank_unit`` and ``site_classifier``
+   * - Neighborhood
+     - ``neighbor_gather``
+     - Row buffers, sister history and the fresh row, aligned into ten
+       reference values per lane
+   * - Records
+     - ``record_packer``, ``record_fifo``
+     - One beat per classification cycle, 16-entry FIFO, output register
+   * - Registers
+     - ``apb_regs``, ``config_sync``
+     - APB completer, commit of the configuration and status snapshot across
+       the clocks
+   * - Wrappers
+     - ``ram_1r1w_64x64``, ``ram_1p_256x128``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - The only modules that name kit cells or macros
+
+Sites, lanes and throughput
+---------------------------
+
+A site row lies on an image line ``y``, and its 5 x 5 windows use lines
+``y - 2`` to ``y + 2``. The row is placed while line ``y + 2`` streams in, so
+the four stored lines and the live one make the window. Site positions along the
+line are unsigned 10.6 numbers and the pixel used is the integer part. The
+correlator scores the template at offsets -1, 0 and +1, which needs pixels
+``x - 3`` to ``x + 3``, so a site is placed in the cycle in which the word
+holding pixel ``x + 3`` arrives. The slab holds three words, so the extraction
+can take its columns a cycle after placement.
+
+``LANES`` is a parameter, planned at 2 (see `Size and lane count`_). A word
+carries eight pixels, so steps of ``8 / LANES`` pixels or more never need more
+than ``LANES`` placements in one cycle. Two lanes therefore classify two sites
+a cycle, 2.25 G sites/s at 1.125 GHz, which covers any lattice pitch of four
+pixels or more. A row holds at most 128 sites at one or two lanes and 192 at
+three, so the site index is 8 bits.
+
+The tracker's position accumulator is the one loop that must close in a cycle.
+It adds a step to the last position up to ``LANES`` times a cycle and decides
+which of the candidates are placed. The three possible steps
+(``PITCH + GAIN``, ``PITCH`` and ``max(PITCH - GAIN, MIN_STEP)``) are fixed
+for a frame, so they are computed once at the configuration take, and the loop
+holds only the adders, the word compare and a select. The correction measured
+at site ``n`` (from the peak offset) is needed for the step to site ``n + 24``.
+With the peak result six cycles after placement and at most ``LANES`` sites a
+cycle, the 24-site delay leaves 12 cycles at two lanes and 8 at three, so the
+correction is always ready.
+
+Each corrected step is clamped to at least ``8 / LANES`` pixels. Without the
+clamp, a run of -1 corrections at the minimum pitch puts three sites in one
+word, placement falls behind, and pixels leave the window before the late sites
+are extracted. At the minimum pitch the tracker can therefore lengthen a step
+but not shorten it, which is why the origin should be programmed at or left of
+the lattice. The known limit of this rule is listed in the design review.
+
+Every row has exactly ``S`` sites. A site whose window would pass the line end
+becomes a fill site at the line end, with an invalid value, so rows of one frame
+always line up column by column in the row buffers and the history. After the
+last row a flush row of fill sites lets the last row be classified like the
+others, so the frame's last records and its frame-end beat leave without waiting
+for another frame.
+
+Neighborhood and classification
+-------------------------------
+
+Site ``(r, c)`` is classified while row ``r + 1`` is integrated, because its
+last neighbor ``(r + 1, c + 1)`` is in that row. Its references are rows
+``r - 1``, ``r`` and ``r + 1`` at columns ``c - 1`` to ``c + 1`` and the sisters
+``(r - R, c)`` and ``(r - 2R, c)``. Row ``r + 1`` comes fresh from the lanes'
+integrators, rows ``r - 1`` and ``r`` from the row buffers, and the sisters from
+the history. These 160 bits a lane converge on the lane's rank unit, which
+returns the 3rd, 5th and 8th smallest values in three pipeline stages. The
+classifier then computes the thresholds of ``interface.rst`` in two stages.
+
+A footprint value is at most 25 x 255 = 6375, which needs 13 bits, so the
+16-bit path has room for the invalid code ``0xFFFF`` that fill sites and missing
+references carry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 8 40
+
+   * - Instance
+     - Macro
+     - Count
+     - Organization
+   * - ``u_line_0`` to ``u_line_3``
+     - fakeregfile_64x64 (1R1W)
+     - 4
+     - One image line each, a word is 8 pixels
+   * - ``u_rowbuf_0``, ``u_rowbuf_1``
+     - fakeregfile_64x64 (1R1W)
+     - 2
+     - Even and odd sites. A word holds two site columns of one parity for
+       both stored rows, 16 bits each
+   * - ``u_hist_0``, ``u_hist_1``
+     - fakeram_256x128 (single port)
+     - 2
+     - Even and odd sites. A word holds 8 sites of one parity and one row
+
+Each beat reads column ``j`` of the four stored lines, and the live line's word
+is written one cycle later. No line buffer is then read and written at one
+address on the same edge, which the macro does not define. The one exception is
+a line of a single beat, whose word the next line reads at once: that read is
+taken from the write data instead of the macro.
+
+The row buffers are read before they are rewritten for each column, so a pass
+reads rows ``r - 1`` and ``r`` and writes ``r`` and ``r + 1``. At 128 sites a
+row takes 32 words of each bank.
+
+The history holds ``2R`` rows in a ring. A row takes ``ceil(S / 16)`` words in
+each bank, so ``2R * ceil(S / 16)`` must not exceed 256: R can reach 16 for rows
+of 128 sites and 10 for rows of 192. The history writes row ``r`` as it is
+classified and reads rows ``r - R`` and ``r - 2R`` ahead of use. Row
+``r - 2R`` shares its slot with row ``r``, so each of its words is read before
+row ``r`` overwrites it. Per 16 site columns each history macro makes three
+accesses, which takes 8 cycles at two lanes, so the single port keeps up with a
+prefetch of one word.
+
+Every memory's read data is registered at its pins inside its wrapper, so a
+read returns two cycles after its address. The macros' timing views are
+typical-only, so their timing carries a 10% derate, and figures that rest on
+them are estimates.
+
+Pipeline and latency
+--------------------
+
+Latency runs from the pixel beat that completes a site's last neighbor to the
+beat at the record port. The limit is 24 cycles, because the aggregator stamps
+stage position at a fixed offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Cycles
+     - Ends at
+   * - Input register, line buffer read, slab, placement
+     - 3
+     - 3
+   * - Window extract
+     - 2
+     - 5
+   * - Correlator (three adder trees)
+     - 3
+     - 8
+   * - Peak select
+     - 1
+     - 9
+   * - Footprint integrator
+     - 2
+     - 11
+   * - Neighbor gather
+     - 1
+     - 12
+   * - Rank unit
+     - 3
+     - 15
+   * - Classifier
+     - 2
+     - 17
+   * - Packer, FIFO and output register
+     - 2
+     - 19
+
+The last site of a row is classified one cycle later than the rest, so its
+record leaves after 20 cycles. Both figures are measured by the testbench.
+
+Records
+-------
+
+A beat carries every site classified in one cycle, at most ``LANES`` sites of
+one row, and the packer makes at most one beat a cycle, so records never queue
+while ``m_axis_rec_tready`` is high and the latency is fixed. The FIFO absorbs
+backpressure, and its overflow rules keep every packet closed by its own
+frame-end beat. The record output registers sit under the record pins on the
+north edge.
+
+Configuration, clocks and resets
+--------------------------------
+
+Software writes the registers and then commits them. The commit copies the
+registers into a committed set on ``pclk`` and raises a request, which crosses
+to ``clk`` through ``sync_2ff``. The tracker takes it at the next frame start
+(or at once while the core is disabled), and ``config_sync`` copies the
+committed set into the core copy on that edge. The committed set cannot change
+then, because the APB side refuses every write until the handshake has
+returned. The tracker then sends a marker with a load bit down every lane, and
+each later stage loads its own fields from the core copy when the marker
+reaches it. The acknowledge rises only when the marker has reached the packer,
+so the core copy stays stable until the last stage has loaded. Sites of the
+previous frame that are still in flight keep their settings.
+
+Status counters go the other way through a snapshot that no reset clears. The
+core takes the snapshot when it forms a frame-end beat, raises a request, and
+the APB side copies all six values on one edge.
+
+Resets are synchronous throughout, because ASAP7 has no scan flop with an
+asynchronous clear. Each reset pin passes ``reset_sync``, two plain flops on
+its own clock, and the output resets its domain within three cycles.
+``test_mode`` selects each reset pin directly in place of its synchronizer.
+
+The crossings are few and named. The request and acknowledge levels of both
+handshakes pass ``sync_2ff``. The committed set and the status snapshot are
+held data read only while their synchronized request says they are stable. Each
+is bounded in the constraints by a maximum delay of one destination period.
+
+Test
+----
+
+Every flop is on a scan chain, the synchronizers' too, and every register group
+of eight bits or more that loads under an enable is clocked through a
+``clock_gate`` whose test enable is ``scan_en``. There are eight chains: chain 7
+holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no chain mixes
+clocks. No chain ends on a synchronizer's first stage. Flops are swapped to scan
+flops after the floorplan and stitched by location after a first global
+placement. ASAP7's scan flop has only an inverted output, so the chains invert
+at every stage. SRAM clocks are never gated, and the memories use their
+enables.
+
+Size and lane count
+-------------------
+
+The first estimate was about 14,500 cells a lane and 13,000 shared, so about
+42,000 synthesized and 48,000 placed at two lanes. ``LANES`` is set from the
+first synthesis to come nearest 50,000 placed cells; the counts and the
+decision are recorded in the runs.
+
+Floorplan
+---------
+
+At roughly 0.16 um2 a cell, 48,000 cells take 7,700 um2, and the eight macros
+4,213 um2 (six of 8.36 x 28 um and two of 16.72 x 84 um). At 46% utilization
+the core is about 26,000 um2, which is 197 x 132 um at 3:2. The real outline is
+computed from the synthesized netlist and fixed at RTL freeze.
+
+Data enters in the south and leaves in the north, so the floorplan follows that
+order. The four line buffers stand against the south edge either side of the
+pixel pins, with their pin edges toward the middle. The history macros stand
+against the west and east edges with their tops flush to the north edge, and
+the row buffers sit below them on the same edges. All of them are turned so
+that their pins face the middle (the west ones mirrored). The neighbor gather
+and every lane's rank unit and classifier sit in the centre, because a lane
+needs both parities' row values and its neighbor lanes' fresh values.
+Correlators and integrators fill the south half of the middle, and the record
+FIFO sits under the record pins on the north edge. East and west edges carry no
+pins. There are 170 pins on the south edge and 67 on the north.
+
+The clock enters at the south middle, and its trunk runs to the core centre
+before it branches. SRAM clock pins hang on the register tree, not on a
+separate macro tree. We plan 300 ps of insertion at SS, against the limit of
+350.
+
+Signals use M1 to M7. The cell rails are M1 and M2 followpins. Power straps run
+on M8 (horizontal) and M9 (vertical) and reach the rails and the macros' M4
+supply pins through via stacks. The block's supply pins are the M9 straps. The
+3% drop budget is 19 mV at SS (0.63 V). With the macros at 20 mW in all and the
+logic at roughly 30 mW, about 80 mA flows, so the grid must stay below about
+0.2 ohm from the M9 pins to any rail. The chip's own grid adds its drop on top
+of the block's, so the block keeps well under its share.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers, so insertion
+delay cancels, but each port register must be clocked near that mean. A record
+output has 889 - 445 - 27 = 417 ps, less derates, for its flop, wire and port
+buffer, so the output registers sit within about 10 um of the record pins. A
+pixel input has 889 - 355 - 27 = 507 ps to its input register, which also sits
+at the pins. ``m_axis_rec_tready`` gets the same 445 ps as the record outputs,
+because it comes from the same aggregator, and reaches only the FIFO's output
+register and read pointer. APB ports have 4 ns each way in a 10 ns period.
+
+Signal wire, not cell delay, sets the rank units' timing, so utilization starts
+at 46% and the lanes' reference values are registered next to each rank unit.
+SLVT is kept to the paths that need it, under 35% of cells. The project's own
+scripts measure insertion delay, utilization, SLVT share, pin sides, macro
+orientation and scan chains, because the sign-off command does not.
