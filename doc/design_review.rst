@@ -126,7 +126,7 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        word and a short queue, with the clamp applied only when the queue
        would overflow). At pitches above the minimum the clamp does not bind
        and the tracker recovers.
-     - Model test ``clamp_overshoot``, listed as a known miss
+     - Model test ``tracker_recovers_from_own_overshoot``, listed as a known miss
    * - C5
      - The aggregator holds ``tready`` low at a frame's end; the FIFO is full
        when the frame-end beat is formed, the beat is dropped with its

@@ -1,0 +1,99 @@
+{
+  "top": "lampasas_vcc",
+  "files": [
+    "rtl/vcc_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ram_1r1w_64x64.sv",
+    "rtl/ram_1p_256x128.sv",
+    "rtl/pixel_in.sv",
+    "rtl/line_buffers.sv",
+    "rtl/window_slab.sv",
+    "rtl/lattice_tracker.sv",
+    "rtl/window_extract.sv",
+    "rtl/correlator.sv",
+    "rtl/peak_select.sv",
+    "rtl/footprint_integrator.sv",
+    "rtl/neighbor_gather.sv",
+    "rtl/rank_unit.sv",
+    "rtl/site_classifier.sv",
+    "rtl/site_lane.sv",
+    "rtl/record_packer.sv",
+    "rtl/record_fifo.sv",
+    "rtl/config_sync.sv",
+    "rtl/apb_regs.sv",
+    "rtl/lampasas_vcc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lampasas_vcc_tb",
+    "files": [
+      "tb/lampasas_vcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=commits",
+      "+test=apb_errors",
+      "+test=clamp_origin",
+      "+test=history_limit",
+      "+test=short_rows"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vcc_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/lampasas_vcc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sites_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+# Self-test of the reference model against the interface specification
+
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import vcc_model as vm  # noqa: E402
+
+TESTS = []
+KNOWN_MISSES = set()
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def known_miss(function):
+    KNOWN_MISSES.add(function.__name__)
+    return function
+
+
+# Stream helpers
+
+def lattice_line(width, first, pitch, bright=200, dark=20):
+    return bytes(bright if column >= first and (column - first) % pitch == 0 else dark
+                 for column in range(width))
+
+
+def run_frame(cfg, lines, core=None, start_index=0):
+    """Feeds one frame of whole lines; returns the core and the next beat index."""
+    core = core or vm.Core()
+    if core.cfg is None:
+        core.commit(cfg)
+    index = start_index
+    for number, pixels in enumerate(lines):
+        beats = len(pixels) // 8
+        for j in range(beats):
+            data = int.from_bytes(pixels[8 * j:8 * j + 8], "little")
+            core.beat(data, number == 0 and j == 0, j == beats - 1, index)
+            index += 1
+    return core, index
+
+
+def frame_lines(cfg, line_pixels):
+    count = cfg.row_first + (cfg.rows - 1) * cfg.row_pitch + 3
+    return [line_pixels] * count
+
+
+def decode_record(data):
+    count = (data >> 45) & 3
+    sites = [((data >> (15 * slot + 13)) & 3, (data >> (15 * slot)) & 0x1FFF) for slot in range(count)]
+    return (data >> 55) & 0x1FF, (data >> 47) & 0xFF, sites
+
+
+CENTRE_TEMPLATE = dict(template_pos=(1 << 7) | (1 << 12) | (1 << 17),
+                       template_neg=(1 << 5) | (1 << 9) | (1 << 10) | (1 << 14) | (1 << 15) | (1 << 19))
+
+
+# Fixed point, reset values and limits
+
+@test
+def fixed_point_and_min_step():
+    assert 4 * vm.ONE == 0x0100
+    assert vm.min_step(2) == 0x0100
+    assert vm.min_step(1) == 8 * vm.ONE
+    assert vm.min_step(3) == 0x00AB
+
+
+@test
+def reset_values():
+    cfg = vm.Config()
+    centre = sum(1 << (5 * i + j) for i in (1, 2, 3) for j in (1, 2, 3))
+    assert cfg.mask == centre == 0x000739C0
+    assert vm.id_value(2) == 0x4C560102
+    regs = vm.ApbRegisters()
+    assert regs.read(0x010) == 0x00C0 and regs.read(0x014) == 0x0200 and regs.read(0x01C) == 64
+
+
+@test
+def largest_value():
+    pixels = [[255] * 7 for _ in range(5)]
+    _scores, peak, value = vm.correlate(pixels, 0, 0, (1 << 25) - 1)
+    assert peak == 0 and value == 25 * 255 == 6375
+
+
+@test
+def peak_ties_leave_centre():
+    centre_column = 1 << 12
+    flat = [[10] * 7 for _ in range(5)]
+    assert vm.correlate(flat, centre_column, 0, 0)[1] == 0
+    right = [row[:] for row in flat]
+    right[2][4] = 50
+    assert vm.correlate(right, centre_column, 0, 0)[1] == 1
+    left = [row[:] for row in flat]
+    left[2][2] = 50
+    assert vm.correlate(left, centre_column, 0, 0)[1] == -1
+    both = [row[:] for row in flat]
+    both[2][2] = both[2][4] = 50
+    assert vm.correlate(both, centre_column, 0, 0)[1] == 0
+
+
+# Tracker
+
+@test
+def corrections_wait_24_sites():
+    cfg = vm.Config(pitch=0x200, gain=0x10, sites=40)
+    corrections = [cfg.gain] + [0] * 39
+    positions = vm.row_positions_free(cfg, corrections)
+    steps = [b - a for a, b in zip(positions, positions[1:])]
+    assert all(step == 0x200 for n, step in enumerate(steps, 1) if n != 24)
+    assert steps[23] == 0x210
+
+
+@test
+def step_clamp_at_min_step():
+    cfg = vm.Config(pitch=0x100, gain=0x80, sites=30)
+    positions = vm.row_positions_free(cfg, [-cfg.gain] * 30)
+    assert all(b - a == 0x100 for a, b in zip(positions, positions[1:]))
+
+
+@test
+def placement_beat_and_fill():
+    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0400, gain=0, sites=10,
+                    rows=2, row_first=2, row_pitch=3, repeat=1)
+    line = bytes(48)
+    # 48 px: sites at 3, 19 and 35 lie in the line; the fourth, at 51, needs beat 6
+    sites, groups = vm.place_row(cfg, [_line(line)] * 10, 2)
+    assert [s.placed for s in sites] == [True, True, True] + [False] * 7
+    assert [s.beat for s in sites[:3]] == [0, 2, 4]
+    assert [cols for cols, _ in groups] == [[0], [1], [2], [3, 4], [5, 6], [7, 8], [9]]
+    core, _ = run_frame(cfg, frame_lines(cfg, line))
+    assert core.out[-1].last and sum(1 for beat in core.out if beat.last) == 1
+
+
+def _line(pixels):
+    line = vm.Line()
+    line.pixels = bytearray(pixels)
+    line.beat_index = list(range(len(pixels) // 8))
+    line.end_index = line.beat_index[-1]
+    return line
+
+
+# Classification
+
+@test
+def threshold_formula():
+    refs = [100, 110, 120, 130, 140, 150, 160, 170, 180, 190]
+    # v3 = 120, v5 = 140, v8 = 170, m = (4 * 50) >> 2 = 50
+    assert vm.classify(140 - 50 - 64, refs, 4, 64) == vm.CLASS_NORMAL
+    assert vm.classify(140 - 50 - 65, refs, 4, 64) == vm.CLASS_OPEN
+    assert vm.classify(140 + 50 + 64, refs, 4, 64) == vm.CLASS_NORMAL
+    assert vm.classify(140 + 50 + 65, refs, 4, 64) == vm.CLASS_SHORT
+    assert vm.classify(0, refs, 15, 0xFFFF) == vm.CLASS_NORMAL
+    assert vm.classify(6375, refs, 15, 0xFFFF) == vm.CLASS_NORMAL
+    assert vm.classify(0, [0] * 10, 0, 0) == vm.CLASS_NORMAL
+
+
+@test
+def unclassified_edges():
+    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0200, gain=0, sites=20,
+                    rows=8, row_first=2, row_pitch=3, repeat=2)
+    core, _ = run_frame(cfg, frame_lines(cfg, lattice_line(512, 3, 8)))
+    classes = {}
+    for beat in core.out[:-1]:
+        row, col, sites = decode_record(beat.data)
+        for offset, (klass, _value) in enumerate(sites):
+            classes[(row, col + offset)] = klass
+    assert len(classes) == 8 * 20
+    for (row, col), klass in classes.items():
+        edge = col in (0, 19) or row in (0, 7) or row < 4
+        assert (klass == vm.CLASS_UNCLASSIFIED) == edge, (row, col, klass)
+
+
+@test
+def record_grouping():
+    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0100, gain=0, sites=9,
+                    rows=2, row_first=2, row_pitch=3, repeat=1)
+    core, _ = run_frame(cfg, frame_lines(cfg, bytes(512)))
+    layout = [(decode_record(b.data)[0], decode_record(b.data)[1], len(decode_record(b.data)[2]), b.last_site)
+              for b in core.out[:-1]]
+    # x = 3, 7, 11, ...: beat 0 holds site 0, later beats two sites each
+    assert layout[:5] == [(0, 0, 2, False), (0, 2, 2, False), (0, 4, 2, False), (0, 6, 2, False),
+                          (0, 8, 1, True)]
+    # the flush row is fill, two a cycle from site 0
+    assert layout[5:] == [(1, 0, 1, False), (1, 1, 2, False), (1, 3, 2, False), (1, 5, 2, False),
+                          (1, 7, 1, False), (1, 8, 1, True)]
+    assert core.out[-1].last and core.out[-1].data == 0
+
+
+@test
+def record_layout():
+    data = vm.record_data(511, 200, [(3, 0x1FFF), (2, 6375)])
+    assert data >> 55 == 511 and (data >> 47) & 0xFF == 200 and (data >> 45) & 3 == 2
+    assert data & 0x7FFF == (3 << 13) | 0x1FFF
+    assert (data >> 15) & 0x7FFF == (2 << 13) | 6375
+    assert (data >> 30) & 0x7FFF == 0
+    end = vm.frame_end_data(0x1_0005, 300, 70000, 12)
+    assert end == (255 << 48) | (12 << 32) | (65535 << 16) | 5
+
+
+@test
+def report_all_off_writes_flagged_only():
+    cfg = vm.Config(enable=1, report_all=0, origin=0x00C0, pitch=0x0200, gain=0, sites=12,
+                    rows=6, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
+    lines = [bytearray(lattice_line(512, 3, 8)) for _ in frame_lines(cfg, b"")]
+    lines[2 + 3 * 3][3 + 8 * 5] = 20   # dark contact: row 3, site 5
+    core, _ = run_frame(cfg, [bytes(line) for line in lines])
+    flagged = [decode_record(b.data) for b in core.out[:-1]]
+    assert any(row == 3 and any(klass == vm.CLASS_OPEN for klass, _ in sites) for row, _col, sites in flagged)
+    assert all(any(klass in (1, 2) for klass, _ in sites) for _row, _col, sites in flagged)
+
+
+# Registers and commits
+
+@test
+def commit_rule_limits():
+    base = vm.Config()
+    assert vm.commit_errors(base) == []
+    cases = [
+        (dict(pitch=0x00FF), "PITCH"), (dict(pitch=0x1001), "PITCH"),
+        (dict(gain=0x0201), "GAIN"), (dict(origin=0x00BF), "ORIGIN"), (dict(origin=0x7F40), "ORIGIN"),
+        (dict(sites=0), "SITES"), (dict(sites=129, repeat=1), "SITES"), (dict(rows=0), "ROWS"),
+        (dict(rows=513), "ROWS"), (dict(row_first=1), "ROW_FIRST"), (dict(row_pitch=2), "ROW_PITCH"),
+        (dict(repeat=0), "REPEAT"), (dict(repeat=17, sites=16), "REPEAT"),
+        (dict(template_pos=1 << 12, template_neg=1 << 12), "TEMPLATE"),
+    ]
+    for changes, rule in cases:
+        assert rule in vm.commit_errors(base.copy(**changes)), (changes, rule)
+    good = [dict(pitch=0x0100), dict(pitch=0x1000), dict(gain=0x0200), dict(origin=0x00C0),
+            dict(origin=0x7F3F), dict(sites=128, repeat=16), dict(rows=512), dict(row_first=2),
+            dict(row_pitch=3)]
+    for changes in good:
+        assert vm.commit_errors(base.copy(**changes)) == [], changes
+    assert vm.commit_errors(base.copy(sites=192, repeat=1), lanes=3) == []
+
+
+@test
+def history_limit():
+    assert vm.commit_errors(vm.Config(sites=128, repeat=16)) == []
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=128, repeat=17))
+    assert vm.commit_errors(vm.Config(sites=48, repeat=16)) == []
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=144, repeat=15), lanes=3)
+
+
+@test
+def register_access_rules():
+    regs = vm.ApbRegisters()
+    assert regs.write(0x000, 1) == (True, None)
+    assert regs.write(0x080, 1) == (True, None)
+    assert regs.write(0x044, 1) == (True, None)
+    assert regs.read(0x044) == 0 and regs.read(0xFFC) == 0
+    assert regs.write(0x011, 0xFFFFFFFF) == (False, None)
+    assert regs.read(0x010) == 0xFFFF
+    assert regs.write(0x008, 1)[0] and regs.read(0x008) == 2
+    regs.write(0x010, 0x100)
+    error, committed = regs.write(0x008, 1)
+    assert not error and committed.origin == 0x100 and regs.read(0x008) == 1
+    assert regs.write(0x014, 0x300) == (True, None) and regs.read(0x014) == 0x200
+    assert regs.write(0x008, 1) == (True, None)
+    regs.core_took()
+    assert regs.read(0x008) == 0
+    regs.reset()
+    assert regs.read(0x010) == 0xC0 and regs.committed.origin == 0x100
+
+
+# Framing
+
+@test
+def one_beat_first_line_is_no_error():
+    cfg = vm.Config(enable=1, report_all=1, gain=0, sites=4, rows=1, row_first=2, row_pitch=3)
+    core = vm.Core()
+    core.commit(cfg)
+    core.beat(0, True, True, 0)
+    index = 1
+    for _line in range(4):
+        for j in range(64):
+            core.beat(0, False, j == 63, index)
+            index += 1
+    assert core.out[-1].last and core.framing_total == 0
+
+
+@test
+def framing_errors():
+    cfg = vm.Config(enable=1, report_all=1, gain=0, sites=4, rows=4, row_first=2, row_pitch=3)
+    core = vm.Core()
+    core.commit(cfg)
+    index = 0
+    for line in range(6):
+        beats = 70 if line == 1 else 64
+        for j in range(beats):
+            core.beat(0, line == 0 and j == 0, j == beats - 1, index)
+            index += 1
+    assert core.framing_total == 1
+    for j in range(10):
+        core.beat(0, j == 5, False, index)     # tuser in mid-line: ends the frame early
+        index += 1
+    assert core.framing_total == 2 and core.out[-1].last and core.out[-1].data & 0xFFFF == 0
+    assert core.snapshots[-1].framing_errors == 2
+    core.beat(0, True, True, index)           # frame 1 with no row begun
+    assert core.out[-1].data & 0xFFFF == 1 and core.framing_total == 3
+    assert sum(1 for b in core.out if b.last) == 2
+
+
+# Record FIFO
+
+def _beats(frames, records):
+    beats = []
+    for frame in range(frames):
+        beats += [vm.OutBeat((frame << 32) | record) for record in range(records)]
+        beats.append(vm.OutBeat(frame, True))
+    return beats
+
+
+@test
+def fifo_holding_register_and_dropped_frame():
+    expected = _beats(3, 30)
+    fifo = vm.RecordFifo()
+    for beat in expected:
+        fifo.cycle(False, beat)
+    for _ in range(40):
+        fifo.cycle(True)
+    received = fifo.delivered
+    assert [b.last for b in received].count(True) == 1 and received[-1].last
+    assert len(received) == 17 + 1
+    assert fifo.dropped_frames == 2
+    assert vm.lossy_match(expected, received) == (fifo.dropped_records, fifo.dropped_frames)
+
+
+@test
+def lossy_match_keeps_framing():
+    expected = _beats(2, 4)
+    assert vm.lossy_match(expected, [expected[1], expected[4], expected[9]]) == (7, 0)
+    assert vm.lossy_match(expected, [expected[9]]) == (8, 1)
+    for bad in ([expected[1], expected[9]], [expected[4], expected[3]], [expected[4], expected[4]]):
+        try:
+            vm.lossy_match(expected, bad)
+        except ValueError:
+            continue
+        raise AssertionError("accepted a broken packet")
+
+
+# Stream rule
+
+@test
+def forty_beat_lines_give_row_time():
+    for sites in range(1, vm.max_sites() + 1):
+        between_rows = (3 - 1) * 40
+        between_frames = 4 * 40
+        assert between_rows >= -(-sites // vm.LANES) + 4
+        assert between_frames >= 2 * -(-sites // vm.LANES) + 8
+
+
+# Known weakness of the specification
+
+@test
+@known_miss
+def tracker_recovers_from_own_overshoot():
+    lattice = 8
+    cfg = vm.Config(enable=1, report_all=1, origin=(lattice - 1) * vm.ONE, pitch=0x0100, gain=0x0008,
+                    sites=100, rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
+    lines = [_line(lattice_line(512, lattice, 4)) for _ in range(5)]
+    sites, _groups = vm.place_row(cfg, lines, 2)
+    assert all(site.placed for site in sites)
+    offset = (sites[-1].position - lattice * vm.ONE) % (4 * vm.ONE)
+    distance = min(offset, 4 * vm.ONE - offset) / vm.ONE
+    assert distance <= 1.0, f"last site {distance:.3f} px from the lattice"
+
+
+def main():
+    passed = failed = missed = 0
+    for function in TESTS:
+        name = function.__name__
+        try:
+            function()
+        except Exception as error:  # noqa: BLE001
+            detail = str(error) or type(error).__name__
+            if name in KNOWN_MISSES:
+                missed += 1
+                print(f"FAIL {name} (known miss): {detail}")
+            else:
+                failed += 1
+                print(f"FAIL {name}: {detail}")
+                traceback.print_exc()
+        else:
+            passed += 1
+            print(f"PASS {name}" + (" (known miss now passes)" if name in KNOWN_MISSES else ""))
+    print(f"{missed} known miss")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
