@@ -1,0 +1,138 @@
+# Placement stage: scan, global placement, chains, repair at the slow corner
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir $build_dir/place
+file mkdir $stage_dir
+set stage_start [clock milliseconds]
+
+proc step_done {name} {
+    global stage_start
+    puts [format "Step %s done at %.1f s" $name [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+}
+
+# Floorplan database and libraries
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build_dir/floorplan/$design.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Scan flops first and the constraints after them, because the swap makes
+# each flop anew and exceptions read before it would lose their registers
+source flow/scan_swap.tcl
+global_connect
+read_sdc $sdc_file
+step_done scan_swap
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+step_done global_placement
+
+# Scan chains, port buffers, then the buffer tree on scan_en and other
+# electrical repair. The func constraints hold scan_en and test_mode at 0,
+# and repair leaves the nets of such ports alone, so the case analysis is
+# lifted around it and set again afterwards.
+source flow/scan_stitch.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+step_done repair_design
+
+# Legal placement
+detailed_placement
+improve_placement
+optimize_mirroring
+step_done detailed_placement
+
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+check_placement -verbose
+step_done repair_timing
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance input_pins fanout} \
+    -digits 1 > $stage_dir/$design.setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $stage_dir/$design.electrical.rpt
+
+# Wire and cell delay along the worst paths, behind the launch (clock to
+# output, or the input delay)
+proc delay_split {path_end} {
+    set wire 0.0
+    set cell 0.0
+    set points [$path_end points]
+    set launch [[lindex $points 0] arrival]
+    set previous $launch
+    foreach point [lrange $points 1 end] {
+        set pin [$point pin]
+        set step [expr {[$point arrival] - $previous}]
+        if {[sta::pin_direction $pin] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
+            set cell [expr {$cell + $step}]
+        } else {
+            set wire [expr {$wire + $step}]
+        }
+        set previous [$point arrival]
+    }
+    lmap value [list $launch $cell $wire] { sta::time_sta_ui $value }
+}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5 -sort_by_slack] {
+    lassign [delay_split $path_end] launch cell wire
+    puts [format "Path %s -> %s: slack %.1f ps, launch %.1f, cells %.1f, wires %.1f ps, %d points" \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]] \
+        [sta::time_sta_ui [$path_end slack]] $launch $cell $wire [llength [$path_end points]]]
+}
+
+# Cell count and SLVT share, taps and macros left out
+set block [ord::get_db_block]
+set cell_count 0
+set fast_count 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || $master_name eq $tap_master} continue
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL $master_name]} {
+        incr fast_count
+    }
+}
+puts [format "Placed cells: %d, SLVT %d (%.1f%%)" $cell_count $fast_count [expr {100.0 * $fast_count / $cell_count}]]
+
+# Record output registers against their pins
+set distances {}
+foreach bterm [$block getBTerms] {
+    if {![string match m_axis_rec_t* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq ""} continue
+    set pin_box [$bterm getBBox]
+    set cell_box [$driver getBBox]
+    lappend distances [ord::dbu_to_microns [expr {abs([$pin_box xCenter] - [$cell_box xCenter])
+                                                  + abs([$pin_box yCenter] - [$cell_box yCenter])}]]
+}
+set distances [lsort -real $distances]
+puts [format "Record outputs: driving registers %.1f um from their pins at the median, %.1f at most" \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+step_done reports
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+write_verilog -remove_cells $tap_master $stage_dir/$design.v

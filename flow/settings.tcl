@@ -1,0 +1,128 @@
+# Layout settings for lampasas_vcc, by stage
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and inputs
+set design lampasas_vcc
+set netlist_file [setting DESIGN_NETLIST build/synth/$design.v]
+set sdc_file [setting DESIGN_SDC constraints/${design}_func.sdc]
+set build_dir [setting BUILD_DIR build]
+set thread_count 8
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeregfile_64x64.lef \
+    $platform_dir/lef/fakeram_256x128.lef]
+
+# Slow corner libraries, macros last
+set slow_libs {}
+foreach vt {L SL} {
+    set vt_name [dict get {L LVT SL SLVT} $vt]
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name]
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# Cells kept out of repair: the smallest drives, flops without a scan twin,
+# falling-edge scan flops and new clock gates
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*}
+
+# Floorplan
+set site_name asap7sc7p5t
+set core_utilization 0.46
+set core_aspect 1.5
+# Die margin and core height move in steps of 2.16 um (eight rows), so that the macros
+# standing on the south and north core edges have their M4 pins on the M4 tracks.
+set core_margin 2.16
+set height_step 2.16
+set regfile_master fakeregfile_64x64
+set ram_master fakeram_256x128
+set line_buffer_pattern {u_line_buffers[./]u_line_([0-3])[./]u_macro}
+set row_buffer_pattern {u_gather[./]u_rowbuf_([01])[./]u_macro}
+set history_pattern {u_gather[./]u_hist_([01])[./]u_macro}
+set pixel_gap 12.0
+set line_buffer_channel 20.0
+set macro_halo 2.16
+
+# Pins, on the south and north edges only
+set pin_layer M5
+set pixel_span 24.0
+set record_span 48.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers and wire estimates
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.4
+set strap_pitch 6.48
+set strap_offset 1.2
+# The M8 straps run along the rails. Each is kept narrow and laid midway between
+# two rails, because a strap over a rail cuts that rail off from the M9 stacks.
+set mesh_width 0.08
+set mesh_pitch 11.34
+set mesh_offset 3.065
+set supply_pin_layer M9
+
+# Scan: seven chains of clk flops and one of pclk flops, ordered in bands.
+# Synchronizer instances are named u_sync* and u_reset*.
+set core_chains 7
+set band_height 8.0
+set sync_pattern {^(.*u_(?:sync|reset)[^./]*[./])}
+
+# Placement
+set place_density 0.60
+
+# Repair at the slow corner
+set setup_margin 0
+
+# Tool-specific options and steps, kept with the tools
+set layout_hooks [setting LAYOUT_HOOKS tools/layout_hooks.tcl]
+
+# Fast corner: the same libraries at FF. The SRAM macros have only their
+# typical views, which serve at both corners.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+# Clock tree. Clock wires are estimated on M5 (19 ohm/um), where the
+# platform's default assumes 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_skew_limit 30
+set clock_slew_limit 60
+set insertion_limit 350
+set hold_margin 5
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_feed_levels 2
+
+# Global route: capacity kept back on each layer range. With 0.25 on M4 to
+# M7 as well, M6 overflowed where nets cross the line buffers' backs.
+set route_adjustments {M2-M3 0.25 M4-M7 0.1}
+set route_congestion_iterations 50
+
+# Fill, widest first: decaps, then plain fillers for the narrow gaps. Each
+# Vt has its own, as a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
