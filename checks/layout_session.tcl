@@ -1,0 +1,104 @@
+# Layout, slow corner and parasitics for the layout checks
+
+source flow/settings.tcl
+
+proc load_layout {path} {
+    global tech_lef cell_lefs macro_lefs
+    if {$path eq ""} {
+        error "no layout given (CHECK_DB)"
+    }
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    switch [file extension $path] {
+        .odb {
+            read_db $path
+        }
+        .def {
+            read_lef $tech_lef
+            foreach lef [concat $cell_lefs $macro_lefs] {
+                read_lef $lef
+            }
+            read_def $path
+        }
+        default {
+            error "$path is neither an .odb nor a .def"
+        }
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+        error "no design in $path"
+    }
+    return $block
+}
+
+proc is_routed {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A clock port whose net drives more than a few dozen pins has no tree yet
+proc has_clock_tree {block} {
+    foreach port {clk pclk} {
+        set net [[$block findBTerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 64} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Slow corner, then parasitics from CHECK_SPEF, from extraction of a routed
+# layout or from the placement. Clocks are propagated where a tree has been
+# built, or where the caller asks for it. Returns what was used.
+proc time_layout {block work_dir {propagate auto}} {
+    global slow_libs sdc_file platform_dir design
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    set ::clock_tree_built [expr {$propagate eq "always" || [has_clock_tree $block]}]
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+
+    set spef [setting CHECK_SPEF ""]
+    if {$spef ne ""} {
+        if {![file readable $spef]} {
+            error "cannot read $spef"
+        }
+        read_spef $spef
+        return "$clocks, parasitics from $spef"
+    }
+    if {[is_routed $block]} {
+        file mkdir $work_dir
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $work_dir/$design.spef
+        read_spef $work_dir/$design.spef
+        return "$clocks, extracted parasitics"
+    }
+    estimate_parasitics -placement
+    return "$clocks, placement estimates"
+}
+
+# Results. A failed item exits with 1, a check that cannot run with 2.
+set ::check_failures 0
+
+proc report_item {ok name detail} {
+    if {!$ok} {
+        incr ::check_failures
+    }
+    puts [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc run_check {name body} {
+    if {[catch {uplevel #0 $body} message]} {
+        puts "FAIL $name: cannot run: $message"
+        exit 2
+    }
+    exit [expr {$::check_failures ? 1 : 0}]
+}
