@@ -2,7 +2,7 @@
 // the lanes. The line logic follows frames, lines and site rows from the beats,
 // and the engine issues each row's sites, fills and flushes rows and launches
 // the frame markers. Site positions come from one loop that advances by up to
-// two sites a cycle, so the tracker serves one or two lanes.
+// LANES sites a cycle, for one to three lanes.
 module lattice_tracker
   import vcc_pkg::*;
 #(
@@ -31,14 +31,25 @@ module lattice_tracker
 
   localparam logic [15:0] MIN_STEP = 16'((512 + LANES - 1) / LANES);
 
+  // The clamped step settles two cycles after a take, and each longer sum of
+  // steps one cycle later
+  localparam logic [2:0] DERIVE_CYCLES = 3'(LANES + 1);
+
   localparam int FRAMES = 8;
 
   // Positions are kept 3.0 pixels on, so that bits 15:9 give the beat that
   // holds the window's right-hand column and bits 8:6 its place in that beat
   localparam logic [15:0] BIAS = 16'h00C0;
 
-  // The correction queue is read at site n - 20, which is 12 at the row start
-  localparam logic [4:0] READ_START = 5'd12;
+  // With m the first site not yet placed, the loop reads the codes of sites
+  // m + LANES - 23 onwards from the correction queue, which at the row start
+  // is entry LANES + 9 (site LANES - 23, modulo 32)
+  localparam int CODES = 2 * LANES - 1;
+  localparam logic [4:0] READ_START = 5'(LANES + 9);
+
+  // Codes from LIVE_FROM up can belong to sites placed six cycles before, whose
+  // peaks reach the queue only at the end of this cycle (three lanes only)
+  localparam int LIVE_FROM = 23 - 7 * LANES;
 
   typedef enum logic [2:0] {
     ENGINE_IDLE,
@@ -105,15 +116,14 @@ module lattice_tracker
   logic loop_run;
   logic placing;
   logic line_over;
-  logic reach0;
-  logic reach1;
-  logic place0;
-  logic two;
-  logic place1;
-  logic fill0;
-  logic fill1;
-  logic issue0;
-  logic issue1;
+  logic filling;
+  logic [LANES-1:0] reach;
+  logic [LANES-1:0] place;
+  logic [LANES-1:0] fill;
+  logic [LANES-1:0] issue;
+  logic [1:0] placed;
+  logic [1:0] issued;
+  logic [1:0] lane_base;
   logic row_finished;
   logic in_row;
   logic start_row;
@@ -122,35 +132,24 @@ module lattice_tracker
   logic close_emit;
 
   // Position loop
-  logic [15:6] pos0;
-  logic [15:0] pos1;
-  logic [15:0] pos_one;
-  logic [15:0] pos_two;
-  logic [15:0] step2;
-  logic [15:0] step3;
-  logic [15:0] pair23;
-  logic [1:0] code3;
+  logic [LANES-1:0][15:6] pos;
+  logic [5:0] pos_fraction;
+  logic [15:0] pos_base;
+  logic [LANES:1][15:0] pos_sum;
+  logic [LANES:1][15:0] ahead;
+  logic [LANES:1][15:0] ahead_next;
   logic [4:0] read_ptr;
   logic [31:0][1:0] corr;
-  logic [1:0] code_a;
-  logic [1:0] code_b;
-  logic [15:0] step_a;
-  logic [15:0] step_b;
-  logic [15:0] pair_3a;
-  logic [15:0] pair_ab;
+  logic [LANES-1:0] peak_write;
+  logic [CODES-1:0][1:0] code;
+  logic [LANES-1:0][1:0] next_code;
 
   // Steps of the current configuration
-  logic [1:0] derive_left;
-  logic [15:6] start_pos0;
-  logic [15:0] start_pos1;
-  logic [15:0] step_plus;
+  logic [2:0] derive_left;
+  logic [LANES-1:0][15:6] start_pos;
+  logic [5:0] start_fraction;
   logic [16:0] step_diff;
-  logic [15:0] step_minus;
-  logic [15:0] pair_zero_plus;
-  logic [15:0] pair_plus_plus;
-  logic [15:0] pair_zero_minus;
-  logic [15:0] pair_plus_minus;
-  logic [15:0] pair_minus_minus;
+  logic [15:0] step_sum [1:LANES][0:LANES][0:LANES];
 
   logic [15:0] framing_total;
   slot_t [LANES-1:0] slot_next;
@@ -175,35 +174,48 @@ module lattice_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      derive_left <= 2'd0;
+      derive_left <= 3'd0;
     end else if (cfg_take) begin
-      derive_left <= 2'd3;
-    end else if (derive_left != 2'd0) begin
-      derive_left <= derive_left - 2'd1;
+      derive_left <= DERIVE_CYCLES;
+    end else if (derive_left != 3'd0) begin
+      derive_left <= derive_left - 3'd1;
     end
   end
 
-  // The derived values settle over the three cycles after a take. The row
-  // start needs the first, and the clamped step all three, which no row uses
-  // that early.
+  // The derived values settle over the cycles after a take. The row start
+  // needs only the first cycle's, and sums with a corrected step are read no
+  // sooner than the first correction arrives, six cycles into a row.
   clock_gate u_gate_derive (
     .clk(clk),
-    .enable(derive_left != 2'd0),
+    .enable(derive_left != 3'd0),
     .test_enable(scan_en),
     .gated_clk(derive_clk)
   );
 
+  // step_sum[n][p][q] is the sum of n steps, p of them PITCH + GAIN, q of them
+  // the clamped PITCH - GAIN and the rest PITCH
   always_ff @(posedge derive_clk) begin
-    start_pos0 <= cfg.origin[15:6] + BIAS[15:6];
-    start_pos1 <= cfg.origin + cfg.pitch + BIAS;
-    step_plus <= cfg.pitch + cfg.gain;
+    for (int j = 0; j < LANES; j++) begin
+      start_pos[j] <= 10'((cfg.origin + BIAS + 16'(j) * cfg.pitch) >> 6);
+    end
+    start_fraction <= 6'(cfg.origin + BIAS + 16'(LANES - 1) * cfg.pitch);
+
     step_diff <= {1'b0, cfg.pitch} - {1'b0, cfg.gain};
-    step_minus <= (step_diff[16] || step_diff[15:0] < MIN_STEP) ? MIN_STEP : step_diff[15:0];
-    pair_zero_plus <= cfg.pitch + step_plus;
-    pair_plus_plus <= {step_plus[14:0], 1'b0};
-    pair_zero_minus <= cfg.pitch + step_minus;
-    pair_plus_minus <= step_plus + step_minus;
-    pair_minus_minus <= {step_minus[14:0], 1'b0};
+    for (int n = 1; n <= LANES; n++) begin
+      step_sum[n][0][0] <= 16'(n) * cfg.pitch;
+    end
+    step_sum[1][1][0] <= cfg.pitch + cfg.gain;
+    step_sum[1][0][1] <= (step_diff[16] || step_diff[15:0] < MIN_STEP) ? MIN_STEP : step_diff[15:0];
+    for (int n = 2; n <= LANES; n++) begin
+      for (int p = 1; p <= n; p++) begin
+        for (int q = 0; q <= n - p; q++) begin
+          step_sum[n][p][q] <= step_sum[n - 1][p - 1][q] + step_sum[1][1][0];
+        end
+      end
+      for (int q = 1; q <= n; q++) begin
+        step_sum[n][0][q] <= step_sum[n - 1][0][q - 1] + step_sum[1][0][1];
+      end
+    end
   end
 
   // Frame queue
@@ -356,22 +368,33 @@ module lattice_tracker
   // A row's first site comes at least three cycles after the last site of the
   // row before: the neighbor gather reads its row buffers for the next row in
   // the cycle after a row ends, and that read takes two cycles.
-  assign live_start = state == ENGINE_OPEN && row_begin && !owed && since_site == 2'd2 && !derive_left[1];
+  assign live_start = state == ENGINE_OPEN && row_begin && !owed && since_site == 2'd2
+      && derive_left < DERIVE_CYCLES - 3'd1;
   assign loop_run = state == ENGINE_PLACE || live_start;
   assign placing = loop_run && beat_valid && !beat_start;
   assign line_over = beat_end || beat_mid_line;
 
+  assign filling = state == ENGINE_FILL;
+
   // A site is due once the beat that holds its right-hand window column has come
-  assign reach0 = pos0[15:9] <= {1'b0, beat_col};
-  assign reach1 = pos1[15:9] <= {1'b0, beat_col};
-  assign place0 = placing && left != 8'd0 && reach0;
-  assign two = LANES > 1 && left > 8'd1 && reach1;
-  assign place1 = place0 && two;
-  assign fill0 = state == ENGINE_FILL;
-  assign fill1 = fill0 && LANES > 1 && left > 8'd1;
-  assign issue0 = place0 || fill0;
-  assign issue1 = place1 || fill1;
-  assign row_finished = issue1 ? left == 8'd2 : (issue0 ? left == 8'd1 : left == 8'd0);
+  always_comb begin
+    logic due;
+
+    due = placing;
+    placed = 2'd0;
+    issued = 2'd0;
+    for (int j = 0; j < LANES; j++) begin
+      reach[j] = pos[j][15:9] <= {1'b0, beat_col};
+      due = due && left > 8'(j) && reach[j];
+      place[j] = due;
+      fill[j] = filling && left > 8'(j);
+      issue[j] = place[j] || fill[j];
+      placed = placed + 2'(place[j]);
+      issued = issued + 2'(issue[j]);
+    end
+  end
+
+  assign row_finished = left == {6'd0, issued};
   assign in_row = state == ENGINE_PLACE || state == ENGINE_FILL;
 
   assign start_row = live_start || (state == ENGINE_OPEN && owed && since_site != 2'd0);
@@ -458,7 +481,7 @@ module lattice_tracker
         flush <= 1'b1;
       end
 
-      if (issue0) begin
+      if (issue[0]) begin
         since_site <= 2'd0;
       end else if (since_site != 2'd2) begin
         since_site <= since_site + 2'd1;
@@ -494,34 +517,57 @@ module lattice_tracker
   // in OPEN, which always lies between two rows.
   clock_gate u_gate_count (
     .clk(clk),
-    .enable(!in_row || issue0),
+    .enable(!in_row || issue[0]),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
 
   always_ff @(posedge count_clk) begin
-    if (!issue0) begin
+    if (!issue[0]) begin
       site <= 8'd0;
       left <= cfg.sites;
-    end else if (issue1) begin
-      site <= site + 8'd2;
-      left <= left - 8'd2;
     end else begin
-      site <= site + 8'd1;
-      left <= left - 8'd1;
+      site <= site + 8'(issued);
+      left <= left - 8'(issued);
     end
   end
 
-  // Correction queue, indexed by site modulo 32 and cleared between rows.
-  // Peaks of another row, late from the one before, are not written.
+  // Lane of the next site, site mod LANES, which at two lanes is bit 0 of site
+  if (LANES == 3) begin : g_lane_base
+    logic [2:0] lane_sum;
+
+    assign lane_sum = {1'b0, lane_base} + {1'b0, issued};
+
+    always_ff @(posedge count_clk) begin
+      if (!issue[0]) begin
+        lane_base <= 2'd0;
+      end else if (lane_sum >= 3'd3) begin
+        lane_base <= 2'(lane_sum - 3'd3);
+      end else begin
+        lane_base <= lane_sum[1:0];
+      end
+    end
+  end else begin : g_lane_bit
+    assign lane_base = LANES == 2 ? {1'b0, site[0]} : 2'd0;
+  end
+
+  // Correction queue, indexed by site modulo 32 and cleared between rows. A
+  // site's peak arrives from its lane's score compare six cycles after the
+  // placement. Peaks of another row, late from the one before, are not written.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      peak_write[l] = state == ENGINE_PLACE && peak_slot[l].valid && !peak_slot[l].fill
+          && peak_slot[l].row == cur_row;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
       if (state != ENGINE_PLACE) begin
         corr[e] <= 2'b00;
       end else begin
         for (int l = 0; l < LANES; l++) begin
-          if (peak_slot[l].valid && !peak_slot[l].fill && peak_slot[l].row == cur_row
-              && peak_slot[l].col[4:0] == 5'(e)) begin
+          if (peak_write[l] && peak_slot[l].col[4:0] == 5'(e)) begin
             corr[e] <= peak[l];
           end
         end
@@ -529,88 +575,104 @@ module lattice_tracker
     end
   end
 
-  // Steps for the next candidates. Peak 2'b01 is +GAIN, 2'b11 is -GAIN.
-  assign code_a = corr[read_ptr];
-  assign code_b = corr[read_ptr + 5'd1];
-
+  // Codes of sites m + LANES - 23 + r. A peak that is being written is taken
+  // straight from its lane, because at three lanes the sums that it enters can
+  // be due in this cycle. Peak 2'b01 is +GAIN, 2'b11 is -GAIN.
   always_comb begin
-    case (code_a)
-      2'b01: step_a = step_plus;
-      2'b11: step_a = step_minus;
-      default: step_a = cfg.pitch;
-    endcase
-    case (code_b)
-      2'b01: step_b = step_plus;
-      2'b11: step_b = step_minus;
-      default: step_b = cfg.pitch;
-    endcase
-    case ({code3, code_a})
-      4'b0101: pair_3a = pair_plus_plus;
-      4'b0111, 4'b1101: pair_3a = pair_plus_minus;
-      4'b1111: pair_3a = pair_minus_minus;
-      4'b0100, 4'b0110, 4'b0001, 4'b1001: pair_3a = pair_zero_plus;
-      4'b1100, 4'b1110, 4'b0011, 4'b1011: pair_3a = pair_zero_minus;
-      default: pair_3a = {cfg.pitch[14:0], 1'b0};
-    endcase
-    case ({code_a, code_b})
-      4'b0101: pair_ab = pair_plus_plus;
-      4'b0111, 4'b1101: pair_ab = pair_plus_minus;
-      4'b1111: pair_ab = pair_minus_minus;
-      4'b0100, 4'b0110, 4'b0001, 4'b1001: pair_ab = pair_zero_plus;
-      4'b1100, 4'b1110, 4'b0011, 4'b1011: pair_ab = pair_zero_minus;
-      default: pair_ab = {cfg.pitch[14:0], 1'b0};
-    endcase
+    for (int r = 0; r < CODES; r++) begin
+      code[r] = corr[read_ptr + 5'(r)];
+      if (r >= LIVE_FROM) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (peak_write[l] && peak_slot[l].col[4:0] == read_ptr + 5'(r)) begin
+            code[r] = peak[l];
+          end
+        end
+      end
+    end
   end
 
-  // Position loop. pos0 and pos1 hold X(n) and X(n+1), step2 and step3 the
-  // steps to n+2 and n+3, and pair23 their sum, so that one adder on pos1
-  // gives each new position. Between rows the loop holds the row start.
-  assign pos_one = pos1 + step2;
-  assign pos_two = pos1 + pair23;
+  // After k placements the next steps take codes k - 1 onwards. The window is
+  // picked before the sums, because k settles well ahead of a live peak.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      next_code[i] = code[i];
+      for (int k = 2; k <= LANES; k++) begin
+        if (placed == 2'(k)) begin
+          next_code[i] = code[k - 1 + i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 1; j <= LANES; j++) begin
+      logic [1:0] pluses;
+      logic [1:0] minuses;
+
+      pluses = 2'd0;
+      minuses = 2'd0;
+      for (int i = 0; i < j; i++) begin
+        pluses = pluses + 2'(next_code[i] == 2'b01);
+        minuses = minuses + 2'(next_code[i] == 2'b11);
+      end
+
+      ahead_next[j] = 16'd0;
+      for (int p = 0; p <= j; p++) begin
+        for (int q = 0; q <= j - p; q++) begin
+          ahead_next[j] = ahead_next[j] | ({16{pluses == 2'(p) && minuses == 2'(q)}} & step_sum[j][p][q]);
+        end
+      end
+    end
+  end
+
+  // Position loop. pos holds X(m) to X(m + LANES - 1), biased, and ahead[j]
+  // the sum of the j steps that follow, so that one adder on the last position
+  // gives each new one. Between rows the loop holds the row start.
+  assign pos_base = {pos[LANES-1], pos_fraction};
+
+  always_comb begin
+    for (int j = 1; j <= LANES; j++) begin
+      pos_sum[j] = pos_base + ahead[j];
+    end
+  end
 
   clock_gate u_gate_loop (
     .clk(clk),
-    .enable(state != ENGINE_PLACE || place0),
+    .enable(state != ENGINE_PLACE || place[0]),
     .test_enable(scan_en),
     .gated_clk(loop_clk)
   );
 
   always_ff @(posedge loop_clk) begin
-    if (!place0) begin
-      pos0 <= start_pos0;
-      pos1 <= start_pos1;
-      step2 <= cfg.pitch;
-      step3 <= cfg.pitch;
-      pair23 <= {cfg.pitch[14:0], 1'b0};
-      code3 <= 2'b00;
+    if (!place[0]) begin
+      pos <= start_pos;
+      pos_fraction <= start_fraction;
+      for (int j = 1; j <= LANES; j++) begin
+        ahead[j] <= step_sum[j][0][0];
+      end
       read_ptr <= READ_START;
-    end else if (two) begin
-      pos0 <= pos_one[15:6];
-      pos1 <= pos_two;
-      step2 <= step_a;
-      step3 <= step_b;
-      pair23 <= pair_ab;
-      code3 <= code_b;
-      read_ptr <= read_ptr + 5'd2;
     end else begin
-      pos0 <= pos1[15:6];
-      pos1 <= pos_one;
-      step2 <= step3;
-      step3 <= step_a;
-      pair23 <= pair_3a;
-      code3 <= code_a;
-      read_ptr <= read_ptr + 5'd1;
+      ahead <= ahead_next;
+      for (int k = 1; k <= LANES; k++) begin
+        if (placed == 2'(k)) begin
+          for (int i = 0; i < LANES; i++) begin
+            if (i + k < LANES) begin
+              pos[i] <= pos[(i + k) % LANES];
+            end else begin
+              pos[i] <= pos_sum[i + k - LANES + 1][15:6];
+            end
+          end
+          pos_fraction <= pos_sum[k][5:0];
+          read_ptr <= read_ptr + 5'(k);
+        end
+      end
     end
   end
 
   // Slots for the lanes: site n goes to lane n mod LANES
   always_comb begin
-    logic lane_first;
-    logic lane_second;
     logic [9:0] site_row;
 
-    lane_first = (LANES == 1) ? 1'b0 : site[0];
-    lane_second = (LANES == 1) ? 1'b0 : !site[0];
     site_row = live_start ? rows_issued : cur_row;
 
     for (int l = 0; l < LANES; l++) begin
@@ -623,22 +685,17 @@ module lattice_tracker
       slot_next[l].frame_end = close_emit;
     end
 
-    if (issue0) begin
-      slot_next[lane_first].valid = 1'b1;
-      slot_next[lane_first].fill = fill0;
-      slot_next[lane_first].row = site_row;
-      slot_next[lane_first].col = site;
-      slot_next[lane_first].last = left == 8'd1;
-      offset_next[lane_first] = fill0 ? 3'd0 : pos0[8:6];
-    end
-
-    if (issue1) begin
-      slot_next[lane_second].valid = 1'b1;
-      slot_next[lane_second].fill = fill1;
-      slot_next[lane_second].row = site_row;
-      slot_next[lane_second].col = site + 8'd1;
-      slot_next[lane_second].last = left == 8'd2;
-      offset_next[lane_second] = fill1 ? 3'd0 : pos1[8:6];
+    for (int j = 0; j < LANES; j++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (issue[j] && (32'(lane_base) + j) % LANES == l) begin
+          slot_next[l].valid = 1'b1;
+          slot_next[l].fill = fill[j];
+          slot_next[l].row = site_row;
+          slot_next[l].col = site + 8'(j);
+          slot_next[l].last = left == 8'(j + 1);
+          offset_next[l] = fill[j] ? 3'd0 : pos[j][8:6];
+        end
+      end
     end
   end
 

@@ -7,7 +7,8 @@ module peak_select (
   input  logic [279:0] in_window,
   output vcc_pkg::slot_t out_slot,
   output logic [1:0] out_peak,
-  output logic [279:0] out_window
+  output logic [279:0] out_window,
+  output logic [1:0] next_peak
 );
 
   import vcc_pkg::*;
@@ -38,6 +39,10 @@ module peak_select (
       end
     end
   end
+
+  // The tracker takes the peak ahead of the register, because at three lanes a
+  // site's correction can be due in its step sums in the cycle of the scores
+  assign next_peak = peak;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 // One site lane: window, correlation, peak and footprint value for the sites
 // that the tracker places on it, then rank and class once the neighborhood is
-// gathered. The peak goes back to the tracker as the site's correction.
+// gathered. The peak goes back to the tracker as the site's correction, in the
+// cycle of the scores (T0 + 8) and ahead of peak_select's register.
 module site_lane
   import vcc_pkg::*;
 #(
@@ -32,6 +33,8 @@ module site_lane
   slot_t score_slot;
   logic [44:0] scores;
   logic [279:0] score_window;
+  slot_t value_slot;
+  logic [1:0] value_peak;
   logic [279:0] peak_window;
   slot_t rank_slot;
   logic [15:0] rank_value;
@@ -70,18 +73,21 @@ module site_lane
     .in_slot(score_slot),
     .in_scores(scores),
     .in_window(score_window),
-    .out_slot(peak_slot),
-    .out_peak(peak),
-    .out_window(peak_window)
+    .out_slot(value_slot),
+    .out_peak(value_peak),
+    .out_window(peak_window),
+    .next_peak(peak)
   );
+
+  assign peak_slot = score_slot;
 
   footprint_integrator u_integrator (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .cfg(cfg),
-    .in_slot(peak_slot),
-    .in_peak(peak),
+    .in_slot(value_slot),
+    .in_peak(value_peak),
     .in_window(peak_window),
     .out_slot(fresh_slot),
     .out_value(fresh_value)
