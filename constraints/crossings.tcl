@@ -15,10 +15,13 @@ proc registers_named {pattern} {
     return $found
 }
 
+# Only the D pins: a scan flop's SI is also a data pin, and the scan path into a
+# synchronizer comes from its own clock, which needs its ordinary checks.
 proc data_pins_named {pattern} {
     set found {}
     foreach pin [all_registers -data_pins] {
-        if {[string match $pattern [get_full_name $pin]]} { lappend found $pin }
+        set name [get_full_name $pin]
+        if {[string match $pattern $name] && [string match */D $name]} { lappend found $pin }
     }
     if {![llength $found]} { error "no register data pin matches $pattern" }
     return $found

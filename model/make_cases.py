@@ -410,6 +410,18 @@ class Case:
             raise AssertionError(f"{self.name}: commit_now on an enabled core")
         return committed
 
+    def commit_next(self, cfg):
+        """Commits cfg to a running core between frames; the next frame start takes it."""
+        self.apb_wait(self.pix_signal())
+        self.configure(cfg)
+        committed = self.commit()
+        event = self.apb_signal()
+        self.pix_wait(event)
+        self.idle(COMMIT_MARGIN)
+        if self.core_commit(committed):
+            raise AssertionError(f"{self.name}: commit_next on a disabled core")
+        return committed
+
     def recommit(self):
         """Commits the registers as they stand to a disabled core."""
         self.apb_wait(self.pix_signal())
@@ -580,6 +592,18 @@ def case_random():
             case.frame(image, commit=next_cfg, poll=pending, gaps=gaps, tail=rng.randint(0, 40))
             pending = next_cfg is not None
             cfg = next_cfg or cfg
+
+    # Gaps inside every placement line, with the footprint over the whole
+    # window so that the live line's previous word counts
+    cfg = base_config(sites=24, rows=4, repeat=1, gain=0, pitch=7 * ONE + 21, mask=(1 << 25) - 1)
+    case.commit_next(cfg)
+    beats = 30
+    image = lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3))
+    gaps = {}
+    for r in range(cfg.rows):
+        gaps[cfg.row_first + r * cfg.row_pitch + 2] = [(beat, 1 + beat % 3) for beat in range(2, beats - 1, 3)]
+    case.frame(image, poll=True, gaps=gaps)
+    case.frame(image)
     case.check_status()
     return case
 
@@ -651,6 +675,11 @@ def case_framing():
     # Frame 4 has no row begun
     case.line(image_a[0], tuser=True)
     case.line(image_a[1])
+
+    # Frame 5 ends at the line boundary before its last row's placement line,
+    # so that its last row is due when frame 6 starts
+    for number in range(cfg.row_first + (cfg.rows - 1) * cfg.row_pitch + 2):
+        case.line(image_b[number], tuser=number == 0)
 
     case.frame(image_b)
     case.frame(image_a)
@@ -863,8 +892,81 @@ def case_commits():
     case.apb_signal(sent)
     case.core_commit(committed)
     case.frame(image(cfg_e), poll=True)
+
+    late_commit(case, rng)
+    queued_commits(case, rng)
     case.check_status()
     return case
+
+
+def late_commit(case, rng):
+    """A commit reaches the core before a frame's last line, and the next frame
+    follows that line at once, so the new settings are taken while the closing
+    frame's last sites are still in the lanes."""
+    cfg_a = base_config(sites=4, rows=4, repeat=1, pitch=8 * ONE, gain=0, k=4, offset=40)
+    cfg_b = cfg_a.copy(k=0, offset=0, mask=0x0001FFFF)
+
+    def image():
+        return lattice_image(rng, cfg_a, 4, defects=random_defects(rng, cfg_a, 2))
+
+    case.commit_next(cfg_a)
+    case.frame(image(), poll=True)
+    closing = image()
+    started = case.line(closing[0], tuser=True, signal_after=0)
+    case.apb_wait(started)
+    case.configure(cfg_b)
+    committed = case.commit()
+    sent = case.apb_signal()
+    for pixels in closing[1:-1]:
+        case.line(pixels)
+    case.pix_wait(sent)
+    case.idle(COMMIT_MARGIN)
+    case.core_commit(committed)
+    case.line(closing[-1])
+    case.frame(image(), poll=True)
+
+
+def queued_commits(case, rng):
+    """A commit that arrives after a frame start, while that frame still waits
+    behind a run of one-beat frames, is taken at the frame start after it. The
+    run is set so that the frame closing ahead of it takes each entry of the
+    eight-frame queue in turn."""
+    cfg_p = base_config(sites=16, rows=4, repeat=1, k=4, offset=60)
+    cfg_q = cfg_p.copy(report_all=0, k=1, offset=10, mask=0x0003DEF7)
+
+    def image(cfg):
+        return lattice_image(rng, cfg, 20, defects=random_defects(rng, cfg, 3))
+
+    case.commit_next(cfg_p)
+    case.frame(image(cfg_p), poll=True)
+    current = cfg_p
+    for entry in range(8):
+        following = cfg_q if current is cfg_p else cfg_p
+        one_beat = image(current)[0][:8]
+        while (case.core.frame_number + 3) % 8 != entry:
+            case.idle(40)
+            case.line(one_beat, tuser=True)
+        case.idle(40)
+        case.apb_wait(case.pix_signal())
+        case.configure(following)
+        case.pix_wait(case.apb_signal())
+
+        # Four one-beat frames, then the frame that the commit must not reach
+        for _ in range(4):
+            case.line(one_beat, tuser=True)
+        waiting = image(current)
+        started = case.line(waiting[0], tuser=True, signal_after=0)
+        case.apb_wait(started)
+        case.core_commit(case.commit())
+        for pixels in waiting[1:4]:
+            case.line(pixels)
+        case.idle(150)
+        for pixels in waiting[4:]:
+            case.line(pixels)
+        case.frame(image(following), poll=True)
+        current = following
+    case.idle(400)
+    case.frame(image(current))
 
 
 def case_apb_errors():
@@ -1004,6 +1106,18 @@ def case_short_rows():
                 for slot in range((beat.data >> 45) & 3) if (beat.data >> (15 * slot)) & 0x1FFF == 0x1FFF)
     if fills < 20:
         raise AssertionError(f"short_rows: only {fills} fill sites")
+
+    # Frames of one row on one-beat lines, each placement line at the least
+    # gap after the one before, for several row lengths
+    small = [base_config(sites=sites, rows=1, gain=0, pitch=4 * ONE) for sites in (10, 12, 16, 18)]
+    case.commit_next(small[0])
+    for number, cfg in enumerate(small):
+        following = small[number + 1] if number + 1 < len(small) else None
+        for count in range(3):
+            case.frame(lattice_image(rng, cfg, 1), commit=following if count == 2 else None,
+                       poll=count == 0)
+    case.idle(400)
+    case.frame(lattice_image(rng, small[-1], 8))
     case.check_status()
     return case
 

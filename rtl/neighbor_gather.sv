@@ -106,7 +106,7 @@ module neighbor_gather #(parameter int LANES = 2) (
   end
 
   // The tracker leaves the cycle after a row's last site empty
-  assert property (@(posedge clk) disable iff (!rst_n) !(closing[1] && (even.valid || odd.valid || marker)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(closing[1] && (even.valid || odd.valid || marker)));
 
   // Last fresh value of each lane
   logic [15:0] stored [2];

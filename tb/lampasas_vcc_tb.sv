@@ -127,6 +127,7 @@ module lampasas_vcc_tb;
   bit measure_rate;
   bit trace;
   int unsigned random_state;
+  int unsigned junk_state;
 
   // Never returns, so that no caller loops on after a failure
   task automatic fail(input string reason);
@@ -168,6 +169,7 @@ module lampasas_vcc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    junk_state = 32'h7F4A_7C15 ^ (seed * 32'h0001_0003 + 1);
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     clk_high = period_ns / 2.0;
     clk_low = period_ns - clk_high;
@@ -542,7 +544,23 @@ module lampasas_vcc_tb;
     skip_to_marker();
   endtask
 
-  // Pixel stream
+  // Pixel stream. Between beats tdata, tuser and tlast carry junk, which the
+  // block must ignore while tvalid is low.
+  function automatic logic [31:0] junk();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 17;
+    junk_state ^= junk_state << 5;
+    return junk_state;
+  endfunction
+
+  task automatic pixel_idle();
+    s_axis_pix_tvalid = 1'b0;
+    s_axis_pix_tdata = {junk(), junk()};
+    s_axis_pix_tuser = junk() % 5 == 0;
+    s_axis_pix_tlast = junk() % 5 == 0;
+    @(negedge clk);
+  endtask
+
   initial begin : pixel_driver
     int position;
     int beat_count;
@@ -580,10 +598,10 @@ module lampasas_vcc_tb;
           s_axis_pix_tuser = 1'b0;
           s_axis_pix_tlast = 1'b0;
         end
-        PIX_IDLE: repeat (count) @(negedge clk);
+        PIX_IDLE: repeat (count) pixel_idle();
         PIX_SIGNAL: pix_event[count] = 1'b1;
         PIX_WAIT: begin
-          while (!apb_event[count]) @(negedge clk);
+          while (!apb_event[count]) pixel_idle();
         end
         PIX_TREADY: begin
           tready_mode = count & 3;
@@ -595,13 +613,13 @@ module lampasas_vcc_tb;
           join_none
         end
         PIX_WAIT_QUIET: begin
-          while (quiet_cycles < count) @(negedge clk);
+          while (quiet_cycles < count) pixel_idle();
         end
         PIX_WAIT_FRAMES: begin
           wait_start = cycle;
           while (frames_taken < count) begin
             if (cycle > wait_start + DRAIN_LIMIT) fail($sformatf("frame-end beat %0d never came", count));
-            @(negedge clk);
+            pixel_idle();
           end
         end
         PIX_MODE: begin

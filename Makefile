@@ -1,0 +1,50 @@
+# Lampasas-VCC: RTL to an ASAP7 hard macro
+#
+# make ci        what continuous integration runs (README)
+# make signoff   every level from a clean checkout to GDS, then the sign-off
+#                command and the project's own checks
+# make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+-include checks/checks.mk
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/lampasas_vcc.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci model-test cases cases-check bench function early-placed signoff
+
+all: place
+
+# Reference model and the bench's cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# The committed cases must be what the model makes today
+cases-check:
+	rm -rf build/cases_check
+	$(PYTHON) model/make_cases.py --out build/cases_check > /dev/null
+	diff -r -q build/cases_check tests/cases
+
+# Sign-off checks of the sources: lock, design.json and the bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff_bench
+
+# The same with mutants and coverage
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff_function
+
+# Constraints and taps of the placed design
+early-placed: $(PLACE_DIR)/lampasas_vcc.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/lampasas_vcc.def -j 4
+
+ci: model-test cases-check function synth equiv-synth place floorplan-check early-placed xprop
+	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
