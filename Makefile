@@ -16,9 +16,9 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lampasas_vcc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-test cases cases-check bench function early-placed signoff
+.PHONY: all ci model-test cases cases-check bench function early-placed signoff signoff-run
 
-all: place
+all: gds views
 
 # Reference model and the bench's cases
 model-test:
@@ -48,3 +48,16 @@ early-placed: $(PLACE_DIR)/lampasas_vcc.def
 ci: model-test cases-check function synth equiv-synth place floorplan-check early-placed xprop
 	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
+
+# Every stage from the sources to GDS and the views, then the sign-off command
+# and the project's own checks on the final layout. A run that ends SIGNOFF
+# OPEN lists what is pending in signoff/pending.
+signoff: gds route-picture congestion-picture views
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks CHECK_DB=$(FINAL_DIR)/lampasas_vcc.def SCAN_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -3,7 +3,7 @@ Lampasas-VCC interface
 
 This page specifies everything that can be seen at the ports and registers of
 ``lampasas_vcc``. The testbench and the reference model are written from it.
-``LANES`` is the number of site lanes (2 in this design). Fixed-point numbers
+``LANES`` is the number of site lanes (3 in this design). Fixed-point numbers
 written as 10.6 are unsigned, with 10 integer and 6 fraction bits, so 4.0 is
 ``0x0100``.
 

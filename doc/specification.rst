@@ -74,23 +74,26 @@ correlator scores the template at offsets -1, 0 and +1, which needs pixels
 holding pixel ``x + 3`` arrives. The slab holds three words, so the extraction
 can take its columns a cycle after placement.
 
-``LANES`` is a parameter, planned at 2 (see `Size and lane count`_). A word
-carries eight pixels, so steps of ``8 / LANES`` pixels or more never need more
-than ``LANES`` placements in one cycle. Two lanes therefore classify two sites
-a cycle, 2.25 G sites/s at 1.125 GHz, which covers any lattice pitch of four
-pixels or more. A row holds at most 128 sites at one or two lanes and 192 at
-three, so the site index is 8 bits.
+``LANES`` is a parameter from 1 to 3, set to 3 in this design (see `Size and
+lane count`_). A word carries eight pixels, so steps of ``8 / LANES`` pixels or
+more never need more than ``LANES`` placements in one cycle. Two lanes would
+classify two sites a cycle, 2.25 G sites/s at 1.125 GHz, which covers any
+lattice pitch of four pixels or more; three lanes classify three, 3.375 G
+sites/s, down to a pitch of 8/3 pixels. A row holds at most 128 sites at one or
+two lanes and 192 at three, so the site index is 8 bits.
 
 The tracker's position accumulator is the one loop that must close in a cycle.
-It adds a step to the last position up to ``LANES`` times a cycle and decides
-which of the candidates are placed. The three possible steps
+It places up to ``LANES`` sites a cycle. The three possible steps
 (``PITCH + GAIN``, ``PITCH`` and ``max(PITCH - GAIN, MIN_STEP)``) are fixed
-for a frame, so they are computed once at the configuration take, and the loop
-holds only the adders, the word compare and a select. The correction measured
-at site ``n`` (from the peak offset) is needed for the step to site ``n + 24``.
-With the peak result six cycles after placement and at most ``LANES`` sites a
-cycle, the 24-site delay leaves 12 cycles at two lanes and 8 at three, so the
-correction is always ready.
+for a frame, so they and their pair and triple sums are computed once after
+the configuration take. The sums of the next one to ``LANES`` steps are kept in
+registers, chosen from the correction queue a cycle ahead, so each new
+position is one add on the last position and a select by the number of sites
+placed. The correction measured at site ``n`` (from the peak offset) is needed
+for the step to site ``n + 24``. At three lanes site ``n + 24`` can be placed
+eight beats after site ``n``, and its step sums are formed a cycle before its
+placement decision, so the tracker takes the peak decision from
+``peak_select`` in the cycle of the scores, ahead of its register.
 
 Each corrected step is clamped to at least ``8 / LANES`` pixels. Without the
 clamp, a run of -1 corrections at the minimum pitch puts three sites in one
@@ -163,8 +166,8 @@ of 128 sites and 10 for rows of 192. The history writes row ``r`` as it is
 classified and reads rows ``r - R`` and ``r - 2R`` ahead of use. Row
 ``r - 2R`` shares its slot with row ``r``, so each of its words is read before
 row ``r`` overwrites it. Per 16 site columns each history macro makes three
-accesses, which takes 8 cycles at two lanes, so the single port keeps up with a
-prefetch of one word.
+accesses, which takes 8 cycles at two lanes and 5.3 at three, so the single
+port keeps up with a prefetch of one word.
 
 Every memory's read data is registered at its pins inside its wrapper, so a
 read returns two cycles after its address. The macros' timing views are
@@ -272,17 +275,40 @@ Size and lane count
 -------------------
 
 The first estimate was about 14,500 cells a lane and 13,000 shared, so about
-42,000 synthesized and 48,000 placed at two lanes. ``LANES`` is set from the
-first synthesis to come nearest 50,000 placed cells; the counts and the
-decision are recorded in the runs.
+42,000 synthesized and 48,000 placed at two lanes. The first synthesis gave
+far less: about 9,700 cells a lane and 15,000 shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Lanes
+     - Synthesized
+     - Placed
+     - After clock tree
+   * - 2
+     - 34,377
+     - 36,007
+     - 41,392
+   * - 3
+     - 52,107
+     - 54,129
+     - 62,513
+
+Three lanes come nearest 50,000 placed cells (8% over, against 28% under at
+two), so ``LANES`` is 3. The neighbor gather grows most, from 4,800 to 11,800
+cells, because it aligns three columns a cycle from the parity banks. The
+counts come from the trial runs recorded in ``runs/``; the hold buffers that
+the clock tree stage adds are the main reason the final count is higher.
 
 Floorplan
 ---------
 
 At roughly 0.16 um2 a cell, 48,000 cells take 7,700 um2, and the eight macros
 4,213 um2 (six of 8.36 x 28 um and two of 16.72 x 84 um). At 46% utilization
-the core is about 26,000 um2, which is 197 x 132 um at 3:2. The real outline is
-computed from the synthesized netlist and fixed at RTL freeze.
+the core is about 26,000 um2, which is 197 x 132 um at 3:2. The outline is
+computed from the synthesized netlist: at three lanes, 8,251 um2 of cells and
+the macros give a core of 202.3 x 133.9 um. It is fixed at RTL freeze.
 
 Data enters in the south and leaves in the north, so the floorplan follows that
 order. The four line buffers stand against the south edge either side of the

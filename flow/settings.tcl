@@ -36,8 +36,8 @@ foreach vt {L SL} {
 lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib
 
 # Cells kept out of repair: the smallest drives, flops without a scan twin,
-# falling-edge scan flops and new clock gates
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*}
+# falling-edge scan flops, new clock gates, and SLVT flops (flops stay LVT)
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG* SDFH*_ASAP7_75t_SL DFF*_ASAP7_75t_SL}
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -109,14 +109,19 @@ set clock_cluster_size 24
 set clock_skew_limit 30
 set clock_slew_limit 60
 set insertion_limit 350
-set hold_margin 5
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_feed_levels 2
+
+# Hold repair at both corners, from the clock tree on
+set hold_margin 5
+set reset_ports {rst_n presetn}
 
 # Global route: capacity kept back on each layer range. With 0.25 on M4 to
 # M7 as well, M6 overflowed where nets cross the line buffers' backs.
 set route_adjustments {M2-M3 0.25 M4-M7 0.1}
 set route_congestion_iterations 50
+# Setup slack below which the detailed route is not started
+set route_slack_floor -20
 
 # Fill, widest first: decaps, then plain fillers for the narrow gaps. Each
 # Vt has its own, as a gap takes the implant of the cells beside it.
@@ -126,3 +131,16 @@ foreach vt {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# ECO round on the routed block, run where the extracted timing misses these.
+# Hold moved by up to 7 ps from the global to the detailed route, and sign-off
+# read it some 0.2 ps lower than the flow's own extraction.
+set eco_setup_margin 0
+set eco_hold_margin 3
+
+# GDS: layout of the cells and the layer map. The SRAM macros have no
+# layout and stay abstracts.
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_technology $platform_dir/KLayout/asap7.lyt

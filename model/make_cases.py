@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 # Writes the testbench cases into tests/cases from fixed seeds
 #
+# The cases follow the lane count of the model (vcc_model.LANES), which must be
+# the LANES of the RTL top. --lanes makes a set for another lane count.
+#
 # Each case folder holds four $readmemh files: stream.mem (pixel commands on
 # clk), apb.mem (APB commands on pclk), pixels.mem (the words that LINE
 # commands send) and expect.mem (record beats in order). The expected beats
@@ -34,7 +37,7 @@ READ_EITHER, READ_CHOSEN = 0x02, 0x04
 TREADY_LOW, TREADY_HIGH, TREADY_RANDOM = 0, 1, 2
 
 ONE = vm.ONE
-LANES = vm.LANES
+LANES = vm.LANES  # set by --lanes before any case is built
 COMMIT_MARGIN = 120
 CLOCKS_PER_PCLK = 12
 
@@ -118,8 +121,8 @@ class Case:
         self.beats = 0
         self.cycle = 0
         self.apb_cycles = 0
-        self.regs = vm.ApbRegisters()
-        self.core = vm.Core()
+        self.regs = vm.ApbRegisters(LANES)
+        self.core = vm.Core(LANES)
         self.world_b = None
         self.items = []
         self.taken = {}
@@ -186,7 +189,7 @@ class Case:
             if frame.rows_begun < cfg.rows and len(frame.lines) == cfg.row_first + frame.rows_begun * cfg.row_pitch + 2:
                 if frame.rows_begun == 0:
                     sites = max(cfg.sites, self.last_placement_sites)
-                    need = max(need, 2 * ceil_div(sites, LANES) + 8)
+                    need = max(need, 2 * ceil_div(sites, LANES) + 16)
                 else:
                     need = max(need, ceil_div(cfg.sites, LANES) + 4)
                 self._placement_sites = cfg.sites
@@ -529,6 +532,11 @@ def _write(path, words):
 
 # Cases
 
+def by_lanes(two, three):
+    """A case setting for the lane count in use."""
+    return {2: two, 3: three}[LANES]
+
+
 def base_config(**changes):
     cfg = vm.Config(enable=1, report_all=1, origin=4 * ONE, pitch=8 * ONE, gain=0x10, sites=32, rows=5,
                     row_first=2, row_pitch=3, repeat=1, k=4, offset=64, **CENTRE_TEMPLATE)
@@ -538,12 +546,24 @@ def base_config(**changes):
 def case_workload():
     case = Case("workload", measure_rate=True)
     rng = random.Random(101)
-    cfg = base_config(origin=3 * ONE, pitch=0x0100, gain=0x08, sites=125, rows=10, row_pitch=5, repeat=2,
-                      k=4, offset=96)
+    cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x08, sites=by_lanes(125, 190), rows=10,
+                      row_pitch=5, repeat=2, k=4, offset=96)
     case.commit_now(cfg)
+
+    # At three lanes the least pitch is not a whole number of pixels, so we put
+    # the contacts half a pixel left of the sites. No +1 peak then moves a site
+    # off the grid, and every beat between a row's first and last places LANES
+    # sites.
+    x0 = by_lanes(3.0, 2.5)
     for frame in range(2):
         defects = random_defects(rng, cfg, 12, rows=range(3, 9))
-        image = lattice_image(rng, cfg, 64, x0=3.0, pitch_px=4.0, defects=defects, noise=4)
+        image = lattice_image(rng, cfg, 64, x0=x0, pitch_px=cfg.pitch / ONE, defects=defects, noise=4)
+        lines = [_whole_line(pixels) for pixels in image]
+        for r in range(cfg.rows):
+            _sites, groups = vm.place_row(cfg, lines, cfg.row_first + r * cfg.row_pitch, LANES)
+            sizes = [len(cols) for cols, index in groups if index is not None]
+            assert sum(sizes) == cfg.sites, "workload: a site became a fill site"
+            assert all(size == LANES for size in sizes[1:-1]), f"workload: row {r} has a beat of fewer sites"
         case.frame(image)
     case.check_status()
     return case
@@ -551,8 +571,8 @@ def case_workload():
 
 def random_config(rng, report_all):
     while True:
-        pitch = rng.randint(vm.min_step(), 12 * ONE)
-        sites = rng.randint(4, min(128, 520 * ONE // pitch))
+        pitch = rng.randint(vm.min_step(LANES), 12 * ONE)
+        sites = rng.randint(4, min(vm.max_sites(LANES), 520 * ONE // pitch))
         repeat = rng.randint(1, 2)
         gain = rng.choice((0, rng.randint(1, ONE // 4), rng.randint(ONE // 4, 2 * ONE), rng.randint(1, 8 * ONE)))
         cfg = vm.Config(
@@ -567,7 +587,7 @@ def random_config(rng, report_all):
             cfg.template_neg &= ~cfg.template_pos
         if rng.random() < 0.3:
             cfg.mask = rng.getrandbits(25) | 1 << 12
-        if not vm.commit_errors(cfg):
+        if not vm.commit_errors(cfg, LANES):
             return cfg
 
 
@@ -996,9 +1016,11 @@ def case_apb_errors():
     good = base_config(enable=0, sites=16, rows=4)
     case.configure(good)
     case.recommit()
+    min_step = vm.min_step(LANES)
+    max_sites = vm.max_sites(LANES)
     rules = [
-        (0x014, 0x00FF, 0x0100), (0x014, 0x1001, 0x1000), (0x018, 0x0201, 0x0200), (0x010, 0x00BF, 0x00C0),
-        (0x010, 0x7F40, 0x7F3F), (0x01C, 0, 1), (0x01C, 129, 128), (0x020, 0, 1), (0x020, 513, 512),
+        (0x014, min_step - 1, min_step), (0x014, 0x1001, 0x1000), (0x018, 0x0201, 0x0200), (0x010, 0x00BF, 0x00C0),
+        (0x010, 0x7F40, 0x7F3F), (0x01C, 0, 1), (0x01C, max_sites + 1, max_sites), (0x020, 0, 1), (0x020, 513, 512),
         (0x024, 1, 2), (0x028, 2, 3), (0x02C, 0, 1), (0x02C, 17, 16),
     ]
     for address, bad, limit in rules:
@@ -1019,11 +1041,12 @@ def case_apb_errors():
     case.write(0x038, 0)
     case.write(0x03C, 0)
 
-    # S = 128 fills the history at R = 16; one row more is refused
-    case.write(0x01C, 128)
-    case.write(0x02C, 17)
+    # The longest row fills the history at the largest R; one row more is refused
+    repeat = vm.max_repeat(max_sites)
+    case.write(0x01C, max_sites)
+    case.write(0x02C, repeat + 1)
     case.commit(expect_error=True)
-    case.write(0x02C, 16)
+    case.write(0x02C, repeat)
     case.recommit()
 
     # Writes refused while a commit waits for a frame start
@@ -1049,16 +1072,32 @@ def case_apb_errors():
 def case_clamp_origin():
     case = Case("clamp_origin")
     rng = random.Random(909)
-    cfg = base_config(origin=5 * ONE, pitch=0x0100, gain=0x0020, sites=120, rows=5, report_all=1, offset=80)
+
+    # The origin lies a pixel right of the lattice, so the peaks pull steps
+    # below the pitch by GAIN. Without the clamp, one such step would put
+    # LANES + 1 sites in a word.
+    cfg = base_config(origin=5 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=by_lanes(120, 180), rows=5,
+                      report_all=1, offset=80)
+    assert LANES * cfg.pitch - cfg.gain < 8 * ONE
     case.commit_now(cfg)
+
+    # At three lanes a dim or bridged contact can win the +1 offset, so the
+    # defects go to the last 24 sites, whose corrections are dropped
+    defect_sites = by_lanes(None, range(cfg.sites - 24, cfg.sites - 1))
+    corrected = pulled = 0
     for frame in range(2):
-        image = lattice_image(rng, cfg, 64, x0=4.0, pitch_px=4.0, defects=random_defects(rng, cfg, 6), noise=4)
+        image = lattice_image(rng, cfg, 64, x0=cfg.origin / ONE - 1.0, pitch_px=cfg.pitch / ONE,
+                              defects=random_defects(rng, cfg, 6, sites=defect_sites), noise=4)
         lines = [_whole_line(pixels) for pixels in image]
         for r in range(cfg.rows):
-            sites, _groups = vm.place_row(cfg, lines, cfg.row_first + r * cfg.row_pitch)
+            sites, _groups = vm.place_row(cfg, lines, cfg.row_first + r * cfg.row_pitch, LANES)
             assert all(site.placed for site in sites), "clamp_origin: a site became a fill site"
             assert all(site.position == cfg.origin + n * cfg.pitch for n, site in enumerate(sites))
+            corrected += len(sites) - 24
+            pulled += sum(1 for site in sites[:-24] if site.peak < 0)
         case.frame(image)
+    if 2 * pulled < corrected:
+        raise AssertionError(f"clamp_origin: only {pulled} of {corrected} sites pull the row back")
     case.check_status()
     return case
 
@@ -1074,15 +1113,19 @@ def _whole_line(pixels):
 def case_history_limit():
     case = Case("history_limit")
     rng = random.Random(1010)
-    cfg = base_config(origin=3 * ONE, pitch=0x0100, gain=0, sites=128, rows=35, repeat=16, report_all=1, k=4,
-                      offset=30)
-    case.configure(cfg.copy(repeat=17))
+
+    # The longest row with the largest REPEAT fills the history; one row more is refused
+    sites = vm.max_sites(LANES)
+    repeat = vm.max_repeat(sites)
+    cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0, sites=sites, rows=2 * repeat + 3,
+                      repeat=repeat, report_all=1, k=4, offset=30)
+    case.configure(cfg.copy(repeat=repeat + 1))
     case.commit(expect_error=True)
     case.read(vm.ADDR_COMMIT)
     case.commit_now(cfg)
-    image = lattice_image(rng, cfg, 64, x0=3.0, pitch_px=4.0, noise=4,
+    image = lattice_image(rng, cfg, 64, x0=3.0, pitch_px=cfg.pitch / ONE, noise=4,
                           row_level=lambda r: 1.35 if r % cfg.repeat == 0 else 1.0,
-                          defects=random_defects(rng, cfg, 10, rows=range(31, 35)))
+                          defects=random_defects(rng, cfg, 10, rows=range(2 * repeat - 1, 2 * repeat + 3)))
     case.frame(image)
     case.check_status()
     return case
@@ -1091,10 +1134,11 @@ def case_history_limit():
 def case_short_rows():
     case = Case("short_rows")
     rng = random.Random(1111)
-    cfg_1 = base_config(origin=3 * ONE, pitch=0x0100, gain=0x0020, sites=80, rows=5, report_all=1, offset=80)
+    cfg_1 = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=by_lanes(80, 120), rows=5,
+                        report_all=1, offset=80)
     cfg_2 = base_config(origin=3 * ONE, pitch=6 * ONE, gain=0x0040, sites=62, rows=5, report_all=1, offset=80)
     case.commit_now(cfg_1)
-    image_1 = lattice_image(rng, cfg_1, 40, x0=3.6, pitch_px=4.0, row_drift=lambda r: 0.02 + 0.01 * r,
+    image_1 = lattice_image(rng, cfg_1, 40, x0=3.6, pitch_px=cfg_1.pitch / ONE, row_drift=lambda r: 0.02 + 0.01 * r,
                             defects=random_defects(rng, cfg_1, 4))
     case.frame(image_1, commit=cfg_2)
     case.wait_frames()
@@ -1109,7 +1153,8 @@ def case_short_rows():
 
     # Frames of one row on one-beat lines, each placement line at the least
     # gap after the one before, for several row lengths
-    small = [base_config(sites=sites, rows=1, gain=0, pitch=4 * ONE) for sites in (10, 12, 16, 18)]
+    lengths = by_lanes((10, 12, 16, 18), (10, 12, 17, 18))
+    small = [base_config(sites=sites, rows=1, gain=0, pitch=4 * ONE) for sites in lengths]
     case.commit_next(small[0])
     for number, cfg in enumerate(small):
         following = small[number + 1] if number + 1 < len(small) else None
@@ -1125,8 +1170,11 @@ def case_short_rows():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--lanes", type=int, choices=(2, 3), default=vm.LANES)
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    global LANES
+    LANES = args.lanes
     root = Path(args.out)
     builders = {name[5:]: function for name, function in globals().items() if name.startswith("case_")}
     for name in args.cases or builders:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Self-test of the reference model against the interface specification
 
+import argparse
 import sys
 import traceback
 from pathlib import Path
@@ -11,6 +12,7 @@ import vcc_model as vm  # noqa: E402
 
 TESTS = []
 KNOWN_MISSES = set()
+LANE_COUNTS = (2, 3)
 
 
 def test(function):
@@ -26,13 +28,18 @@ def known_miss(function):
 # Stream helpers
 
 def lattice_line(width, first, pitch, bright=200, dark=20):
-    return bytes(bright if column >= first and (column - first) % pitch == 0 else dark
-                 for column in range(width))
+    """Contacts at first + k * pitch pixels, rounded down."""
+    columns = set()
+    contact = 0
+    while first + int(contact * pitch) < width:
+        columns.add(first + int(contact * pitch))
+        contact += 1
+    return bytes(bright if column in columns else dark for column in range(width))
 
 
-def run_frame(cfg, lines, core=None, start_index=0):
+def run_frame(cfg, lines, lanes, core=None, start_index=0):
     """Feeds one frame of whole lines; returns the core and the next beat index."""
-    core = core or vm.Core()
+    core = core or vm.Core(lanes)
     if core.cfg is None:
         core.commit(cfg)
     index = start_index
@@ -63,32 +70,33 @@ CENTRE_TEMPLATE = dict(template_pos=(1 << 7) | (1 << 12) | (1 << 17),
 # Fixed point, reset values and limits
 
 @test
-def fixed_point_and_min_step():
+def fixed_point_and_min_step(lanes):
     assert 4 * vm.ONE == 0x0100
     assert vm.min_step(2) == 0x0100
     assert vm.min_step(1) == 8 * vm.ONE
     assert vm.min_step(3) == 0x00AB
+    assert lanes * vm.min_step(lanes) >= 8 * vm.ONE > lanes * (vm.min_step(lanes) - 1)
 
 
 @test
-def reset_values():
+def reset_values(lanes):
     cfg = vm.Config()
     centre = sum(1 << (5 * i + j) for i in (1, 2, 3) for j in (1, 2, 3))
     assert cfg.mask == centre == 0x000739C0
-    assert vm.id_value(2) == 0x4C560102
-    regs = vm.ApbRegisters()
+    regs = vm.ApbRegisters(lanes)
+    assert regs.read(0x000) == {2: 0x4C560102, 3: 0x4C560103}[lanes]
     assert regs.read(0x010) == 0x00C0 and regs.read(0x014) == 0x0200 and regs.read(0x01C) == 64
 
 
 @test
-def largest_value():
+def largest_value(lanes):
     pixels = [[255] * 7 for _ in range(5)]
     _scores, peak, value = vm.correlate(pixels, 0, 0, (1 << 25) - 1)
     assert peak == 0 and value == 25 * 255 == 6375
 
 
 @test
-def peak_ties_leave_centre():
+def peak_ties_leave_centre(lanes):
     centre_column = 1 << 12
     flat = [[10] * 7 for _ in range(5)]
     assert vm.correlate(flat, centre_column, 0, 0)[1] == 0
@@ -106,33 +114,34 @@ def peak_ties_leave_centre():
 # Tracker
 
 @test
-def corrections_wait_24_sites():
+def corrections_wait_24_sites(lanes):
     cfg = vm.Config(pitch=0x200, gain=0x10, sites=40)
     corrections = [cfg.gain] + [0] * 39
-    positions = vm.row_positions_free(cfg, corrections)
+    positions = vm.row_positions_free(cfg, corrections, lanes)
     steps = [b - a for a, b in zip(positions, positions[1:])]
     assert all(step == 0x200 for n, step in enumerate(steps, 1) if n != 24)
     assert steps[23] == 0x210
 
 
 @test
-def step_clamp_at_min_step():
-    cfg = vm.Config(pitch=0x100, gain=0x80, sites=30)
-    positions = vm.row_positions_free(cfg, [-cfg.gain] * 30)
-    assert all(b - a == 0x100 for a, b in zip(positions, positions[1:]))
+def step_clamp_at_min_step(lanes):
+    cfg = vm.Config(pitch=vm.min_step(lanes), gain=0x80, sites=30)
+    positions = vm.row_positions_free(cfg, [-cfg.gain] * 30, lanes)
+    assert all(b - a == vm.min_step(lanes) for a, b in zip(positions, positions[1:]))
 
 
 @test
-def placement_beat_and_fill():
+def placement_beat_and_fill(lanes):
     cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0400, gain=0, sites=10,
                     rows=2, row_first=2, row_pitch=3, repeat=1)
     line = bytes(48)
     # 48 px: sites at 3, 19 and 35 lie in the line; the fourth, at 51, needs beat 6
-    sites, groups = vm.place_row(cfg, [_line(line)] * 10, 2)
+    sites, groups = vm.place_row(cfg, [_line(line)] * 10, 2, lanes)
     assert [s.placed for s in sites] == [True, True, True] + [False] * 7
     assert [s.beat for s in sites[:3]] == [0, 2, 4]
-    assert [cols for cols, _ in groups] == [[0], [1], [2], [3, 4], [5, 6], [7, 8], [9]]
-    core, _ = run_frame(cfg, frame_lines(cfg, line))
+    fill = {2: [[3, 4], [5, 6], [7, 8], [9]], 3: [[3, 4, 5], [6, 7, 8], [9]]}[lanes]
+    assert [cols for cols, _ in groups] == [[0], [1], [2]] + fill
+    core, _ = run_frame(cfg, frame_lines(cfg, line), lanes)
     assert core.out[-1].last and sum(1 for beat in core.out if beat.last) == 1
 
 
@@ -144,10 +153,23 @@ def _line(pixels):
     return line
 
 
+@test
+def min_step_places_lanes_sites_a_beat(lanes):
+    cfg = vm.Config(enable=1, origin=0x00C0, pitch=vm.min_step(lanes), gain=0, sites=vm.max_sites(lanes),
+                    row_first=2, row_pitch=3)
+    sites, groups = vm.place_row(cfg, [_line(bytes(512))] * 10, 2, lanes)
+    sizes = [len(cols) for cols, index in groups if index is not None]
+    assert max(sizes) == lanes
+    # placing stops at the last x <= 508, whose window ends at pixel 511
+    last = max(site.col for site in sites if site.placed)
+    assert (sites[last].position >> 6) <= 508 < (sites[last].position + cfg.pitch) >> 6
+    assert sum(sizes) == last + 1
+
+
 # Classification
 
 @test
-def threshold_formula():
+def threshold_formula(lanes):
     refs = [100, 110, 120, 130, 140, 150, 160, 170, 180, 190]
     # v3 = 120, v5 = 140, v8 = 170, m = (4 * 50) >> 2 = 50
     assert vm.classify(140 - 50 - 64, refs, 4, 64) == vm.CLASS_NORMAL
@@ -160,10 +182,10 @@ def threshold_formula():
 
 
 @test
-def unclassified_edges():
+def unclassified_edges(lanes):
     cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0200, gain=0, sites=20,
                     rows=8, row_first=2, row_pitch=3, repeat=2)
-    core, _ = run_frame(cfg, frame_lines(cfg, lattice_line(512, 3, 8)))
+    core, _ = run_frame(cfg, frame_lines(cfg, lattice_line(512, 3, 8)), lanes)
     classes = {}
     for beat in core.out[:-1]:
         row, col, sites = decode_record(beat.data)
@@ -176,39 +198,46 @@ def unclassified_edges():
 
 
 @test
-def record_grouping():
-    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=0x0100, gain=0, sites=9,
+def record_grouping(lanes):
+    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=vm.min_step(lanes), gain=0, sites=9,
                     rows=2, row_first=2, row_pitch=3, repeat=1)
-    core, _ = run_frame(cfg, frame_lines(cfg, bytes(512)))
+    core, _ = run_frame(cfg, frame_lines(cfg, bytes(512)), lanes)
     layout = [(decode_record(b.data)[0], decode_record(b.data)[1], len(decode_record(b.data)[2]), b.last_site)
               for b in core.out[:-1]]
-    # x = 3, 7, 11, ...: beat 0 holds site 0, later beats two sites each
-    assert layout[:5] == [(0, 0, 2, False), (0, 2, 2, False), (0, 4, 2, False), (0, 6, 2, False),
-                          (0, 8, 1, True)]
-    # the flush row is fill, two a cycle from site 0
-    assert layout[5:] == [(1, 0, 1, False), (1, 1, 2, False), (1, 3, 2, False), (1, 5, 2, False),
-                          (1, 7, 1, False), (1, 8, 1, True)]
+    if lanes == 2:
+        # x = 3, 7, 11, ...: beat 0 holds site 0, later beats two sites each
+        placed = [(0, 0, 2, False), (0, 2, 2, False), (0, 4, 2, False), (0, 6, 2, False), (0, 8, 1, True)]
+        # the flush row is fill, two a cycle from site 0
+        flush = [(1, 0, 1, False), (1, 1, 2, False), (1, 3, 2, False), (1, 5, 2, False), (1, 7, 1, False),
+                 (1, 8, 1, True)]
+    else:
+        # x = 3, 5, 8, 11, 13, 16, 19, 21, 24: beats of 1, 3, 3 and 2 sites
+        placed = [(0, 0, 3, False), (0, 3, 3, False), (0, 6, 2, False), (0, 8, 1, True)]
+        flush = [(1, 0, 2, False), (1, 2, 3, False), (1, 5, 3, False), (1, 8, 1, True)]
+    assert layout == placed + flush, layout
     assert core.out[-1].last and core.out[-1].data == 0
 
 
 @test
-def record_layout():
+def record_layout(lanes):
     data = vm.record_data(511, 200, [(3, 0x1FFF), (2, 6375)])
     assert data >> 55 == 511 and (data >> 47) & 0xFF == 200 and (data >> 45) & 3 == 2
     assert data & 0x7FFF == (3 << 13) | 0x1FFF
     assert (data >> 15) & 0x7FFF == (2 << 13) | 6375
     assert (data >> 30) & 0x7FFF == 0
+    three = vm.record_data(3, 189, [(0, 1), (1, 2), (2, 0x1FFF)])
+    assert (three >> 45) & 3 == 3 and (three >> 30) & 0x7FFF == (2 << 13) | 0x1FFF
     end = vm.frame_end_data(0x1_0005, 300, 70000, 12)
     assert end == (255 << 48) | (12 << 32) | (65535 << 16) | 5
 
 
 @test
-def report_all_off_writes_flagged_only():
+def report_all_off_writes_flagged_only(lanes):
     cfg = vm.Config(enable=1, report_all=0, origin=0x00C0, pitch=0x0200, gain=0, sites=12,
                     rows=6, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
     lines = [bytearray(lattice_line(512, 3, 8)) for _ in frame_lines(cfg, b"")]
     lines[2 + 3 * 3][3 + 8 * 5] = 20   # dark contact: row 3, site 5
-    core, _ = run_frame(cfg, [bytes(line) for line in lines])
+    core, _ = run_frame(cfg, [bytes(line) for line in lines], lanes)
     flagged = [decode_record(b.data) for b in core.out[:-1]]
     assert any(row == 3 and any(klass == vm.CLASS_OPEN for klass, _ in sites) for row, _col, sites in flagged)
     assert all(any(klass in (1, 2) for klass, _ in sites) for _row, _col, sites in flagged)
@@ -217,38 +246,45 @@ def report_all_off_writes_flagged_only():
 # Registers and commits
 
 @test
-def commit_rule_limits():
+def commit_rule_limits(lanes):
     base = vm.Config()
-    assert vm.commit_errors(base) == []
+    step = {2: 0x0100, 3: 0x00AB}[lanes]
+    most = {2: 128, 3: 192}[lanes]
+    assert vm.commit_errors(base, lanes) == []
     cases = [
-        (dict(pitch=0x00FF), "PITCH"), (dict(pitch=0x1001), "PITCH"),
+        (dict(pitch=step - 1), "PITCH"), (dict(pitch=0x1001), "PITCH"),
         (dict(gain=0x0201), "GAIN"), (dict(origin=0x00BF), "ORIGIN"), (dict(origin=0x7F40), "ORIGIN"),
-        (dict(sites=0), "SITES"), (dict(sites=129, repeat=1), "SITES"), (dict(rows=0), "ROWS"),
+        (dict(sites=0), "SITES"), (dict(sites=most + 1, repeat=1), "SITES"), (dict(rows=0), "ROWS"),
         (dict(rows=513), "ROWS"), (dict(row_first=1), "ROW_FIRST"), (dict(row_pitch=2), "ROW_PITCH"),
         (dict(repeat=0), "REPEAT"), (dict(repeat=17, sites=16), "REPEAT"),
         (dict(template_pos=1 << 12, template_neg=1 << 12), "TEMPLATE"),
     ]
     for changes, rule in cases:
-        assert rule in vm.commit_errors(base.copy(**changes)), (changes, rule)
-    good = [dict(pitch=0x0100), dict(pitch=0x1000), dict(gain=0x0200), dict(origin=0x00C0),
-            dict(origin=0x7F3F), dict(sites=128, repeat=16), dict(rows=512), dict(row_first=2),
-            dict(row_pitch=3)]
+        assert rule in vm.commit_errors(base.copy(**changes), lanes), (changes, rule)
+    good = [dict(pitch=step), dict(pitch=0x1000), dict(gain=0x0200), dict(origin=0x00C0),
+            dict(origin=0x7F3F), dict(sites=most, repeat=1), dict(sites=128, repeat=16), dict(rows=512),
+            dict(row_first=2), dict(row_pitch=3)]
     for changes in good:
-        assert vm.commit_errors(base.copy(**changes)) == [], changes
-    assert vm.commit_errors(base.copy(sites=192, repeat=1), lanes=3) == []
+        assert vm.commit_errors(base.copy(**changes), lanes) == [], changes
 
 
 @test
-def history_limit():
-    assert vm.commit_errors(vm.Config(sites=128, repeat=16)) == []
-    assert "REPEAT" in vm.commit_errors(vm.Config(sites=128, repeat=17))
-    assert vm.commit_errors(vm.Config(sites=48, repeat=16)) == []
-    assert "REPEAT" in vm.commit_errors(vm.Config(sites=144, repeat=15), lanes=3)
+def history_limit(lanes):
+    assert vm.commit_errors(vm.Config(sites=128, repeat=16), lanes) == []
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=128, repeat=17), lanes)
+    assert vm.commit_errors(vm.Config(sites=48, repeat=16), lanes) == []
+    most = {2: 128, 3: 192}[lanes]
+    repeat = {2: 16, 3: 10}[lanes]
+    assert vm.max_repeat(most) == repeat
+    assert vm.commit_errors(vm.Config(sites=most, repeat=repeat), lanes) == []
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=most, repeat=repeat + 1), lanes)
+    if lanes == 3:
+        assert "REPEAT" in vm.commit_errors(vm.Config(sites=144, repeat=15), lanes)
 
 
 @test
-def register_access_rules():
-    regs = vm.ApbRegisters()
+def register_access_rules(lanes):
+    regs = vm.ApbRegisters(lanes)
     assert regs.write(0x000, 1) == (True, None)
     assert regs.write(0x080, 1) == (True, None)
     assert regs.write(0x044, 1) == (True, None)
@@ -270,9 +306,9 @@ def register_access_rules():
 # Framing
 
 @test
-def one_beat_first_line_is_no_error():
+def one_beat_first_line_is_no_error(lanes):
     cfg = vm.Config(enable=1, report_all=1, gain=0, sites=4, rows=1, row_first=2, row_pitch=3)
-    core = vm.Core()
+    core = vm.Core(lanes)
     core.commit(cfg)
     core.beat(0, True, True, 0)
     index = 1
@@ -284,9 +320,9 @@ def one_beat_first_line_is_no_error():
 
 
 @test
-def framing_errors():
+def framing_errors(lanes):
     cfg = vm.Config(enable=1, report_all=1, gain=0, sites=4, rows=4, row_first=2, row_pitch=3)
-    core = vm.Core()
+    core = vm.Core(lanes)
     core.commit(cfg)
     index = 0
     for line in range(6):
@@ -316,7 +352,7 @@ def _beats(frames, records):
 
 
 @test
-def fifo_holding_register_and_dropped_frame():
+def fifo_holding_register_and_dropped_frame(lanes):
     expected = _beats(3, 30)
     fifo = vm.RecordFifo()
     for beat in expected:
@@ -331,7 +367,7 @@ def fifo_holding_register_and_dropped_frame():
 
 
 @test
-def lossy_match_keeps_framing():
+def lossy_match_keeps_framing(lanes):
     expected = _beats(2, 4)
     assert vm.lossy_match(expected, [expected[1], expected[4], expected[9]]) == (7, 0)
     assert vm.lossy_match(expected, [expected[9]]) == (8, 1)
@@ -346,48 +382,55 @@ def lossy_match_keeps_framing():
 # Stream rule
 
 @test
-def forty_beat_lines_give_row_time():
-    for sites in range(1, vm.max_sites() + 1):
+def forty_beat_lines_give_row_time(lanes):
+    for sites in range(1, vm.max_sites(lanes) + 1):
         between_rows = (3 - 1) * 40
         between_frames = 4 * 40
-        assert between_rows >= -(-sites // vm.LANES) + 4
-        assert between_frames >= 2 * -(-sites // vm.LANES) + 8
+        assert between_rows >= -(-sites // lanes) + 4
+        assert between_frames >= 2 * -(-sites // lanes) + 16
 
 
 # Known weakness of the specification
 
 @test
 @known_miss
-def tracker_recovers_from_own_overshoot():
-    lattice = 8
-    cfg = vm.Config(enable=1, report_all=1, origin=(lattice - 1) * vm.ONE, pitch=0x0100, gain=0x0008,
+def tracker_recovers_from_own_overshoot(lanes):
+    # Contact n of a lattice at the least pitch lies a pixel right of site n
+    pitch = vm.min_step(lanes) / vm.ONE
+    cfg = vm.Config(enable=1, report_all=1, origin=7 * vm.ONE, pitch=vm.min_step(lanes), gain=0x0008,
                     sites=100, rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
-    lines = [_line(lattice_line(512, lattice, 4)) for _ in range(5)]
-    sites, _groups = vm.place_row(cfg, lines, 2)
+    lines = [_line(lattice_line(512, 8, pitch)) for _ in range(5)]
+    sites, _groups = vm.place_row(cfg, lines, 2, lanes)
     assert all(site.placed for site in sites)
-    offset = (sites[-1].position - lattice * vm.ONE) % (4 * vm.ONE)
-    distance = min(offset, 4 * vm.ONE - offset) / vm.ONE
-    assert distance <= 1.0, f"last site {distance:.3f} px from the lattice"
+    last = sites[-1]
+    contact = 8 + int(last.col * pitch)
+    distance = abs(last.position / vm.ONE - contact)
+    assert distance <= pitch / 4, f"last site {distance:.3f} px from its contact"
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Self-test of the reference model")
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, action="append",
+                        help="lane count to test (default: all of %(choices)s)")
+    args = parser.parse_args()
     passed = failed = missed = 0
-    for function in TESTS:
-        name = function.__name__
-        try:
-            function()
-        except Exception as error:  # noqa: BLE001
-            detail = str(error) or type(error).__name__
-            if name in KNOWN_MISSES:
-                missed += 1
-                print(f"FAIL {name} (known miss): {detail}")
+    for lanes in args.lanes or LANE_COUNTS:
+        for function in TESTS:
+            name = f"{function.__name__} ({lanes} lanes)"
+            try:
+                function(lanes)
+            except Exception as error:  # noqa: BLE001
+                detail = str(error) or type(error).__name__
+                if function.__name__ in KNOWN_MISSES:
+                    missed += 1
+                    print(f"FAIL {name} (known miss): {detail}")
+                else:
+                    failed += 1
+                    print(f"FAIL {name}: {detail}")
+                    traceback.print_exc()
             else:
-                failed += 1
-                print(f"FAIL {name}: {detail}")
-                traceback.print_exc()
-        else:
-            passed += 1
-            print(f"PASS {name}" + (" (known miss now passes)" if name in KNOWN_MISSES else ""))
+                passed += 1
+                print(f"PASS {name}" + (" (known miss now passes)" if function.__name__ in KNOWN_MISSES else ""))
     print(f"{missed} known miss")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -3,7 +3,8 @@
 import copy
 from dataclasses import dataclass
 
-LANES = 2
+# Lane count of the design (LANES of lampasas_vcc); make_cases.py builds the cases for it
+LANES = 3
 ONE = 64  # one pixel in 10.6
 LINE_BEATS = 64
 HISTORY_WORDS = 256
@@ -16,6 +17,11 @@ def min_step(lanes=LANES):
 
 def max_sites(lanes=LANES):
     return 192 if lanes == 3 else 128
+
+
+def max_repeat(sites):
+    """Largest REPEAT whose 2R sister rows fit in the history."""
+    return min(16, HISTORY_WORDS // (2 * -(-sites // 16)))
 
 
 class UnspecifiedError(Exception):

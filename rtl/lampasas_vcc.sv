@@ -2,7 +2,7 @@
 module lampasas_vcc
   import vcc_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic clk,
   input  logic pclk,

@@ -1,8 +1,9 @@
 // Collects the ten reference values of each site that is classified. While row
 // r+1 arrives fresh from the lanes, the row buffers hold rows r-1 and r and the
 // history banks hold the sister rows r-R and r-2R. The arrival of (r+1, c+1)
-// classifies (r, c) in the next cycle, so we read the row buffers one group of
-// four columns ahead and the history one word of sixteen columns ahead.
+// classifies (r, c) in the next cycle, so we read the row buffers two groups of
+// four columns ahead into a ring of four groups, and the history one word of
+// sixteen columns ahead.
 module neighbor_gather #(parameter int LANES = 2) (
   input  logic clk,
   input  logic rst_n,
@@ -18,32 +19,31 @@ module neighbor_gather #(parameter int LANES = 2) (
 
   import vcc_pkg::*;
 
-  // Two lanes only
-  if (LANES != 2) begin : g_lanes_unsupported
-    logic only_two_lanes [LANES - LANES - 1];
+  // One to three lanes
+  if (LANES < 1 || LANES > 3) begin : g_lanes_unsupported
+    logic one_to_three_lanes [LANES - LANES - 1];
   end
 
   // Lanes and markers
-  slot_t even;
-  slot_t odd;
+  slot_t lead;
   logic marker;
   logic load_marker;
   logic frame_marker;
-  logic crossing;
-  logic ascending;
+  logic [LANES-1:0] arrives;
+  logic [LANES-1:0] ends;
   logic last_arrives;
 
-  assign even = fresh_slot[0];
-  assign odd = fresh_slot[1];
-  assign marker = !even.valid && (even.frame_start || even.load || even.frame_end);
-  assign load_marker = !even.valid && even.load;
-  assign frame_marker = !even.valid && even.frame_start;
+  assign lead = fresh_slot[0];
+  assign marker = !lead.valid && (lead.frame_start || lead.load || lead.frame_end);
+  assign load_marker = !lead.valid && lead.load;
+  assign frame_marker = !lead.valid && lead.frame_start;
 
-  // A fresh column 4g opens row buffer group g. The two lanes of one cycle hold
-  // columns (2i, 2i+1) when bit 1 of their columns agrees, else (2i, 2i-1).
-  assign crossing = even.valid && even.col[1:0] == 2'b00;
-  assign ascending = even.col[1] == odd.col[1];
-  assign last_arrives = (even.valid && even.last) || (odd.valid && odd.last);
+  for (genvar j = 0; j < LANES; j++) begin : g_arrives
+    assign arrives[j] = fresh_slot[j].valid;
+    assign ends[j] = fresh_slot[j].valid && fresh_slot[j].last;
+  end
+
+  assign last_arrives = |ends;
 
   // Configuration copy
   logic [7:0] write_from;
@@ -76,83 +76,131 @@ module neighbor_gather #(parameter int LANES = 2) (
     end
   end
 
-  // Row end. The first cycle after the last site classifies it and starts the
-  // prefetch for the next pass, and the third writes the row's last history word.
-  logic [3:1] closing;
-  logic end_lane;
+  // Row end. The first cycle after the last site classifies it, and both empty
+  // cycles read row buffer groups for the next pass.
+  logic [2:1] closing;
+  logic [1:0] end_lane;
+  logic [1:0] end_lane_next;
   logic [7:0] end_col;
+  logic [7:0] end_col_next;
   logic [9:0] end_row;
+  logic [9:0] end_row_next;
   logic end_clk;
+
+  always_comb begin
+    end_lane_next = '0;
+    end_col_next = '0;
+    end_row_next = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (ends[j]) begin
+        end_lane_next = 2'(j);
+        end_col_next = fresh_slot[j].col;
+        end_row_next = fresh_slot[j].row;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       closing <= '0;
     end else begin
-      closing <= {closing[2:1], last_arrives};
+      closing <= {closing[1], last_arrives};
     end
   end
 
   always_ff @(posedge clk) begin
     if (last_arrives) begin
-      end_lane <= odd.valid && odd.last;
+      end_lane <= end_lane_next;
     end
   end
 
   clock_gate u_gate_end (.clk(clk), .enable(last_arrives), .test_enable(scan_en), .gated_clk(end_clk));
 
   always_ff @(posedge end_clk) begin
-    end_col <= (odd.valid && odd.last) ? odd.col : even.col;
-    end_row <= (odd.valid && odd.last) ? odd.row : even.row;
+    end_col <= end_col_next;
+    end_row <= end_row_next;
   end
 
-  // The tracker leaves the cycle after a row's last site empty
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(closing[1] && (even.valid || odd.valid || marker)));
+  // The tracker leaves the two cycles after a row's last site empty
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) closing != 2'b00 |-> !(|arrives) && !marker);
 
-  // Last fresh value of each lane
-  logic [15:0] stored [2];
-  logic [1:0] stored_clk;
+  // Last fresh value of each lane, and at one lane the one before it
+  logic [15:0] stored [LANES];
+  logic [15:0] one_back [LANES];
+  logic [15:0] two_back [LANES];
 
-  for (genvar p = 0; p < 2; p++) begin : g_stored
+  for (genvar j = 0; j < LANES; j++) begin : g_stored
+    logic stored_clk;
     logic [15:0] held;
 
-    clock_gate u_gate_stored (.clk(clk), .enable(fresh_slot[p].valid), .test_enable(scan_en), .gated_clk(stored_clk[p]));
+    clock_gate u_gate_stored (.clk(clk), .enable(arrives[j]), .test_enable(scan_en), .gated_clk(stored_clk));
 
-    always_ff @(posedge stored_clk[p]) begin
-      held <= fresh_value[p];
+    always_ff @(posedge stored_clk) begin
+      held <= fresh_value[j];
     end
 
-    assign stored[p] = held;
+    assign stored[j] = held;
+  end
+
+  // Values of columns m-1 and m in the fresh row, for the fresh column m+1 of
+  // lane j. A lane of the same cycle holds one of them when its column matches.
+  for (genvar j = 0; j < LANES; j++) begin : g_back
+    localparam int BEFORE = (j + LANES - 1) % LANES;
+    localparam int SECOND = (j + 2 * LANES - 2) % LANES;
+
+    if (LANES == 1) begin : g_one
+      logic earlier_clk;
+      logic [15:0] earlier;
+
+      clock_gate u_gate_earlier (.clk(clk), .enable(arrives[0]), .test_enable(scan_en), .gated_clk(earlier_clk));
+
+      always_ff @(posedge earlier_clk) begin
+        earlier <= stored[0];
+      end
+
+      assign one_back[j] = stored[0];
+      assign two_back[j] = earlier;
+    end else begin : g_more
+      logic [1:0] low;
+
+      assign low = fresh_slot[j].col[1:0];
+      assign one_back[j] = (arrives[BEFORE] && fresh_slot[BEFORE].col[1:0] == low - 2'd1) ? fresh_value[BEFORE] : stored[BEFORE];
+
+      if (LANES == 2) begin : g_two
+        assign two_back[j] = stored[j];
+      end else begin : g_three
+        assign two_back[j] = (arrives[SECOND] && fresh_slot[SECOND].col[1:0] == low - 2'd2) ? fresh_value[SECOND] : stored[SECOND];
+      end
+    end
   end
 
   // Row buffers. Word w of bank p holds columns 4w+p and 4w+2+p, each with the
-  // older row in its low half and the newer row in its high half.
+  // older row in its low half and the newer row in its high half. The two words
+  // at one address form group w.
   logic rowbuf_read_enable;
   logic [5:0] rowbuf_read_address;
   logic [63:0] rowbuf_read_data [2];
   logic [1:0] rowbuf_write_enable;
   logic [5:0] rowbuf_write_address [2];
   logic [63:0] rowbuf_write_data [2];
-  logic [63:0] rowbuf_source [2];
-  logic [63:0] rowbuf_current [2];
-  logic [31:0] rowbuf_tail;
-  logic rowbuf_clk;
+  logic ahead;
+  logic [5:0] ahead_group;
 
-  // Read one group ahead, and group 0 once the row's writes are done. The
-  // prefetch gives way to a fresh site, whose writes could hit word 0.
-  assign rowbuf_read_enable = crossing || (closing[1] && !even.valid && !odd.valid);
-  assign rowbuf_read_address = crossing ? even.col[7:2] + 6'd1 : 6'd0;
+  // Column 4g+2 reads group g+2, which is then at the read port by the time
+  // column 4g+8 can arrive. Groups 0 and 1 are read in the two empty cycles.
+  always_comb begin
+    ahead = 1'b0;
+    ahead_group = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (arrives[j] && fresh_slot[j].col[1:0] == 2'b10) begin
+        ahead = 1'b1;
+        ahead_group = fresh_slot[j].col[7:2] + 6'd2;
+      end
+    end
+  end
 
-  // Write a word when its second column arrives, or its first if no second
-  // column exists. A word of the group opened in this cycle is still at the
-  // read port.
-  assign rowbuf_source[0] = crossing ? rowbuf_read_data[0] : rowbuf_current[0];
-  assign rowbuf_source[1] = (crossing && !odd.col[1]) ? rowbuf_read_data[1] : rowbuf_current[1];
-  assign rowbuf_write_enable[0] = even.valid && (even.col[1] || even.col >= write_from);
-  assign rowbuf_write_enable[1] = odd.valid && (odd.col[1] || odd.col >= write_from);
-  assign rowbuf_write_address[0] = even.col[7:2];
-  assign rowbuf_write_address[1] = odd.col[7:2];
-  assign rowbuf_write_data[0] = {fresh_value[0], rowbuf_source[0][63:48], even.col[1] ? stored[0] : fresh_value[0], rowbuf_source[0][31:16]};
-  assign rowbuf_write_data[1] = {fresh_value[1], rowbuf_source[1][63:48], odd.col[1] ? stored[1] : fresh_value[1], rowbuf_source[1][31:16]};
+  assign rowbuf_read_enable = ahead || closing[1] || closing[2];
+  assign rowbuf_read_address = ahead ? ahead_group : {5'd0, closing[2]};
 
   ram_1r1w_64x64 u_rowbuf_0 (
     .clk(clk),
@@ -174,82 +222,176 @@ module neighbor_gather #(parameter int LANES = 2) (
     .write_data(rowbuf_write_data[1])
   );
 
-  // Current group and the column before it
-  clock_gate u_gate_rowbuf (.clk(clk), .enable(crossing), .test_enable(scan_en), .gated_clk(rowbuf_clk));
+  // Ring of groups, slot g mod 4. A group is used straight from the read port
+  // in the cycle it arrives. The slot it lands in is decoded a cycle early, as
+  // its select drives 128 multiplexers.
+  logic arriving;
+  logic [1:0] arriving_slot;
+  logic [3:0] landing;
+  logic [63:0] view [4][2];
+  logic [31:0] view_column [16];
 
-  always_ff @(posedge rowbuf_clk) begin
-    rowbuf_current[0] <= rowbuf_read_data[0];
-    rowbuf_current[1] <= rowbuf_read_data[1];
-    rowbuf_tail <= rowbuf_current[1][63:32];
-  end
-
-  // Lane k classifies the columns of parity k. A fresh column m classifies m-1
-  // on the other lane, and the last site of a row goes out one cycle later on
-  // its own lane.
-  logic [1:0] live;
-  logic [1:0] deferred;
-  logic [1:0] site;
-  logic [7:0] column [2];
-  logic [9:0] row_below [2];
-  logic [31:0] left_column [2];
-  logic [31:0] here_column [2];
-  logic [31:0] right_column [2];
-  logic [15:0] left_fresh [2];
-  logic [15:0] here_fresh [2];
-  logic [15:0] right_fresh [2];
-  logic [15:0] own [2];
-
-  assign deferred[0] = closing[1] && !end_lane && end_row != 10'd0;
-  assign deferred[1] = closing[1] && end_lane && end_row != 10'd0;
-  assign live[0] = odd.valid && odd.row != 10'd0 && !deferred[0];
-  assign live[1] = even.valid && even.col != 8'd0 && even.row != 10'd0 && !deferred[1];
-  assign site = live | deferred;
-
-  assign column[0] = deferred[0] ? end_col : {odd.col[7:1], 1'b0};
-  assign column[1] = deferred[1] ? end_col : even.col - 8'd1;
-  assign row_below[0] = deferred[0] ? end_row : odd.row;
-  assign row_below[1] = deferred[1] ? end_row : even.row;
-
-  // Lane 0 reads columns c-1..c+1 at c = 4g, 4g+2 or, with a crossing, 4g+4
-  always_comb begin
-    if (column[0][1]) begin
-      left_column[0] = rowbuf_current[1][31:0];
-      here_column[0] = rowbuf_current[0][63:32];
-      right_column[0] = rowbuf_current[1][63:32];
-    end else if (crossing) begin
-      left_column[0] = rowbuf_current[1][63:32];
-      here_column[0] = rowbuf_read_data[0][31:0];
-      right_column[0] = rowbuf_read_data[1][31:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving <= 1'b0;
+      landing <= '0;
     end else begin
-      left_column[0] = rowbuf_tail;
-      here_column[0] = rowbuf_current[0][31:0];
-      right_column[0] = rowbuf_current[1][31:0];
+      arriving <= rowbuf_read_enable;
+      for (int s = 0; s < 4; s++) begin
+        landing[s] <= arriving && arriving_slot == 2'(s);
+      end
     end
   end
 
-  // Lane 1 reads them at c = 4g+1 or 4g+3
-  always_comb begin
-    if (column[1][1]) begin
-      left_column[1] = rowbuf_current[0][63:32];
-      here_column[1] = rowbuf_current[1][63:32];
-      right_column[1] = rowbuf_read_data[0][31:0];
-    end else begin
-      left_column[1] = rowbuf_current[0][31:0];
-      here_column[1] = rowbuf_current[1][31:0];
-      right_column[1] = rowbuf_current[0][63:32];
-    end
+  always_ff @(posedge clk) begin
+    arriving_slot <= rowbuf_read_address[1:0];
   end
 
-  // Neighbors in the fresh row
-  assign left_fresh[0] = stored[1];
-  assign here_fresh[0] = (even.valid && ascending) ? fresh_value[0] : stored[0];
-  assign right_fresh[0] = fresh_value[1];
-  assign left_fresh[1] = stored[0];
-  assign here_fresh[1] = (odd.valid && !ascending) ? fresh_value[1] : stored[1];
-  assign right_fresh[1] = fresh_value[0];
+  for (genvar s = 0; s < 4; s++) begin : g_ring
+    logic ring_clk;
+    logic [63:0] held [2];
 
-  assign own[0] = here_column[0][31:16];
-  assign own[1] = here_column[1][31:16];
+    clock_gate u_gate_ring (.clk(clk), .enable(landing[s]), .test_enable(scan_en), .gated_clk(ring_clk));
+
+    always_ff @(posedge ring_clk) begin
+      held[0] <= rowbuf_read_data[0];
+      held[1] <= rowbuf_read_data[1];
+    end
+
+    assign view[s][0] = landing[s] ? rowbuf_read_data[0] : held[0];
+    assign view[s][1] = landing[s] ? rowbuf_read_data[1] : held[1];
+  end
+
+  // Column x of the ring, by x mod 16
+  for (genvar x = 0; x < 16; x++) begin : g_view_column
+    assign view_column[x] = view[x / 4][x % 2][32 * ((x / 2) % 2) +: 32];
+  end
+
+  // Words for the fresh columns. A word is written when its second column
+  // arrives, or its first if no second column exists.
+  logic [63:0] fresh_word [LANES];
+
+  for (genvar j = 0; j < LANES; j++) begin : g_fresh_word
+    logic [3:0] col;
+    logic [63:0] stored_word;
+    logic [15:0] first_value;
+
+    assign col = fresh_slot[j].col[3:0];
+    assign stored_word = view[col[3:2]][col[0]];
+    assign first_value = col[1] ? two_back[j] : fresh_value[j];
+    assign fresh_word[j] = {fresh_value[j], stored_word[63:48], first_value, stored_word[31:16]};
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_rowbuf_write
+    logic [LANES-1:0] second;
+    logic [LANES-1:0] single;
+    logic [LANES-1:0] chosen;
+    logic late;
+    logic [5:0] late_address;
+    logic [31:0] late_data;
+    logic [5:0] chosen_address;
+    logic [63:0] chosen_data;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+      assign second[j] = arrives[j] && fresh_slot[j].col[0] == 1'(b) && fresh_slot[j].col[1];
+      assign single[j] = arrives[j] && fresh_slot[j].col[0] == 1'(b) && !fresh_slot[j].col[1] && fresh_slot[j].col >= write_from;
+    end
+
+    assign chosen = (|second) ? second : single;
+
+    always_comb begin
+      chosen_address = '0;
+      chosen_data = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (chosen[j]) begin
+          chosen_address = fresh_slot[j].col[7:2];
+          chosen_data = fresh_word[j];
+        end
+      end
+    end
+
+    // At three lanes a bank can finish two words in the last cycles of a row.
+    // The single one is written in the next cycle, which holds no column of
+    // this bank.
+    if (LANES == 3) begin : g_late
+      logic late_next;
+      logic late_clk;
+      logic [5:0] single_address;
+      logic [31:0] single_data;
+
+      assign late_next = (|second) && (|single);
+
+      always_comb begin
+        single_address = '0;
+        single_data = '0;
+        for (int j = 0; j < LANES; j++) begin
+          if (single[j]) begin
+            single_address = fresh_slot[j].col[7:2];
+            single_data = fresh_word[j][31:0];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          late <= 1'b0;
+        end else begin
+          late <= late_next;
+        end
+      end
+
+      clock_gate u_gate_late (.clk(clk), .enable(late_next), .test_enable(scan_en), .gated_clk(late_clk));
+
+      always_ff @(posedge late_clk) begin
+        late_address <= single_address;
+        late_data <= single_data;
+      end
+
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) late |-> !(|chosen));
+    end else begin : g_no_late
+      assign late = 1'b0;
+      assign late_address = '0;
+      assign late_data = '0;
+    end
+
+    assign rowbuf_write_enable[b] = (|chosen) || late;
+    assign rowbuf_write_address[b] = late ? late_address : chosen_address;
+    assign rowbuf_write_data[b] = late ? {late_data, late_data} : chosen_data;
+  end
+
+  // Lane k classifies column c = m-1 on the fresh column m of the next lane, and
+  // the last site of a row one cycle after it arrives, on its own lane.
+  logic [LANES-1:0] live;
+  logic [LANES-1:0] deferred;
+  logic [LANES-1:0] site;
+  logic [7:0] column [LANES];
+  logic [9:0] row_below [LANES];
+  logic [31:0] left_column [LANES];
+  logic [31:0] here_column [LANES];
+  logic [31:0] right_column [LANES];
+  logic [15:0] own [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_column
+    localparam int TRIGGER = (l + 1) % LANES;
+
+    logic [3:0] here_index;
+    logic [3:0] left_index;
+    logic [3:0] right_index;
+
+    assign deferred[l] = closing[1] && end_lane == 2'(l) && end_row != 10'd0;
+    assign live[l] = fresh_slot[TRIGGER].valid && fresh_slot[TRIGGER].col != 8'd0 && fresh_slot[TRIGGER].row != 10'd0;
+    assign site[l] = live[l] || deferred[l];
+    assign column[l] = closing[1] ? end_col : fresh_slot[TRIGGER].col - 8'd1;
+    assign row_below[l] = closing[1] ? end_row : fresh_slot[TRIGGER].row;
+
+    assign here_index = column[l][3:0];
+    assign left_index = here_index - 4'd1;
+    assign right_index = here_index + 4'd1;
+    assign left_column[l] = view_column[left_index];
+    assign here_column[l] = view_column[here_index];
+    assign right_column[l] = view_column[right_index];
+    assign own[l] = here_column[l][31:16];
+  end
 
   // History ring of 2R rows. Rows r and r-2R share a slot, and row r-R lies half
   // a ring away.
@@ -267,110 +409,179 @@ module neighbor_gather #(parameter int LANES = 2) (
   assign ring_words = {half_ring, 1'b0};
   assign own_sum = {2'b00, own_base} + 10'(row_words);
   assign sister_sum = {2'b00, sister_base} + 10'(row_words);
-  assign own_base_next = (own_sum == ring_words) ? 8'd0 : own_sum[7:0];
-  assign sister_base_next = (sister_sum == ring_words) ? 8'd0 : sister_sum[7:0];
-  assign base_enable = closing[3] || frame_marker || !rst_n;
+  assign base_enable = last_arrives || frame_marker || !rst_n;
+
+  // Pass 0 of a frame classifies nothing, and its end places row 0 at slot 0
+  always_comb begin
+    if (first_pass) begin
+      own_base_next = '0;
+      sister_base_next = half_ring[7:0];
+    end else begin
+      own_base_next = (own_sum == ring_words) ? 8'd0 : own_sum[7:0];
+      sister_base_next = (sister_sum == ring_words) ? 8'd0 : sister_sum[7:0];
+    end
+  end
 
   clock_gate u_gate_base (.clk(clk), .enable(base_enable), .test_enable(scan_en), .gated_clk(base_clk));
 
-  // Pass 0 of a frame classifies nothing, and its end places row 0 at slot 0
   always_ff @(posedge base_clk) begin
     if (!rst_n || frame_marker) begin
       first_pass <= 1'b1;
       own_base <= '0;
       sister_base <= '0;
-    end else if (first_pass) begin
-      first_pass <= 1'b0;
-      own_base <= '0;
-      sister_base <= half_ring[7:0];
     end else begin
+      first_pass <= 1'b0;
       own_base <= own_base_next;
       sister_base <= sister_base_next;
     end
   end
 
   // History banks. Word w of bank k holds columns 16w+k+2i of a row in slot i.
-  // We read the sister words one word ahead, row r-R into sister_next and then
-  // row r-2R, which stays at the read port until its word begins. Row r
-  // overwrites that word, so it collects row r's own values in its place.
+  // Each word is read twice ahead of use, row r-R into sister_next and then row
+  // r-2R, which stays at the read port until its word begins. Row r overwrites
+  // that word, so the word's own values are collected in its place.
+  logic [1:0] boundary;
+  logic [127:0] sister_next [2];
+  logic [127:0] sister_current [2];
+  logic [127:0] far_current [2];
   logic [1:0] hist_enable;
   logic [1:0] hist_write;
   logic [7:0] hist_address [2];
+  logic [127:0] hist_write_data [2];
   logic [127:0] hist_read_data [2];
-  logic [127:0] own_word [2];
-  logic [15:0] sister_near [2];
-  logic [15:0] sister_far [2];
 
   for (genvar k = 0; k < 2; k++) begin : g_bank
-    logic [7:0] live_column;
-    logic [2:0] slot_index;
-    logic [2:0] word_index;
-    logic boundary;
-    logic [2:0] bank_word;
+    logic [LANES-1:0] hit [8];
+    logic [15:0] own_slot [8];
+    logic [3:0] start_word;
+    logic handoff;
+    logic [3:0] bank_word;
     logic [127:16] sister_word;
-    logic [127:0] sister_next;
-    logic fetch_sister;
-    logic fetch_own;
-    logic fetch_next_row;
-    logic [2:0] fetch_word;
-    logic [2:1] capture;
-    logic write_now;
-    logic read_sister;
-    logic read_own;
-    logic [7:0] write_address;
-    logic [7:0] sister_address;
-    logic [7:0] own_address;
+    logic [127:0] collected;
+    logic [127:0] finished;
+    logic [127:0] sister_ahead;
     logic sister_clk;
     logic sister_next_clk;
-    logic [15:0] near_value;
-    logic [15:0] far_value;
 
-    assign live_column = (k == 0) ? {odd.col[7:1], 1'b0} : even.col - 8'd1;
-    assign slot_index = live_column[3:1];
-    assign word_index = live_column[6:4];
-    assign boundary = live[k] && slot_index == 3'd0;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bank_word <= '0;
-      end else if (boundary) begin
-        bank_word <= word_index;
+    // Slots classified in this cycle, at most two of one bank
+    for (genvar i = 0; i < 8; i++) begin : g_hit
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign hit[i][l] = live[l] && column[l][0] == 1'(k) && column[l][3:1] == 3'(i);
       end
     end
 
-    // A finished word is written at once, and reads wait for a free cycle. A
-    // stream within the pixel rules always leaves one in time.
-    assign write_now = (boundary && word_index != 3'd0) || (closing[3] && !first_pass);
-    assign read_sister = !write_now && fetch_sister;
-    assign read_own = !write_now && !fetch_sister && fetch_own;
-    assign write_address = own_base + 8'(bank_word);
-    assign sister_address = (fetch_next_row ? sister_base_next : sister_base) + 8'(fetch_word);
-    assign own_address = (fetch_next_row ? own_base_next : own_base) + 8'(fetch_word);
-    assign hist_enable[k] = write_now || read_sister || read_own;
-    assign hist_write[k] = write_now;
-    assign hist_address[k] = write_now ? write_address : (read_sister ? sister_address : own_address);
+    always_comb begin
+      start_word = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (hit[0][l]) begin
+          start_word = column[l][7:4];
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        own_slot[i] = '0;
+        for (int l = 0; l < LANES; l++) begin
+          if (hit[i][l]) begin
+            own_slot[i] = own[l];
+          end
+        end
+      end
+    end
+
+    // A word begins with its slot 0. Slot 7 of the word before can end in the
+    // same cycle, and slot 1 of the new word can begin in it.
+    assign boundary[k] = |hit[0];
+    assign handoff = boundary[k] && start_word != 4'd0;
+
+    clock_gate u_gate_sister_word (.clk(clk), .enable(boundary[k]), .test_enable(scan_en), .gated_clk(sister_clk));
+
+    always_ff @(posedge sister_clk) begin
+      sister_word <= sister_next[k][127:16];
+    end
+
+    assign sister_current[k] = {sister_word, sister_next[k][15:0]};
+
+    // Far values of the word in use, replaced by its own values as they are used
+    for (genvar i = 0; i < 8; i++) begin : g_slot
+      logic slot_enable;
+      logic slot_clk;
+      logic take_own;
+      logic [15:0] value;
+
+      assign take_own = (|hit[i]) && !(i == 7 && boundary[k]);
+      assign slot_enable = boundary[k] || (|hit[i]);
+
+      clock_gate u_gate_slot (.clk(clk), .enable(slot_enable), .test_enable(scan_en), .gated_clk(slot_clk));
+
+      always_ff @(posedge slot_clk) begin
+        value <= take_own ? own_slot[i] : hist_read_data[k][16*i +: 16];
+      end
+
+      assign collected[16*i +: 16] = value;
+    end
+
+    assign far_current[k] = {collected[127:16], hist_read_data[k][15:0]};
+    assign finished = {(|hit[7]) ? own_slot[7] : collected[127:112], collected[111:0]};
+
+    // Port schedule: the pass end reads the next pass's first sister word at
+    // once and its far word next, ahead of any write, since the next row can
+    // begin three cycles after the last site. Writes wait in buffers.
+    logic fetch_sister;
+    logic fetch_far;
+    logic [3:0] fetch_word;
+    logic [2:1] capture;
+    logic read_sister;
+    logic read_far;
+    logic write_held;
+    logic write_last;
+    logic held_waiting;
+    logic last_waiting;
+    logic [127:0] held_word;
+    logic [7:0] held_address;
+    logic [7:0] last_address;
+    logic held_clk;
+    logic last_clk;
+    logic last_enable;
+
+    assign read_sister = last_arrives || fetch_sister;
+    assign read_far = !read_sister && fetch_far;
+    assign write_held = !read_sister && !read_far && held_waiting;
+    assign write_last = !read_sister && !read_far && !held_waiting && last_waiting;
+
+    assign hist_enable[k] = read_sister || read_far || write_held || write_last;
+    assign hist_write[k] = write_held || write_last;
+    assign hist_write_data[k] = write_held ? held_word : collected;
+
+    always_comb begin
+      if (last_arrives) begin
+        hist_address[k] = sister_base_next;
+      end else if (fetch_sister) begin
+        hist_address[k] = sister_base + 8'(fetch_word);
+      end else if (fetch_far) begin
+        hist_address[k] = own_base + 8'(fetch_word);
+      end else if (held_waiting) begin
+        hist_address[k] = held_address;
+      end else begin
+        hist_address[k] = last_address;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fetch_sister <= 1'b0;
-        fetch_own <= 1'b0;
-        fetch_next_row <= 1'b0;
+        fetch_far <= 1'b0;
         fetch_word <= '0;
       end else if (last_arrives) begin
-        fetch_sister <= 1'b1;
-        fetch_own <= 1'b0;
-        fetch_next_row <= 1'b1;
+        fetch_sister <= 1'b0;
+        fetch_far <= 1'b1;
         fetch_word <= '0;
-      end else if (boundary && 5'(word_index) + 5'd1 < row_words) begin
+      end else if (boundary[k] && 5'(start_word) + 5'd1 < row_words) begin
         fetch_sister <= 1'b1;
-        fetch_own <= 1'b0;
-        fetch_next_row <= 1'b0;
-        fetch_word <= word_index + 3'd1;
+        fetch_far <= 1'b1;
+        fetch_word <= start_word + 4'd1;
       end else if (read_sister) begin
         fetch_sister <= 1'b0;
-        fetch_own <= 1'b1;
-      end else if (read_own) begin
-        fetch_own <= 1'b0;
+      end else if (read_far) begin
+        fetch_far <= 1'b0;
       end
     end
 
@@ -386,51 +597,56 @@ module neighbor_gather #(parameter int LANES = 2) (
     clock_gate u_gate_sister_next (.clk(clk), .enable(capture[2]), .test_enable(scan_en), .gated_clk(sister_next_clk));
 
     always_ff @(posedge sister_next_clk) begin
-      sister_next <= hist_read_data[k];
+      sister_ahead <= hist_read_data[k];
     end
 
-    // Slot 0 of a word is read straight from sister_next and the read port
-    clock_gate u_gate_sister (.clk(clk), .enable(boundary), .test_enable(scan_en), .gated_clk(sister_clk));
+    assign sister_next[k] = sister_ahead;
 
-    always_ff @(posedge sister_clk) begin
-      sister_word <= sister_next[127:16];
-    end
-
-    // Own values replace the row r-2R values as they are used
-    for (genvar i = 0; i < 8; i++) begin : g_slot
-      logic slot_enable;
-      logic slot_clk;
-      logic [15:0] collected;
-
-      assign slot_enable = live[k] && (slot_index == 3'(i) || slot_index == 3'd0);
-
-      clock_gate u_gate_slot (.clk(clk), .enable(slot_enable), .test_enable(scan_en), .gated_clk(slot_clk));
-
-      always_ff @(posedge slot_clk) begin
-        if (i != 0 && slot_index == 3'd0) begin
-          collected <= hist_read_data[k][16*i +: 16];
-        end else begin
-          collected <= own[k];
-        end
+    // Current word, and the finished word waiting for the port
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_marker || last_arrives) begin
+        bank_word <= '0;
+      end else if (boundary[k]) begin
+        bank_word <= start_word;
       end
-
-      assign own_word[k][16*i +: 16] = collected;
     end
 
-    // Sister values of the classified column
-    always_comb begin
-      near_value = sister_next[15:0];
-      far_value = hist_read_data[k][15:0];
-      for (int i = 1; i < 8; i++) begin
-        if (column[k][3:1] == 3'(i)) begin
-          near_value = sister_word[16*i +: 16];
-          far_value = own_word[k][16*i +: 16];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_waiting <= 1'b0;
+        last_waiting <= 1'b0;
+      end else begin
+        if (handoff) begin
+          held_waiting <= 1'b1;
+        end else if (write_held) begin
+          held_waiting <= 1'b0;
+        end
+        if (last_arrives && !first_pass) begin
+          last_waiting <= 1'b1;
+        end else if (write_last) begin
+          last_waiting <= 1'b0;
         end
       end
     end
 
-    assign sister_near[k] = near_value;
-    assign sister_far[k] = far_value;
+    clock_gate u_gate_held (.clk(clk), .enable(handoff), .test_enable(scan_en), .gated_clk(held_clk));
+
+    always_ff @(posedge held_clk) begin
+      held_word <= finished;
+      held_address <= own_base + 8'(bank_word);
+    end
+
+    // The last word of a row stays in the slots until the next row's first word
+    assign last_enable = last_arrives && !first_pass;
+
+    clock_gate u_gate_last (.clk(clk), .enable(last_enable), .test_enable(scan_en), .gated_clk(last_clk));
+
+    always_ff @(posedge last_clk) begin
+      last_address <= own_base + 8'(boundary[k] ? start_word : bank_word);
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handoff |-> !held_waiting || write_held);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) boundary[k] |-> !last_waiting || write_last);
   end
 
   ram_1p_256x128 u_hist_0 (
@@ -438,7 +654,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     .enable(hist_enable[0]),
     .write_enable(hist_write[0]),
     .address(hist_address[0]),
-    .write_data(own_word[0]),
+    .write_data(hist_write_data[0]),
     .read_data(hist_read_data[0])
   );
 
@@ -447,54 +663,74 @@ module neighbor_gather #(parameter int LANES = 2) (
     .enable(hist_enable[1]),
     .write_enable(hist_write[1]),
     .address(hist_address[1]),
-    .write_data(own_word[1]),
+    .write_data(hist_write_data[1]),
     .read_data(hist_read_data[1])
   );
 
   // Output registers, next to each lane's rank unit
-  for (genvar k = 0; k < 2; k++) begin : g_out
+  for (genvar l = 0; l < LANES; l++) begin : g_out
+    localparam int TRIGGER = (l + 1) % LANES;
+
+    logic bank;
+    logic [2:0] slot;
+    logic [15:0] near_history;
+    logic [15:0] far_history;
     logic [15:0] near;
     logic [159:0] refs;
     logic [10:0] missing;
     logic outside;
     slot_t next_slot;
 
-    assign near = repeat_one ? here_column[k][15:0] : sister_near[k];
-    assign refs = {sister_far[k], near, right_fresh[k], here_fresh[k], left_fresh[k], right_column[k][31:16], left_column[k][31:16], right_column[k][15:0], here_column[k][15:0], left_column[k][15:0]};
+    assign bank = column[l][0];
+    assign slot = column[l][3:1];
+
+    // Slot 1 of a word that begins in this cycle is not in the slots yet
+    always_comb begin
+      if (slot == 3'd1 && boundary[bank]) begin
+        near_history = sister_next[bank][31:16];
+        far_history = hist_read_data[bank][31:16];
+      end else begin
+        near_history = sister_current[bank][16*slot +: 16];
+        far_history = far_current[bank][16*slot +: 16];
+      end
+    end
+
+    assign near = repeat_one ? here_column[l][15:0] : near_history;
+    assign refs = {far_history, near, fresh_value[TRIGGER], one_back[TRIGGER], two_back[TRIGGER], right_column[l][31:16], left_column[l][31:16], right_column[l][15:0], here_column[l][15:0], left_column[l][15:0]};
 
     for (genvar j = 0; j < 10; j++) begin : g_missing
       assign missing[j] = refs[16*j +: 16] == VALUE_INVALID;
     end
 
-    assign missing[10] = own[k] == VALUE_INVALID;
+    assign missing[10] = own[l] == VALUE_INVALID;
 
     // First and last column, and rows below 2R, lack a reference
-    assign outside = column[k] == 8'd0 || deferred[k] || row_below[k] <= 10'(sister_span);
+    assign outside = column[l] == 8'd0 || deferred[l] || row_below[l] <= 10'(sister_span);
 
     always_comb begin
       next_slot = '0;
       if (marker) begin
-        next_slot = even;
-      end else if (site[k]) begin
+        next_slot = lead;
+      end else if (site[l]) begin
         next_slot.valid = 1'b1;
         next_slot.fill = missing[10];
-        next_slot.row = row_below[k] - 10'd1;
-        next_slot.col = column[k];
-        next_slot.last = deferred[k];
+        next_slot.row = row_below[l] - 10'd1;
+        next_slot.col = column[l];
+        next_slot.last = deferred[l];
       end
     end
 
     always_ff @(posedge clk) begin
-      cls_slot[k] <= next_slot;
-      cls_value[k] <= own[k];
-      cls_refs[k] <= refs;
-      cls_invalid[k] <= !site[k] || outside || (|missing);
+      cls_slot[l] <= next_slot;
+      cls_value[l] <= own[l];
+      cls_refs[l] <= refs;
+      cls_invalid[l] <= !site[l] || outside || (|missing);
       if (!rst_n) begin
-        cls_slot[k].valid <= 1'b0;
-        cls_slot[k].frame_start <= 1'b0;
-        cls_slot[k].load <= 1'b0;
-        cls_slot[k].frame_end <= 1'b0;
-        cls_invalid[k] <= 1'b1;
+        cls_slot[l].valid <= 1'b0;
+        cls_slot[l].frame_start <= 1'b0;
+        cls_slot[l].load <= 1'b0;
+        cls_slot[l].frame_end <= 1'b0;
+        cls_invalid[l] <= 1'b1;
       end
     end
   end
