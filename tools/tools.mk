@@ -12,6 +12,22 @@ ifndef RTL_INCLUDES
 RTL_INCLUDES := $(call design_list,inc)
 endif
 
+# Content stamps
+#
+# A stage is redone when its inputs' content changes, not their dates. Each
+# stage depends on a stamp that holds the hashes of its source inputs and is
+# rewritten only when they change, so a fresh checkout reuses the results kept
+# in build/.
+STAMP_DIR := build/stamps
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE $(2)
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 #
 # SYNTH_NETLIST is the netlist for layout and sign-off. Beside it the run leaves
@@ -25,7 +41,9 @@ SYNTH_UNITS := $(SYNTH_DIR)/lampasas_vcc_units.txt
 
 # An SDC line that gatesyn can't run only warns in the log, but the run record
 # turns it into a non-zero exit, so the netlist is removed and make stops.
-$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*)
+$(eval $(call content_stamp,synth,tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*)))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) \
