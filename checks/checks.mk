@@ -10,7 +10,7 @@ CHECK_TIMEOUT_S ?= 1800
 CHECK_DB ?= $(firstword $(wildcard build/final/lampasas_vcc.def build/route/lampasas_vcc.odb build/cts/lampasas_vcc.odb) \
     $(PLACE_DIR)/lampasas_vcc.odb)
 SCAN_NETLIST ?= $(firstword $(wildcard build/final/lampasas_vcc.v) $(PLACE_DIR)/lampasas_vcc.v)
-SCAN_CHAINS ?= $(PLACE_DIR)/lampasas_vcc.scan_chains
+SCAN_CHAINS ?= $(firstword $(wildcard build/cts/lampasas_vcc.scan_chains) $(PLACE_DIR)/lampasas_vcc.scan_chains)
 
 # A check writes its log, shows its result lines, and fails with a FAIL line of
 # its own, or one added here when it stopped without one.

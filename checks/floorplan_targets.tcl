@@ -39,14 +39,7 @@ proc master_area {block master} {
     expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return ""
-}
+source flow/netlist_edits.tcl
 
 proc clock_port {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

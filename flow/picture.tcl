@@ -1,8 +1,9 @@
-# Picture of a placed layout, from its DEF
+# Picture of a placed or routed layout, from its DEF
 
 source flow/settings.tcl
 set def_file [setting PICTURE_DEF $build_dir/place/$design.def]
 set image_file [file normalize [setting PICTURE_FILE $build_dir/place/$design.png]]
+set show_routing [setting PICTURE_ROUTING 0]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -12,7 +13,7 @@ read_def $def_file
 
 # Display controls only work once the viewer runs, so the drawing is
 # handed to gui::show as a procedure.
-proc draw_picture {image_file} {
+proc draw_picture {image_file show_routing} {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -22,8 +23,8 @@ proc draw_picture {image_file} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible $show_routing
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -resolution 0.25 $image_file
 }
-gui::show [list draw_picture $image_file] false
+gui::show [list draw_picture $image_file $show_routing] false

@@ -27,6 +27,39 @@ global_connect
 read_sdc $sdc_file
 step_done scan_swap
 
+# Every endpoint constrained, every register clocked, no loop
+with_output_to_variable setup_problems {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $setup_problems] ne ""} {
+    puts $setup_problems
+    error "the constraints leave timing unchecked"
+}
+
+# Macros inside the core, fixed, on the placement grid and apart
+set core [[ord::get_db_block] getCoreArea]
+set macros [lsearch -all -inline -exact -not [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$macro getName] lies outside the core"
+    }
+    if {[$macro getPlacementStatus] ne "FIRM" && [$macro getPlacementStatus] ne "LOCKED"} {
+        error "macro [$macro getName] is not fixed"
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$macro getName] and [$other getName] overlap"
+        }
+    }
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 step_done global_placement

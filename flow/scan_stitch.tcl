@@ -4,14 +4,7 @@ set block [ord::get_db_block]
 set tie_net [$block findNet scan_tie_low]
 $tie_net setDoNotTouch 0
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return ""
-}
+source flow/netlist_edits.tcl
 
 proc is_scan_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
@@ -185,27 +178,6 @@ proc port_net {block name} {
         $bterm connect $net
     }
     return $net
-}
-
-# Cells left with nothing to drive go, back along their inputs
-proc remove_dead {net} {
-    if {[$net getBTerms] ne "" || [llength [$net getITerms]] > 1} return
-    set driver [driver_of $net]
-    set inputs {}
-    if {$driver ne ""} {
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} return
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        remove_dead $input
-    }
 }
 
 set chain_file [open $stage_dir/$design.scan_chains w]

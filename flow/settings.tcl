@@ -74,11 +74,13 @@ set rail_width 0.018
 set strap_width 0.4
 set strap_pitch 6.48
 set strap_offset 1.2
-# The M8 straps run along the rails. Each is kept narrow and laid midway between
-# two rails, because a strap over a rail cuts that rail off from the M9 stacks.
+# The M8 straps run along the rails, each narrow and centred on a rail of its
+# own net (flow/pdn.tcl draws them): the first VDD strap on the VDD rail 13
+# rows above the core's lower edge, each VSS strap on the VSS rail half a pitch
+# (21 rows) on.
 set mesh_width 0.08
 set mesh_pitch 11.34
-set mesh_offset 3.065
+set mesh_offset 3.51
 set supply_pin_layer M9
 
 # Scan: seven chains of clk flops and one of pclk flops, ordered in bands.
@@ -114,11 +116,17 @@ set sram_clock_feed_levels 2
 
 # Hold repair at both corners, from the clock tree on
 set hold_margin 5
+# Delay cells for hold repair alone. Without them the three-lane block took
+# 7,496 buffers at 4,165 ends after the tree, most at the SRAM inputs, whose
+# 50 ps hold needs several buffers each.
+set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 set reset_ports {rst_n presetn}
 
-# Global route: capacity kept back on each layer range. With 0.25 on M4 to
-# M7 as well, M6 overflowed where nets cross the line buffers' backs.
-set route_adjustments {M2-M3 0.25 M4-M7 0.1}
+# Global route: capacity kept back on each layer range. Nets to the outer
+# line buffers cross the inner ones on M6, the only horizontal layer over
+# them, and M6 overflowed there with 0.25 on M4 to M7 (and with 0.1 at three
+# lanes).
+set route_adjustments {M2-M3 0.25 M4-M7 0.05}
 set route_congestion_iterations 50
 # Setup slack below which the detailed route is not started
 set route_slack_floor -20
