@@ -159,3 +159,50 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        must leave, which lines of 40 beats or more always give, and that only
        the values of affected sites are then unspecified.
      - Not tested (the stream rule keeps every run within it)
+   * - D3
+     - One-row frames of one-beat lines with six sites or fewer met the
+       stated frame gap of ``2 * ceil(S / LANES) + 8`` cycles, yet a frame's
+       rows were lost, because the tracker keeps frame-end markers 16 cycles
+       apart for the packer.
+     - low
+     - The interface now states ``2 * ceil(S / LANES) + 16`` cycles, which
+       the tracker's spacing meets.
+     - ``short_rows``: runs of one-row frames at the stated gap
+   * - D4
+     - At three lanes the correction of site ``n`` reached the tracker at
+       the cycle of its scores plus one, one cycle after site ``n + 24``'s
+       step sums were formed.
+     - high
+     - The tracker takes the peak decision ahead of ``peak_select``'s
+       register.
+     - ``clamp_origin`` and ``random`` at three lanes; the tracker's unit
+       bench with the bypass disabled fails
+   * - D5
+     - A run of more than eight back-to-back frames shorter than the frame gap
+       fills the tracker's queue of frames still to be closed.
+     - low
+     - Not fixed; such a stream breaks the stated frame gap. The interface
+       now says that up to eight frames wait to be closed and a frame beyond
+       that is lost whole.
+     - ``commits``: a commit queued behind four one-beat frames
+   * - D6
+     - From random power-up states the core left reset about 11 ns after
+       time zero, before the APB side's synchronized reset had seen a
+       ``pclk`` edge. It took the APB side's arbitrary commit request and
+       committed set, ran enabled on them, and the first commit by software
+       then waited for a frame start that the bench never sent.
+     - medium
+     - The interface now requires ``rst_n`` to stay low until ``presetn``
+       has been low for four ``pclk`` cycles, and the bench's power-up
+       sequence follows it. The design is unchanged: with synchronous resets
+       no register can tell a power-up request from a real one that a core
+       reset alone must still take.
+     - Every bench run from 12 random starts, on RTL in Verilator, run by
+       hand, and sign-off's gate-level simulation from three random starts
+       and all ones; with the old sequence, ``backpressure`` failed from 3 of
+       30 random starts. Open: ``neighbor_gather``'s assertions judge from
+       the first clock edge, so from an arbitrary power-up state one can fire
+       before the core's reset has acted (seen from all ones and from 4 of 30
+       random starts at RTL). Sign-off's RTL runs start from zeros and do not
+       show it; a guard would need simulation-only code beside the
+       assertions, which the sign-off's design check refuses.

@@ -130,7 +130,9 @@ the last row's placement line to line ``ROW_FIRST + 2`` of the next frame at
 least ``2 * ceil(S / LANES) + 16`` cycles. At two or three lanes, lines of 40
 beats or more always give this under the commit rules. Where a stream breaks this rule, the values and
 classes of the affected sites are not specified, but every row still yields
-its sites in order and the frame still ends with its frame-end beat.
+its sites in order and the frame still ends with its frame-end beat. Frames
+that come closer than the frame gap wait to be closed, up to eight of them;
+a frame beyond that is lost whole, with no records and no frame-end beat.
 
 Frames and site rows
 --------------------
@@ -502,6 +504,14 @@ Resets
 
 Each reset pin is synchronized to its own clock and asserts its domain's
 synchronous reset within three cycles. The two domains reset independently.
+
+At power-up, registers without a reset hold arbitrary values, and a domain's
+reset acts only on edges of its own clock. ``rst_n`` must therefore stay low
+until ``presetn`` has been low for four ``pclk`` cycles, so that the core leaves
+reset only once the APB side has cleared its commit request. Released sooner,
+the core can take a request, and a committed set, that are only the APB side's
+power-up state, and then run enabled on them; a commit by software then waits
+for a frame start. After power-up the two resets are independent.
 
 ``rst_n`` resets the core alone. The pipeline, the FIFO, the output register
 and the counters clear, ``m_axis_rec_tvalid`` falls, the frame number restarts

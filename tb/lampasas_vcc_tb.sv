@@ -195,8 +195,11 @@ module lampasas_vcc_tb;
       end
     join_none
 
-    // Both resets from time zero; pins released apart, on their own clocks
-    repeat (12) @(negedge clk);
+    // Both resets from time zero. At power-up the core leaves reset only once
+    // the APB side is in reset (Lampasas-VCC interface, Resets); the pins are
+    // then released apart, on their own clocks.
+    repeat (4) @(negedge pclk);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
