@@ -34,3 +34,45 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [power]
 workload = "test=workload"
+
+# Ports that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers sit at word addresses, so paddr[1:0] is ignored, and no field lies above bit 24 (Lampasas-VCC interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[25]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "no field lies above bit 24 and unused bits read as zero; of ID's constant 0x4C56 in bits 31:16, these four bits are 0 (Lampasas-VCC interface, Registers)"
+
+# Clock-domain crossings between clk and pclk (Lampasas-VCC specification,
+# Configuration, clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.commit_request", "u_apb.status_ack", "u_config.commit_ack", "u_config.status_request"]
+reason = "request and acknowledge levels of the commit and status handshakes, each held until the other side answers, into sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.reset_meta_n"]
+reason = "rst_n is asserted asynchronously and released through reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.reset_meta_n"]
+reason = "presetn is asserted asynchronously and released through reset_sync on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.committed"]
+to = ["u_config.cfg"]
+reason = "the committed set is held still from the commit until the acknowledge returns, and the core loads it only after its synchronized commit request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_snapshot"]
+to = ["u_apb.status"]
+reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
