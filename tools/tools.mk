@@ -89,3 +89,10 @@ equiv-layout: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 	    --hold scan_en=0 --remove-port scan_out
 	$(call EQCHECK,$(EQUIV_DIR)/layout)
 	@tail -1 $(EQUIV_DIR)/layout/run.log
+
+# Tools that the commands above run
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
