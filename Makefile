@@ -56,6 +56,7 @@ signoff: gds route-picture congestion-picture views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks CHECK_DB=$(FINAL_DIR)/lampasas_vcc.def SCAN_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
+	PLACED_DEF=$(FINAL_DIR)/lampasas_vcc.def $(MAKE) floorplan-check || status=1; \
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
 	exit $$status
 

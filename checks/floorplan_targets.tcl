@@ -100,6 +100,12 @@ proc overlaps {area box} {
     expr {[$box xMin] < $x_high && $x_low < [$box xMax] && [$box yMin] < $y_high && $y_low < [$box yMax]}
 }
 
+# True where box lies within outer grown by margin
+proc contains {outer margin box} {
+    expr {[$box xMin] >= [$outer xMin] - $margin && [$box xMax] <= [$outer xMax] + $margin
+          && [$box yMin] >= [$outer yMin] - $margin && [$box yMax] <= [$outer yMax] + $margin}
+}
+
 proc macros_of {block} {
     global regfile_master ram_master line_buffer_pattern row_buffer_pattern history_pattern
     set found {}
@@ -267,7 +273,9 @@ proc run_checks {} {
     }
     report $layer_ok routing_layers "signal $signal_layers, clock $clock_layers (M1 to M7 allowed)"
 
-    # Power grid: rails on M1/M2, straps on M8 (horizontal) and M9 (vertical), pins on M9
+    # Power grid: rails on M1/M2, straps on M8 (horizontal) and M9 (vertical), pins
+    # on M9, and straps on M5 (vertical) and M6 (horizontal) only over a macro and
+    # its keep-out
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
@@ -283,7 +291,14 @@ proc run_checks {} {
                 set shape [$wire getWireShapeType]
                 set direction [expr {[$wire getDX] >= [$wire getDY] ? "horizontal" : "vertical"}]
                 dict incr layers "$layer $shape $direction"
-                if {$shape eq "STRIPE" && "$layer $direction" ni {{M8 horizontal} {M9 vertical}}} {
+                set over_macro 0
+                foreach entry $macros {
+                    if {[contains [[lindex $entry 1] getBBox] $halo $wire]} {
+                        set over_macro 1
+                    }
+                }
+                if {$shape eq "STRIPE" && "$layer $direction" ni {{M8 horizontal} {M9 vertical}}
+                    && !($over_macro && "$layer $direction" in {{M5 vertical} {M6 horizontal}})} {
                     lappend wrong "$layer $direction"
                 }
                 if {$shape eq "FOLLOWPIN" && $layer ni {M1 M2}} {

@@ -108,8 +108,12 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
     # copy has been through an extraction and may have lost the router's
     # patches.
     puts "ECO: no round needed"
-    file copy -force $build_dir/route/$design.odb $stage_dir/$design.odb
-    file copy -force $build_dir/route/$design.def $stage_dir/$design.def
+    # The copies take the time of writing, since the copy command keeps the
+    # source's, which would leave them older than the stage's input stamp.
+    foreach suffix {odb def} {
+        file copy -force $build_dir/route/$design.$suffix $stage_dir/$design.$suffix
+        file mtime $stage_dir/$design.$suffix [clock seconds]
+    }
 }
 set physical_cells [list $tap_master {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $stage_dir/$design.v

@@ -82,13 +82,20 @@ $(FINAL_DIR)/lampasas_vcc.odb $(FINAL_DIR)/lampasas_vcc.def $(FINAL_DIR)/lampasa
 
 $(eval $(call content_stamp,gds,$(FINAL_DIR)/lampasas_vcc.def flow/gds.py flow/settings.tcl))
 $(FINAL_DIR)/lampasas_vcc.gds: $(STAMP_DIR)/gds.sha256
-	$(GDS_PYTHON) flow/gds.py --def $< --out $@ || { rm -f $@; exit 1; }
+	$(GDS_PYTHON) flow/gds.py --def $(FINAL_DIR)/lampasas_vcc.def --out $@ || { rm -f $@; exit 1; }
 
 # Pictures for the README, drawn by OpenROAD's viewer
 $(FINAL_DIR)/lampasas_vcc.png: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTING=1 \
 	    $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# The README's copy, at a coarser scale, is committed with each run record
+.PHONY: readme-picture
+readme-picture: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_ROUTING=1 \
+	    PICTURE_RESOLUTION=0.4 $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }
 
 $(ROUTE_DIR)/lampasas_vcc.congestion.png: $(ROUTE_DIR)/lampasas_vcc.odb flow/congestion.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build $(OPENROAD) -exit flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 \

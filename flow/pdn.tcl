@@ -22,10 +22,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}
 # pdngen's default arrays break the deck's V6 and V8 spacing; a wider cut pitch keeps them apart.
 
-# Macros: stacks from the M9 straps down to their M4 supply pins
+# Macros: M5 and M6 straps over each macro, from its M4 supply pins up to the
+# M9 straps. A stack straight from M4 to M9 gets a single V5 cut, since the
+# kit's only multi-cut V5 rule wants M6 straps of 0.288 um: at one or two
+# crossings a register file that left 3.3% of drop in those cuts.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $regfile_master $ram_master] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_strap_offset
+add_pdn_stripe -grid macros -layer M6 -width $macro_m6_width -pitch $macro_m6_pitch -offset $macro_strap_offset
+add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -82,6 +82,12 @@ set mesh_width 0.08
 set mesh_pitch 11.34
 set mesh_offset 3.51
 set supply_pin_layer M9
+# Macro straps: four pairs on M5 across a register file, nine on M6 along it
+set macro_m5_width 0.312
+set macro_m6_width 0.288
+set macro_m5_pitch 2.16
+set macro_m6_pitch 3.072
+set macro_strap_offset 0.5
 
 # Scan: seven chains of clk flops and one of pclk flops, ordered in bands.
 # Synchronizer instances are named u_sync* and u_reset*.
