@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set def_file [setting CONGESTION_DEF $build_dir/route/${design}_global.def]
 set image_file [file normalize [setting CONGESTION_FILE $build_dir/route/$design.congestion.png]]
+set resolution [setting CONGESTION_RESOLUTION 0.25]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -19,7 +20,7 @@ foreach {layers adjustment} $route_adjustments {
 }
 global_route -allow_congestion
 
-proc draw_congestion {image_file} {
+proc draw_congestion {image_file resolution} {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
@@ -28,6 +29,6 @@ proc draw_congestion {image_file} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
-    save_image -resolution 0.25 $image_file
+    save_image -resolution $resolution $image_file
 }
-gui::show [list draw_congestion $image_file] false
+gui::show [list draw_congestion $image_file $resolution] false

@@ -90,12 +90,17 @@ $(FINAL_DIR)/lampasas_vcc.png: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
 	    $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-# The README's copy, at a coarser scale, is committed with each run record
-.PHONY: readme-picture
-readme-picture: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
+# Committed copies at a coarser scale: the README's layout picture, and the
+# congestion picture of the run record named by RUN (make record-pictures RUN=02)
+.PHONY: record-pictures
+record-pictures: $(FINAL_DIR)/lampasas_vcc.def $(ROUTE_DIR)/lampasas_vcc.odb flow/picture.tcl flow/congestion.tcl
+	@test -n "$(RUN)" || { echo "RUN is not set"; exit 1; }
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_ROUTING=1 \
-	    PICTURE_RESOLUTION=0.4 $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }
+	    PICTURE_RESOLUTION=0.4 $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/record_picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/record_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build CONGESTION_FILE=runs/$(RUN)_congestion.png CONGESTION_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit flow/congestion.tcl > $(ROUTE_DIR)/record_congestion.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/record_congestion.log; exit 1; }
 
 $(ROUTE_DIR)/lampasas_vcc.congestion.png: $(ROUTE_DIR)/lampasas_vcc.odb flow/congestion.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build $(OPENROAD) -exit flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 \
