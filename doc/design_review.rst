@@ -206,3 +206,54 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        random starts at RTL). Sign-off's RTL runs start from zeros and do not
        show it; a guard would need simulation-only code beside the
        assertions, which the sign-off's design check refuses.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes (27 of 30 mutants caught, and 17 of
+20 in control logic, in run 02), but six mutants survived the bench in that
+run. Three of them change nothing that the ports can show, by the reasoning
+below; no tool has proved it. The other three need tests that the bench does
+not have yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why the bench misses it
+     - Status
+   * - ``site_classifier``: bit 0 of the site value held at 0 in
+       ``in_value < in_v5``
+     - It differs only where the value equals its 5th reference and is odd.
+       The distance is then 0, and a distance of 0 is never outside the band,
+       because ``k * v3 <= k * v8 + 4 * offset``.
+     - Equivalent by reasoning
+   * - ``correlator``: bit 3 of the negative tap count held at 1 in the bias
+     - It differs only for tap counts of 0 to 7 and 16 to 23, where it lowers
+       all three scores of a site by 2,048. A score is at least ``-255 * n``
+       for ``n`` negative taps, so the lowered scores stay above -7,913 and
+       none wraps in 14 bits, and ``peak_select`` only compares the three with
+       each other.
+     - Equivalent by reasoning
+   * - ``lattice_tracker``: reset value of ``derive_left`` 4 in place of 0
+     - After a core reset the step sums are derived again from the unchanged
+       core copy of the configuration, which gives the same values, and the
+       core is disabled until a take starts a new derivation.
+     - Equivalent by reasoning
+   * - ``lattice_tracker``: ``frame_count > 1`` read as ``frame_count > 0`` in
+       the configuration take at a frame close
+     - With one frame queued, the take then reads a stale queue flag and can
+       take a commit at the close of the last frame rather than at the next
+       frame start. The frame that follows runs on the new settings either
+       way; only the time at which ``COMMIT`` clears differs.
+     - Open: needs a test that reads ``COMMIT`` between a frame's end and the
+       next frame start while the core is enabled
+   * - ``lattice_tracker``: frame-end spacing of 14 cycles in place of 16
+     - No run brings two frame ends closer than the tracker's own spacing, and
+       the packer's real need was not measured.
+     - Open
+   * - ``neighbor_gather``: row buffer ``late`` write held at 0
+     - No run produces the single-word row buffer write that is deferred a
+       cycle.
+     - Open

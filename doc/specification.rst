@@ -310,6 +310,10 @@ the core is about 26,000 um2, which is 197 x 132 um at 3:2. The outline is
 computed from the synthesized netlist: at three lanes, 8,251 um2 of cells and
 the macros give a core of 202.3 x 133.9 um. It is fixed at RTL freeze.
 
+The RTL is frozen at commit e7ef71f, which run 02 signed off in both modes:
+three lanes, 57,647 cells in the final layout, a core of 202.338 x 133.920 um
+and a die of 206.658 x 138.240 um.
+
 Data enters in the south and leaves in the north, so the floorplan follows that
 order. The four line buffers stand against the south edge either side of the
 pixel pins, with their pin edges toward the middle. The history macros stand
@@ -328,12 +332,20 @@ separate macro tree. We plan 300 ps of insertion at SS, against the limit of
 350.
 
 Signals use M1 to M7. The cell rails are M1 and M2 followpins. Power straps run
-on M8 (horizontal) and M9 (vertical) and reach the rails and the macros' M4
-supply pins through via stacks. The block's supply pins are the M9 straps. The
-3% drop budget is 19 mV at SS (0.63 V). With the macros at 20 mW in all and the
-logic at roughly 30 mW, about 80 mA flows, so the grid must stay below about
-0.2 ohm from the M9 pins to any rail. The chip's own grid adds its drop on top
-of the block's, so the block keeps well under its share.
+on M8 (horizontal) and M9 (vertical), and single-cut stacks join the M9 straps
+to the rails. The block's supply pins are the M9 straps. The 3% drop budget is
+19 mV at SS (0.63 V). With the macros at 20 mW in all and the logic at roughly
+30 mW, about 80 mA flows, so the grid must stay below about 0.2 ohm from the M9
+pins to any rail. The chip's own grid adds its drop on top of the block's, so
+the block keeps well under its share.
+
+The macros are the largest single loads. A register file draws about 13 mA at
+SS, and with the M9 pitch of 6.48 um only one or two straps of each net cross
+it. A stack straight from its M4 pins to M9 gets a single V5 cut, because the
+kit's only multi-cut V5 rule wants 0.288 um M6. Each macro therefore carries
+its own M5 and M6 straps (0.312 and 0.288 um wide), which cross its M4 pins and
+the M9 straps at many points. In run 02 the drop at a register file was 3.3%
+without them and about 1.2% with them, and 1.85% at worst in the block.
 
 Timing budgets
 --------------
