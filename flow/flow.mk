@@ -90,11 +90,17 @@ $(FINAL_DIR)/lampasas_vcc.png: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
 	    $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
-# Committed copies at a coarser scale: the README's layout picture, and the
-# congestion picture of the run record named by RUN (make record-pictures RUN=02)
+# Committed copies: the README's layout picture, and the placement and
+# congestion pictures of the run record named by RUN (make record-pictures
+# RUN=02). The viewer leaves cells out of the placement picture at any scale
+# coarser than 0.25 um a pixel.
 .PHONY: record-pictures
-record-pictures: $(FINAL_DIR)/lampasas_vcc.def $(ROUTE_DIR)/lampasas_vcc.odb flow/picture.tcl flow/congestion.tcl
+record-pictures: $(FINAL_DIR)/lampasas_vcc.def $(PLACE_DIR)/lampasas_vcc.def $(ROUTE_DIR)/lampasas_vcc.odb \
+    flow/picture.tcl flow/congestion.tcl
 	@test -n "$(RUN)" || { echo "RUN is not set"; exit 1; }
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$(PLACE_DIR)/lampasas_vcc.def PICTURE_FILE=runs/$(RUN)_placed.png \
+	    PICTURE_RESOLUTION=0.25 $(OPENROAD) -exit flow/picture.tcl > $(PLACE_DIR)/record_picture.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/record_picture.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_ROUTING=1 \
 	    PICTURE_RESOLUTION=0.4 $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/record_picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/record_picture.log; exit 1; }

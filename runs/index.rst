@@ -23,5 +23,5 @@ compares later runs against.
      - First routed layout, signed off in both modes: scan chains ordered by
        clock leaf, M8 straps over their own rails, macro straps on M5 and M6,
        the power-up reset order
-     - ``02_first_full_pass.rst``, ``02_congestion.png``,
-       ``02_rank_paths.rpt``
+     - ``02_first_full_pass.rst``, ``02_placed.png``,
+       ``02_congestion.png``, ``02_rank_paths.rpt``
