@@ -213,8 +213,8 @@ Surviving mutants
 The sign-off command's mutant check passes (27 of 30 mutants caught, and 17 of
 20 in control logic, in run 02), but six mutants survived the bench in that
 run. Three of them change nothing that the ports can show, by the reasoning
-below; no tool has proved it. The other three need tests that the bench does
-not have yet.
+below, and a fourth probably does not; no tool has proved it. The other two
+need tests that the bench does not have yet.
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +245,12 @@ not have yet.
        the configuration take at a frame close
      - With one frame queued, the take then reads a stale queue flag and can
        take a commit at the close of the last frame rather than at the next
-       frame start. The frame that follows runs on the new settings either
-       way; only the time at which ``COMMIT`` clears differs.
-     - Open: needs a test that reads ``COMMIT`` between a frame's end and the
-       next frame start while the core is enabled
+       frame start. The load marker of that take still leaves with the next
+       frame start, so the next frame runs on the new settings and
+       ``COMMIT`` clears at the same time either way. A trial case that read
+       ``COMMIT`` between such a close and the next frame start, with the
+       stale flag set, did not catch the mutant in Verilator.
+     - Probably equivalent; not proved
    * - ``lattice_tracker``: frame-end spacing of 14 cycles in place of 16
      - No run brings two frame ends closer than the tracker's own spacing, and
        the packer's real need was not measured.

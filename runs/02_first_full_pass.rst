@@ -129,6 +129,18 @@ The SRAM clock pins are clocked 30 to 90 ps ahead of the flops, where the first
 pass had them 10 to 30 ps ahead. Timing closes with it; the cause was not
 looked into in this run.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a fresh clone of commit 4109c1d with an empty
+``HOME``, after ``make ci`` had passed there in 7 minutes 49 seconds. It
+rebuilt every stage to the GDS and the views, and took 18 minutes 29 seconds
+in all. The sign-off command ended ``SIGNOFF PASS lampasas_vcc: 29 passed``,
+its record check included (``PASS  record  18 of 18 items passed``: the
+rebuilt layout's figures lie within 2% of ``signoff.csv``), and the project's
+own checks, the floorplan targets on the final layout and the equivalence of
+the final netlist with the RTL all passed.
+
 What was not checked
 --------------------
 

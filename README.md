@@ -55,7 +55,7 @@ report, a review or a failing test.
   from recovering from its own overshoot at the minimum pitch, is not fixed.
   The reference model lists it as a known miss, and the review table gives
   the case.
-- Three mutants survive that need tests the bench does not have yet, and three
+- Two mutants survive that need tests the bench does not have yet, and four
   more are argued equivalent without a proof (review table, Surviving
   mutants).
 - `neighbor_gather`'s assertions judge from the first clock edge, so from an
