@@ -78,12 +78,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Two lanes classify 2 sites a cycle, which is 2.25 G sites/s at 1.125 GHz.
+# Three lanes, chosen at trial synthesis, classify 3 sites a cycle at the
+# minimum pitch of 8/3 pixels, which is 3.375 G sites/s at 1.125 GHz.
 [[goal]]
 figure = "bench_sites_per_cycle"
-min = 2.0
+min = 3.0
 
 # Pixel beat that completes a site's last neighbor to its record at the port
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: 46% starting utilization, 3:2, a die of
+# 206.658 x 138.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 28569
