@@ -23,6 +23,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - high
      - Every corrected step is clamped to at least ``8 / LANES`` pixels, so
        no word holds more than ``LANES`` sites and latency stays fixed.
+       Replaced by the rule of C4, under which sites may be placed a cycle
+       late.
      - ``clamp_origin``: every site's value and class against the model, no
        site lost
    * - R2
@@ -121,12 +123,19 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        lattice. The 24-site delay lets 31 corrections of +1/8 through, the
        position ends 2.875 px right of the lattice, and every -1 correction
        that follows is removed by the clamp, so the tracker never recovers.
+       At three lanes the same holds at pitch 8/3, and a pixel right of the
+       lattice at gain 1/64 no correction toward it is ever applied.
      - medium
-     - Open. A fix needs placements that may lag by a word (an extra slab
-       word and a short queue, with the clamp applied only when the queue
-       would overflow). At pitches above the minimum the clamp does not bind
-       and the tracker recovers.
-     - Model test ``tracker_recovers_from_own_overshoot``, listed as a known miss
+     - Closed. Sites may be placed a cycle late, from a third slab word. A
+       short step is held to ``8 / (LANES + 1)`` pixels, and to ``MIN_STEP``
+       only while a whole cycle of sites waits. Sites still waiting after a
+       ``tlast`` beat are placed in the next cycle. The longest latency
+       becomes 21 cycles.
+     - Model tests ``tracker_recovers_from_own_overshoot``,
+       ``tracker_shortens_steps_at_min_step`` and
+       ``placement_never_two_cycles_late``; ``clamp_origin`` runs both cases
+       at three lanes with every site's value against the model, and
+       ``workload`` runs with sites placed late
    * - C5
      - The aggregator holds ``tready`` low at a frame's end; the FIFO is full
        when the frame-end beat is formed, the beat is dropped with its
@@ -206,6 +215,64 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        random starts at RTL). Sign-off's RTL runs start from zeros and do not
        show it; a guard would need simulation-only code beside the
        assertions, which the sign-off's design check refuses.
+   * - E1
+     - The tracker change, three lanes, pitch 171/64, gain 1/2: beat 10 makes
+       sites 28 to 32 due, 31 and 32 wait, and ``tvalid`` is low in the next
+       cycle. A flag that always moves a late site's window one slab word
+       back takes words 8 and 9 for site 31, which needs words 9 and 10.
+     - high
+     - The flag is set only when a beat enters the slab in the cycle of
+       placement; the specification now says so.
+     - ``clamp_origin``: lines with cycles without a beat while sites wait
+       (14 such placements); with the flag set regardless of the beat the run
+       fails (tried by hand in Verilator)
+   * - E2
+     - The specification's lag test read as a compare of the position
+       ``LANES`` sites past the first one placed, which is not the
+       interface's condition and would limit nearly every short step.
+     - medium
+     - Text: the compare is of the last of the next ``LANES`` sites, the
+       newest of the position adder's sums.
+     - Model test ``first_limited_step_at_three_lanes``; ``clamp_origin``
+   * - E3
+     - Nine-beat line, S = 26: one site waits after the ``tlast`` beat
+       without a lag, and the interface's rule (placed next cycle only after
+       a lag) made it a fill site.
+     - medium
+     - Text: any site still waiting after the ``tlast`` beat is placed in the
+       next cycle, which the design does.
+     - ``short_rows``: rows that end with sites waiting and fill sites in
+       the same cycle
+   * - E4
+     - Record grouping was stated by placement beat, but a late site is
+       classified with the cycle that places it.
+     - low
+     - Text: grouping by placement cycle.
+     - Every run compares record beats with the model
+   * - E5
+     - The example's range of corrections before the first limited step
+       (6 to 9 pixels) was wrong.
+     - low
+     - 5.5 to 9.5 pixels at gain 1/2 and 5.625 to 8.625 at gain 1/8.
+     - Model test ``first_limited_step_at_three_lanes``
+
+The tracker change was reviewed like the plan, from the requirements and the
+changed specification alone. Besides E1 to E5 it found points that two readers
+could build differently (a ``tuser`` while sites wait, when fill sites start,
+a site due on the ``tlast`` beat, lines over 64 beats, and which cycle's lag
+limits a step), and the interface now states each. It also noted that at three
+lanes the correction of site ``n`` reaches the step to site ``n + 24`` in the
+cycle of its scores, with no spare cycle (see D4).
+
+The model test ``tracker_recovers_from_own_overshoot`` was a known miss before
+the change. It asked for the last site within a quarter pitch of its contact.
+At gain 1/8 the 24-site delay keeps the tracker swinging by about 1.5 pixels
+either way at any pitch, including pitches where no step was ever clamped (at
+two lanes, pitch 4.5, the last site of that case lies 0.12 px off, and at
+pitch 5.0 1.75 px), so that criterion judged the loop and not the clamp. The
+test now asks that every correction is applied, as an unlimited tracker would,
+and that the sites turn back through the lattice after the overshoot. The
+swing itself follows from the required gain and delay and is not changed.
 
 Surviving mutants
 -----------------

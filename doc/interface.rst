@@ -149,23 +149,77 @@ site one step on:
 .. code-block:: text
 
    X(n)    = X(n-1) + step(n)
-   step(n) = max(PITCH + c(n-24), MIN_STEP)
+   step(n) = PITCH + c(n-24)                 if c(n-24) is 0 or +GAIN
+             max(PITCH - GAIN, MIN_STEP)     if c(n-24) is -GAIN and the step is limited
+             max(PITCH - GAIN, FLOOR)        if c(n-24) is -GAIN otherwise
    c(m)    = +GAIN if the +1 score won at site m, -GAIN if the -1 score won,
              0 if the centre won or tied, and 0 for m < 0 and for fill sites
 
-``MIN_STEP`` is 8.0 pixels divided by ``LANES``: 4.0 (``0x0100``) at two lanes,
-8.0 at one and 171/64 (``0x00AB``) at three. The clamp keeps every 8-pixel word
-to at most ``LANES`` sites, so placement never falls behind the stream. The
-correction queue starts empty in each row, so the first 24 sites of a row are
-uncorrected and the last 24 corrections are dropped.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
 
-The site's pixel column is the integer part ``x(n) = X(n) >> 6``. Site ``n``
-is placed in the cycle in which beat ``(x(n) + 3) >> 3`` of line ``y + 2``
-arrives, the beat that holds pixel ``x + 3``. A site whose beat never arrives
-before the line's ``tlast`` (its window would pass the line end) is a fill
-site. At the line end, the remaining sites of the row are issued as fill sites,
-``LANES`` per cycle. A fill site has no pixels, its value is invalid, and it
-makes no correction.
+   * - Constant
+     - Meaning
+     - One lane
+     - Two lanes
+     - Three lanes
+   * - ``MIN_STEP``
+     - 8.0 / ``LANES``, rounded up
+     - 8.0 (``0x0200``)
+     - 4.0 (``0x0100``)
+     - 171/64 (``0x00AB``)
+   * - ``FLOOR``
+     - 8.0 / (``LANES`` + 1), rounded up
+     - 4.0 (``0x0100``)
+     - 171/64 (``0x00AB``)
+     - 2.0 (``0x0080``)
+
+The correction queue starts empty in each row, so the first 24 sites of a row
+are uncorrected and the last 24 corrections are dropped.
+
+The site's pixel column is the integer part ``x(n) = X(n) >> 6``, and its due
+beat is beat ``(x(n) + 3) >> 3`` of line ``y + 2``, the beat that holds pixel
+``x + 3``. Placement starts on the line's first beat and goes cycle by cycle.
+In each cycle the block places, in order, the row's next sites whose due beat
+has arrived in that cycle or earlier, at most ``LANES`` of them. A site is
+normally placed in the cycle of its due beat. Steps shorter than ``8 /
+LANES`` pixels can make more sites due on one beat than a cycle takes, and the
+rest are then placed one cycle late. A cycle in which sites are placed is a
+placing cycle. Sites are waiting after a placing cycle when ``LANES`` sites
+were placed in it and the next site's due beat had arrived as well. Placement
+lags in it when the due beats of all the next ``LANES`` sites had arrived, so
+that a whole cycle's worth of sites is waiting. A cycle without a beat (``tvalid``
+low, or a beat past the 64th of a line) places only sites that are waiting.
+
+The step to site ``n`` is chosen in the placing cycle before the one that
+places site ``n - LANES``, and it is limited when placement lagged in that
+cycle. Where site ``n - LANES`` is placed in the row's first placing cycle, the
+step is ``PITCH`` (``n`` is then below 24). With these rules no site is ever
+placed more than one cycle after its due beat, so no pixel of its window has
+left the block.
+
+For example, at three lanes, pitch 171/64 and gain 1/2, a run of -1 peaks
+makes steps of 139/64 pixels, so some words hold four due sites. The fourth is
+placed a cycle late, with the sites of the next beat, and each such word adds
+one site to those waiting. Once three sites wait after a placing cycle, the
+steps chosen in it are limited to ``MIN_STEP``, and the backlog can grow no
+further. Depending on the origin's phase in the word, a row then takes 5.5 to
+9.5 pixels of -1 corrections before the first step is limited, and 5.625 to
+8.625 pixels at gain 1/8 (reference model, every phase in 1/64 pixel steps). At pitches of ``MIN_STEP`` plus the gain or more, no step is
+ever limited.
+
+A site whose due beat is not among the line's first 64 beats up to its
+``tlast`` (its window would pass the line end) is a fill site. The row's fill
+sites are issued ``LANES`` per cycle from the cycle after the line's ``tlast``
+beat. When sites are still waiting after the cycle of the ``tlast`` beat, they
+are placed in that next cycle, and fill sites take the rest of its ``LANES``
+slots. For a line of more than 64 beats, the cycles of the ignored beats are
+cycles without a beat, and fill sites start after the ignored ``tlast`` beat.
+A ``tuser`` in mid-line ends the line in the cycle of its beat, which places no
+site of the old line. Sites still waiting then become fill sites, unless a
+cycle without a beat came before the ``tuser`` and placed them. A fill site has
+no pixels, its value is invalid, and it makes no correction.
 
 After the last row has been placed, the block issues one more row of ``S`` fill
 sites (the flush row), which lets the last row be classified like any other,
@@ -224,10 +278,11 @@ The site is an open if its value is below ``lower``, a short if it is above
 
 Classification runs in column order. Site ``(r, c)`` for ``c < S - 1`` is
 classified in the cycle that follows from the placement of ``(r + 1, c + 1)``,
-so the sites whose right-hand lower neighbors were placed on one beat are
+so the sites whose right-hand lower neighbors were placed in one cycle are
 classified in one cycle. The last site ``(r, S - 1)`` is classified one cycle
-after ``(r + 1, S - 1)``. Fill sites are placed ``LANES`` per cycle in order,
-starting in a cycle of their own.
+after ``(r + 1, S - 1)``. Fill sites are issued ``LANES`` per cycle in order,
+starting in a cycle of their own, or in the cycle of the sites placed late
+after a line's ``tlast`` beat.
 
 Record beats
 ------------
@@ -282,9 +337,10 @@ A frame-end beat follows the frame's last record beat, with ``tlast`` high:
 
 Only frames that start while the core is enabled are processed, numbered and
 closed. The latency from the pixel beat that holds the last neighbor of a site
-(the placement beat of ``(r + 1, c + 1)``, or of ``(r + 1, S - 1)`` for the last
+(the due beat of ``(r + 1, c + 1)``, or of ``(r + 1, S - 1)`` for the last
 site) to the record beat at the port is fixed while ``m_axis_rec_tready`` is
-high, and at most 24 cycles. At most one beat is made per cycle, so beats never
+high, one cycle longer when that neighbor was placed a cycle late, and at most
+24 cycles. At most one beat is made per cycle, so beats never
 queue while ``tready`` is high.
 
 Record FIFO and overflow

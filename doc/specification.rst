@@ -71,8 +71,10 @@ the four stored lines and the live one make the window. Site positions along the
 line are unsigned 10.6 numbers and the pixel used is the integer part. The
 correlator scores the template at offsets -1, 0 and +1, which needs pixels
 ``x - 3`` to ``x + 3``, so a site is placed in the cycle in which the word
-holding pixel ``x + 3`` arrives. The slab holds three words, so the extraction
-can take its columns a cycle after placement.
+holding pixel ``x + 3`` arrives. The slab keeps the last three words of the
+five window lines, so the extraction can take its columns a cycle after
+placement even when the site was placed a cycle late and a newer word has come
+in meanwhile.
 
 ``LANES`` is a parameter from 1 to 3, set to 3 in this design (see `Size and
 lane count`_). A word carries eight pixels, so steps of ``8 / LANES`` pixels or
@@ -83,24 +85,48 @@ sites/s, down to a pitch of 8/3 pixels. A row holds at most 128 sites at one or
 two lanes and 192 at three, so the site index is 8 bits.
 
 The tracker's position accumulator is the one loop that must close in a cycle.
-It places up to ``LANES`` sites a cycle. The three possible steps
-(``PITCH + GAIN``, ``PITCH`` and ``max(PITCH - GAIN, MIN_STEP)``) are fixed
-for a frame, so they and their pair and triple sums are computed once after
-the configuration take. The sums of the next one to ``LANES`` steps are kept in
-registers, chosen from the correction queue a cycle ahead, so each new
-position is one add on the last position and a select by the number of sites
-placed. The correction measured at site ``n`` (from the peak offset) is needed
-for the step to site ``n + 24``. At three lanes site ``n + 24`` can be placed
-eight beats after site ``n``, and its step sums are formed a cycle before its
-placement decision, so the tracker takes the peak decision from
-``peak_select`` in the cycle of the scores, ahead of its register.
+It places up to ``LANES`` sites a cycle. The possible steps (``PITCH + GAIN``,
+``PITCH``, and ``PITCH - GAIN`` held to at least ``FLOOR`` or, when limited,
+to ``MIN_STEP``) are fixed for a frame, so they and their pair and triple sums
+are computed once after the configuration take, in two tables that differ only
+where a short step is limited. The sums of the next one to ``LANES`` steps are
+kept in registers, chosen from the correction queue and from one of the two
+tables a cycle ahead, so each new position is one add on the last position and
+a select by the number of sites placed. The correction measured at site ``n``
+(from the peak offset) is needed for the step to site ``n + 24``. At three
+lanes site ``n + 24`` can be placed eight cycles after site ``n``, and its step
+sums are formed a cycle before its placement decision, so the tracker takes the
+peak decision from ``peak_select`` in the cycle of the scores, ahead of its
+register.
 
-Each corrected step is clamped to at least ``8 / LANES`` pixels. Without the
-clamp, a run of -1 corrections at the minimum pitch puts three sites in one
-word, placement falls behind, and pixels leave the window before the late sites
-are extracted. At the minimum pitch the tracker can therefore lengthen a step
-but not shorten it, which is why the origin should be programmed at or left of
-the lattice. The known limit of this rule is listed in the design review.
+Steps shorter than ``8 / LANES`` pixels can make more than ``LANES`` sites due
+on one beat, and the tracker then places the rest a cycle late, in the next
+cycle, with or without a new beat. When a newer beat enters the slab in the
+cycle of placement, the site goes to its lane with a flag that tells the
+extraction to take its columns one slab word further back. A site placed in a
+cycle without a beat finds its words where an on-time site would. The
+tracker keeps every site within one cycle of its due beat by two rules, which
+the interface gives exactly. A short step is never below ``FLOOR``, which is
+``8 / (LANES + 1)`` pixels (2.0 at three lanes), so a word holds at most
+``LANES + 1`` due sites and the backlog grows by at most one site a cycle. And
+once a whole cycle's worth of sites is waiting after a placing cycle, the steps
+chosen in that cycle are limited to ``MIN_STEP``, so the backlog stops growing.
+The lag test compares the position of the last of the next ``LANES`` sites,
+which the position adder already forms as the newest of its ``LANES`` sums,
+with the current beat. It selects between the two step tables for the sums
+chosen in the same cycle, which the loop uses from the next placing cycle on. The model test ``placement_never_two_cycles_late`` runs the
+reference model's placement over runs of peaks at six pitches from the minimum
+up, fifteen gains from 1/64 to 8 pixels and eight origin phases, with lines
+that end on ``tlast`` and random cycles without a beat, at two and three lanes.
+The model stops on any site placed two cycles late.
+
+After a line's ``tlast`` beat the sites still waiting are placed in the next
+cycle, which is also the first cycle of the row's fill sites. A ``tuser`` in
+mid-line leaves no such cycle, and sites still waiting then become fill sites. At the
+minimum pitch the tracker therefore shortens steps as well as lengthening them,
+until a whole cycle of sites waits. The two cases of the design review at three
+lanes (origin a pixel left at gain 1/8, and a pixel right at gain 1/64) now
+apply every correction that an unlimited tracker would.
 
 Every row has exactly ``S`` sites. A site whose window would pass the line end
 becomes a fill site at the line end, with an invalid value, so rows of one frame
@@ -217,7 +243,9 @@ stage position at a fixed offset.
      - 19
 
 The last site of a row is classified one cycle later than the rest, so its
-record leaves after 20 cycles. Both figures are measured by the testbench.
+record leaves after 20 cycles. A site placed a cycle late adds one cycle to
+the records that it completes, so the longest latency is 21 cycles. The
+testbench measures all of these.
 
 Records
 -------

@@ -2,6 +2,7 @@
 # Self-test of the reference model against the interface specification
 
 import argparse
+import random
 import sys
 import traceback
 from pathlib import Path
@@ -124,10 +125,35 @@ def corrections_wait_24_sites(lanes):
 
 
 @test
-def step_clamp_at_min_step(lanes):
+def short_steps_floor_and_limit(lanes):
     cfg = vm.Config(pitch=vm.min_step(lanes), gain=0x80, sites=30)
+    assert vm.step(cfg, -cfg.gain, True, lanes) == vm.min_step(lanes)
+    assert vm.step(cfg, -cfg.gain, False, lanes) == vm.floor_step(lanes)
+    assert vm.step(cfg, cfg.gain, True, lanes) == cfg.pitch + cfg.gain
+    assert (lanes + 1) * vm.floor_step(lanes) >= 8 * vm.ONE
     positions = vm.row_positions_free(cfg, [-cfg.gain] * 30, lanes)
-    assert all(b - a == vm.min_step(lanes) for a, b in zip(positions, positions[1:]))
+    steps = [b - a for a, b in zip(positions, positions[1:])]
+    assert steps[:23] == [cfg.pitch] * 23 and steps[23:] == [vm.floor_step(lanes)] * 6
+
+
+@test
+def placement_lags_one_cycle_and_limits(lanes):
+    # Contacts a pixel left of the sites at the least pitch and a gain of half
+    # a pixel: the -1 peaks shorten steps until LANES sites wait, and the
+    # steps chosen then are limited
+    pitch = vm.min_step(lanes)
+    cfg = vm.Config(enable=1, report_all=1, origin=4 * vm.ONE, pitch=pitch, gain=0x20, sites=vm.max_sites(lanes) - 8,
+                    rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
+    lines = [_line(lattice_line(512, 3, pitch / vm.ONE)) for _ in range(5)]
+    sites, groups = vm.place_row(cfg, lines, 2, lanes)
+    assert all(site.placed for site in sites)
+    assert all(len(cols) <= lanes for cols, _index in groups)
+    assert any(group.late for group in groups)
+    for group in groups:
+        for n in group[0]:
+            assert vm.due_beat(sites[n].position) in (group[1], group[1] - 1)
+    free = vm.row_positions_free(cfg, [cfg.gain * site.peak for site in sites], lanes)
+    assert free != [site.position for site in sites], "no step was limited"
 
 
 @test
@@ -390,22 +416,84 @@ def forty_beat_lines_give_row_time(lanes):
         assert between_frames >= 2 * -(-sites // lanes) + 16
 
 
-# Known weakness of the specification
+@test
+def placement_never_two_cycles_late(lanes):
+    # Runs of peaks against every step near the least pitch, over gains and
+    # origin phases; place_row fails on a site placed two cycles late
+    rng = random.Random(lanes)
+    line = _line(bytes(512))
+    line.tlast_end = True
+    pitches = [vm.min_step(lanes) + d for d in (0, 1, 3, 8, 21, 64)]
+    gains = [1, 2, 4, 8, 16, 24, 32, 43, 64, 85, 100, 128, 171, 256, 512]
+    for pitch in pitches:
+        sites = min(vm.max_sites(lanes), 500 * vm.ONE // pitch)
+        for gain in gains:
+            for origin in range(3 * vm.ONE, 11 * vm.ONE, 37):
+                runs = []
+                while len(runs) < sites:
+                    runs += [rng.choice((-1, -1, 0, 1))] * rng.randrange(1, 40)
+                for peaks in ([-1] * sites, [1] * 8 + [-1] * sites, runs):
+                    cfg = vm.Config(origin=origin, pitch=pitch, gain=gain, sites=sites)
+                    line.gap_after = set(rng.sample(range(64), rng.choice((0, 0, 4, 16))))
+                    placed, _groups = vm.place_row(cfg, [line] * 5, 2, lanes, peaks=peaks)
+                    for site in placed:
+                        assert site.placed or site.position is None or vm.due_beat(site.position) >= line.beats, \
+                            f"site {site.col} lost at pitch {pitch}, gain {gain}, origin {origin}"
+
 
 @test
-@known_miss
+def first_limited_step_at_three_lanes(lanes):
+    # The figures of the interface's example: pixels of -1 corrections that a
+    # row takes at the least pitch before its first limited step, over every
+    # origin phase in a word
+    line = _line(bytes(512))
+    line.tlast_end = True
+    sites = 186
+    for gain, least, most in ((0x20, 5.5, 9.5), (0x08, 5.625, 8.625)):
+        reach = []
+        for origin in range(3 * vm.ONE, 11 * vm.ONE):
+            cfg = vm.Config(origin=origin, pitch=vm.min_step(3), gain=gain, sites=sites)
+            placed, _groups = vm.place_row(cfg, [line] * 5, 2, 3, peaks=[-1] * sites)
+            free = vm.row_positions_free(cfg, [-gain] * sites, 3)
+            first = next(n for n in range(sites) if placed[n].position != free[n])
+            reach.append((first - 24) * gain / vm.ONE)
+        assert (min(reach), max(reach)) == (least, most), (gain, min(reach), max(reach))
+
+
+# Tracker at the least pitch
+
+def _tracker_at_min_step(lanes, origin_offset, gain, sites):
+    """A lattice at the least pitch with its first contact at pixel 8; returns sites and site errors in pixels."""
+    pitch = vm.min_step(lanes)
+    cfg = vm.Config(enable=1, report_all=1, origin=(8 + origin_offset) * vm.ONE, pitch=pitch, gain=gain,
+                    sites=sites, rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
+    lines = [_line(lattice_line(512, 8, pitch / vm.ONE)) for _ in range(5)]
+    placed, _groups = vm.place_row(cfg, lines, 2, lanes)
+    assert all(site.placed for site in placed)
+    free = vm.row_positions_free(cfg, [gain * site.peak for site in placed], lanes)
+    assert free == [site.position for site in placed], "a correction was limited"
+    errors = [site.position / vm.ONE - (8 + site.col * pitch / vm.ONE) for site in placed]
+    return placed, errors
+
+
+@test
 def tracker_recovers_from_own_overshoot(lanes):
-    # Contact n of a lattice at the least pitch lies a pixel right of site n
-    pitch = vm.min_step(lanes) / vm.ONE
-    cfg = vm.Config(enable=1, report_all=1, origin=7 * vm.ONE, pitch=vm.min_step(lanes), gain=0x0008,
-                    sites=100, rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
-    lines = [_line(lattice_line(512, 8, pitch)) for _ in range(5)]
-    sites, _groups = vm.place_row(cfg, lines, 2, lanes)
-    assert all(site.placed for site in sites)
-    last = sites[-1]
-    contact = 8 + int(last.col * pitch)
-    distance = abs(last.position / vm.ONE - contact)
-    assert distance <= pitch / 4, f"last site {distance:.3f} px from its contact"
+    # Origin a pixel left of the lattice, gain 1/8: the corrections still in
+    # the queue carry the sites past the lattice, and the -1 peaks must bring
+    # them back through it
+    _sites, errors = _tracker_at_min_step(lanes, -1, 0x0008, 496 * vm.ONE // vm.min_step(lanes))
+    peak = errors.index(max(errors))
+    assert max(errors) > 1.0
+    assert min(errors[peak:]) < 0, f"the sites stay {min(errors[peak:]):.2f} px right of the lattice"
+
+
+@test
+def tracker_shortens_steps_at_min_step(lanes):
+    # Origin a pixel right of the lattice, gain 1/64: every -1 peak shortens a step
+    _sites, errors = _tracker_at_min_step(lanes, 1, 0x0001, 496 * vm.ONE // vm.min_step(lanes))
+    assert errors[0] == 1.0
+    assert all(b <= a for a, b in zip(errors, errors[1:]))
+    assert errors[-1] < 0.75, f"the last site is {errors[-1]:.2f} px from its contact"
 
 
 def main():

@@ -200,6 +200,8 @@ class Line:
         self.beat_index = []
         self.overlong = False
         self.end_index = None
+        self.gap_after = set()   # beats that the line's next beat does not follow at once
+        self.tlast_end = False   # ended by tlast on a beat that the block takes
 
     @property
     def beats(self):
@@ -261,63 +263,141 @@ def correlate(pixels, template_pos, template_neg, mask):
     return scores, peak, value
 
 
+def floor_step(lanes=LANES):
+    return -(-8 * ONE // (lanes + 1))
+
+
+def due_beat(position):
+    return ((position >> 6) + 3) >> 3
+
+
+def step(cfg, correction, limited, lanes=LANES):
+    if correction >= 0:
+        return cfg.pitch + correction
+    return max(cfg.pitch + correction, min_step(lanes) if limited else floor_step(lanes))
+
+
+class Group(tuple):
+    """Sites issued in one cycle: unpacks as (columns, order index).
+
+    The order index is the pixel beat in or after whose cycle the sites are
+    issued (None for fill sites alone). latency_index is the beat that made the
+    placed sites due, and late is set when they were placed a cycle after it."""
+
+    def __new__(cls, cols, index, latency_index=None, late=False):
+        group = super().__new__(cls, (cols, index))
+        group.latency_index = latency_index
+        group.late = late
+        return group
+
+
 def row_positions_free(cfg, corrections, lanes=LANES):
-    """Positions X(n) of a row from a list of per-site corrections (for tests)."""
+    """Positions X(n) of a row from per-site corrections, with every short step free (for tests)."""
     positions = []
     position = cfg.origin
     for n in range(cfg.sites):
         if n > 0:
             c = corrections[n - 24] if n >= 24 else 0
-            position += max(cfg.pitch + c, min_step(lanes))
+            position += step(cfg, c, False, lanes)
         positions.append(position)
     return positions
 
 
-def place_row(cfg, lines, y, lanes=LANES):
-    """Sites of the row on line y and their placement groups.
+def place_row(cfg, lines, y, lanes=LANES, peaks=None):
+    """Sites of the row on line y and the groups in which they are issued.
 
-    Returns (sites, groups); a group is (site numbers, placement beat index or
-    None for fill sites)."""
+    Placement runs cycle by cycle over the placement line: a cycle for each
+    beat, one more after a beat that the line's next beat does not follow at
+    once, and one after the tlast beat. Each cycle places up to LANES of the
+    next sites whose due beat has arrived. peaks, if given, sets each site's
+    peak in place of the correlator (for tests). Returns (sites, groups)."""
     line = lines[y + 2]
     available = line.beats
+    S = cfg.sites
+    extent = S + 2 * lanes
+    positions = [cfg.origin + j * cfg.pitch for j in range(lanes)]
+    ahead = [cfg.pitch] * lanes
     sites = []
     corrections = []
-    position = cfg.origin
-    filling = False
-    for n in range(cfg.sites):
-        if n > 0:
-            c = corrections[n - 24] if n >= 24 else 0
-            if c is None:
-                raise UnspecifiedError("correction from an unknown window")
-            position += max(cfg.pitch + c, min_step(lanes))
-        x = position >> 6
-        beat = (x + 3) >> 3
-        if not filling and beat < available:
-            pixels = window(lines, y, x)
-            if any(p is None for row in pixels for p in row):
-                site = Site(0, n, position, True, beat, 0, False, 0)
-                corrections.append(None if cfg.gain else 0)
-            else:
-                _scores, peak, value = correlate(pixels, cfg.template_pos, cfg.template_neg, cfg.mask)
-                site = Site(0, n, position, True, beat, value, True, peak)
-                corrections.append(cfg.gain * peak)
-        else:
-            filling = True
-            site = Site(0, n, position, False)
-            corrections.append(0)
-        sites.append(site)
-
     groups = []
-    for site in sites:
-        if site.placed:
-            if groups and groups[-1][2] == site.beat:
-                groups[-1][0].append(site.col)
-            else:
-                groups.append(([site.col], line.beat_index[site.beat], site.beat))
-    fill = [site.col for site in sites if not site.placed]
+    m = 0
+
+    def make_site(n, beat):
+        if peaks is not None:
+            corrections.append(cfg.gain * peaks[n])
+            return Site(0, n, positions[n], True, beat, 0, True, peaks[n])
+        x = positions[n] >> 6
+        pixels = window(lines, y, x)
+        if any(p is None for row in pixels for p in row):
+            corrections.append(None if cfg.gain else 0)
+            return Site(0, n, positions[n], True, beat, 0, False, 0)
+        _scores, peak, value = correlate(pixels, cfg.template_pos, cfg.template_neg, cfg.mask)
+        corrections.append(cfg.gain * peak)
+        return Site(0, n, positions[n], True, beat, value, True, peak)
+
+    def cycle(newest, beat_cycle):
+        """One placing cycle; returns whether sites are still due after it."""
+        nonlocal m, ahead
+        count = 0
+        while count < lanes and m + count < S and due_beat(positions[m + count]) <= newest:
+            count += 1
+        if count == 0:
+            return False
+        placed = list(range(m, m + count))
+        first_due = min(due_beat(positions[n]) for n in placed)
+        for n in placed:
+            sites.append(make_site(n, newest))
+        for i in range(count):
+            n = m + lanes + i
+            if n < extent:
+                positions.append(positions[n - 1] + ahead[i])
+        m += count
+        lagging = count == lanes and due_beat(positions[m + lanes - 1]) <= newest
+        ahead = []
+        for i in range(lanes):
+            n = m + lanes + i
+            c = 0
+            if n >= 24:
+                c = corrections[n - 24]
+                if c is None:
+                    raise UnspecifiedError("correction from an unknown window")
+            ahead.append(step(cfg, c, lagging, lanes))
+        groups.append(Group(placed, line.beat_index[newest], line.beat_index[first_due],
+                            not beat_cycle or first_due < newest))
+        if max(newest - due_beat(positions[n]) for n in placed) > 1:
+            raise AssertionError(f"site {placed[0]} placed more than a beat after its due beat")
+        return count == lanes and m < S and due_beat(positions[m]) <= newest
+
+    behind = False
+    for beat in range(available):
+        behind = cycle(beat, True)
+        if beat in line.gap_after:
+            behind = cycle(beat, False)
+        if behind and beat in line.gap_after:
+            raise AssertionError("sites still due after a cycle without a beat")
+
+    # Sites still due at the tlast beat are placed in the next cycle, and fill
+    # sites take the rest of its slots
+    drain = None
+    if behind and line.tlast_end:
+        before = len(groups)
+        cycle(available - 1, False)
+        if len(groups) > before:
+            drain = groups.pop()
+        if m < S and due_beat(positions[m]) <= available - 1:
+            raise AssertionError("sites still due after the cycle that follows the tlast beat")
+
+    for n in range(m, S):
+        sites.append(Site(0, n, positions[n] if n < len(positions) else None, False))
+        corrections.append(0)
+    fill = list(range(m, S))
+    if drain is not None:
+        room = lanes - len(drain[0])
+        groups.append(Group(drain[0] + fill[:room], drain[1], drain.latency_index, True))
+        fill = fill[room:]
     for start in range(0, len(fill), lanes):
-        groups.append((fill[start:start + lanes], None, None))
-    return sites, [(cols, index) for cols, index, _beat in groups]
+        groups.append(Group(fill[start:start + lanes], None))
+    return sites, groups
 
 
 def flush_groups(sites, lanes=LANES):
@@ -356,6 +436,7 @@ class OutBeat:
     sites: int = 0
     world: int = 0              # 0 both, 1 old configuration only, 2 new only
     marker: bool = False        # core reset: the bench skips the rest up to here
+    late: bool = False          # completing site placed a cycle after its due beat
 
 
 def record_data(row, col, entries):
@@ -423,9 +504,10 @@ class Core:
             frame.errors += 1
             frame.errors_unsure |= unsure
 
-    def beat(self, data, tuser, tlast, index):
+    def beat(self, data, tuser, tlast, index, gap_before=False):
+        """One pixel beat; gap_before tells that clk cycles without a beat came before it."""
         if tuser:
-            self._frame_start(index)
+            self._frame_start(index, gap_before)
         if not self.enabled or self.frame is None:
             self._track_line(tlast)
             return
@@ -440,15 +522,20 @@ class Core:
             if frame.rows_begun < cfg.rows and line_number == cfg.row_first + frame.rows_begun * cfg.row_pitch + 2:
                 frame.rows_begun += 1
         line = frame.current
+        if gap_before and 0 < line.beats <= LINE_BEATS:
+            line.gap_after.add(line.beats - 1)
         if line.beats < LINE_BEATS:
             line.pixels += data.to_bytes(8, "little")
             line.beat_index.append(index)
         elif not line.overlong:
+            # The block ignores the beat, so its cycle has no beat
             line.overlong = True
+            line.gap_after.add(LINE_BEATS - 1)
             self.count_error(frame)
         self._track_line(tlast)
         if tlast:
             line.end_index = index
+            line.tlast_end = not line.overlong
             frame.lines.append(line)
             frame.current = None
             cfg = frame.cfg
@@ -470,7 +557,7 @@ class Core:
     def _track_line(self, tlast):
         self.in_line = not tlast
 
-    def _frame_start(self, index):
+    def _frame_start(self, index, gap_before=False):
         old = self.frame
         mid_line = self.in_line
         # An error at a frame boundary may be counted in either frame-end
@@ -478,6 +565,8 @@ class Core:
         boundary_error = old is not None and (mid_line or not old.complete)
         if old is not None and not old.complete:
             if old.current is not None:
+                if gap_before and 0 < old.current.beats <= LINE_BEATS:
+                    old.current.gap_after.add(old.current.beats - 1)
                 old.current.end_index = index
                 old.lines.append(old.current)
                 old.current = None
@@ -524,8 +613,9 @@ def finish_frame(frame, trigger_index, lanes=LANES):
             site.row = r
         placed.append(sites)
         end_index = frame.lines[y + 2].end_index
-        groups.append([(cols, index if index is not None else end_index) + (index,) for cols, index in row_groups])
-    groups.append([(cols, trigger_index, None) for cols, _ in flush_groups(S, lanes)])
+        groups.append([(group[0], group[1] if group[1] is not None else end_index, group.latency_index, group.late)
+                       for group in row_groups])
+    groups.append([(cols, trigger_index, None, False) for cols, _ in flush_groups(S, lanes)])
 
     def reference(r, c):
         if r < 0 or r >= rows or c < 0 or c >= S:
@@ -561,13 +651,13 @@ def finish_frame(frame, trigger_index, lanes=LANES):
                 shorts += 1
 
         cycles = []
-        for cols, order_index, latency_index in groups[r + 1]:
+        for cols, order_index, latency_index, late in groups[r + 1]:
             classified = [g - 1 for g in cols if g >= 1]
             if classified:
-                cycles.append((classified, order_index, latency_index, False))
+                cycles.append((classified, order_index, latency_index, late, False))
             if S - 1 in cols:
-                cycles.append(([S - 1], order_index, latency_index, True))
-        for classified, order_index, latency_index, last_site in cycles:
+                cycles.append(([S - 1], order_index, latency_index, late, True))
+        for classified, order_index, latency_index, late, last_site in cycles:
             entries = []
             dontcare = 0
             for slot, c in enumerate(classified):
@@ -583,7 +673,8 @@ def finish_frame(frame, trigger_index, lanes=LANES):
                 raise UnspecifiedError(f"record of row {r} column {classified[0]} may or may not be written")
             if cfg.report_all or flagged:
                 out.append(OutBeat(record_data(r, classified[0], entries), False, dontcare,
-                                   latency_index, last_site, order_index, frame.number, len(classified)))
+                                   latency_index, last_site, order_index, frame.number, len(classified),
+                                   late=late))
 
     dontcare = 0
     if frame.errors_unsure:

@@ -48,11 +48,11 @@ module lampasas_vcc
   logic [4:0][63:0] lines;
   logic lines_valid;
   logic lines_stale;
-  logic [4:0][127:0] slab;
+  logic [4:0][191:0] slab;
 
   // Sites
   slot_t [LANES-1:0] place_slot;
-  logic [LANES-1:0][2:0] place_offset;
+  logic [LANES-1:0][3:0] place_offset;
   slot_t [LANES-1:0] peak_slot;
   logic [LANES-1:0][1:0] peak;
   slot_t [LANES-1:0] fresh_slot;

@@ -2,7 +2,9 @@
 // the lanes. The line logic follows frames, lines and site rows from the beats,
 // and the engine issues each row's sites, fills and flushes rows and launches
 // the frame markers. Site positions come from one loop that advances by up to
-// LANES sites a cycle, for one to three lanes.
+// LANES sites a cycle, for one to three lanes. A site that finds LANES others
+// due before it is placed a cycle late, and short steps are limited to
+// MIN_STEP only while a whole cycle of sites waits.
 module lattice_tracker
   import vcc_pkg::*;
 #(
@@ -24,12 +26,13 @@ module lattice_tracker
   input  slot_t [LANES-1:0] peak_slot,
   input  logic [LANES-1:0][1:0] peak,
   output slot_t [LANES-1:0] place_slot,
-  output logic [LANES-1:0][2:0] place_offset,
+  output logic [LANES-1:0][3:0] place_offset,
   output logic [15:0] framing_errors,
   output logic [7:0] frame_errors
 );
 
   localparam logic [15:0] MIN_STEP = 16'((512 + LANES - 1) / LANES);
+  localparam logic [15:0] FLOOR = 16'((512 + LANES) / (LANES + 1));
 
   // The clamped step settles two cycles after a take, and each longer sum of
   // steps one cycle later
@@ -119,12 +122,18 @@ module lattice_tracker
   logic filling;
   logic [LANES-1:0] reach;
   logic [LANES-1:0] place;
+  logic [LANES-1:0] late;
   logic [LANES-1:0] fill;
   logic [LANES-1:0] issue;
   logic [1:0] placed;
   logic [1:0] issued;
   logic [1:0] lane_base;
   logic row_finished;
+  logic draining;
+  logic [5:0] last_col;
+  logic [5:0] col_now;
+  logic behind;
+  logic lagging;
   logic in_row;
   logic start_row;
   logic start_flush;
@@ -150,10 +159,11 @@ module lattice_tracker
   logic [5:0] start_fraction;
   logic [16:0] step_diff;
   logic [15:0] step_sum [1:LANES][0:LANES][0:LANES];
+  logic [15:0] step_limited [1:LANES][0:LANES][0:LANES];
 
   logic [15:0] framing_total;
   slot_t [LANES-1:0] slot_next;
-  logic [LANES-1:0][2:0] offset_next;
+  logic [LANES-1:0][3:0] offset_next;
 
   logic derive_clk;
   logic frame_clk;
@@ -193,7 +203,8 @@ module lattice_tracker
   );
 
   // step_sum[n][p][q] is the sum of n steps, p of them PITCH + GAIN, q of them
-  // the clamped PITCH - GAIN and the rest PITCH
+  // PITCH - GAIN held to FLOOR and the rest PITCH. step_limited holds the same
+  // sums with the short step held to MIN_STEP; the two differ only for q > 0.
   always_ff @(posedge derive_clk) begin
     for (int j = 0; j < LANES; j++) begin
       start_pos[j] <= 10'((cfg.origin + BIAS + 16'(j) * cfg.pitch) >> 6);
@@ -205,15 +216,20 @@ module lattice_tracker
       step_sum[n][0][0] <= 16'(n) * cfg.pitch;
     end
     step_sum[1][1][0] <= cfg.pitch + cfg.gain;
-    step_sum[1][0][1] <= (step_diff[16] || step_diff[15:0] < MIN_STEP) ? MIN_STEP : step_diff[15:0];
+    step_sum[1][0][1] <= (step_diff[16] || step_diff[15:0] < FLOOR) ? FLOOR : step_diff[15:0];
+    step_limited[1][0][1] <= (step_diff[16] || step_diff[15:0] < MIN_STEP) ? MIN_STEP : step_diff[15:0];
     for (int n = 2; n <= LANES; n++) begin
       for (int p = 1; p <= n; p++) begin
         for (int q = 0; q <= n - p; q++) begin
           step_sum[n][p][q] <= step_sum[n - 1][p - 1][q] + step_sum[1][1][0];
+          if (q > 0) begin
+            step_limited[n][p][q] <= step_limited[n - 1][p - 1][q] + step_sum[1][1][0];
+          end
         end
       end
       for (int q = 1; q <= n; q++) begin
         step_sum[n][0][q] <= step_sum[n - 1][0][q - 1] + step_sum[1][0][1];
+        step_limited[n][0][q] <= (q == 1 ? step_sum[n - 1][0][0] : step_limited[n - 1][0][q - 1]) + step_limited[1][0][1];
       end
     end
   end
@@ -370,13 +386,28 @@ module lattice_tracker
   // the cycle after a row ends, and that read takes two cycles.
   assign live_start = state == ENGINE_OPEN && row_begin && !owed && since_site == 2'd2
       && derive_left < DERIVE_CYCLES - 3'd1;
-  assign loop_run = state == ENGINE_PLACE || live_start;
-  assign placing = loop_run && beat_valid && !beat_start;
+  // The loop also runs in cycles without a beat, which place only sites that
+  // are already late, and in the first fill cycle after a tlast beat that
+  // left sites due (draining)
+  assign loop_run = state == ENGINE_PLACE || live_start || draining;
+  assign placing = loop_run && !beat_start;
   assign line_over = beat_end || beat_mid_line;
 
   assign filling = state == ENGINE_FILL;
 
-  // A site is due once the beat that holds its right-hand window column has come
+  // Newest beat of the placement line; a beat in the draining cycle belongs to
+  // the next line
+  assign col_now = (beat_valid && !draining) ? beat_col : last_col;
+
+  always_ff @(posedge clk) begin
+    if (loop_run && beat_valid && !beat_start && !draining) begin
+      last_col <= beat_col;
+    end
+  end
+
+  // A site is due once the beat that holds its right-hand window column has
+  // come. A site placed after its beat's cycle takes its window one slab word
+  // further back if a newer beat enters the slab in the cycle of placement.
   always_comb begin
     logic due;
 
@@ -384,15 +415,22 @@ module lattice_tracker
     placed = 2'd0;
     issued = 2'd0;
     for (int j = 0; j < LANES; j++) begin
-      reach[j] = pos[j][15:9] <= {1'b0, beat_col};
+      reach[j] = pos[j][15:9] <= {1'b0, col_now};
       due = due && left > 8'(j) && reach[j];
       place[j] = due;
-      fill[j] = filling && left > 8'(j);
+      late[j] = (state == ENGINE_PLACE || draining) && beat_valid && pos[j][15:9] <= {1'b0, last_col};
+      fill[j] = filling && left > 8'(j) && !place[j];
       issue[j] = place[j] || fill[j];
       placed = placed + 2'(place[j]);
       issued = issued + 2'(issue[j]);
     end
   end
+
+  // Sites still due after a cycle that placed LANES of them. When the next
+  // LANES are all due, a whole cycle of sites waits, and the steps chosen in
+  // this cycle are limited.
+  assign behind = placed == 2'(LANES) && pos_sum[1][15:9] <= {1'b0, col_now};
+  assign lagging = placed == 2'(LANES) && pos_sum[LANES][15:9] <= {1'b0, col_now};
 
   assign row_finished = left == {6'd0, issued};
   assign in_row = state == ENGINE_PLACE || state == ENGINE_FILL;
@@ -458,8 +496,10 @@ module lattice_tracker
       flush <= 1'b0;
       since_site <= 2'd2;
       end_wait <= 4'd0;
+      draining <= 1'b0;
     end else begin
       state <= state_next;
+      draining <= state == ENGINE_PLACE && beat_end && !beat_start && behind && !row_finished;
       if (cfg_take) begin
         took <= 1'b1;
       end else if (state == ENGINE_START) begin
@@ -619,7 +659,8 @@ module lattice_tracker
       ahead_next[j] = 16'd0;
       for (int p = 0; p <= j; p++) begin
         for (int q = 0; q <= j - p; q++) begin
-          ahead_next[j] = ahead_next[j] | ({16{pluses == 2'(p) && minuses == 2'(q)}} & step_sum[j][p][q]);
+          ahead_next[j] = ahead_next[j] | ({16{pluses == 2'(p) && minuses == 2'(q)}}
+              & ((q > 0 && lagging) ? step_limited[j][p][q] : step_sum[j][p][q]));
         end
       end
     end
@@ -677,7 +718,7 @@ module lattice_tracker
 
     for (int l = 0; l < LANES; l++) begin
       slot_next[l] = '0;
-      offset_next[l] = 3'd0;
+      offset_next[l] = 4'd0;
       if (state == ENGINE_START) begin
         slot_next[l].frame_start = frame_begin;
         slot_next[l].load = took;
@@ -693,7 +734,7 @@ module lattice_tracker
           slot_next[l].row = site_row;
           slot_next[l].col = site + 8'(j);
           slot_next[l].last = left == 8'(j + 1);
-          offset_next[l] = fill[j] ? 3'd0 : pos[j][8:6];
+          offset_next[l] = fill[j] ? 4'd0 : {!late[j], pos[j][8:6]};
         end
       end
     end

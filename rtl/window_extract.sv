@@ -1,6 +1,7 @@
-// Picks a site's 5 x 7 window out of the slab. The slot and its offset,
-// (x + 3) mod 8, are registered first, while the slab shifts in the site's
-// beat; the window then starts at slab pixel 2 + offset of each line.
+// Picks a site's 5 x 7 window out of the slab. The slot and its offset are
+// registered first, while the slab shifts in the site's beat. The offset is
+// (x + 3) mod 8, plus 8 unless the site was placed a cycle late and a newer
+// word has come in since, and the window starts at slab pixel 2 + offset.
 module window_extract
   import vcc_pkg::*;
 (
@@ -8,14 +9,14 @@ module window_extract
   input  logic rst_n,
   input  logic scan_en,
   input  slot_t in_slot,
-  input  logic [2:0] in_offset,
-  input  logic [4:0][127:0] slab,
+  input  logic [3:0] in_offset,
+  input  logic [4:0][191:0] slab,
   output slot_t out_slot,
   output logic [279:0] out_window
 );
 
   slot_t slot_hold;
-  logic [2:0] offset_hold;
+  logic [3:0] offset_hold;
   logic [279:0] window;
   logic window_clk;
 
@@ -33,7 +34,7 @@ module window_extract
   always_comb begin
     for (int i = 0; i < 5; i++) begin
       for (int k = 0; k < 7; k++) begin
-        window[8 * (7 * i + k) +: 8] = slab[i][8 * (4'd2 + 4'(offset_hold) + 4'(k)) +: 8];
+        window[8 * (7 * i + k) +: 8] = slab[i][8 * (5'd2 + 5'(offset_hold) + 5'(k)) +: 8];
       end
     end
   end

@@ -1,17 +1,19 @@
-// Last two words of the five window lines, shifted on each beat. Line 0 is
-// the oldest (y - 4), line 4 the live one; in each 128-bit slab line the
-// previous word is in bits 63:0 and the newest word in bits 127:64.
+// Last three words of the five window lines, shifted on each beat. Line 0 is
+// the oldest (y - 4), line 4 the live one; in each 192-bit slab line the
+// oldest word is in bits 63:0 and the newest word in bits 191:128. The third
+// word serves sites that the tracker places a cycle late.
 module window_slab (
   input  logic clk,
   input  logic scan_en,
   input  logic [4:0][63:0] lines,
   input  logic lines_valid,
   input  logic lines_stale,
-  output logic [4:0][127:0] slab
+  output logic [4:0][191:0] slab
 );
 
   logic [4:0][63:0] newest;
   logic [4:0][63:0] previous;
+  logic [4:0][63:0] oldest;
   logic [4:0][63:0] incoming;
   logic slab_clk;
 
@@ -34,11 +36,12 @@ module window_slab (
   always_ff @(posedge slab_clk) begin
     newest <= incoming;
     previous <= newest;
+    oldest <= previous;
   end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      slab[i] = {newest[i], previous[i]};
+      slab[i] = {newest[i], previous[i], oldest[i]};
     end
   end
 
