@@ -90,6 +90,19 @@ equiv-layout: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 	$(call EQCHECK,$(EQUIV_DIR)/layout)
 	@tail -1 $(EQUIV_DIR)/layout/run.log
 
+# Mutant proofs
+#
+# mutant-proofs builds each unit from the RTL and from a copy with one surviving
+# mutant applied, and runs the equivalence check on the pair from reset. Proofs
+# that are still open run only with MUTANT_PROOF_FLAGS=--all. They are reported
+# and leave the target's result alone.
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_FLAGS ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tools/eqcheck/mutant_proofs.py --out $(MUTANT_PROOF_DIR) --threads $(TOOL_THREADS) $(MUTANT_PROOF_FLAGS)
+
 # Tools that the commands above run
 .PHONY: tools-present
 tools-present:
