@@ -213,8 +213,27 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        the first clock edge, so from an arbitrary power-up state one can fire
        before the core's reset has acted (seen from all ones and from 4 of 30
        random starts at RTL). Sign-off's RTL runs start from zeros and do not
-       show it; a guard would need simulation-only code beside the
-       assertions, which the sign-off's design check refuses.
+       show it. A guard would need simulation-only code beside the
+       assertions, which the sign-off's design check refuses. Properties
+       that start judging at the first release of reset (``until``,
+       ``s_until``, ``always``, ``throughout``, unbounded repetition or
+       delay) are all unsupported in Verilator 5.046, no design register can
+       tell a power-up state from one after reset, and flops that the pin
+       clears asynchronously would leave the scan chains (R4).
+   * - D7
+     - Three lanes, S = 17: a frame, a one-beat frame and a frame whose
+       row 0 placement line comes at the stated frame gap of
+       ``2 * ceil(S / LANES) + 16`` cycles after the first frame's. The two
+       closes ahead keep the tracker busy past that line, the row is not
+       begun, and the frame ends with no records. In a sweep of such frames
+       on the RTL (S = 1 to 18, up to 15 cycles added to the gap), most S up
+       to 17 failed, and the least gap that passed was
+       ``ceil(S / LANES) + 22``, or 23 for S of 2 mod 3.
+     - medium
+     - The interface now asks for at least ``ceil(S / LANES) + 23`` cycles
+       as well, which binds below S = 19.
+     - ``short_rows``: such frames at 17 sites and the new least gap; with
+       the old gap the run fails
    * - E1
      - The tracker change, three lanes, pitch 171/64, gain 1/2: beat 10 makes
        sites 28 to 32 due, 31 and 32 wait, and ``tvalid`` is low in the next

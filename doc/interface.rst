@@ -127,7 +127,8 @@ The block relies on the stream giving it time to finish each row. From the
 last beat of a row's placement line to the first beat of the next row's
 placement line there must be at least ``ceil(S / LANES) + 4`` cycles, and from
 the last row's placement line to line ``ROW_FIRST + 2`` of the next frame at
-least ``2 * ceil(S / LANES) + 16`` cycles. At two or three lanes, lines of 40
+least ``2 * ceil(S / LANES) + 16`` cycles and at least ``ceil(S / LANES) + 23``
+cycles. At two or three lanes, lines of 40
 beats or more always give this under the commit rules. Where a stream breaks this rule, the values and
 classes of the affected sites are not specified, but every row still yields
 its sites in order and the frame still ends with its frame-end beat. Frames

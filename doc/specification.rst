@@ -359,6 +359,15 @@ before it branches. SRAM clock pins hang on the register tree, not on a
 separate macro tree. We plan 300 ps of insertion at SS, against the limit of
 350.
 
+Each SRAM clock pin is fed from the level of the register tree whose arrival
+runs about 60 ps ahead of the median arrival at the flops that exchange data
+with that SRAM, to within half a tree level. The lead is deliberate. It gives
+the SRAM inputs' 50 ps hold time without delay buffers, and it costs only the
+write setup and read hold paths, which have more than 80 ps to spare at SS.
+On the run 02 placement, balancing the SRAM pins with their flops took 793
+more hold buffers, 605 of them in front of SRAM inputs, and the global route
+then overflowed between the line buffers.
+
 Signals use M1 to M7. The cell rails are M1 and M2 followpins. Power straps run
 on M8 (horizontal) and M9 (vertical), and single-cut stacks join the M9 straps
 to the rails. The block's supply pins are the M9 straps. The 3% drop budget is

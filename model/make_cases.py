@@ -120,6 +120,7 @@ class Case:
         self.line_address = {}
         self.beats = 0
         self.cycle = 0
+        self._gap = False   # cycles without a beat since the last beat
         self.apb_cycles = 0
         self.regs = vm.ApbRegisters(LANES)
         self.core = vm.Core(LANES)
@@ -189,7 +190,7 @@ class Case:
             if frame.rows_begun < cfg.rows and len(frame.lines) == cfg.row_first + frame.rows_begun * cfg.row_pitch + 2:
                 if frame.rows_begun == 0:
                     sites = max(cfg.sites, self.last_placement_sites)
-                    need = max(need, 2 * ceil_div(sites, LANES) + 16)
+                    need = max(need, 2 * ceil_div(sites, LANES) + 16, ceil_div(sites, LANES) + 23)
                 else:
                     need = max(need, ceil_div(cfg.sites, LANES) + 4)
                 self._placement_sites = cfg.sites
@@ -230,9 +231,10 @@ class Case:
     def _feed(self, data, tuser, tlast):
         index = self.beats
         for core, _world in self._cores():
-            core.beat(data, tuser, tlast, index)
+            core.beat(data, tuser, tlast, index, self._gap)
         for core, _cut, _holder, _world in self.shadows:
-            core.beat(data, tuser, tlast, index)
+            core.beat(data, tuser, tlast, index, self._gap)
+        self._gap = False
         self.beats += 1
         self._collect()
 
@@ -284,6 +286,7 @@ class Case:
         if cycles > 0:
             self.stream.append(_pixel_command(PIX_IDLE, 0, 0, cycles))
             self.cycle += cycles
+            self._gap = True
 
     def pix_signal(self):
         event = self.pix_events
@@ -293,15 +296,18 @@ class Case:
 
     def pix_wait(self, event):
         self.stream.append(_pixel_command(PIX_WAIT, 0, 0, event))
+        self._gap = True
 
     def wait_quiet(self, cycles):
         self.stream.append(_pixel_command(PIX_WAIT_QUIET, 0, 0, cycles))
         self.cycle += cycles
+        self._gap = True
 
     def wait_frames(self):
         """Waits until every frame-end beat expected so far has been taken."""
         count = sum(1 for item in self._flat() if item.last and item.world in (0, 1))
         self.stream.append(_pixel_command(PIX_WAIT_FRAMES, 0, 0, count))
+        self._gap = True
 
     def tready(self, mode, percent=50):
         self.stream.append(_pixel_command(PIX_TREADY, 0, percent, mode))
@@ -519,6 +525,7 @@ def _expect_word(beat):
     word |= int(beat.last_site) << 89
     word |= int(beat.marker) << 90
     word |= beat.world << 91
+    word |= int(beat.late) << 94
     word |= beat.dontcare << 96
     return word
 
@@ -551,10 +558,10 @@ def case_workload():
     case.commit_now(cfg)
 
     # At three lanes the least pitch is not a whole number of pixels, so we put
-    # the contacts half a pixel left of the sites. No +1 peak then moves a site
-    # off the grid, and every beat between a row's first and last places LANES
-    # sites.
-    x0 = by_lanes(3.0, 2.5)
+    # the contacts a pixel left of the sites. The -1 peaks then shorten steps
+    # until sites are placed a cycle late, and every row still has all its
+    # sites placed, LANES a cycle between its first and last beat.
+    x0 = by_lanes(3.0, 2.0)
     for frame in range(2):
         defects = random_defects(rng, cfg, 12, rows=range(3, 9))
         image = lattice_image(rng, cfg, 64, x0=x0, pitch_px=cfg.pitch / ONE, defects=defects, noise=4)
@@ -703,6 +710,11 @@ def case_framing():
 
     case.frame(image_b)
     case.frame(image_a)
+
+    # Frame 8 is one beat, ended early by frame 9 at once, so its end marker
+    # leaves at the least spacing behind frame 7's, with one error more
+    case.line(image_b[0][:8], tuser=True)
+    case.frame(image_b)
     case.check_status()
     return case
 
@@ -1074,30 +1086,55 @@ def case_clamp_origin():
     rng = random.Random(909)
 
     # The origin lies a pixel right of the lattice, so the peaks pull steps
-    # below the pitch by GAIN. Without the clamp, one such step would put
-    # LANES + 1 sites in a word.
+    # below the pitch by GAIN. Four sites then fall in some words, one of them
+    # is placed a cycle late, and once LANES sites wait the steps are limited.
     cfg = base_config(origin=5 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=by_lanes(120, 180), rows=5,
                       report_all=1, offset=80)
     assert LANES * cfg.pitch - cfg.gain < 8 * ONE
     case.commit_now(cfg)
 
+    # The two cases at the least pitch that the old clamp could not follow: a
+    # pixel left of the lattice at gain 1/8, where the queued corrections
+    # overshoot, and a pixel right at gain 1/64
+    overshoot = cfg.copy(origin=4 * ONE, gain=0x0008)
+    approach = cfg.copy(origin=6 * ONE, gain=0x0001)
+    plans = [(cfg, -1.0, None), (cfg, -1.0, overshoot), (overshoot, 1.0, approach), (approach, -1.0, None)]
+
     # At three lanes a dim or bridged contact can win the +1 offset, so the
     # defects go to the last 24 sites, whose corrections are dropped
     defect_sites = by_lanes(None, range(cfg.sites - 24, cfg.sites - 1))
-    corrected = pulled = 0
-    for frame in range(2):
-        image = lattice_image(rng, cfg, 64, x0=cfg.origin / ONE - 1.0, pitch_px=cfg.pitch / ONE,
-                              defects=random_defects(rng, cfg, 6, sites=defect_sites), noise=4)
+    late = limited = 0
+    for number, (frame_cfg, offset, next_cfg) in enumerate(plans):
+        defects = random_defects(rng, frame_cfg, 6, sites=defect_sites) if number < 2 else None
+        image = lattice_image(rng, frame_cfg, 64, x0=frame_cfg.origin / ONE + offset, pitch_px=frame_cfg.pitch / ONE,
+                              defects=defects, noise=4)
         lines = [_whole_line(pixels) for pixels in image]
-        for r in range(cfg.rows):
-            sites, _groups = vm.place_row(cfg, lines, cfg.row_first + r * cfg.row_pitch, LANES)
+        for r in range(frame_cfg.rows):
+            sites, groups = vm.place_row(frame_cfg, lines, frame_cfg.row_first + r * frame_cfg.row_pitch, LANES)
             assert all(site.placed for site in sites), "clamp_origin: a site became a fill site"
-            assert all(site.position == cfg.origin + n * cfg.pitch for n, site in enumerate(sites))
-            corrected += len(sites) - 24
-            pulled += sum(1 for site in sites[:-24] if site.peak < 0)
-        case.frame(image)
-    if 2 * pulled < corrected:
-        raise AssertionError(f"clamp_origin: only {pulled} of {corrected} sites pull the row back")
+            late += sum(1 for group in groups if group.late)
+            free = vm.row_positions_free(frame_cfg, [frame_cfg.gain * site.peak for site in sites], LANES)
+            if free != [site.position for site in sites]:
+                limited += 1
+                assert number < 2, "clamp_origin: a step was limited at a small gain"
+            errors = [site.position / ONE - (frame_cfg.origin / ONE + offset + site.col * frame_cfg.pitch / ONE)
+                      for site in sites]
+            # The contacts lie within the window's reach of their neighbors at
+            # this pitch, so the sites may settle on a neighboring contact. We
+            # check that the overshoot turns back, and that the slow approach
+            # gets within half a pixel.
+            if frame_cfg is overshoot:
+                turn = max(max(errors[:n + 1]) - min(errors[n:]) for n in range(len(errors)))
+                back = max(max(errors[n:]) - min(errors[:n + 1]) for n in range(len(errors)))
+                assert min(turn, back) >= 1.0, f"clamp_origin: row {r} never turns back from its overshoot"
+            if frame_cfg is approach:
+                assert errors[-1] <= 0.5, f"clamp_origin: row {r} ends {errors[-1]:.2f} px from the lattice"
+        # The first frame has cycles without a beat inside its lines, so sites
+        # that wait are placed in a cycle of their own, with no newer word
+        gaps = {line: ((12, 1), (25, 2), (37, 1), (50, 3)) for line in range(len(image))} if number == 0 else None
+        case.frame(image, commit=next_cfg, poll=number >= 2, gaps=gaps)
+    if not late or not limited:
+        raise AssertionError(f"clamp_origin: {late} late groups and {limited} rows with a limited step")
     case.check_status()
     return case
 
@@ -1107,6 +1144,7 @@ def _whole_line(pixels):
     line.pixels = bytearray(pixels)
     line.beat_index = list(range(len(pixels) // 8))
     line.end_index = line.beat_index[-1]
+    line.tlast_end = True
     return line
 
 
@@ -1134,7 +1172,7 @@ def case_history_limit():
 def case_short_rows():
     case = Case("short_rows")
     rng = random.Random(1111)
-    cfg_1 = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=by_lanes(80, 120), rows=5,
+    cfg_1 = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=by_lanes(80, 124), rows=5,
                         report_all=1, offset=80)
     cfg_2 = base_config(origin=3 * ONE, pitch=6 * ONE, gain=0x0040, sites=62, rows=5, report_all=1, offset=80)
     case.commit_now(cfg_1)
@@ -1163,8 +1201,72 @@ def case_short_rows():
                        poll=count == 0)
     case.idle(400)
     case.frame(lattice_image(rng, small[-1], 8))
+    if LANES == 3:
+        late_words_and_gap(case, rng)
     case.check_status()
     return case
+
+
+def late_words_and_gap(case, rng):
+    """Rows of 21 sites at the least pitch, three to a beat, whose last beat
+    holds columns 18 to 20. Bank 0 then finishes word 4 (column 18) and the
+    single-column word 5 (column 20) in one cycle, and writes word 5 a cycle
+    late. The same rows then follow a one-beat frame, whose close keeps the
+    next frame waiting, with row 0's placement line at the least frame gap."""
+    cfg = base_config(sites=21, rows=1, gain=0, origin=5 * ONE, pitch=vm.min_step(LANES), report_all=1)
+    beats = 11
+
+    def image():
+        return lattice_image(rng, cfg, beats, x0=5.0, pitch_px=cfg.pitch / ONE, noise=6,
+                             defects=random_defects(rng, cfg, 2))
+
+    case.commit_next(cfg)
+    for _ in range(2):
+        lines = image()
+        for r in range(cfg.rows):
+            _sites, groups = vm.place_row(cfg, [_whole_line(pixels) for pixels in lines],
+                                          cfg.row_first + r * cfg.row_pitch, LANES)
+            assert any(cols == [18, 19, 20] for cols, _index in groups), \
+                f"short_rows: row {r} does not end on columns 18 to 20"
+        case.frame(lines)
+
+    frames_at_least_gap(case, cfg, image)
+
+    # At 17 sites the gap is set by the close of the two frames ahead, not by
+    # their flush rows
+    short = cfg.copy(sites=17, origin=3 * ONE)
+
+    def short_image():
+        return lattice_image(rng, short, 7, defects=random_defects(rng, short, 2))
+
+    case.poll_commit_done()
+    case.commit_next(short)
+    case.frame(short_image())
+    frames_at_least_gap(case, short, short_image)
+
+    # The status registers skip a frame that closes while the one before still crosses
+    case.idle(400)
+    case.frame(image())
+
+
+def frames_at_least_gap(case, cfg, image):
+    """A frame, a one-beat frame whose close keeps the next frame waiting, and
+    that frame with row 0's placement line at the least frame gap.
+
+    Lines 0 to 3 of the waiting frame are one beat, so that the stream reaches
+    its placement line early and waits there for the frame gap. Three idle
+    lengths ahead of each closing frame move its close by one cycle each."""
+    place_line = cfg.row_first + 2
+    for extra in range(3):
+        case.idle(100 + extra)
+        case.frame(image())
+        case.line(image()[0][:8], tuser=True)
+        waiting = image()
+        for number, pixels in enumerate(waiting):
+            if number == place_line:
+                gap = case.cycle - case.last_placement_end
+                assert gap < case._placement_need(), "short_rows: the waiting frame reached its row late"
+            case.line(pixels if number >= place_line else pixels[:8], tuser=number == 0)
 
 
 def main():

@@ -413,7 +413,7 @@ def forty_beat_lines_give_row_time(lanes):
         between_rows = (3 - 1) * 40
         between_frames = 4 * 40
         assert between_rows >= -(-sites // lanes) + 4
-        assert between_frames >= 2 * -(-sites // lanes) + 16
+        assert between_frames >= max(2 * -(-sites // lanes) + 16, -(-sites // lanes) + 23)
 
 
 @test

@@ -45,6 +45,7 @@ module lampasas_vcc_tb;
   localparam int E_LAST_SITE = 89;
   localparam int E_MARKER = 90;
   localparam int E_END = 93;
+  localparam int E_LATE = 94;
 
   localparam int MAX_LATENCY = 24;
   localparam int POLL_LIMIT = 4000;
@@ -353,6 +354,10 @@ module lampasas_vcc_tb;
     latency = int'(first_valid - beat_cycle[int'(completing) - 1]);
     if (latency > MAX_LATENCY) fail($sformatf("latency %0d cycles above %0d for %s", latency, MAX_LATENCY, describe(index)));
     if (latency > latency_max) latency_max = latency;
+
+    // A record whose completing site was placed a cycle after its beat leaves
+    // exactly one cycle later than the others
+    if (expect_flag(index, E_LATE)) latency--;
     if (expect_flag(index, E_LAST_SITE)) begin
       if (latency_last_site < 0) latency_last_site = latency;
       else if (latency != latency_last_site)
