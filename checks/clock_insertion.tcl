@@ -1,128 +1,261 @@
-# Clock insertion at the slow corner, and the spread of the port registers' clock arrivals
+# Clock arrivals at SS and FF: insertion against the limit, macro clock pins and port registers
 
 source checks/layout_session.tcl
 
 set latency_limit 350
 
-proc late_arrival {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        error "no clock arrival at [get_full_name $pin] ($arrival)"
+# Both corners in one session, as the layout stages time them. ASAP7 has one
+# set of extraction rules, so one SPEF serves both.
+proc time_both_corners {block work_dir} {
+    global slow_libs fast_libs sdc_file platform_dir design
+    define_corners SS FF
+    foreach lib $slow_libs {
+        read_liberty -corner SS $lib
     }
-    return $arrival
+    foreach lib $fast_libs {
+        read_liberty -corner FF $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+
+    set spef [setting CHECK_SPEF ""]
+    if {$spef ne ""} {
+        if {![file readable $spef]} {
+            error "cannot read $spef"
+        }
+        read_spef $spef
+        return "parasitics from $spef"
+    }
+    if {[is_routed $block]} {
+        file mkdir $work_dir
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $work_dir/$design.spef
+        read_spef $work_dir/$design.spef
+        return "extracted parasitics"
+    }
+    estimate_parasitics -placement
+    return "placement estimates"
 }
 
-proc clock_pins_of {cell} {
-    set found {}
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin direction] eq "input"
-            && ([get_property $pin is_register_clock] || [get_property $pin is_clock])} {
-            lappend found $pin
+# Late rising-edge arrival from the clock's own port
+proc late_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no $clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [expr {$late - [dict get $::port_arrivals $clock $corner]}]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set middle [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $values $middle]
+    }
+    return [expr {([lindex $values $middle-1] + [lindex $values $middle]) / 2.0}]
+}
+
+proc only_clock {pin} {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] is reached by [llength $clocks] clocks ([join $clocks {, }])"
+    }
+    return [lindex $clocks 0]
+}
+
+# Clock gates pass the clock on and are no sinks
+proc is_clock_gate {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $pin is_clock]} {
+            return 1
         }
     }
-    return $found
+    return 0
 }
 
-proc spread {arrivals mean} {
-    set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
-    set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-    format "%+.1f / %+.1f ps from the mean" $low $high
+proc register_clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Bus name of a port: s_axis_pix_tdata[3] -> s_axis_pix_tdata
+proc port_group {port} {
+    regsub {\[[0-9]+\]$} [get_full_name $port] "" name
+    return $name
 }
 
 run_check clock_insertion {
     set block [load_layout [setting CHECK_DB ""]]
-    set source [time_layout $block [setting CHECK_DIR $build_dir/checks/clock_insertion] always]
-    puts "Clock insertion at SS of [setting CHECK_DB {}] ($source)"
-    puts "Latencies are late rising edges with the constraints' derates and port drivers."
+    set work_dir [setting CHECK_DIR $build_dir/checks/clock_insertion]
+    set source [time_both_corners $block $work_dir]
+    set corners {SS FF}
+    puts "Clock arrivals of [setting CHECK_DB {}] (propagated clocks, $source)"
+    puts "Arrivals are late rising edges from the clock pin, with the constraints' derates and port drivers."
+    puts "Skew is a pin's arrival less the median arrival of its clock's flops at the same corner."
 
-    # Register clock pins: flops from the timer's list, SRAM clock pins by macro
-    set sinks {}
-    foreach pin [all_registers -clock_pins] {
-        dict set sinks [get_full_name $pin] $pin
+    set port_arrivals {}
+    foreach clock [all_clocks] {
+        set port [lindex [get_property $clock sources] 0]
+        foreach corner $corners {
+            with_output_to_variable text {report_arrival -scene $corner -digits 3 $port}
+            set head "([get_name $clock] ^) r "
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                error "no arrival at the clock port [get_full_name $port] at $corner"
+            }
+            dict set port_arrivals [get_name $clock] $corner $late
+        }
     }
-    set macro_pins {}
+
+    # Flops by clock, without clock gates and macros
+    set flops {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        if {[is_clock_gate $cell]} continue
+        dict set flops [only_clock $pin] [get_full_name $pin] $pin
+    }
+    foreach clock {clk pclk} {
+        if {![dict exists $flops $clock]} {
+            error "no flops on $clock"
+        }
+    }
+
+    set medians {}
+    set flop_arrivals {}
+    puts ""
+    puts [format "%-6s %-6s %6s %8s %8s %8s %8s" clock corner flops least median mean most]
+    dict for {clock pins} $flops {
+        foreach corner $corners {
+            set arrivals {}
+            dict for {name pin} $pins {
+                set arrival [late_arrival $pin $clock $corner]
+                lappend arrivals $arrival
+                dict set flop_arrivals $clock $corner $name $arrival
+            }
+            dict set medians $clock $corner [median $arrivals]
+            puts [format "%-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $arrivals] \
+                [tcl::mathfunc::min {*}$arrivals] [median $arrivals] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+
+    # Macro clock pins
+    set macro_arrivals {}
+    puts ""
+    puts [format "%-42s %-6s %9s %7s %9s %7s" "macro clock pin" clock "SS" skew "FF" skew]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set macro_clocks [clock_pins_of [sta::db_inst_to_sta $inst]]
-        if {![llength $macro_clocks]} {
+        set cell [sta::db_inst_to_sta $inst]
+        set clock_pins {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend clock_pins $pin
+            }
+        }
+        if {![llength $clock_pins]} {
             error "macro [$inst getName] has no clock pin"
         }
-        foreach pin $macro_clocks {
-            dict set sinks [get_full_name $pin] $pin
-            dict set macro_pins [get_full_name $pin] 1
+        foreach pin $clock_pins {
+            set clock [only_clock $pin]
+            set line [format "%-42s %-6s" [get_full_name $pin] $clock]
+            foreach corner $corners {
+                set arrival [late_arrival $pin $clock $corner]
+                dict set macro_arrivals $clock $corner [get_full_name $pin] $arrival
+                append line [format " %9.1f %+7.1f" $arrival [expr {$arrival - [dict get $medians $clock $corner]}]]
+            }
+            puts $line
         }
+    }
+    if {![dict size $macro_arrivals]} {
+        error "no macro clock pins found"
     }
 
-    # Latency by clock and kind of sink
-    set groups {}
-    set unclocked {}
-    foreach {name pin} $sinks {
-        set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-        if {[llength $clocks] != 1} {
-            lappend unclocked "$name ([llength $clocks] clocks)"
-            continue
-        }
-        set clock [lindex $clocks 0]
-        set kind [expr {[dict exists $macro_pins $name] ? "SRAM clock pins" : "flops"}]
-        set key "$clock $kind"
-        set origin [get_property [lindex [get_property [get_clocks $clock] sources] 0] arrival_max_rise]
-        dict lappend groups $key [list [expr {[late_arrival $pin] - $origin}] $name]
-    }
-    if {[llength $unclocked]} {
-        report_item 0 clock_sinks "[llength $unclocked] register clock pins not reached by exactly one clock,\
-            first [lrange $unclocked 0 2]"
-    }
-    foreach key {"clk flops" "clk SRAM clock pins" "pclk flops"} {
-        if {![dict exists $groups $key]} {
-            error "no $key found"
-        }
-        set sorted [lsort -real -index 0 [dict get $groups $key]]
-        lassign [lindex $sorted 0] least least_pin
-        lassign [lindex $sorted end] most most_pin
-        puts [format "%-20s %6d  %6.1f to %6.1f ps, latest at %s" $key [llength $sorted] $least $most $most_pin]
-    }
-
-    # Port registers: pixel input registers and record output registers
-    set pixel_registers {}
-    foreach path_end [find_timing_paths -from [get_ports s_axis_pix_*] -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-        set cell [get_cells -of_objects [get_property $path_end endpoint]]
-        foreach pin [clock_pins_of $cell] {
-            dict set pixel_registers [get_full_name $pin] [late_arrival $pin]
-        }
-    }
-    set record_registers {}
-    foreach path_end [find_timing_paths -to [get_ports {m_axis_rec_tdata* m_axis_rec_tvalid m_axis_rec_tlast}] \
-                          -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set cell [get_cells -of_objects [get_property $path_end startpoint]]
-        foreach pin [clock_pins_of $cell] {
-            dict set record_registers [get_full_name $pin] [late_arrival $pin]
-        }
-    }
-    if {[dict size $pixel_registers] == 0 || [dict size $record_registers] == 0} {
-        error "found [dict size $pixel_registers] pixel input and [dict size $record_registers] record output registers"
-    }
-    set port_arrivals [concat [dict values $pixel_registers] [dict values $record_registers]]
-    set total 0.0
-    foreach arrival $port_arrivals {
-        set total [expr {$total + $arrival}]
-    }
-    set mean [expr {$total / [llength $port_arrivals]}]
-    puts [format "Port registers: %d pixel inputs, %d record outputs, mean clock arrival %.1f ps" \
-        [dict size $pixel_registers] [dict size $record_registers] $mean]
-    puts "  pixel inputs   [spread [dict values $pixel_registers] $mean]"
-    puts "  record outputs [spread [dict values $record_registers] $mean]"
-
-    # Limit on the core clock
-    set worst 0.0
-    set worst_pin ""
-    foreach key {"clk flops" "clk SRAM clock pins"} {
-        foreach entry [dict get $groups $key] {
-            if {[lindex $entry 0] > $worst} {
-                lassign $entry worst worst_pin
+    # Port registers: those that capture from an input port or launch to an
+    # output port, grouped by bus. Every register goes to port_registers.txt.
+    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+    set port_registers {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $clock_ports} continue
+        foreach path_end [find_timing_paths -from $port -path_delay max -scenes SS \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set cell [get_cells -of_objects [get_property $path_end endpoint]]
+            if {[is_clock_gate $cell]} continue
+            set pin [register_clock_pin $cell]
+            if {$pin ne ""} {
+                dict set port_registers [list "[port_group $port] in" [only_clock $pin]] [get_full_name $pin] $pin
             }
         }
     }
+    # An output's worst path may start at an input port (prdata from paddr),
+    # so its registers are taken from the fan-in, not from its worst path.
+    foreach port [all_outputs] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} continue
+            if {[is_clock_gate [get_cells -of_objects $pin]]} continue
+            dict set port_registers [list "[port_group $port] out" [only_clock $pin]] [get_full_name $pin] $pin
+        }
+    }
+    foreach {group clock} {"s_axis_pix_tdata in" clk "m_axis_rec_tdata out" clk "m_axis_rec_tready in" clk "prdata out" pclk} {
+        if {![dict exists $port_registers [list $group $clock]]} {
+            error "no $clock registers found for $group"
+        }
+    }
+
+    file mkdir $work_dir
+    set table [open $work_dir/port_registers.txt w]
+    puts $table [format "%-24s %-6s %-64s %9s %7s %9s %7s" port clock register SS skew FF skew]
+    puts ""
+    puts [format "%-26s %-6s %5s  %16s  %16s  %16s  %16s" "port registers" clock count "SS arrival" "SS skew" "FF arrival" "FF skew"]
+    foreach key [lsort [dict keys $port_registers]] {
+        lassign $key group clock
+        set ranges {}
+        dict for {name pin} [dict get $port_registers $key] {
+            set line [format "%-24s %-6s %-64s" $group $clock $name]
+            foreach corner $corners {
+                set arrival [late_arrival $pin $clock $corner]
+                set skew [expr {$arrival - [dict get $medians $clock $corner]}]
+                dict lappend ranges $corner,arrival $arrival
+                dict lappend ranges $corner,skew $skew
+                append line [format " %9.1f %+7.1f" $arrival $skew]
+            }
+            puts $table $line
+        }
+        set line [format "%-26s %-6s %5d" $group $clock [dict size [dict get $port_registers $key]]]
+        foreach range {SS,arrival SS,skew FF,arrival FF,skew} {
+            set values [dict get $ranges $range]
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            if {[string match *skew $range]} {
+                append line [format "  %+6.1f to %+6.1f" $low $high]
+            } else {
+                append line [format "  %6.1f to %6.1f" $low $high]
+            }
+        }
+        puts $line
+    }
+    close $table
+    puts "Every port register: $work_dir/port_registers.txt"
+
+    # Limit on the core clock, flops and macros, at SS
+    set worst 0.0
+    set worst_pin ""
+    foreach arrivals [list [dict get $flop_arrivals clk SS] [dict get $macro_arrivals clk SS]] {
+        dict for {name arrival} $arrivals {
+            if {$arrival > $worst} {
+                set worst $arrival
+                set worst_pin $name
+            }
+        }
+    }
+    puts ""
     report_item [expr {$worst <= $latency_limit}] clock_insertion \
         [format "%.1f ps at most from clk (%s), limit %d ps" $worst $worst_pin $latency_limit]
 }

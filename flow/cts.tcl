@@ -61,33 +61,78 @@ proc register_tree_nets {port_name} {
     return $leaves
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed by the register
-# tree a few levels above the nearest leaf buffer. Fed two levels up, the SRAMs
-# are clocked some 10 ps ahead of the flops around them, which eases the 50 ps
-# hold of their inputs; fed one level up they came 10 to 16 ps late.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the
+# register tree above the nearest leaf buffer. The feed is the level whose
+# arrival at SS comes nearest sram_clock_lead ahead of the median of the
+# SRAM's own flops. We time each level rather than count a fixed number of
+# them, because the tree is 4 to 6 levels deep and the leaves next to the
+# macros are the shallow ones.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+restore_constraints
+
+proc late_arrival {pin clock_name} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp "\\($clock_name \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no $clock_name arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# Clock pins of the flops that launch into an SRAM or capture from it
+proc sram_flop_clocks {name} {
+    set cell [get_cells $name]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set found {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_property $clock_pin is_register_clock]} {
+                dict set found [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 set db [ord::get_db]
 set halo [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
 dict for {name pins} $sram_pins {
     set inst [$block findInst $name]
     set box [$inst getBBox]
+    set clock_name [dict get $sram_ports $name]
+
+    set flop_arrivals [lsort -real [lmap pin [sram_flop_clocks $name] { late_arrival $pin $clock_name }]]
+    if {![llength $flop_arrivals]} {
+        error "no flops found on the paths of $name"
+    }
+    set flop_median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+    set target [expr {$flop_median - $sram_clock_lead}]
+
     foreach iterm $pins {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set best ""
-        foreach net [register_tree_nets [dict get $sram_ports $name]] {
+        set leaf ""
+        foreach net [register_tree_nets $clock_name] {
             lassign [[driver_of $net] getAvgXY] found x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            if {$leaf eq "" || $distance < $leaf_distance} {
+                set leaf $net
+                set leaf_distance $distance
             }
         }
-        set feed $best
-        for {set level 0} {$level < $sram_clock_feed_levels} {incr level} {
-            set driver [driver_of $feed]
-            if {$driver eq ""} {
-                error "the register tree of [dict get $sram_ports $name] has fewer than $sram_clock_feed_levels levels above [$best getName]"
-            }
-            set feed [[[$driver getInst] findITerm A] getNet]
+        set feeds {}
+        for {set net $leaf} {[driver_of $net] ne ""} {set net [[[[driver_of $net] getInst] findITerm A] getNet]} {
+            lappend feeds $net
         }
 
         if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
@@ -101,11 +146,31 @@ dict for {name pins} $sram_pins {
         $clock_net setSigType CLOCK
         $buffer setLocation $buffer_x $pin_y
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $clock_net
         $iterm connect $clock_net
-        puts [format "SRAM clock %s/%s fed from %s, beside the leaf buffer %s %.1f um away" $name $pin_name \
-            [$feed getName] [[[driver_of $best] getInst] getName] [ord::dbu_to_microns $best_distance]]
+
+        # Each level in turn, timed with the buffer on it
+        set sram_pin [get_pins $name/$pin_name]
+        set best ""
+        set arrivals {}
+        foreach feed $feeds {
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            set arrival [late_arrival $sram_pin $clock_name]
+            [$buffer findITerm A] disconnect
+            lappend arrivals [format %.1f $arrival]
+            if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+                set best $feed
+                set best_arrival $arrival
+                set best_level [lsearch -exact $feeds $feed]
+            }
+        }
+        [$buffer findITerm A] connect $best
+        puts [format "SRAM clock %s/%s fed from %s, %d levels above the leaf buffer %s %.1f um away:\
+            %.1f ps at SS, %.1f ps ahead of its %d flops' median (by level from the leaf up: %s ps)" \
+            $name $pin_name [$best getName] $best_level [[[driver_of $leaf] getInst] getName] \
+            [ord::dbu_to_microns $leaf_distance] $best_arrival [expr {$flop_median - $best_arrival}] \
+            [llength $flop_arrivals] [join $arrivals /]]
     }
 }
 global_connect
@@ -116,7 +181,6 @@ step_done scan_reorder
 
 # Port budgets follow the tree, so the constraints are read again, once
 # the wires have their estimates.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 restore_constraints
 report_stage_timing cts_tree

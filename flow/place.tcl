@@ -60,8 +60,40 @@ foreach macro $macros {
     }
 }
 
-# Global placement
+# The channels between the outer and inner line buffers take only a share of
+# cells. Logic placed there talks to the middle across the inner buffer on M6,
+# the one horizontal layer over it, whose tracks the macro straps thin out.
+set line_buffers {}
+set channels {}
+foreach macro $macros {
+    if {[regexp "^$line_buffer_pattern\$" [$macro getName] -> index]} {
+        dict set line_buffers $index $macro
+    }
+}
+foreach {outer inner} [list [dict get $line_buffers 0] [dict get $line_buffers 1] \
+        [dict get $line_buffers 3] [dict get $line_buffers 2]] {
+    set outer_box [$outer getBBox]
+    set inner_box [$inner getBBox]
+    if {[$outer_box xMin] < [$inner_box xMin]} {
+        set channel_left [$outer_box xMax]
+        set channel_right [$inner_box xMin]
+    } else {
+        set channel_left [$inner_box xMax]
+        set channel_right [$outer_box xMin]
+    }
+    set channel [odb::dbBlockage_create [ord::get_db_block] $channel_left [$core yMin] $channel_right \
+        [expr {max([$outer_box yMax], [$inner_box yMax])}]]
+    $channel setSoft
+    $channel setMaxDensity $line_buffer_channel_density
+    lappend channels $channel
+}
+
+# Global placement. The channel blockages go once it is done, because DEF
+# cannot hold a blockage that is both soft and partial.
 global_placement -timing_driven -routability_driven -density $place_density
+foreach channel $channels {
+    odb::dbBlockage_destroy $channel
+}
 step_done global_placement
 
 # Scan chains, port buffers, then the buffer tree on scan_en and other

@@ -96,7 +96,9 @@ set band_height 8.0
 set sync_pattern {^(.*u_(?:sync|reset)[^./]*[./])}
 
 # Placement
-set place_density 0.60
+set place_density [setting PLACE_DENSITY 0.60]
+# Largest cell density in the channels beside the outer line buffers (%)
+set line_buffer_channel_density [setting LINE_BUFFER_CHANNEL_DENSITY 25]
 
 # Repair at the slow corner
 set setup_margin 0
@@ -118,7 +120,12 @@ set clock_skew_limit 30
 set clock_slew_limit 60
 set insertion_limit 350
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_feed_levels 2
+# SRAM clock pins run ahead of the median of their own flops by about this
+# much at SS (ps), to within half a tree level. The lead pays for the 50 ps
+# hold of the SRAM inputs: balanced on the run 02 placement, the SRAMs took
+# 793 more hold buffers after the tree, 605 of them in front of SRAM inputs,
+# and the global route then overflowed.
+set sram_clock_lead [setting SRAM_CLOCK_LEAD 60]
 
 # Hold repair at both corners, from the clock tree on
 set hold_margin 5
