@@ -123,10 +123,14 @@ proc macros_of {block} {
 }
 
 proc run_checks {} {
-    global floorplan_def placed_def core_utilization core_aspect macro_halo signal_layers clock_layers
+    global floorplan_def placed_def core_width core_height macro_halo signal_layers clock_layers
     global pixel_span supply_pin_layer sync_pattern
 
-    # Utilization and outline at the floorplan
+    # Outline at the floorplan: the core fixed at RTL freeze, 3:2, wider than
+    # tall. The 46% starting utilization was met when it was fixed, so the
+    # utilization of later RTL is reported only.
+    set frozen_width $core_width
+    set frozen_height $core_height
     set block [load_layout $floorplan_def]
     set core [$block getCoreArea]
     set core_width [um $block [$core dx]]
@@ -138,12 +142,12 @@ proc run_checks {} {
         set used [expr {$used + [master_area $block $master]}]
     }
     set utilization [expr {$used / ($core_width * $core_height)}]
-    report [expr {abs($utilization - $core_utilization) <= 0.01}] utilization \
-        [format "%.2f%% of %.1f x %.1f um at the floorplan, target %.0f%%" \
-            [expr {100 * $utilization}] $core_width $core_height [expr {100 * $core_utilization}]]
+    report [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] outline \
+        [format "core %.3f x %.3f um, fixed at RTL freeze %.3f x %.3f um, %.2f%% used at the floorplan" \
+            $core_width $core_height $frozen_width $frozen_height [expr {100 * $utilization}]]
     set aspect [expr {$core_width / $core_height}]
-    report [expr {abs($aspect - $core_aspect) <= 0.02 * $core_aspect && $core_width > $core_height}] outline \
-        [format "core width over height %.3f, target %.3f" $aspect $core_aspect]
+    report [expr {abs($aspect - 1.5) <= 0.03 && $core_width > $core_height}] aspect \
+        [format "core width over height %.3f, target 1.5" $aspect]
 
     # Everything else on the placed layout
     set block [load_layout $placed_def]

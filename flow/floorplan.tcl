@@ -20,7 +20,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Core size from cell and macro area
+# Core size, fixed at RTL freeze, and its utilization
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -33,14 +33,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set core_height [expr {$height_step * round(sqrt($core_target / $core_aspect) / $height_step)}]
-set core_width [expr {$site_width * round($core_target / $core_height / $site_width)}]
 puts [format "Core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros (%.2f%% used)" \
     $core_width $core_height $cell_area $macro_area \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

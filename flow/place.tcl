@@ -103,6 +103,16 @@ step_done global_placement
 source flow/scan_stitch.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+
+# Timing repair may otherwise remove a port buffer while it rebuilds the
+# logic behind a port, and every port must meet a buffer
+set port_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_inputs -no_clocks]] \
+    -filter "direction == input"]]
+foreach port [all_outputs] {
+    lappend port_buffers {*}[get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] \
+        -filter "direction == output"]]
+}
+set_dont_touch $port_buffers
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

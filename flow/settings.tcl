@@ -41,8 +41,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* I
 
 # Floorplan
 set site_name asap7sc7p5t
-set core_utilization 0.46
-set core_aspect 1.5
+# The core is fixed at RTL freeze. It came from 46% utilization at 3:2 for the
+# cells and macros of the frozen RTL, and later changes must fit in it.
+set core_width 202.338
+set core_height 133.920
 # Die margin and core height move in steps of 2.16 um (eight rows), so that the macros
 # standing on the south and north core edges have their M4 pins on the M4 tracks.
 set core_margin 2.16
@@ -138,8 +140,9 @@ set reset_ports {rst_n presetn}
 # Global route: capacity kept back on each layer range. Nets to the outer
 # line buffers cross the inner ones on M6, the only horizontal layer over
 # them, and M6 overflowed there with 0.25 on M4 to M7 (and with 0.1 at three
-# lanes).
-set route_adjustments {M2-M3 0.25 M4-M7 0.05}
+# lanes). With the three-word slab a single M6 edge among the gather's nets
+# still ran one track over at 0.05, so M6 keeps every track; it is 28% used.
+set route_adjustments {M2-M3 0.25 M4-M5 0.05 M6 0 M7 0.05}
 set route_congestion_iterations 50
 # Setup slack below which the detailed route is not started
 set route_slack_floor -20
