@@ -52,26 +52,63 @@ rank-paths:
 
 # Hand-off views of the final layout
 #
-# Each corner's Liberty model is written in a session of its own, with only
-# that corner's libraries loaded.
+# GDS (the flow's own, in which the SRAM macros are their abstracts, as the kit
+# has no layout for them), LEF abstract, netlist with scan, SS and FF timing
+# models and parasitics, and the SDC of each mode. Each corner's Liberty model
+# is written in a session of its own, with only that corner's libraries
+# loaded, from the functional constraints without their port drivers.
 VIEWS_DB ?= build/final/lampasas_vcc.def
 VIEWS_GDS ?= build/final/lampasas_vcc.gds
 VIEWS_ALLOW_PLACED ?= 0
-VIEW_INPUTS := $(VIEWS_DB) flow/views.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/*.tcl)
+VIEW_MODES := func shift
+VIEW_INPUTS := $(VIEWS_DB) flow/views.tcl flow/settings.tcl $(wildcard constraints/*)
 VIEW_RUN = mkdir -p $(VIEWS_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$(1) \
     VIEWS_ALLOW_PLACED=$(VIEWS_ALLOW_PLACED) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
     || { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $(2); exit 1; }
 
-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.gds .lef .v .sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+.PHONY: views-commit integration-trial
 
-$(VIEWS_DIR)/lampasas_vcc.lef $(VIEWS_DIR)/lampasas_vcc.v $(VIEWS_DIR)/lampasas_vcc.sdc &: $(VIEW_INPUTS)
-	$(call VIEW_RUN,abstract,$(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef .v .sdc))
+views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lampasas_vcc_$(mode).sdc)
+
+$(VIEWS_DIR)/lampasas_vcc.lef $(VIEWS_DIR)/lampasas_vcc.v &: $(VIEW_INPUTS)
+	$(call VIEW_RUN,abstract,$(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef .v))
 	@tail -1 $(VIEWS_DIR)/abstract.log
 
 $(VIEWS_DIR)/lampasas_vcc_%.lib $(VIEWS_DIR)/lampasas_vcc_%.spef: $(VIEW_INPUTS)
 	$(call VIEW_RUN,$*,$(addprefix $(VIEWS_DIR)/lampasas_vcc_$*,.lib .spef))
 	@tail -1 $(VIEWS_DIR)/$*.log
 
+# The constraints as written out, with each port budget's reference register
+# chosen on the slow corner's parasitics
+$(VIEWS_DIR)/lampasas_vcc_%.sdc: $(VIEWS_DIR)/lampasas_vcc_SS.spef $(VIEW_INPUTS)
+	$(call VIEW_RUN,$*,$@)
+	@tail -1 $(VIEWS_DIR)/$*.log
+
 $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Committed views: the LEF and both timing models, copied as built. make views
+# puts the line that names the target and the layout at the top of each, so
+# that the sign-off command's check of [[rebuilt]] views finds them equal.
+COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
+
+views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	mkdir -p views
+	cp $^ views/
+
+# The views as a chip would use them: the timing models in a top of their own
+# against the block's own timing in OpenROAD, and the LEF against the DEF
+TRIAL_DIR ?= $(CHECKS_DIR)/integration_trial
+TRIAL = OPENROAD="$(OPENROAD) -threads $(TOOL_THREADS)" python3 checks/integration_trial $(1) --views $(VIEWS_DIR) \
+    --layout $(VIEWS_DB) --out $(TRIAL_DIR) --timeout $(CHECK_TIMEOUT_S)
+
+.PHONY: integration-timing integration-abstract
+integration-trial: integration-timing integration-abstract
+
+integration-timing: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc)
+	$(call run_check,integration_trial_timing,$(call TRIAL,timing),$(TRIAL_DIR)/timing.log)
+
+integration-abstract: $(VIEWS_DIR)/lampasas_vcc.lef
+	$(call run_check,integration_trial_abstract,$(call TRIAL,abstract),$(TRIAL_DIR)/abstract.log)

@@ -52,11 +52,34 @@ proc has_clock_tree {block} {
     return 1
 }
 
+# Parasitics of a routed layout: CHECK_SPEF, or else an extraction with the
+# platform's rules. The rules hold no via resistance, and setRC.tcl gives the
+# same values as the sign-off extraction, so it must be sourced before this.
+# Returns the SPEF and what it is, or nothing for a layout without wires.
+proc layout_parasitics {block work_dir} {
+    global platform_dir design
+    set spef [setting CHECK_SPEF ""]
+    if {$spef ne ""} {
+        if {![file readable $spef]} {
+            error "cannot read $spef"
+        }
+        return [list $spef "parasitics from $spef"]
+    }
+    if {![is_routed $block]} {
+        return {}
+    }
+    file mkdir $work_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $work_dir/$design.spef
+    return [list $work_dir/$design.spef "parasitics extracted with [file tail $platform_dir/rcx_patterns.rules]"]
+}
+
 # Slow corner, then parasitics from CHECK_SPEF, from extraction of a routed
 # layout or from the placement. Clocks are propagated where a tree has been
 # built, or where the caller asks for it. Returns what was used.
 proc time_layout {block work_dir {propagate auto}} {
-    global slow_libs sdc_file platform_dir design
+    global slow_libs sdc_file platform_dir
     foreach lib $slow_libs {
         read_liberty $lib
     }
@@ -65,21 +88,14 @@ proc time_layout {block work_dir {propagate auto}} {
     source $platform_dir/setRC.tcl
     set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
-    set spef [setting CHECK_SPEF ""]
-    if {$spef ne ""} {
-        if {![file readable $spef]} {
-            error "cannot read $spef"
-        }
+    set parasitics [layout_parasitics $block $work_dir]
+    if {[llength $parasitics]} {
+        lassign $parasitics spef source
         read_spef $spef
-        return "$clocks, parasitics from $spef"
-    }
-    if {[is_routed $block]} {
-        file mkdir $work_dir
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $work_dir/$design.spef
-        read_spef $work_dir/$design.spef
-        return "$clocks, extracted parasitics"
+        if {[setting CHECK_SPEF ""] eq ""} {
+            return "$clocks, extracted parasitics"
+        }
+        return "$clocks, $source"
     }
     estimate_parasitics -placement
     return "$clocks, placement estimates"

@@ -76,3 +76,16 @@ scheme = "qualified"
 from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
+
+# Committed hand-off views (make views-commit), equal to what make views builds
+[[rebuilt]]
+committed = "views/lampasas_vcc.lef"
+built = "build/views/lampasas_vcc.lef"
+
+[[rebuilt]]
+committed = "views/lampasas_vcc_SS.lib"
+built = "build/views/lampasas_vcc_SS.lib"
+
+[[rebuilt]]
+committed = "views/lampasas_vcc_FF.lib"
+built = "build/views/lampasas_vcc_FF.lib"
