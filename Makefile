@@ -60,5 +60,6 @@ signoff: gds route-picture congestion-picture views
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

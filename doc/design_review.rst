@@ -296,52 +296,64 @@ swing itself follows from the required gain and delay and is not changed.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes (27 of 30 mutants caught, and 17 of
-20 in control logic, in run 02), but six mutants survived the bench in that
-run. Three of them change nothing that the ports can show, by the reasoning
-below, and a fourth probably does not; no tool has proved it. The other two
-need tests that the bench does not have yet.
+The sign-off command's mutant check passes in run 03 (26 of 30 mutants caught
+over all modules, 19 of 20 in control logic). Five mutants survive the bench.
+None of them can be seen at the ports by the reasoning below, two are proved
+at the scope named, and three rest on the reasoning alone. Each was tried
+against a port test first. The two survivors of run 02 that needed tests are
+now caught: the frame-end spacing mutant (mutant 93 of run 02, which moves
+``end_wait``'s count and delays a close) by ``short_rows``, where a frame
+waits at the least frame gap, and the deferred row buffer write held at 0
+(mutant 105) by ``short_rows``' rows of 21 sites. A frame-end spacing of 14
+cycles, made by hand, is caught by ``framing``. The proofs are rerun by
+``make mutant-proofs``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
 
-   * - Mutant
+   * - Mutant (run 03 number)
      - Why the bench misses it
      - Status
    * - ``site_classifier``: bit 0 of the site value held at 0 in
-       ``in_value < in_v5``
+       ``in_value < in_v5`` (2)
      - It differs only where the value equals its 5th reference and is odd.
        The distance is then 0, and a distance of 0 is never outside the band,
        because ``k * v3 <= k * v8 + 4 * offset``.
-     - Equivalent by reasoning
+     - Proved equal by the equivalence check with the 3rd reference at or
+       below the 8th, which the rank unit gives; with the rank unit itself in
+       the proof the check does not decide
    * - ``correlator``: bit 3 of the negative tap count held at 1 in the bias
+       (7)
      - It differs only for tap counts of 0 to 7 and 16 to 23, where it lowers
        all three scores of a site by 2,048. A score is at least ``-255 * n``
        for ``n`` negative taps, so the lowered scores stay above -7,913 and
        none wraps in 14 bits, and ``peak_select`` only compares the three with
        each other.
-     - Equivalent by reasoning
+     - Proved equal by the equivalence check over the correlator and peak
+       select, which hold every reader of the scores
+   * - ``lattice_tracker``: ``late`` of the second slot set outside placement
+       and draining (22)
+     - Outside those the tracker places sites only in the row's first cycle,
+       on beat 0. Site 1 lies at ``ORIGIN + PITCH``, at least 5.67 pixels, so
+       its due beat is at least 1 and it is never placed in that cycle.
+     - Equivalent by reasoning; the same mutant on every slot fails every
+       run but one (tried by hand in Verilator)
    * - ``lattice_tracker``: reset value of ``derive_left`` 4 in place of 0
+       (26)
      - After a core reset the step sums are derived again from the unchanged
        core copy of the configuration, which gives the same values, and the
        core is disabled until a take starts a new derivation.
-     - Equivalent by reasoning
+     - Equivalent by reasoning; the proof over the tracker did not decide
+       within its budget
    * - ``lattice_tracker``: ``frame_count > 1`` read as ``frame_count > 0`` in
-       the configuration take at a frame close
+       the configuration take at a frame close (92)
      - With one frame queued, the take then reads a stale queue flag and can
        take a commit at the close of the last frame rather than at the next
        frame start. The load marker of that take still leaves with the next
        frame start, so the next frame runs on the new settings and
-       ``COMMIT`` clears at the same time either way. A trial case that read
+       ``COMMIT`` clears at the same time either way. A case that read
        ``COMMIT`` between such a close and the next frame start, with the
-       stale flag set, did not catch the mutant in Verilator.
-     - Probably equivalent; not proved
-   * - ``lattice_tracker``: frame-end spacing of 14 cycles in place of 16
-     - No run brings two frame ends closer than the tracker's own spacing, and
-       the packer's real need was not measured.
-     - Open
-   * - ``neighbor_gather``: row buffer ``late`` write held at 0
-     - No run produces the single-word row buffer write that is deferred a
-       cycle.
-     - Open
+       stale flag set, did not catch it.
+     - Equivalent at the ports by reasoning; the check over the tracker finds
+       a difference at ``cfg_take`` itself, so no proof at that scope

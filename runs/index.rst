@@ -1,27 +1,113 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. ``signoff.csv``
-holds the main figures of the last signing run, which the sign-off command
-compares later runs against.
+Every layout run that decided something is listed here, failed ones too, with
+the record that explains it. Slacks are the sign-off command's where it ran in
+full, else the flow's own report at the stage named. ``signoff.csv`` holds the
+main figures of the last signing run, which the sign-off command compares later
+runs against.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 45 30
+   :widths: 6 9 15 8 6 8 9 9 10 10 10
 
    * - Run
      - Commit
-     - What it decided
+     - Stage reached
+     - WNS, SS
+     - TNS
+     - Worst hold, FF
+     - Global route overflow
+     - DRC
+     - Core area
+     - Cell area
      - Record
    * - 01
      - 6e235ba
-     - Three site lanes: 54,129 placed cells against the planned 50,000, where
-       two lanes gave 36,007
+     - Placement, lane count chosen
+     - +53.4 ps (placed)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 27,097 um2
+     - not recorded
      - ``01_lane_count.rst``
+   * - 02a
+     - e29a4cf
+     - Routed, sign-off failed (drc, ir, gatesim)
+     - +39.3 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - M8.S.1 markers (count not recorded)
+     - 27,097 um2
+     - not recorded
+     - ``02_first_full_pass.rst``
    * - 02
      - e7ef71f
-     - First routed layout, signed off in both modes: scan chains ordered by
-       clock leaf, M8 straps over their own rails, macro straps on M5 and M6,
-       the power-up reset order
-     - ``02_first_full_pass.rst``, ``02_placed.png``,
-       ``02_congestion.png``, ``02_rank_paths.rpt``
+     - Signed off (SIGNOFF PASS)
+     - +29.0 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 9,938 um2
+     - ``02_first_full_pass.rst``
+   * - 03a
+     - 631975f
+     - Global route stopped, 14 tracks over on 2 gcell edges; die grown
+     - +29.7 ps (tree)
+     - 0
+     - +6.8 ps (tree)
+     - 14 tracks, 2 edges
+     - not run
+     - 28,292 um2
+     - not recorded
+     - ``03_tracker_closure.rst``
+   * - 03b
+     - 631975f
+     - Routed on the grown die, sign-off stopped
+     - +33.3 ps (flow)
+     - 0
+     - +6.9 ps (flow)
+     - 0
+     - not run
+     - 28,292 um2
+     - not recorded
+     - ``03_tracker_closure.rst``
+   * - 03c
+     - a33cc84, fixed outline
+     - Routed, sign-off failed (electrical: two ports without a buffer)
+     - +50.7 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,696 um2
+     - ``03_tracker_closure.rst``
+   * - 03d
+     - dd1a88f, M6 at 5%
+     - Global route stopped, 1 track over on 1 gcell edge
+     - +10.0 ps (tree)
+     - 0
+     - +6.4 ps (tree)
+     - 1 track, 1 edge
+     - not run
+     - 27,097 um2
+     - not recorded
+     - ``03_tracker_closure.rst``
+   * - 03
+     - 57efc43
+     - Signed off (SIGNOFF PASS)
+     - +52.0 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,713 um2
+     - ``03_tracker_closure.rst``, ``03_placed.png``,
+       ``03_congestion.png``, ``03_rank_paths.rpt``

@@ -1,17 +1,17 @@
 name,figure,value
 lampasas_vcc,bench_cycles,7623
-lampasas_vcc,bench_latency_cycles,20
+lampasas_vcc,bench_latency_cycles,21
 lampasas_vcc,bench_sites_per_cycle,3
-lampasas_vcc,cell_area_um2,9937.8
+lampasas_vcc,cell_area_um2,10712.6
 lampasas_vcc,core_area_um2,27097.1
 lampasas_vcc,die_area_um2,28568.4
 lampasas_vcc,excepted_endpoints,1140
 lampasas_vcc,exceptions,16
-lampasas_vcc,hold_slack_ns,0.00583
+lampasas_vcc,hold_slack_ns,0.005995
 lampasas_vcc,max_delays_ns,10.889
 lampasas_vcc,period_ns,0.889
-lampasas_vcc,power_mw,79.6783
-lampasas_vcc,setup_slack_ns,0.028961
-lampasas_vcc,synth_cells,52099
-lampasas_vcc,timed_endpoints,61234
-lampasas_vcc,wire_length_um,457424
+lampasas_vcc,power_mw,81.0996
+lampasas_vcc,setup_slack_ns,0.051989
+lampasas_vcc,synth_cells,56158
+lampasas_vcc,timed_endpoints,63204
+lampasas_vcc,wire_length_um,499593

@@ -14,53 +14,64 @@ ASIC carries four of them.
 
 ## Targets and results
 
-Measured by run 02 (`runs/02_first_full_pass.rst`) on commit e7ef71f, at SS
+Measured by run 03 (`runs/03_tracker_closure.rst`) on commit 57efc43, at SS
 (0.63 V, 100 C) with 5% OCV unless a corner is named. The sign-off command
 measures every row except the clock insertion and the SLVT share, which the
 project's own checks measure.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, slack at least 0 | +29.0 ps |
-| Hold at FF, `func` and `shift` | slack at least 0 | +5.8 ps |
-| Scan shift at 100 MHz, setup at SS | slack at least 0 | +5.33 ns |
-| Placed cells | about 50,000 | 54,229 at placement, 57,647 final |
-| Sites per cycle, sustained workload | at least 2.0 | 3 |
-| Latency, last neighbor's pixel word to record | at most 24 cycles | 20 |
-| Clock insertion, pin to every flop and SRAM | at most 350 ps | 238 ps (flops 195 to 238 ps, SRAMs 144 to 168 ps) |
-| SLVT share of cells | at most 35% | 2.7% |
-| Starting utilization, outline | 46%, 3:2 wider than tall | 46.0%, 202.3 x 133.9 um core (1.51:1) |
-| Die | fixed at RTL freeze | 206.7 x 138.2 um |
+| Core clock, setup at SS, `func` | 889 ps, slack at least 0 | +52.0 ps |
+| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps |
+| Scan shift at 100 MHz, setup at SS | slack at least 0 | +5.11 ns |
+| Placed cells | about 50,000 | 58,816 at placement, 63,382 final |
+| Sites per cycle, sustained workload | at least 3.0 | 3 |
+| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 |
+| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps (flops 224 to 271 ps, SRAMs 180 to 197 ps) |
+| SLVT share of cells | at most 35% | 1.9% |
+| Starting utilization, outline | 46%, 3:2 wider than tall | 46.0% at freeze, 48.0% with this RTL; 202.3 x 133.9 um core (1.51:1) |
+| Die | fixed at RTL freeze, at most 28,569 um2 | 206.7 x 138.2 um, 28,568 um2 |
 | Pins | south and north edges only | 170 south, 67 north, none east or west |
 | Layers | signals M1 to M7, power M8 and M9 | as limited |
-| Static IR drop per rail | at most 3% | 1.85% VDD, 1.25% VSS |
-| Power, workload at SS | none set | 79.7 mW (63.5 mW of it macros) |
+| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS |
+| Power, workload at SS | none set | 81.1 mW (macros as the limits state) |
 | Line and branch coverage | at least 90% | 99.4%, 98.4% |
-| Mutants caught, all and control | at least 85% and 70% | 90%, 85% |
-| DRC, LVS | clean | clean (DRC on the 59 of 294 windows that the command draws) |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed |
+| Mutants caught, all and control | at least 85% and 70% | 87% (26 of 30), 95% (19 of 20) |
+| DRC, LVS | clean | clean (DRC on the windows that the command draws) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed |
 
 ## RTL freeze
 
-The RTL is frozen at commit e7ef71f, the commit that run 02 signed off (the RTL
-itself last changed in 6e235ba). It has three site lanes and 52,099 cells after
-synthesis, 54,229 placed cells before the clock tree and 57,647 in the final
-layout. The 46% starting utilization gives a core of 202.338 x 133.920 um and
-a die of 206.658 x 138.240 um. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit e7ef71f, the commit that run 02 signed off, with a
+core of 202.338 x 133.920 um and a die of 206.658 x 138.240 um from the 46%
+starting utilization. One change followed, for review case C4: at the minimum
+pitch the tracker now places sites up to a cycle behind their beat, so that it
+can shorten steps as well as lengthen them (commit 631975f). It cost 4,059
+cells after synthesis and one cycle of latency, and run 03 re-closed the
+layout on the same outline. A further RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Open items
 
-- Case 4 of the second plan review, in which the step clamp keeps the tracker
-  from recovering from its own overshoot at the minimum pitch, is not fixed.
-  The reference model lists it as a known miss, and the review table gives
-  the case.
-- Two mutants survive that need tests the bench does not have yet, and four
-  more are argued equivalent without a proof (review table, Surviving
-  mutants).
 - `neighbor_gather`'s assertions judge from the first clock edge, so from an
   arbitrary power-up state one can fire before the core's reset has acted
-  (review item D6). Sign-off's RTL runs start from zeros and do not show it.
+  (review item D6). Sign-off's RTL runs start from zeros and do not show it,
+  and no clean guard was found.
+- Five mutants survive the bench, none visible at the ports: two are proved
+  equal by the equivalence check at a narrower scope and three are argued
+  only (review table, Surviving mutants).
+- The SRAMs have typical timing views only, so their paths and power are
+  estimates, and the DRC deck runs on the windows that the sign-off command
+  draws.
+
+## Hand-off views
+
+`make views` writes, from the final layout, the GDS (macros as abstracts), the
+LEF abstract, the netlist with scan, Liberty timing models and SPEF at SS and
+FF, and the SDC of each mode into `build/views`. `make views-commit` copies the
+LEF and the two Liberty models into `views/`, which the sign-off command holds
+equal to the build. `make integration-trial` times a small top through the
+Liberty models and reads the LEF back against the DEF.
 
 ## Documents
 
