@@ -396,8 +396,17 @@ at the pins. ``m_axis_rec_tready`` gets the same 445 ps as the record outputs,
 because it comes from the same aggregator, and reaches only the FIFO's output
 register and read pointer. APB ports have 4 ns each way in a 10 ns period.
 
-Signal wire, not cell delay, sets the rank units' timing, so utilization starts
-at 46% and the lanes' reference values are registered next to each rank unit.
+The plan expected signal wire, not cell delay, to set the rank units' timing,
+so utilization starts at 46% and the lanes' reference values are registered
+next to each rank unit. With the rank units in the centre, the report of the
+200 worst setup paths through them (``make rank-paths``, run 03) shows the
+opposite. Timed again with pin loads alone, the median path loses 74.6 ps of
+wire delay, 8.4% of the period, and the worst path 30.9 ps over 25.3 um of
+nets, on a chain of 22 cell stages from the rank unit's 8th value into the
+classifier's band adder. The paths split 70, 75 and 55 over the three lanes,
+and the worst has 70.4 ps of slack. The centre placement keeps the wires short
+enough that the adders and the compare network, not the distance, set the
+timing.
 SLVT is kept to the paths that need it, under 35% of cells. The project's own
 scripts measure insertion delay, utilization, SLVT share, pin sides, macro
 orientation and scan chains, because the sign-off command does not.

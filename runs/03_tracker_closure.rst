@@ -251,7 +251,8 @@ The project's own checks on the final layout gave:
 
 The rank-path report gives the wires 74.6 ps (8.4% of the period) on the
 median path and 30.9 ps (3.5%) on the worst one, so cells and not wire set the
-rank units' timing with the units in the centre.
+rank units' timing with the units in the centre. The specification's
+floorplan section draws the same conclusion.
 
 What was not checked
 --------------------
