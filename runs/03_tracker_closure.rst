@@ -61,10 +61,12 @@ global route (the other layers keep their adjustments), and it is 28% used.
 The signing run (03) followed.
 
 Hold at FF is +6.0 ps in the signing run, and setup at SS +52.0 ps.
-Hold repair put in 4,205 hold cells in run 03c against 2,584 in run 02, at the
-same places (the correlator and peak-select inputs of the lanes: 2,417 data
-pins and 406 scan inputs); we did not buy setup with hold margin, and the
-cause of the larger count was not analysed further.
+Hold repair put in 3,645 hold cells in the signing run (4,205 in run 03c)
+against 2,584 in run 02, at the same places, the correlator and peak-select
+inputs of the lanes (in run 03c, 2,417 data pins and 406 scan inputs). The
+clock tree is some 15 ps later everywhere than in run 02, with about the same
+skew (86 ps at SS after the tree). We did not buy setup with hold margin, and
+the cause of the larger count was not analysed further.
 
 Clock at the SRAMs
 ------------------
@@ -253,6 +255,20 @@ The rank-path report gives the wires 74.6 ps (8.4% of the period) on the
 median path and 30.9 ps (3.5%) on the worst one, so cells and not wire set the
 rank units' timing with the units in the centre. The specification's
 floorplan section draws the same conclusion.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run in a fresh clone of commit
+335dd60 with an empty ``HOME`` and an empty build folder. It rebuilt every
+stage to the GDS and the views in 19 minutes 17 seconds in all, and ended
+``SIGNOFF PASS lampasas_vcc: 28 passed; not applicable: lock, frozen, antenna,
+levels, faults, record``. The lock check had nothing to compare there, since
+the clone has no lock folder beside it; in the project's own tree it passes.
+The figures it wrote are the same as ``signoff.csv`` line for line, and the
+project's own checks, the floorplan targets and the equivalence of the final
+netlist with the RTL all passed. ``make ci`` in another fresh clone (``.ci/run``
+with an empty ``HOME``) passed in 7 minutes 30 seconds.
 
 What was not checked
 --------------------
