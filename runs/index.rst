@@ -111,3 +111,14 @@ runs against.
      - 10,713 um2
      - ``03_tracker_closure.rst``, ``03_placed.png``,
        ``03_congestion.png``, ``03_rank_paths.rpt``
+   * - 04
+     - ddfa005
+     - Release 1.0 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +52.0 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,713 um2
+     - ``04_release.rst``

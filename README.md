@@ -41,6 +41,15 @@ project's own checks measure.
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) |
 | Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed |
 
+## Release 1.0
+
+Version 1.0 is commit ddfa005. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt every stage and ended `SIGNOFF PASS` (30 checks passed),
+with the project's own checks passing (`runs/04_release.rst`). Everything in
+the table above is signed off; the items below stay open and are not part of
+the sign-off. The hand-off views are built by `make views` (below), and the
+LEF and Liberty models of the release are in `views/`.
+
 ## RTL freeze
 
 The RTL was frozen at commit e7ef71f, the commit that run 02 signed off, with a
