@@ -15,7 +15,8 @@ ASIC carries four of them.
 ## Targets and results
 
 Measured by run 03 (`runs/03_tracker_closure.rst`) on commit 57efc43, and
-again by `make signoff` from a clean checkout of 335dd60, at SS
+with the same figures by the release run 04 (`runs/04_release.rst`), `make
+signoff` with the release bars from a clean checkout of ddfa005, at SS
 (0.63 V, 100 C) with 5% OCV unless a corner is named. The sign-off command
 measures every row except the clock insertion and the SLVT share, which the
 project's own checks measure.
