@@ -7,6 +7,10 @@ This page specifies everything that can be seen at the ports and registers of
 written as 10.6 are unsigned, with 10 integer and 6 fraction bits, so 4.0 is
 ``0x0100``.
 
+It describes release 1.1. Release 1.0 differs in two places only: its ``ID``
+reads version 1, and bits 63:56 of its frame-end beats are always zero
+(`Dropped records by frame`_).
+
 Ports
 -----
 
@@ -50,7 +54,8 @@ Ports
    * - ``m_axis_rec_tvalid``
      - out
      - 1
-     - A beat is offered. It stays high, with the beat unchanged, until taken.
+     - A beat is offered. It stays high, with the beat unchanged, until taken
+       or until a core reset.
    * - ``m_axis_rec_tready``
      - in
      - 1
@@ -133,7 +138,8 @@ beats or more always give this under the commit rules. Where a stream breaks thi
 classes of the affected sites are not specified, but every row still yields
 its sites in order and the frame still ends with its frame-end beat. Frames
 that come closer than the frame gap wait to be closed, up to eight of them;
-a frame beyond that is lost whole, with no records and no frame-end beat.
+a frame beyond that is lost whole, with no records, no frame-end beat and no
+frame number, and ``DROPPED_FRAMES`` does not count it.
 
 Frames and site rows
 --------------------
@@ -325,7 +331,8 @@ A frame-end beat follows the frame's last record beat, with ``tlast`` high:
    * - Bits
      - Field
    * - 63:56
-     - Reserved, zero
+     - Record beats of the frame that the FIFO dropped, saturating at 255
+       (`Dropped records by frame`_)
    * - 55:48
      - Framing errors counted during the frame, saturating at 255
    * - 47:32
@@ -359,9 +366,77 @@ Beats wait in a 16-entry FIFO in front of the output register. While
   together with its frame, whose record beats were all dropped while it ran,
   and is counted in ``DROPPED_FRAMES``.
 
+Each beat is judged on the FIFO as it stands at the start of its cycle. An
+entry that a beat leaves in the same cycle is free only from the next cycle,
+so a beat that finds 16 entries held is dropped even when one of them leaves
+then. A waiting frame-end beat moves into the FIFO in the first cycle that
+starts with a free entry, and a beat that arrives in that cycle still finds it
+waiting. With ``m_axis_rec_tready`` low, the output register and the 16 entries
+take 17 beats, and the next record beat is dropped.
+
 So overflow can lose site records and whole frames, but every packet on
 ``m_axis_rec`` ends with its own frame-end beat, and frame numbers show any
-frame that was lost.
+frame that the FIFO dropped.
+
+Dropped records by frame
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 63:56 of a frame-end beat give the number of that frame's record beats
+that the FIFO dropped, saturating at 255. A record beat belongs to the frame
+whose frame-end beat is the next beat to reach the FIFO after it, which is the
+frame whose rows it carries, since beats reach the FIFO in the order they are
+made. The count is taken at the FIFO's input: it starts at zero at the core
+reset, goes up by one for each record beat dropped, and the next frame-end beat
+to arrive takes it and starts it again at zero, whether that beat enters the
+FIFO, waits in the holding register or is dropped. What happens to the beat
+after it arrives does not change its field. Where none of a frame's record
+beats is dropped, its field is zero, as in release 1.0. Every dropped record
+beat is still counted in ``DROPPED_RECORDS`` too.
+
+The status snapshot of a frame (`Status`_) is taken in the cycle in which its
+frame-end beat reaches the FIFO, so its ``DROPPED_RECORDS`` includes every drop
+that the field counts. A frame that
+the FIFO drops whole still updates the status registers, with its own number
+in ``FRAME``; its snapshot is taken before its own drop is counted in
+``DROPPED_FRAMES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A record beat dropped while the previous frame's end beat waits in the
+       holding register
+     - It is a beat of the next frame, and counts toward that frame's end
+       beat. The waiting beat took its own count when it arrived, and holds
+       only the drops of its own frame.
+   * - A frame dropped whole (counted in ``DROPPED_FRAMES``)
+     - Its record beats were all dropped, and its frame-end beat is lost
+       with their count, which shows only in ``DROPPED_RECORDS``. The count
+       starts again at zero when the lost frame-end beat arrives, so the next
+       frame-end beat at the port carries only the drops of its own frame; the
+       gap in frame numbers shows the lost frame.
+   * - A frame whose record beats were all dropped, and whose frame-end beat
+       waits in the holding register or enters the FIFO
+     - Its frame-end beat carries the number of all its record beats, or 255
+       if that is more.
+   * - More than 255 record beats of one frame dropped
+     - The count stays at 255 until the frame-end beat arrives, and the field
+       reads 255, which stands for 255 or more. ``DROPPED_RECORDS`` goes on
+       counting.
+   * - ``rst_n`` low in mid-frame
+     - The count clears with the FIFO. Every beat not yet taken at the port
+       (in the FIFO, the holding register or the output register) and the rest
+       of the frame in flight are lost without being counted as dropped
+       (`Resets`_), so their drops show nowhere. The first frame after the
+       reset, numbered 0, carries only the drops made after the reset.
+   * - ``m_axis_rec_tready`` low across a frame end
+     - The frame-end beat takes the count when it reaches the FIFO, not when
+       it leaves the port. Record beats of the next frame that are dropped
+       while it waits in the FIFO, the holding register or the output register
+       count toward the next frame. A beat in the output register keeps its
+       data until it is taken.
 
 Registers
 ---------
@@ -382,8 +457,8 @@ wait states. Unused bits read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4C5601nn``
-     - 31:16 ``0x4C56``, 15:8 version 1, 7:0 ``LANES``
+     - ``0x4C560203``
+     - 31:16 ``0x4C56``, 15:8 version 2 (1 in release 1.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -570,9 +645,10 @@ the core can take a request, and a committed set, that are only the APB side's
 power-up state, and then run enabled on them; a commit by software then waits
 for a frame start. After power-up the two resets are independent.
 
-``rst_n`` resets the core alone. The pipeline, the FIFO, the output register
-and the counters clear, ``m_axis_rec_tvalid`` falls, the frame number restarts
-at 0, pixel beats are ignored until the next ``tuser``, and the core is
+``rst_n`` resets the core alone. The pipeline, the FIFO, the holding
+register, the output register and the counters clear, ``m_axis_rec_tvalid``
+falls, the frame number restarts at 0, pixel beats are ignored until the next
+``tuser``, and the core is
 disabled until it takes a commit. A commit still pending from the APB side is
 then taken as usual, at once, because the core is disabled. The APB registers,
 the committed set and the status registers keep their values.
@@ -606,7 +682,12 @@ Requests that meet
      - Each register returns either its old or its new value; the six update
        on one edge.
    * - FIFO full when a beat arrives
-     - As in `Record FIFO and overflow`_.
+     - As in `Record FIFO and overflow`_, and the drop counts toward its frame
+       as in `Dropped records by frame`_.
+   * - A beat arrives in the cycle in which an entry leaves, or in which a
+       waiting frame-end beat moves into the FIFO
+     - The beat is judged as if the entry were still held, or the frame-end
+       beat still waiting (`Record FIFO and overflow`_).
    * - Row buffer read and write of one word
      - Never on one edge: a word is read for a row before it is rewritten. The
        read returns the stored rows, the write then stores the newer ones.
