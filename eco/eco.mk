@@ -52,7 +52,8 @@ $(V11_ROUTE)/lampasas_vcc.odb: $(STAMP_DIR)/v1_1_route.sha256
 	@grep -E '^(ECO|$(subst ',,$(STAGE_SUMMARY)))' $(V11_ROUTE)/eco.log
 
 V11_FINAL := $(V11_DIR)/final
-$(eval $(call content_stamp,v1_1_final,$(V11_ROUTE)/lampasas_vcc.odb eco/frame_drops_final.tcl eco/eco_steps.tcl \
+$(eval $(call content_stamp,v1_1_final,$(V11_ROUTE)/lampasas_vcc.odb $(V11_ROUTE)/lampasas_vcc.scan_chains \
+    eco/frame_drops_final.tcl eco/eco_steps.tcl \
     $(STAGE_SCRIPTS)))
 $(V11_FINAL)/lampasas_vcc.odb $(V11_FINAL)/lampasas_vcc.def $(V11_FINAL)/lampasas_vcc.v &: $(STAMP_DIR)/v1_1_final.sha256
 	mkdir -p $(V11_FINAL)
@@ -112,5 +113,5 @@ v1_1-equiv-layout: $(V11_FINAL)/lampasas_vcc.v
 v1_1-picture: $(V11_FINAL)/lampasas_vcc.png
 
 # SIGNOFF_FLAGS as for release 1.0
-v1_1-signoff-run: v1_1-cases
+v1_1-signoff-run: v1_1-cases v1_1-synth
 	signoff run $(V11_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

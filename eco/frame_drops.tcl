@@ -60,6 +60,12 @@ proc add_cell {name master_name connections} {
     return $inst
 }
 
+# Names as synthesis gives them, with the brackets escaped as in every
+# other register name of the database
+proc count_flop {bit} {
+    format {u_fifo.frame_drops\[%d\]$_DFFE_PP_} $bit
+}
+
 set new_cells {}
 set rewired_nets {}
 
@@ -99,12 +105,12 @@ set count_n {}
 set count {}
 set next_state {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    set q_n [new_net u_fifo.eco_frame_drops_n\[$bit\]]
-    set d [new_net u_fifo.eco_frame_drops_d\[$bit\]]
-    add_cell "u_fifo.frame_drops\[$bit\]\$_DFFE_PP_" SDFHx1_ASAP7_75t_L \
+    set q_n [new_net u_fifo.eco_frame_drops_n_$bit]
+    set d [new_net u_fifo.eco_frame_drops_d_$bit]
+    add_cell [count_flop $bit] SDFHx1_ASAP7_75t_L \
         [list CLK $clock_net D $d SE $scan_enable SI $scan_previous QN $q_n]
     set scan_previous $q_n
-    set value [new_net u_fifo.eco_frame_drops\[$bit\]]
+    set value [new_net u_fifo.eco_frame_drops_$bit]
     add_cell u_fifo.eco_count_inv_$bit INVx1_ASAP7_75t_L [list A $q_n Y $value]
     lappend count_n $q_n
     lappend count $value
@@ -130,7 +136,7 @@ add_cell u_fifo.eco_low_or OR4x1_ASAP7_75t_L [list A [lindex $count_n 0] B [lind
 add_cell u_fifo.eco_high_or OR4x1_ASAP7_75t_L [list A [lindex $count_n 4] B [lindex $count_n 5] \
     C [lindex $count_n 6] D [lindex $count_n 7] Y $high_clear]
 add_cell u_fifo.eco_below_max_or OR2x2_ASAP7_75t_L [list A $low_clear B $high_clear Y $below_max]
-set carry [new_net u_fifo.eco_count_carry\[0\]]
+set carry [new_net u_fifo.eco_count_carry_0]
 add_cell u_fifo.eco_increment_and AND2x2_ASAP7_75t_L [list A $drop B $below_max Y $carry]
 
 # Cleared by the core reset and by every frame-end beat that arrives
@@ -141,11 +147,11 @@ add_cell u_fifo.eco_clear_or OR2x2_ASAP7_75t_L [list A $core_reset B $frame_end 
 lappend rewired_nets $core_reset
 
 for {set bit 0} {$bit < 8} {incr bit} {
-    set sum_n [new_net u_fifo.eco_count_sum_n\[$bit\]]
+    set sum_n [new_net u_fifo.eco_count_sum_n_$bit]
     add_cell u_fifo.eco_sum_xnor_$bit XNOR2x1_ASAP7_75t_L [list A [lindex $count $bit] B $carry Y $sum_n]
     add_cell u_fifo.eco_next_nor_$bit NOR2x1_ASAP7_75t_L [list A $clear B $sum_n Y [lindex $next_state $bit]]
     if {$bit < 7} {
-        set carry_next [new_net u_fifo.eco_count_carry\[[expr {$bit + 1}]\]]
+        set carry_next [new_net u_fifo.eco_count_carry_[expr {$bit + 1}]]
         add_cell u_fifo.eco_carry_and_$bit AND2x2_ASAP7_75t_L [list A $carry B [lindex $count $bit] Y $carry_next]
         set carry $carry_next
     }
@@ -168,7 +174,7 @@ for {set bit 56} {$bit < 64} {incr bit} {
     }
     set inverter [lindex $inverters 0]
     set fifo_data [[$inverter findITerm Y] getNet]
-    set data [new_net u_fifo.eco_beat_data\[$bit\]]
+    set data [new_net u_fifo.eco_beat_data_$bit]
     [$inverter findITerm Y] disconnect
     [$inverter findITerm Y] connect $data
     add_cell u_fifo.eco_arrival_ao_$bit AO22x1_ASAP7_75t_L [list A1 $beat_last A2 [lindex $count [expr {$bit - 56}]] \
@@ -221,11 +227,11 @@ foreach line $chain_lines {
         lappend chains $line
         continue
     }
-    lassign $line chain position flop
+    lassign [split $line " "] chain position flop
     lappend chains [list $chain $position $flop]
     if {$flop eq {u_fifo.full$_DFF_P_}} {
         for {set bit 0} {$bit < 8} {incr bit} {
-            lappend chains [list $chain - "u_fifo.frame_drops\[$bit\]\$_DFFE_PP_"]
+            lappend chains [list $chain - [count_flop $bit]]
         }
         set stitched_chain $chain
     }
@@ -240,7 +246,7 @@ foreach entry $chains {
     if {[string match #* $entry]} continue
     lassign $entry chain position flop
     dict incr count_at $chain
-    puts $chain_file [list $chain [expr {[dict get $count_at $chain] - 1}] $flop]
+    puts $chain_file "$chain [expr {[dict get $count_at $chain] - 1}] $flop"
 }
 close $chain_file
 

@@ -11,13 +11,15 @@ foreach {layers adjustment} $route_adjustments {
 set block [ord::get_db_block]
 step_done setup
 
+# The hold margin can be raised from the environment to try the repair round
+set hold_margin [setting ECO_HOLD_MARGIN $eco_hold_margin]
 lassign [extracted_timing routed] setup_slack hold_slack limit_count
 puts [format "Routed ECO: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limit_count]
 step_done check
 
 # Repair may add buffers anywhere, and size only the ECO's own logic, since
 # every release 1.0 cell keeps its master and place.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_count > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $hold_margin || $limit_count > 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -28,7 +30,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair_setup]
-    repair_hold $eco_hold_margin {*}[tool_options eco_repair_hold]
+    repair_hold $hold_margin {*}[tool_options eco_repair_hold]
 
     set changed {}
     set kept {}
