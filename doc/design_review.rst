@@ -274,6 +274,73 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - low
      - 5.5 to 9.5 pixels at gain 1/2 and 5.625 to 8.625 at gain 1/8.
      - Model test ``first_limited_step_at_three_lanes``
+   * - F1
+     - Release 1.1 text: a record beat that arrives in the cycle in which the
+       output register is taken from a full FIFO, or a frame-end beat that
+       arrives as a waiting one moves into the FIFO, could be judged before or
+       after the move, which changes the drop counts and the next field.
+     - high
+     - Text: each beat is judged on the FIFO as it stands at the start of its
+       cycle (17 beats taken with ``tready`` low), and a row in Requests that
+       meet. This is how the design behaves.
+     - ``drops_holding`` and ``drops_across_end`` (``tready`` rises while
+       record beats arrive); the model's ``RecordFifo`` follows the rule. The
+       bench checks each field against the beats that it found dropped, not
+       against a cycle model, so the exact cycle is not checked at the port.
+   * - F2
+     - Release 1.1 text: the core reset cleared the FIFO and the output
+       register, but the holding register was not named, so a waiting
+       frame-end beat could appear after the reset.
+     - high
+     - Text: the holding register clears with the core reset, and every beat
+       not yet taken is lost.
+     - ``drops_core_reset`` resets with a count above zero, but with
+       ``tready`` high and no beat waiting; a reset with a beat waiting in the
+       holding register is not tested
+   * - F3
+     - Release 1.1 text: a frame lost at the input (the ninth of a run of
+       short frames, D5) had no stated frame number or ``DROPPED_FRAMES``
+       count, so frame-number gaps could be read as FIFO drops.
+     - high
+     - Text: such a frame takes no number and is not counted; frame numbers
+       show the frames that the FIFO drops. The design is unchanged.
+     - Not tested (D5); the text states the design's behaviour
+   * - F4
+     - Release 1.1 text: the status snapshot is taken when a frame-end beat
+       is formed and the field when it reaches the FIFO, so the two need not
+       agree, and a frame dropped whole could update ``FRAME``.
+     - medium
+     - Text: the snapshot is taken in the cycle in which the frame-end beat
+       reaches the FIFO, so its ``DROPPED_RECORDS`` holds every drop that the
+       field counts, and a frame dropped whole still updates ``FRAME``.
+     - Each ``drops_*`` case reads ``DROPPED_RECORDS`` and
+       ``DROPPED_FRAMES`` at its end against the bench's own count; the
+       snapshot of a single frame is not compared with its field
+   * - F5
+     - Reset assertion is stated as within three cycles, so the beats taken
+       in those cycles differ between readings.
+     - medium
+     - Not changed: the bench accepts every beat up to the reset's marker
+       (release 1.0 behaviour).
+     - ``core_reset``, ``drops_core_reset``
+   * - F6
+     - ``m_axis_rec_tvalid`` was said to stay high until taken, which a core
+       reset contradicts.
+     - low
+     - Text: until taken or until a core reset.
+     - ``core_reset``
+   * - F7
+     - The ``ID`` reset value read ``0x4C5602nn`` with a placeholder.
+     - low
+     - Text: ``0x4C560203``.
+     - Model test ``reset_values``; the bench fails any read of ``ID`` that
+       is not version 2
+   * - F8
+     - Wording: the field's link, a repeated release 1.0 note, and "the field
+       stays at 255" for the count.
+     - low
+     - Text corrected.
+     - None needed
 
 The tracker change was reviewed like the plan, from the requirements and the
 changed specification alone. Besides E1 to E5 it found points that two readers
