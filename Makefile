@@ -19,7 +19,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases cases-check bench function early-placed signoff signoff-run
 
-all: gds views
+all: gds views v1_1-views
 
 # Reference model and the bench's cases
 model-test:

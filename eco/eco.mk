@@ -6,17 +6,19 @@ V11_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 V11_CONFIG := signoff/lampasas_vcc_eco.toml
 V11_STAMPS := $(V11_DIR)/stamps
 
-# Patched copy
+# Patched copy. The synthesis of the copy runs in a make of its own, with its
+# own stamps, which leaves the copy alone.
+ifndef V11_SUBMAKE
 $(eval $(call content_stamp,v1_1_copy,eco/make_copy.py $(V11_PATCHES) design.json \
     $(shell find rtl tb model -type f | sort)))
 $(V11_DIR)/design.json: $(STAMP_DIR)/v1_1_copy.sha256
 	python3 eco/make_copy.py --out $(V11_DIR) $(V11_PATCHES)
 
-# A new copy starts without cases
-$(V11_DIR)/tests/cases/.made: $(V11_DIR)/design.json
+$(V11_DIR)/tests/cases/.made: $(STAMP_DIR)/v1_1_copy.sha256 $(V11_DIR)/design.json
 	rm -rf $(V11_DIR)/tests/cases
 	$(PYTHON) $(V11_DIR)/model/make_cases.py --out $(V11_DIR)/tests/cases
 	touch $@
+endif
 
 .PHONY: v1_1-copy v1_1-model-test v1_1-cases v1_1-bench v1_1-function
 v1_1-copy: $(V11_DIR)/design.json
@@ -34,8 +36,8 @@ v1_1-function: v1_1-cases
 	signoff run $(V11_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(V11_DIR)/signoff_function
 
 # Synthesis of the patched RTL, the reference for the ECO's equivalence
-V11_MAKE = $(MAKE) DESIGN_JSON=$(V11_DIR)/design.json SYNTH_DIR=$(V11_DIR)/synth STAMP_DIR=$(V11_STAMPS) \
-    EQUIV_DIR=$(V11_DIR)/equiv
+V11_MAKE = $(MAKE) V11_SUBMAKE=1 DESIGN_JSON=$(V11_DIR)/design.json SYNTH_DIR=$(V11_DIR)/synth \
+    STAMP_DIR=$(V11_STAMPS) EQUIV_DIR=$(V11_DIR)/equiv
 V11_SYNTH := $(V11_DIR)/synth/lampasas_vcc.v
 
 .PHONY: v1_1-synth

@@ -24,7 +24,7 @@ def main():
     args = parser.parse_args()
 
     out = Path(args.out)
-    for name in SOURCES + ["tests", "design.json"]:
+    for name in SOURCES + ["design.json"]:
         target = out / name
         if target.is_dir():
             shutil.rmtree(target)
