@@ -117,3 +117,13 @@ v1_1-picture: $(V11_FINAL)/lampasas_vcc.png
 # SIGNOFF_FLAGS as for release 1.0
 v1_1-signoff-run: v1_1-cases v1_1-synth
 	signoff run $(V11_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The run record's pictures: the block and the FIFO's corner, with the added
+# cells highlighted
+.PHONY: v1_1-record-pictures
+v1_1-record-pictures: $(V11_FINAL)/lampasas_vcc.def eco/eco_picture.tcl
+	mkdir -p $(V11_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DIR=$(V11_DIR)/pictures $(OPENROAD) -exit eco/eco_picture.tcl \
+	    > $(V11_DIR)/pictures/picture.log 2>&1 || { tail -20 $(V11_DIR)/pictures/picture.log; exit 1; }
+	cp $(V11_DIR)/pictures/lampasas_vcc_eco.png runs/05_eco.png
+	cp $(V11_DIR)/pictures/lampasas_vcc_eco_detail.png runs/05_eco_detail.png

@@ -122,3 +122,14 @@ runs against.
      - 27,097 um2
      - 10,713 um2
      - ``04_release.rst``
+   * - 05
+     - f3c69da
+     - Release 1.1, ECO on run 04's database (SIGNOFF PASS)
+     - +51.8 ps
+     - 0
+     - +6.0 ps
+     - 0 (incremental)
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,721 um2
+     - ``05_release_1_1_eco.rst``, ``05_eco.png``, ``05_eco_detail.png``
