@@ -7,6 +7,27 @@ gives chip integration what it needs beyond the port and register description
 in the interface. Figures come from run 03 (commit 57efc43), the signed-off
 layout, unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of 57 cells on the routed release 1.0 block (run 05).
+For the chip it changes what software and the record aggregator see, and
+nothing else:
+
+* Bits 63:56 of each frame-end beat carry the number of record beats of that
+  frame that the FIFO dropped, saturating at 255. They are zero wherever no
+  record of the frame was dropped, as in release 1.0.
+* ``ID`` reads ``0x4C560203`` (version 2).
+
+Pins, pin order, outline, supply straps and the LEF are release 1.0's (the
+LEF is equal below its first line, which names the layout), so a floorplan
+built on release 1.0 takes release 1.1 unchanged. The timing models are new
+(``views/1.1/``). Of the port paths only ``prdata[9]`` gains a gate, and it
+keeps 1.52 ns of setup and 95 ps of hold against its APB budget in the flow's
+own timing. ``make integration-trial`` on the 1.1 views passed, with every
+compared port within 15 ps at SS and FF. The tables below hold for both
+releases.
+
 Outline and pins
 ----------------
 
