@@ -133,3 +133,15 @@ runs against.
      - 27,097 um2
      - 10,721 um2
      - ``05_release_1_1_eco.rst``, ``05_eco.png``, ``05_eco_detail.png``
+   * - 05r
+     - 0717bfa
+     - Release 1.1 (both configurations SIGNOFF PASS with ``--release``,
+       clean checkout)
+     - +51.8 ps
+     - 0
+     - +6.0 ps
+     - 0 (incremental)
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,721 um2
+     - ``05_release_1_1_eco.rst``

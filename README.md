@@ -56,7 +56,11 @@ LEF and Liberty models of the release are in `views/`.
 
 ## Release 1.1
 
-Release 1.1 adds the number of record beats that the FIFO dropped from each
+Version 1.1 is commit 0717bfa. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of that commit rebuilt release 1.0, applied the ECO, and ended
+`SIGNOFF PASS` for both configurations (30 checks for release 1.0, 31 for
+release 1.1), with the project's own checks passing for both
+(`runs/05_release_1_1_eco.rst`). Release 1.1 adds the number of record beats that the FIFO dropped from each
 frame to bits 63:56 of its frame-end beat, and `ID` reads version 2
 (`doc/interface.rst`, Dropped records by frame). Nothing else changes at the
 ports or in the registers. It is an ECO on release 1.0's routed database:
