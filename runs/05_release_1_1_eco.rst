@@ -198,8 +198,10 @@ Lines from ``signoff run signoff/lampasas_vcc_eco.toml -j 8 --record``
 
 The ``cells_added`` bound of 75 is the 57 cells of the change, plus two repair
 buffers at each new flop's input and two on the ID select. ``nets_rerouted``
-counts 84 changed nets, against the 75 whose wires the script removed. The
-difference was not looked into.
+counts 84 nets: the 57 new ones, 18 that gained or lost a pin, and 9 FIFO nets
+beside the new cells whose pins did not change but whose wires the detailed
+route laid again (found by comparing the wiring of the two DEFs). The script
+removed the wires of the first 75.
 
 The project's own checks passed on the ECO layout (``make v1_1-own-checks``):
 the four-state start-up run of the patched RTL, scan shift through all eight
