@@ -383,21 +383,20 @@ Dropped records by frame
 
 Bits 63:56 of a frame-end beat give the number of that frame's record beats
 that the FIFO dropped, saturating at 255. A record beat belongs to the frame
-whose frame-end beat is the next beat to reach the FIFO after it, which is the
-frame whose rows it carries, since beats reach the FIFO in the order they are
-made. The count is taken at the FIFO's input: it starts at zero at the core
-reset, goes up by one for each record beat dropped, and the next frame-end beat
-to arrive takes it and starts it again at zero, whether that beat enters the
+whose frame-end beat is the next beat to arrive at the FIFO's input after it,
+which is the frame whose rows it carries, since beats arrive in the order they
+are made. The count is taken at the FIFO's input: it starts at zero at the
+core reset, goes up by one for each record beat dropped, and the next
+frame-end beat to arrive takes it and starts it again at zero, whether that beat enters the
 FIFO, waits in the holding register or is dropped. What happens to the beat
 after it arrives does not change its field. Where none of a frame's record
 beats is dropped, its field is zero, as in release 1.0. Every dropped record
 beat is still counted in ``DROPPED_RECORDS`` too.
 
 The status snapshot of a frame (`Status`_) is taken in the cycle in which its
-frame-end beat reaches the FIFO, so its ``DROPPED_RECORDS`` includes every drop
-that the field counts. A frame that
-the FIFO drops whole still updates the status registers, with its own number
-in ``FRAME``; its snapshot is taken before its own drop is counted in
+frame-end beat arrives at the FIFO's input, so its ``DROPPED_RECORDS``
+includes every drop that the field counts. A frame that the FIFO drops whole
+still updates the status registers, with its own number in ``FRAME``; its snapshot is taken before its own drop is counted in
 ``DROPPED_FRAMES``.
 
 .. list-table::
@@ -432,10 +431,10 @@ in ``FRAME``; its snapshot is taken before its own drop is counted in
        (`Resets`_), so their drops show nowhere. The first frame after the
        reset, numbered 0, carries only the drops made after the reset.
    * - ``m_axis_rec_tready`` low across a frame end
-     - The frame-end beat takes the count when it reaches the FIFO, not when
-       it leaves the port. Record beats of the next frame that are dropped
-       while it waits in the FIFO, the holding register or the output register
-       count toward the next frame. A beat in the output register keeps its
+     - The frame-end beat takes the count when it arrives at the FIFO's input,
+       not when it leaves the port. Record beats of the next frame that are
+       dropped while it waits in the FIFO, the holding register or the output
+       register count toward the next frame. A beat in the output register keeps its
        data until it is taken.
 
 Registers
