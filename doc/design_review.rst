@@ -294,9 +294,12 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - high
      - Text: the holding register clears with the core reset, and every beat
        not yet taken is lost.
-     - ``drops_core_reset`` resets with a count above zero, but with
-       ``tready`` high and no beat waiting; a reset with a beat waiting in the
-       holding register is not tested
+     - ``drops_reset_waiting``: a core reset while frame 0's frame-end beat
+       waits in the holding register, after which nothing from before the
+       reset may reach the port. A copy of the FIFO that keeps the waiting
+       beat through the reset fails it. Dropping only the reset term of
+       ``hold_valid`` is not visible, because ``full`` is cleared by then and
+       clears the holding register too.
    * - F3
      - Release 1.1 text: a frame lost at the input (the ninth of a run of
        short frames, D5) had no stated frame number or ``DROPPED_FRAMES``
@@ -424,3 +427,66 @@ cycles, made by hand, is caught by ``framing``. The proofs are rerun by
        stale flag set, did not catch it.
      - Equivalent at the ports by reasoning; the check over the tracker finds
        a difference at ``cfg_take`` itself, so no proof at that scope
+
+Draws of other mutants
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two further draws of the sign-off command's mutants (``--seed 2`` and
+``--seed 3``) were run on the release 1.1 copy. All their survivors lie in
+release 1.0 logic. The seed 2 draw first caught 25 of 30, below the 85% bar.
+Five of the survivors are now caught by new release 1.1 cases: the frame error
+count of a queued frame (``long_lines``), the ``commit_released`` clock enable
+(``commit_retry``), a template pixel bit (``close_scores``), and row bit 7 in
+``window_extract`` and ``neighbor_gather`` (``tall_frame``). With these cases
+the seed 2 draw catches 26 of 30 and 17 of 20, the seed 3 draw 28 of 30 and 20
+of 20, and the sign-off's own draw is unchanged. The nine that remain are
+below. None has a proof, and the first six rest on the reasoning given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant (draw)
+     - Why the bench misses it
+     - Status
+   * - ``apb_regs``: ``write_access`` ignores the APB reset (seed 2)
+     - During the reset it can only raise ``pslverr`` while ``pready`` is
+       low, which no completed transfer shows, or load the committed set from
+       a ``COMMIT`` write held through the reset, which the completed transfer
+       loads again. ``commit_request`` stays in reset meanwhile.
+     - Not visible by reasoning
+   * - ``footprint_integrator``: mask not loaded at the core reset (seed 2)
+     - The core is disabled after the reset until it takes a commit, whose
+       load marker reloads the mask ahead of every site.
+     - Not visible by reasoning
+   * - ``correlator``: bit 4 of the negative tap count inverted (seed 2)
+     - It shifts all three scores by the same amount, and no score can wrap
+       in 14 bits within the tap limits, so the peak does not change.
+     - Equivalent by reasoning
+   * - ``record_packer``: bit 5 of the invalid value's constant inverted
+       (seed 2)
+     - The invalid value is written as ``0x1FFF`` either way, and no valid
+       value reaches ``0xFFDF``.
+     - Equivalent by reasoning
+   * - Row buffer 0's write clock inverted (seed 3)
+     - The word is written half a cycle earlier, and a row buffer word is
+       never read and written on one edge.
+     - Not visible by reasoning
+   * - ``neighbor_gather``: ``first_pass`` term held at 0 (seed 2)
+     - In pass 0 it makes a stray history write to a stale address, which
+       the new frame's rows appear to rewrite before any read.
+     - Argued only in part
+   * - ``lattice_tracker``: ``owed`` held at 0 (seed 2)
+     - It shows only in a stream that breaks the row gap, which no case
+       makes, and the model does not predict beat grouping for such streams.
+     - Open; needs a case and model work
+   * - ``neighbor_gather``: bit 13 of a stored value held at 1 in one slot of
+       bank 1 (seed 2)
+     - It adds 8,192 to one sister reference of lane 2, which changes a class
+       only in a narrow configuration that no case makes.
+     - Open; no case
+   * - History 1's write data bit 49 inverted (seed 3)
+     - It turns a stored fill site's value from ``0xFFFF`` to ``0xFFFD``, so
+       a site that should be unclassified may be classified. A case with fill
+       sites stored in that slot (16 sites, R = 2) would likely catch it.
+     - Open; no case

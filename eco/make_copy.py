@@ -13,7 +13,8 @@ SOURCES = ["rtl", "tb", "model"]
 # Cases of release 1.1. The sign-off bench takes twelve runs at most and
 # release 1.0 uses all twelve, so the new cases follow backpressure's second
 # seed in its run (+then).
-FRAME_DROP_CASES = ["drops_holding", "drops_lost_frame", "drops_saturation", "drops_core_reset", "drops_across_end"]
+CHAINED_CASES = ["drops_holding", "drops_lost_frame", "drops_saturation", "drops_core_reset", "drops_across_end",
+                 "drops_reset_waiting", "long_lines", "commit_retry", "close_scores", "tall_frame"]
 CHAINED_RUN = "+test=backpressure +seed=2"
 
 
@@ -56,7 +57,7 @@ def main():
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
     design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
     plusargs = design["bench"]["plusargs"]
-    plusargs[plusargs.index(CHAINED_RUN)] += " +then=" + ",".join(FRAME_DROP_CASES)
+    plusargs[plusargs.index(CHAINED_RUN)] += " +then=" + ",".join(CHAINED_CASES)
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
 

@@ -1,7 +1,32 @@
 diff -ru a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -1269,6 +1269,134 @@
+@@ -31,7 +31,7 @@
+ 
+ # APB commands
+ APB_WRITE, APB_READ, APB_POLL, APB_SIGNAL, APB_WAIT = 0x01, 0x02, 0x03, 0x04, 0x05
+-APB_IDLE, APB_RESET, APB_READ_DROPS, APB_END = 0x06, 0x07, 0x08, 0xFF
++APB_IDLE, APB_RESET, APB_READ_DROPS, APB_RETRY, APB_END = 0x06, 0x07, 0x08, 0x09, 0xFF
+ READ_EITHER, READ_CHOSEN = 0x02, 0x04
+ 
+ TREADY_LOW, TREADY_HIGH, TREADY_RANDOM = 0, 1, 2
+@@ -404,6 +404,15 @@
+         self.poll(vm.ADDR_COMMIT, 0, 1)
+         self.regs.core_took()
+ 
++    def commit_when_free(self):
++        """Writes COMMIT until it is accepted, which is once the commit pending now has come back."""
++        self._apb(APB_RETRY, 0, vm.ADDR_COMMIT, 1, pclks=8)
++        self.regs.core_took()
++        error, committed = self.regs.write(vm.ADDR_COMMIT, 1)
++        if error:
++            raise AssertionError(f"{self.name}: commit refused with no commit pending")
++        return committed
++
+     # Sequences
+ 
+     def commit_now(self, cfg):
+@@ -1269,6 +1278,240 @@
              case.line(pixels if number >= place_line else pixels[:8], tuser=number == 0)
  
  
@@ -130,6 +155,112 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +    send_frame(case, image(), {line: lambda: tready_pulse(case) for line in (2, 3, 4)} |
 +               {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
 +    case.check_status(drops=True)
++    return case
++
++
++def case_drops_reset_waiting():
++    # tready stays low from the start. Frame 0's frame-end beat waits in the
++    # holding register and frame 1 loses its records behind it until the core
++    # reset in line 13. Nothing of either frame may reach the port, and the
++    # frame after the reset fills the FIFO and counts only its own drops.
++    case, _cfg, image = drop_case("drops_reset_waiting", 1306)
++    case.tready(TREADY_LOW)
++    case.frame(image())
++    cut = image()
++    send_frame(case, cut[:13])
++    case.line(cut[13][:12 * 8], tlast=False)
++    case.core_reset(8)
++    case.line(cut[13][12 * 8:])
++    for pixels in cut[14:]:
++        case.line(pixels)
++    case.idle(8)
++    case.recommit()
++    send_frame(case, image(), {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
++    case.check_status(drops=True)
++    return case
++
++
++# Framing errors by frame
++
++def case_long_lines():
++    # Ten whole frames, each with one to three lines of 70 beats away from the
++    # placement lines, so that every slot of the tracker's frame queue closes
++    # a frame with a known error count
++    case = Case("long_lines")
++    rng = random.Random(1401)
++    cfg = base_config(sites=6, rows=2)
++    case.commit_now(cfg)
++    for number in range(10):
++        image = lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 1))
++        for line in (1, 3, 5)[:number % 3 + 1]:
++            image[line] += bytes(rng.randrange(256) for _ in range(62 * 8))
++        case.frame(image)
++    case.check_status()
++    return case
++
++
++# Close scores and tall frames
++
++def case_close_scores():
++    # The whole middle row of the template is +1 on faint, noisy contacts, so
++    # that the three scores of a site differ by a few counts and one pixel bit
++    # can move the peak, and with it the value
++    case = Case("close_scores")
++    rng = random.Random(1601)
++    cfg = base_config(sites=24, rows=5, gain=0, template_pos=0x1F << 10, template_neg=0)
++    case.commit_now(cfg)
++    for _ in range(2):
++        case.frame(lattice_image(rng, cfg, 26, level=12, background=110, noise=40))
++    case.check_status()
++    return case
++
++
++def case_tall_frame():
++    # Rows 128 and above need bit 7 of the row number, which no other case reaches
++    case = Case("tall_frame")
++    rng = random.Random(1602)
++    cfg = base_config(sites=7, rows=140, repeat=2)
++    case.commit_now(cfg)
++    case.frame(lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 20)))
++    case.check_status()
++    return case
++
++
++# Commit written again as soon as it is allowed
++
++def case_commit_retry():
++    # The APB side writes COMMIT back to back from the first commit on, so
++    # that the refusals run across the return of the handshake. Once a write
++    # is accepted, the new commit must read as pending, because the core takes
++    # it only at a frame start, which waits for the read. A commit accepted
++    # while the acknowledge of the one before is still up would be lost.
++    # Three delays of about one pclk cycle apart ahead of the frame start move
++    # that return against the fixed rhythm of the writes.
++    case = Case("commit_retry")
++    rng = random.Random(1501)
++    cfg = base_config(sites=12, rows=2)
++    case.commit_now(cfg)
++
++    def image():
++        return lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 1))
++
++    for delay in (0, 11, 22):
++        case.apb_wait(case.pix_signal())
++        first = case.commit()
++        go = case.apb_signal()
++        case.pix_wait(go)
++        case.idle(COMMIT_MARGIN + delay)
++        if case.core_commit(first):
++            raise AssertionError("commit_retry: commit taken at once")
++        second = case.commit_when_free()
++        case.read(vm.ADDR_COMMIT)
++        read_done = case.apb_signal()
++        case.frame(image())
++        case.pix_wait(read_done)
++        case.idle(COMMIT_MARGIN)
++        case.core_commit(second)
++        case.frame(image(), poll=True)
++    case.check_status()
 +    return case
 +
 +

@@ -17,7 +17,15 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
  module lampasas_vcc_tb;
  
    // Case files
-@@ -114,6 +115,7 @@
+@@ -36,6 +37,7 @@
+   localparam logic [7:0] APB_IDLE = 8'h06;
+   localparam logic [7:0] APB_RESET = 8'h07;
+   localparam logic [7:0] APB_READ_DROPS = 8'h08;
++  localparam logic [7:0] APB_RETRY = 8'h09;
+   localparam logic [7:0] APB_END = 8'hFF;
+ 
+   // Expected beats: data 63:0, completing beat + 1 87:64, tlast 88, last
+@@ -114,6 +116,7 @@
    // Run settings
    string test_name;
    string case_dir;
@@ -25,7 +33,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    int seed;
    real period_ns;
    realtime clk_high;
-@@ -141,6 +143,8 @@
+@@ -141,6 +144,8 @@
    endtask
  
    initial begin
@@ -34,7 +42,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
      clk = 1'b0;
      pclk = 1'b0;
      rst_n = 1'b0;
-@@ -162,11 +166,18 @@
+@@ -162,11 +167,18 @@
      finished = 1'b0;
      cycle = 0;
      pcycle = 0;
@@ -56,7 +64,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      trace = $test$plusargs("trace");
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-@@ -175,15 +186,6 @@
+@@ -175,15 +187,6 @@
      clk_high = period_ns / 2.0;
      clk_low = period_ns - clk_high;
      pclk_phase = 0.1 + ((seed * 37) % 97) * 0.1;
@@ -72,7 +80,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
  
      fork
        forever begin
-@@ -196,23 +198,17 @@
+@@ -196,23 +199,17 @@
        end
      join_none
  
@@ -101,7 +109,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    end
  
    // Events between the two command lists
-@@ -235,6 +231,7 @@
+@@ -235,6 +232,7 @@
    string dead_reason[2];
    int lossy_pos;
    bit lossy_frame_seen;
@@ -109,7 +117,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    int dropped_records_seen;
    int dropped_frames_seen;
    int beats_taken;
-@@ -252,40 +249,6 @@
+@@ -252,40 +250,6 @@
    real best_run_rate;
    longint last_take_cycle;
  
@@ -150,7 +158,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    function automatic string pick(bit condition, string yes, string no);
      if (condition) return yes;
      return no;
-@@ -396,21 +359,36 @@
+@@ -396,21 +360,36 @@
      end
    endtask
  
@@ -188,7 +196,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
        end
        lossy_pos++;
      end
-@@ -455,9 +433,20 @@
+@@ -455,9 +434,20 @@
    endtask
  
    // A core reset loses the rest of the frame in flight: once rst_n is high
@@ -210,7 +218,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
      position = alive[0] ? expect_pos[0] : expect_pos[1];
      while (!expect_flag(position, E_END) && !expect_flag(position, E_MARKER)) position++;
      if (expect_flag(position, E_END)) fail("core reset with no marker in the expected list");
-@@ -489,16 +478,6 @@
+@@ -489,16 +479,6 @@
    int tready_mode;
    int tready_percent;
  
@@ -227,7 +235,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    function automatic bit random_percent(int percent);
      random_state ^= random_state << 13;
      random_state ^= random_state >> 17;
-@@ -633,11 +612,15 @@
+@@ -633,11 +613,15 @@
          PIX_MODE: begin
            lossy = flags[0];
            measure_rate = flags[1];
@@ -245,7 +253,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
          end
          default: fail($sformatf("stream command %0d has unknown op %02h", position - 1, op));
        endcase
-@@ -648,11 +631,6 @@
+@@ -648,11 +632,6 @@
    longint apb_reset_rise;
    int alternative;
  
@@ -257,7 +265,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
    // Setup and access phases start on falling edges; pready is sampled on rising ones
    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                output logic [31:0] rdata, output logic error);
-@@ -704,7 +682,6 @@
+@@ -704,7 +683,6 @@
      logic [31:0] want;
      int polls;
      position = 0;
@@ -265,7 +273,17 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
      wait (started);
      forever begin
        command = apb_mem[position];
-@@ -725,6 +702,8 @@
+@@ -715,7 +693,8 @@
+       address = command[75:64];
+       data = command[63:32];
+       data2 = command[31:0];
+-      if (op != APB_WRITE && op != APB_READ && op != APB_POLL && op != APB_READ_DROPS) apb_release_bus();
++      if (op != APB_WRITE && op != APB_READ && op != APB_POLL && op != APB_READ_DROPS && op != APB_RETRY)
++        apb_release_bus();
+       case (op)
+         APB_WRITE: begin
+           apb_transfer(1'b1, address, data, rdata, error);
+@@ -725,6 +704,8 @@
          APB_READ: begin
            apb_transfer(1'b0, address, 32'h0, rdata, error);
            if (error !== 1'b0) fail($sformatf("read 0x%03h: pslverr", address));
@@ -274,7 +292,23 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
            if (flags[1]) begin
              if (rdata === data) alternative = 0;
              else if (rdata === data2) alternative = 1;
-@@ -767,17 +746,96 @@
+@@ -743,6 +724,15 @@
+               fail($sformatf("poll of 0x%03h: %08h never matched %08h under %08h", address, rdata, data, data2));
+           end while ((rdata & data2) !== (data & data2));
+         end
++        // Back-to-back writes until one completes without pslverr
++        APB_RETRY: begin
++          polls = 0;
++          do begin
++            apb_transfer(1'b1, address, data, rdata, error);
++            polls++;
++            if (polls > POLL_LIMIT) fail($sformatf("write 0x%03h = %08h refused %0d times", address, data, polls));
++          end while (error === 1'b1);
++        end
+         APB_SIGNAL: apb_event[data[7:0]] = 1'b1;
+         APB_WAIT: begin
+           while (!pix_event[data[7:0]]) @(negedge pclk);
+@@ -767,17 +757,96 @@
          APB_END: begin
            apb_release_bus();
            apb_done = 1'b1;
@@ -375,7 +409,7 @@ diff -ru a/tb/lampasas_vcc_tb.sv b/tb/lampasas_vcc_tb.sv
      wait (pix_done && apb_done);
      @(posedge clk);
      drain_start = cycle;
-@@ -789,15 +847,16 @@
+@@ -789,15 +858,16 @@
      if (lossy) $display("%0d beats taken, %0d record beats and %0d frames lost", beats_taken,
                          dropped_records_seen, dropped_frames_seen);
      else $display("%0d beats taken, %0d frames", beats_taken, frames_taken);
