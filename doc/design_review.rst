@@ -434,13 +434,49 @@ Draws of other mutants
 Two further draws of the sign-off command's mutants (``--seed 2`` and
 ``--seed 3``) were run on the release 1.1 copy. All their survivors lie in
 release 1.0 logic. The seed 2 draw first caught 25 of 30, below the 85% bar.
-Five of the survivors are now caught by new release 1.1 cases: the frame error
-count of a queued frame (``long_lines``), the ``commit_released`` clock enable
-(``commit_retry``), a template pixel bit (``close_scores``), and row bit 7 in
-``window_extract`` and ``neighbor_gather`` (``tall_frame``). With these cases
-the seed 2 draw catches 26 of 30 and 17 of 20, the seed 3 draw 28 of 30 and 20
-of 20, and the sign-off's own draw is unchanged. The nine that remain are
-below. None has a proof, and the first six rest on the reasoning given.
+Eight of the survivors are now caught by new release 1.1 cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Mutant (draw)
+     - Caught by
+     - What the case does
+   * - ``lattice_tracker``: the frame error count of a queued frame never
+       counts (seed 2)
+     - ``long_lines``
+     - Frames of 70-beat lines, so that every slot of the frame queue closes
+       a frame with known framing errors
+   * - ``apb_regs``: ``commit_released`` clock enable held at 1 (seed 3)
+     - ``commit_retry``
+     - ``COMMIT`` written until a write is accepted (the bench's
+       ``APB_RETRY``), which must then read as pending
+   * - ``correlator``: a template pixel bit inverted (seed 2)
+     - ``close_scores``
+     - Faint contacts and a template row of +1, so the three scores are close
+   * - ``window_extract`` and ``neighbor_gather``: row bit 7 held at 0
+       (seed 3, two mutants)
+     - ``tall_frame``
+     - A frame of 140 rows
+   * - History 1's write data bit 49 inverted (seed 3)
+     - ``fill_sisters``
+     - A short placement line, so that fill sites are stored in that slot
+       and read back as sisters
+   * - ``neighbor_gather``: bit 13 of a stored value held at 1 in lane 0's
+       select of bank 1 (seed 2)
+     - ``rising_rows``
+     - Rows that grow brighter, so that the sisters are each site's darkest
+       references and one of them too high changes the class
+   * - ``lattice_tracker``: ``owed`` held at 0 (seed 2)
+     - ``crowded_rows``
+     - A row whose placement line breaks the row gap while it holds only fill
+       sites, so the model predicts it either way; its values are don't care
+
+With these cases the seed 2 draw catches 27 of 30 and 18 of 20, the seed 3
+draw 29 of 30 (one proved equivalent) and 20 of 20, and the sign-off's own draw
+is unchanged (26 of 30 and 19 of 20, with the five survivors above). The six
+that remain are below. None has a proof, and they rest on the reasoning given.
 
 .. list-table::
    :header-rows: 1
@@ -476,17 +512,3 @@ below. None has a proof, and the first six rest on the reasoning given.
      - In pass 0 it makes a stray history write to a stale address, which
        the new frame's rows appear to rewrite before any read.
      - Argued only in part
-   * - ``lattice_tracker``: ``owed`` held at 0 (seed 2)
-     - It shows only in a stream that breaks the row gap, which no case
-       makes, and the model does not predict beat grouping for such streams.
-     - Open; needs a case and model work
-   * - ``neighbor_gather``: bit 13 of a stored value held at 1 in one slot of
-       bank 1 (seed 2)
-     - It adds 8,192 to one sister reference of lane 2, which changes a class
-       only in a narrow configuration that no case makes.
-     - Open; no case
-   * - History 1's write data bit 49 inverted (seed 3)
-     - It turns a stored fill site's value from ``0xFFFF`` to ``0xFFFD``, so
-       a site that should be unclassified may be classified. A case with fill
-       sites stored in that slot (16 sites, R = 2) would likely catch it.
-     - Open; no case

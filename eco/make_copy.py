@@ -14,7 +14,8 @@ SOURCES = ["rtl", "tb", "model"]
 # release 1.0 uses all twelve, so the new cases follow backpressure's second
 # seed in its run (+then).
 CHAINED_CASES = ["drops_holding", "drops_lost_frame", "drops_saturation", "drops_core_reset", "drops_across_end",
-                 "drops_reset_waiting", "long_lines", "commit_retry", "close_scores", "tall_frame"]
+                 "drops_reset_waiting", "long_lines", "commit_retry", "close_scores", "tall_frame",
+                 "fill_sisters", "rising_rows", "crowded_rows"]
 CHAINED_RUN = "+test=backpressure +seed=2"
 
 

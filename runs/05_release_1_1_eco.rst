@@ -246,6 +246,16 @@ on ``ID``. The sign-off command allows twelve bench runs, which release 1.0
 uses, so the five cases run in the run of ``backpressure`` with seed 2, each
 from both resets; each also runs alone with ``+test=NAME``.
 
+A case for review row F2 (``drops_reset_waiting``, a core reset while a
+frame-end beat waits in the holding register) followed, and two further draws
+of the sign-off command's mutants (``--seed 2`` and ``--seed 3``) on the copy.
+Their survivors all lie in release 1.0 logic, and the seed 2 draw first caught
+25 of 30, below the bar. Eight new cases catch eight of them, which brings
+seed 2 to 27 of 30 and seed 3 to 29 of 30; the six that remain are argued in
+the review table (Draws of other mutants). The sign-off's own draw is
+unchanged. With all thirteen cases chained, the bench's twelve runs take
+about 1.3 s.
+
 Not checked
 -----------
 
@@ -253,8 +263,6 @@ Not checked
   its margins, and the one trial with a raised hold margin added nothing.
 - The bench checks each field against the record beats it found dropped, not
   against a cycle model of the FIFO, so the cycle rule of review row F1 is
-  followed by the model and the design but not checked at the ports. A core
-  reset with a frame-end beat waiting in the holding register is not tested
-  (F2).
+  followed by the model and the design but not checked at the ports.
 - DRC ran on 59 of 294 windows, ASAP7 has no LVS deck, and the SRAM views are
   typical only, as for release 1.0.

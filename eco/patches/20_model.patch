@@ -10,7 +10,25 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
  READ_EITHER, READ_CHOSEN = 0x02, 0x04
  
  TREADY_LOW, TREADY_HIGH, TREADY_RANDOM = 0, 1, 2
-@@ -404,6 +404,15 @@
+@@ -196,12 +196,14 @@
+                 self._placement_sites = cfg.sites
+         return need
+ 
+-    def line(self, pixels, tuser=False, tlast=True, gaps=(), signal_after=None):
+-        """Sends one line; gaps are (beat, idle cycles) pairs; returns the event signalled, if any."""
++    def line(self, pixels, tuser=False, tlast=True, gaps=(), signal_after=None, row_gap=True):
++        """Sends one line; gaps are (beat, idle cycles) pairs; returns the event signalled, if any.
++
++        Without row_gap, a placement line goes without waiting for the row gap."""
+         beats = len(pixels) // 8
+         address = self._pixel_address(pixels)
+         self._placement_sites = 0
+-        need = 0 if tuser else self._placement_need()
++        need = 0 if tuser or not row_gap else self._placement_need()
+         if need and self.cycle - self.last_placement_end < need:
+             self.idle(need - (self.cycle - self.last_placement_end))
+         placement = bool(need)
+@@ -404,6 +406,15 @@
          self.poll(vm.ADDR_COMMIT, 0, 1)
          self.regs.core_took()
  
@@ -26,7 +44,7 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
      # Sequences
  
      def commit_now(self, cfg):
-@@ -1269,6 +1278,240 @@
+@@ -1269,6 +1280,306 @@
              case.line(pixels if number >= place_line else pixels[:8], tuser=number == 0)
  
  
@@ -222,6 +240,72 @@ diff -ru a/model/make_cases.py b/model/make_cases.py
 +    cfg = base_config(sites=7, rows=140, repeat=2)
 +    case.commit_now(cfg)
 +    case.frame(lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 20)))
++    case.check_status()
++    return case
++
++
++# Sister and row issue cases
++
++def case_fill_sisters():
++    # Row 2's placement line ends after seven beats, so its columns 7 to 15
++    # are fill sites. Column 7 is the odd bank's slot 3, and rows 4 and 6 take
++    # it as a sister, so each has an invalid reference there and is
++    # unclassified at column 7. The row pitch of five keeps the short line out
++    # of every other row's window.
++    case = Case("fill_sisters")
++    rng = random.Random(1701)
++    cfg = base_config(sites=16, rows=8, row_pitch=5, repeat=2)
++    case.commit_now(cfg)
++    image = lattice_image(rng, cfg, 17, defects=random_defects(rng, cfg, 2))
++    short = cfg.row_first + 2 * cfg.row_pitch + 2
++    image[short] = image[short][:7 * 8]
++    case.frame(image)
++    case.check_status()
++    return case
++
++
++def case_rising_rows():
++    # Every row is brighter than the one before, so a site's two sisters are
++    # its darkest references and the 5th smallest is the brightest of the row
++    # above. At K = 0 each site is then a short by the row step, about 60
++    # counts against an offset of 24. A sister read back too large would move
++    # the 5th smallest into the site's own row and make it normal. Rows of 42
++    # sites put slot 3 of the odd bank (columns 7, 23 and 39) on every lane.
++    case = Case("rising_rows")
++    rng = random.Random(1702)
++    cfg = base_config(sites=42, rows=8, repeat=2, k=0, offset=24)
++    case.commit_now(cfg)
++    case.frame(lattice_image(rng, cfg, 43, noise=2, row_level=lambda r: 0.3 + 0.1 * r))
++    case.check_status()
++    return case
++
++
++def case_crowded_rows():
++    # Lines 9 to 14 are one beat long, so rows 1 and 2 hold fill sites only.
++    # Row 2's placement line then begins while row 1's fill sites are still
++    # being issued, which breaks the row gap, and the tracker must issue row
++    # 2 once row 1 is done. The values and classes of row 2 are not
++    # specified, so we check only its columns and row number, while every
++    # other row is checked in full. A second frame follows at the usual gap.
++    case = Case("crowded_rows")
++    rng = random.Random(1703)
++    cfg = base_config(sites=12, rows=4, row_pitch=5, origin=8 * ONE)
++    case.commit_now(cfg)
++    image = lattice_image(rng, cfg, 14, defects=random_defects(rng, cfg, 2))
++    crowded = cfg.row_first + 2 * cfg.row_pitch + 2
++    start = len(case.items)
++    for number, pixels in enumerate(image):
++        short = crowded - cfg.row_pitch <= number <= crowded
++        case.line(pixels[:8] if short else pixels, tuser=number == 0, row_gap=number != crowded)
++
++    # Fields of row 2, and the frame's counts, are left unchecked
++    for beat in case.items[start:]:
++        if beat.last:
++            beat.dontcare |= vm.FRAME_END_OPENS | vm.FRAME_END_SHORTS
++        elif beat.data >> 55 == 2:
++            beat.dontcare |= (1 << 45) - 1
++
++    case.frame(lattice_image(rng, cfg, 14, defects=random_defects(rng, cfg, 2)))
 +    case.check_status()
 +    return case
 +

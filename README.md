@@ -97,8 +97,8 @@ a review or a failing test.
 Release 1.1 keeps the items below. Besides them, its repair round has never
 changed a layout (the ECO met its margins), the bench checks each frame's
 field against the beats it found dropped rather than against a cycle model
-of the FIFO, and a core reset with a frame-end beat in the holding register
-is not tested (review rows F1 and F2).
+of the FIFO (review row F1), and further mutant draws left survivors in
+release 1.0 logic that are listed in the review table.
 
 - `neighbor_gather`'s assertions judge from the first clock edge, so from an
   arbitrary power-up state one can fire before the core's reset has acted
