@@ -217,11 +217,11 @@ integration-trial`` on the 1.1 views passed.
 Release run from a clean checkout
 ---------------------------------
 
-Release 1.1 is commit 0717bfa. In a clean checkout of it, with an empty
+Release 1.1 is commit 7c425d8. In a clean checkout of it, with an empty
 ``HOME``, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.0 from
 the sources, applied the ECO and ran both configurations with the release
 bars, where nothing may stand open, and the project's own checks for each
-(40 minutes 38 seconds, exit 0). The final DEFs have the digests of the
+(35 minutes 33 seconds, exit 0). The final DEFs have the digests of the
 committed views, d70bc73f9769a80c for release 1.0 and e50e8b3a4ee419fc for
 release 1.1, so both layouts are bit for bit the ones recorded here. The
 verdict lines:
@@ -230,6 +230,10 @@ verdict lines:
 
    SIGNOFF PASS lampasas_vcc: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS lampasas_vcc-eco: 31 passed; not applicable: antenna, levels, faults
+
+The same run on commit 0717bfa, before the cases of review row F2 and of the
+further mutant draws were added (below), ended with the same two verdicts in
+40 minutes 38 seconds.
 
 Both record checks passed (18 of 18 figures within 2% of ``signoff.csv``),
 and every own check passed for both releases, the scan shift of release 1.1

@@ -134,7 +134,7 @@ runs against.
      - 10,721 um2
      - ``05_release_1_1_eco.rst``, ``05_eco.png``, ``05_eco_detail.png``
    * - 05r
-     - 0717bfa
+     - 0717bfa, 7c425d8
      - Release 1.1 (both configurations SIGNOFF PASS with ``--release``,
        clean checkout)
      - +51.8 ps

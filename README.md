@@ -56,7 +56,7 @@ LEF and Liberty models of the release are in `views/`.
 
 ## Release 1.1
 
-Version 1.1 is commit 0717bfa. `make signoff SIGNOFF_FLAGS=--release` from a
+Version 1.1 is commit 7c425d8. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of that commit rebuilt release 1.0, applied the ECO, and ended
 `SIGNOFF PASS` for both configurations (30 checks for release 1.0, 31 for
 release 1.1), with the project's own checks passing for both
