@@ -57,22 +57,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/v1_1/tests/cases"
     ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=random",
-      "+test=backpressure",
-      "+test=backpressure +seed=2",
-      "+test=framing",
-      "+test=core_reset",
+      "+test=random +then=close_scores",
+      "+test=backpressure +then=drops_holding,drops_lost_frame",
+      "+test=backpressure +seed=2 +then=drops_saturation,drops_across_end",
+      "+test=framing +then=long_lines,crowded_rows",
+      "+test=core_reset +then=drops_core_reset,drops_reset_waiting",
       "+test=apb_reset",
-      "+test=commits",
+      "+test=commits +then=commit_retry",
       "+test=apb_errors",
-      "+test=clamp_origin",
-      "+test=history_limit",
-      "+test=short_rows"
+      "+test=clamp_origin +then=tall_frame",
+      "+test=history_limit +then=rising_rows",
+      "+test=short_rows +then=fill_sisters"
     ]
   },
   "spec": "doc/interface.rst",

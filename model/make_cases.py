@@ -31,7 +31,7 @@ PIX_CORE_RESET, PIX_WAIT_QUIET, PIX_MODE, PIX_WAIT_FRAMES, PIX_END = 0x06, 0x07,
 
 # APB commands
 APB_WRITE, APB_READ, APB_POLL, APB_SIGNAL, APB_WAIT = 0x01, 0x02, 0x03, 0x04, 0x05
-APB_IDLE, APB_RESET, APB_READ_DROPS, APB_END = 0x06, 0x07, 0x08, 0xFF
+APB_IDLE, APB_RESET, APB_READ_DROPS, APB_RETRY, APB_END = 0x06, 0x07, 0x08, 0x09, 0xFF
 READ_EITHER, READ_CHOSEN = 0x02, 0x04
 
 TREADY_LOW, TREADY_HIGH, TREADY_RANDOM = 0, 1, 2
@@ -196,12 +196,14 @@ class Case:
                 self._placement_sites = cfg.sites
         return need
 
-    def line(self, pixels, tuser=False, tlast=True, gaps=(), signal_after=None):
-        """Sends one line; gaps are (beat, idle cycles) pairs; returns the event signalled, if any."""
+    def line(self, pixels, tuser=False, tlast=True, gaps=(), signal_after=None, row_gap=True):
+        """Sends one line; gaps are (beat, idle cycles) pairs; returns the event signalled, if any.
+
+        Without row_gap, a placement line goes without waiting for the row gap."""
         beats = len(pixels) // 8
         address = self._pixel_address(pixels)
         self._placement_sites = 0
-        need = 0 if tuser else self._placement_need()
+        need = 0 if tuser or not row_gap else self._placement_need()
         if need and self.cycle - self.last_placement_end < need:
             self.idle(need - (self.cycle - self.last_placement_end))
         placement = bool(need)
@@ -403,6 +405,15 @@ class Case:
     def poll_commit_done(self):
         self.poll(vm.ADDR_COMMIT, 0, 1)
         self.regs.core_took()
+
+    def commit_when_free(self):
+        """Writes COMMIT until it is accepted, which is once the commit pending now has come back."""
+        self._apb(APB_RETRY, 0, vm.ADDR_COMMIT, 1, pclks=8)
+        self.regs.core_took()
+        error, committed = self.regs.write(vm.ADDR_COMMIT, 1)
+        if error:
+            raise AssertionError(f"{self.name}: commit refused with no commit pending")
+        return committed
 
     # Sequences
 
@@ -1267,6 +1278,306 @@ def frames_at_least_gap(case, cfg, image):
                 gap = case.cycle - case.last_placement_end
                 assert gap < case._placement_need(), "short_rows: the waiting frame reached its row late"
             case.line(pixels if number >= place_line else pixels[:8], tuser=number == 0)
+
+
+# Dropped records by frame
+
+def drop_case(name, seed, **changes):
+    """A lossy case whose frames each get their own background level, so that no record beat repeats."""
+    case = Case(name, lossy=True)
+    rng = random.Random(seed)
+    cfg = base_config(sites=24, rows=5, report_all=1, **changes)
+    backgrounds = iter(range(10, 160, 25))
+
+    def image(frame_cfg=cfg):
+        return lattice_image(rng, frame_cfg, 26, defects=random_defects(rng, frame_cfg, 2), noise=5, level=100,
+                             background=next(backgrounds))
+
+    case.commit_now(cfg)
+    return case, cfg, image
+
+
+def send_frame(case, image, before=None):
+    """Sends a frame line by line; before maps a line number to the commands that go ahead of it."""
+    before = before or {}
+    for number, pixels in enumerate(image):
+        if number in before:
+            before[number]()
+        case.line(pixels, tuser=number == 0)
+
+
+def tready_pulse(case):
+    """One cycle of tready, in which the output register's beat is taken."""
+    case.tready(TREADY_HIGH)
+    case.idle(1)
+    case.tready(TREADY_LOW)
+
+
+def frame_records(case, start):
+    return sum(1 for beat in case.items[start:] if not isinstance(beat, Placeholder) and not beat.last)
+
+
+# Site rows of the drop cases lie every third line from line 2, and row r's
+# records are made while line 3r + 7 arrives. With a site every beat, a row
+# makes about one record a cycle.
+RECORDS_ROW_1 = 10
+
+
+def case_drops_holding():
+    # Frame 0 fills the FIFO and its frame-end beat waits in the holding
+    # register. Frame 1 loses its row 0 records behind it, and tready rises in
+    # the middle of row 1's records, so that the waiting beat moves on while
+    # they arrive.
+    case, _cfg, image = drop_case("drops_holding", 1301)
+    case.tready(TREADY_LOW)
+    case.frame(image())
+    send_frame(case, image(), {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.check_status(drops=True)
+    return case
+
+
+def case_drops_lost_frame():
+    # Frame 1 is dropped whole behind frame 0's waiting frame-end beat, and
+    # frame 2 then loses its first rows before tready rises
+    case, _cfg, image = drop_case("drops_lost_frame", 1302)
+    case.tready(TREADY_LOW)
+    case.frame(image())
+    case.frame(image())
+    send_frame(case, image(), {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.check_status(drops=True)
+    return case
+
+
+def case_drops_saturation():
+    # A cycle of tready ahead of each of frames 1 and 2 moves the waiting
+    # frame-end beat into the FIFO, which is then full again, so that every
+    # record of the frame is dropped and its own frame-end beat waits. Frame 2
+    # has more than 255 records.
+    case, cfg, image = drop_case("drops_saturation", 1303)
+    large = cfg.copy(rows=12)
+    case.tready(TREADY_LOW)
+    case.frame(image())
+    start = len(case.items)
+    send_frame(case, image(), {3: lambda: tready_pulse(case)})
+    small_records = frame_records(case, start)
+    case.commit_next(large)
+    start = len(case.items)
+    send_frame(case, image(large), {3: lambda: tready_pulse(case)})
+    large_records = frame_records(case, start)
+    if not small_records < 255 < large_records:
+        raise AssertionError(f"drops_saturation: frames of {small_records} and {large_records} records")
+    case.idle(200)
+    case.tready(TREADY_HIGH)
+    case.check_status(drops=True)
+    return case
+
+
+def case_drops_core_reset():
+    # Frame 1 loses its row 0 records behind frame 0's waiting frame-end beat,
+    # and tready rises in its row 1 records, so that the count is not zero at
+    # the core reset in line 13. The frame after the reset fills the FIFO again
+    # and loses records of its own before tready rises.
+    case, _cfg, image = drop_case("drops_core_reset", 1304)
+    case.tready(TREADY_LOW)
+    case.frame(image())
+    cut = image()
+    send_frame(case, cut[:13], {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.line(cut[13][:12 * 8], tlast=False)
+    case.core_reset(8)
+    case.line(cut[13][12 * 8:])
+    for pixels in cut[14:]:
+        case.line(pixels)
+    case.idle(8)
+    case.recommit()
+    case.tready(TREADY_LOW)
+    send_frame(case, image(), {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.check_status(drops=True)
+    return case
+
+
+def case_drops_across_end():
+    # tready falls in frame 0's row 0 records and rises in frame 1's row 1
+    # records. Three single cycles of tready ahead of frame 1 move frame 0's
+    # waiting frame-end beat into the FIFO and free two entries, so that
+    # frame 1's first records enter while that beat waits in the FIFO.
+    case, _cfg, image = drop_case("drops_across_end", 1305)
+    send_frame(case, image(), {RECORDS_ROW_1 - 2: lambda: case.tready(TREADY_LOW)})
+    send_frame(case, image(), {line: lambda: tready_pulse(case) for line in (2, 3, 4)} |
+               {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.check_status(drops=True)
+    return case
+
+
+def case_drops_reset_waiting():
+    # tready stays low from the start. Frame 0's frame-end beat waits in the
+    # holding register and frame 1 loses its records behind it until the core
+    # reset in line 13. Nothing of either frame may reach the port, and the
+    # frame after the reset fills the FIFO and counts only its own drops.
+    case, _cfg, image = drop_case("drops_reset_waiting", 1306)
+    case.tready(TREADY_LOW)
+    case.frame(image())
+    cut = image()
+    send_frame(case, cut[:13])
+    case.line(cut[13][:12 * 8], tlast=False)
+    case.core_reset(8)
+    case.line(cut[13][12 * 8:])
+    for pixels in cut[14:]:
+        case.line(pixels)
+    case.idle(8)
+    case.recommit()
+    send_frame(case, image(), {RECORDS_ROW_1 + 1: lambda: case.tready(TREADY_HIGH)})
+    case.check_status(drops=True)
+    return case
+
+
+# Framing errors by frame
+
+def case_long_lines():
+    # Ten whole frames, each with one to three lines of 70 beats away from the
+    # placement lines, so that every slot of the tracker's frame queue closes
+    # a frame with a known error count
+    case = Case("long_lines")
+    rng = random.Random(1401)
+    cfg = base_config(sites=6, rows=2)
+    case.commit_now(cfg)
+    for number in range(10):
+        image = lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 1))
+        for line in (1, 3, 5)[:number % 3 + 1]:
+            image[line] += bytes(rng.randrange(256) for _ in range(62 * 8))
+        case.frame(image)
+    case.check_status()
+    return case
+
+
+# Close scores and tall frames
+
+def case_close_scores():
+    # The whole middle row of the template is +1 on faint, noisy contacts, so
+    # that the three scores of a site differ by a few counts and one pixel bit
+    # can move the peak, and with it the value
+    case = Case("close_scores")
+    rng = random.Random(1601)
+    cfg = base_config(sites=24, rows=5, gain=0, template_pos=0x1F << 10, template_neg=0)
+    case.commit_now(cfg)
+    for _ in range(2):
+        case.frame(lattice_image(rng, cfg, 26, level=12, background=110, noise=40))
+    case.check_status()
+    return case
+
+
+def case_tall_frame():
+    # Rows 128 and above need bit 7 of the row number, which no other case reaches
+    case = Case("tall_frame")
+    rng = random.Random(1602)
+    cfg = base_config(sites=7, rows=140, repeat=2)
+    case.commit_now(cfg)
+    case.frame(lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 20)))
+    case.check_status()
+    return case
+
+
+# Sister and row issue cases
+
+def case_fill_sisters():
+    # Row 2's placement line ends after seven beats, so its columns 7 to 15
+    # are fill sites. Column 7 is the odd bank's slot 3, and rows 4 and 6 take
+    # it as a sister, so each has an invalid reference there and is
+    # unclassified at column 7. The row pitch of five keeps the short line out
+    # of every other row's window.
+    case = Case("fill_sisters")
+    rng = random.Random(1701)
+    cfg = base_config(sites=16, rows=8, row_pitch=5, repeat=2)
+    case.commit_now(cfg)
+    image = lattice_image(rng, cfg, 17, defects=random_defects(rng, cfg, 2))
+    short = cfg.row_first + 2 * cfg.row_pitch + 2
+    image[short] = image[short][:7 * 8]
+    case.frame(image)
+    case.check_status()
+    return case
+
+
+def case_rising_rows():
+    # Every row is brighter than the one before, so a site's two sisters are
+    # its darkest references and the 5th smallest is the brightest of the row
+    # above. At K = 0 each site is then a short by the row step, about 60
+    # counts against an offset of 24. A sister read back too large would move
+    # the 5th smallest into the site's own row and make it normal. Rows of 42
+    # sites put slot 3 of the odd bank (columns 7, 23 and 39) on every lane.
+    case = Case("rising_rows")
+    rng = random.Random(1702)
+    cfg = base_config(sites=42, rows=8, repeat=2, k=0, offset=24)
+    case.commit_now(cfg)
+    case.frame(lattice_image(rng, cfg, 43, noise=2, row_level=lambda r: 0.3 + 0.1 * r))
+    case.check_status()
+    return case
+
+
+def case_crowded_rows():
+    # Lines 9 to 14 are one beat long, so rows 1 and 2 hold fill sites only.
+    # Row 2's placement line then begins while row 1's fill sites are still
+    # being issued, which breaks the row gap, and the tracker must issue row
+    # 2 once row 1 is done. The values and classes of row 2 are not
+    # specified, so we check only its columns and row number, while every
+    # other row is checked in full. A second frame follows at the usual gap.
+    case = Case("crowded_rows")
+    rng = random.Random(1703)
+    cfg = base_config(sites=12, rows=4, row_pitch=5, origin=8 * ONE)
+    case.commit_now(cfg)
+    image = lattice_image(rng, cfg, 14, defects=random_defects(rng, cfg, 2))
+    crowded = cfg.row_first + 2 * cfg.row_pitch + 2
+    start = len(case.items)
+    for number, pixels in enumerate(image):
+        short = crowded - cfg.row_pitch <= number <= crowded
+        case.line(pixels[:8] if short else pixels, tuser=number == 0, row_gap=number != crowded)
+
+    # Fields of row 2, and the frame's counts, are left unchecked
+    for beat in case.items[start:]:
+        if beat.last:
+            beat.dontcare |= vm.FRAME_END_OPENS | vm.FRAME_END_SHORTS
+        elif beat.data >> 55 == 2:
+            beat.dontcare |= (1 << 45) - 1
+
+    case.frame(lattice_image(rng, cfg, 14, defects=random_defects(rng, cfg, 2)))
+    case.check_status()
+    return case
+
+
+# Commit written again as soon as it is allowed
+
+def case_commit_retry():
+    # The APB side writes COMMIT back to back from the first commit on, so
+    # that the refusals run across the return of the handshake. Once a write
+    # is accepted, the new commit must read as pending, because the core takes
+    # it only at a frame start, which waits for the read. A commit accepted
+    # while the acknowledge of the one before is still up would be lost.
+    # Three delays of about one pclk cycle apart ahead of the frame start move
+    # that return against the fixed rhythm of the writes.
+    case = Case("commit_retry")
+    rng = random.Random(1501)
+    cfg = base_config(sites=12, rows=2)
+    case.commit_now(cfg)
+
+    def image():
+        return lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 1))
+
+    for delay in (0, 11, 22):
+        case.apb_wait(case.pix_signal())
+        first = case.commit()
+        go = case.apb_signal()
+        case.pix_wait(go)
+        case.idle(COMMIT_MARGIN + delay)
+        if case.core_commit(first):
+            raise AssertionError("commit_retry: commit taken at once")
+        second = case.commit_when_free()
+        case.read(vm.ADDR_COMMIT)
+        read_done = case.apb_signal()
+        case.frame(image())
+        case.pix_wait(read_done)
+        case.idle(COMMIT_MARGIN)
+        case.core_commit(second)
+        case.frame(image(), poll=True)
+    case.check_status()
+    return case
 
 
 def main():

@@ -2,6 +2,7 @@
 # Self-test of the reference model against the interface specification
 
 import argparse
+import copy
 import random
 import sys
 import traceback
@@ -85,7 +86,7 @@ def reset_values(lanes):
     centre = sum(1 << (5 * i + j) for i in (1, 2, 3) for j in (1, 2, 3))
     assert cfg.mask == centre == 0x000739C0
     regs = vm.ApbRegisters(lanes)
-    assert regs.read(0x000) == {2: 0x4C560102, 3: 0x4C560103}[lanes]
+    assert regs.read(0x000) == {2: 0x4C560202, 3: 0x4C560203}[lanes]
     assert regs.read(0x010) == 0x00C0 and regs.read(0x014) == 0x0200 and regs.read(0x01C) == 64
 
 
@@ -372,9 +373,54 @@ def framing_errors(lanes):
 def _beats(frames, records):
     beats = []
     for frame in range(frames):
-        beats += [vm.OutBeat((frame << 32) | record) for record in range(records)]
-        beats.append(vm.OutBeat(frame, True))
+        beats += _frame_beats(frame, records)
     return beats
+
+
+def _frame_beats(frame, records, tag=None):
+    """A frame's record beats and its frame-end beat; tag keeps records apart across core resets."""
+    tag = frame if tag is None else tag
+    return [vm.OutBeat((tag << 32) | record) for record in range(records)] + [vm.OutBeat(frame, True)]
+
+
+def _stamped(beat, drops):
+    beat = copy.copy(beat)
+    beat.data = (beat.data & ~vm.FRAME_END_DROPS) | (drops << 56)
+    return beat
+
+
+def _feed(fifo, beats, ready=False):
+    for beat in beats:
+        fifo.cycle(ready, beat)
+
+
+def _drain(fifo, cycles=80):
+    for _ in range(cycles):
+        fifo.cycle(True)
+
+
+def _fields(received):
+    """(bits 63:56, frame number) of each frame-end beat received."""
+    return [(vm.frame_drops_field(beat.data), beat.data & 0xFFFF) for beat in received if beat.last]
+
+
+def _missing(frame, received):
+    """Record beats of one frame that never arrived."""
+    arrived = {beat.data for beat in received if not beat.last}
+    return sum(1 for beat in frame if not beat.last and beat.data not in arrived)
+
+
+def _rejected(expected, received):
+    try:
+        vm.lossy_match(expected, received)
+    except ValueError:
+        return True
+    return False
+
+
+def _with_field(received, frame, drops):
+    """received with the frame-end beat of one frame carrying another count."""
+    return [_stamped(beat, drops) if beat.last and beat.data & 0xFFFF == frame else beat for beat in received]
 
 
 @test
@@ -389,15 +435,119 @@ def fifo_holding_register_and_dropped_frame(lanes):
     assert [b.last for b in received].count(True) == 1 and received[-1].last
     assert len(received) == 17 + 1
     assert fifo.dropped_frames == 2
+    assert _fields(received) == [(13, 0)]
     assert vm.lossy_match(expected, received) == (fifo.dropped_records, fifo.dropped_frames)
+
+
+@test
+def fifo_drops_behind_waiting_frame_end(lanes):
+    # Frame 1 loses ten records while frame 0's end waits, then two more once
+    # tready rises: the first cycle starts full, and in the next one the
+    # waiting beat moves into the free entry and still counts as waiting
+    first, second = _frame_beats(0, 30), _frame_beats(1, 30)
+    fifo = vm.RecordFifo()
+    _feed(fifo, first)
+    assert vm.frame_drops_field(fifo.holding.data) == 13
+    _feed(fifo, second[:10])
+    assert fifo.holding is not None and fifo.frame_drops == 10
+    _feed(fifo, second[10:], ready=True)
+    _drain(fifo)
+    received = fifo.delivered
+    assert _fields(received) == [(13, 0), (12, 1)]
+    assert _missing(first, received) == 13 and _missing(second, received) == 12
+    assert vm.lossy_match(first + second, received) == (25, 0) == (fifo.dropped_records, fifo.dropped_frames)
+    assert _rejected(first + second, _with_field(received, 0, 25))
+    assert _rejected(first + second, _with_field(received, 1, 11))
+
+
+@test
+def fifo_lost_frame_restarts_count(lanes):
+    frames = [_frame_beats(n, 30) for n in range(3)]
+    fifo = vm.RecordFifo()
+    _feed(fifo, frames[0])
+    _feed(fifo, frames[1])
+    assert fifo.dropped_frames == 1 and fifo.frame_drops == 0
+    _feed(fifo, frames[2][:5])
+    _drain(fifo, 40)
+    _feed(fifo, frames[2][5:], ready=True)
+    _drain(fifo)
+    received = fifo.delivered
+    expected = frames[0] + frames[1] + frames[2]
+    assert _fields(received) == [(13, 0), (5, 2)]
+    assert vm.lossy_match(expected, received) == (13 + 30 + 5, 1) == (fifo.dropped_records, fifo.dropped_frames)
+    assert _rejected(expected, _with_field(received, 2, 35))
+    assert _rejected(expected, _with_field(received, 2, 0))
+
+
+@test
+def fifo_whole_frame_dropped_and_saturation(lanes):
+    # A cycle of tready moves each waiting frame-end beat into the FIFO, which
+    # is then full again, so every record of the next frame is dropped
+    frames = [_frame_beats(0, 30), _frame_beats(1, 40), _frame_beats(2, 300)]
+    fifo = vm.RecordFifo()
+    _feed(fifo, frames[0])
+    for frame in frames[1:]:
+        fifo.cycle(True)
+        fifo.cycle(False)
+        assert fifo.holding is None and len(fifo.fifo) == 16
+        _feed(fifo, frame)
+    assert fifo.frame_drops == 0 and fifo.dropped_records == 13 + 40 + 300
+    _drain(fifo)
+    received = fifo.delivered
+    expected = [beat for frame in frames for beat in frame]
+    assert _fields(received) == [(13, 0), (40, 1), (255, 2)]
+    assert _missing(frames[1], received) == 40 and _missing(frames[2], received) == 300
+    assert vm.lossy_match(expected, received) == (353, 0)
+    assert _rejected(expected, _with_field(received, 2, 300 & 0xFF))
+    assert _rejected(expected, _with_field(received, 1, 0))
+
+
+@test
+def fifo_core_reset_clears_count(lanes):
+    # Frame 1 loses ten records, then a core reset loses the rest of it; the
+    # first frame after the reset, numbered 0 again, counts its own drops only
+    first, cut = _frame_beats(0, 30), _frame_beats(1, 30)[:10]
+    after = _frame_beats(0, 30, tag=2)
+    fifo = vm.RecordFifo()
+    _feed(fifo, first)
+    _feed(fifo, cut)
+    assert fifo.frame_drops == 10
+    fifo.reset()
+    assert fifo.frame_drops == 0 and fifo.holding is None and fifo.output is None
+    _feed(fifo, after)
+    _drain(fifo)
+    received = fifo.delivered
+    expected = first + cut + [vm.OutBeat(0, marker=True)] + after
+    assert received[0].marker and _fields(received) == [(13, 0)]
+    assert vm.lossy_match(expected, received) == (13, 0) == (fifo.dropped_records, fifo.dropped_frames)
+    assert _rejected(expected, _with_field(received, 0, 23))
+    assert _rejected(expected, received[1:])
+
+
+@test
+def fifo_ready_low_across_frame_end(lanes):
+    first, second = _frame_beats(0, 40), _frame_beats(1, 40)
+    fifo = vm.RecordFifo()
+    _feed(fifo, first[:10], ready=True)
+    _feed(fifo, first[10:])
+    _feed(fifo, second[:20])
+    _feed(fifo, second[20:], ready=True)
+    _drain(fifo)
+    received = fifo.delivered
+    lost = (_missing(first, received), _missing(second, received))
+    assert all(lost), lost
+    assert _fields(received) == [(lost[0], 0), (lost[1], 1)]
+    assert vm.lossy_match(first + second, received) == (sum(lost), 0)
+    assert _rejected(first + second, _with_field(received, 0, sum(lost)))
 
 
 @test
 def lossy_match_keeps_framing(lanes):
     expected = _beats(2, 4)
-    assert vm.lossy_match(expected, [expected[1], expected[4], expected[9]]) == (7, 0)
-    assert vm.lossy_match(expected, [expected[9]]) == (8, 1)
-    for bad in ([expected[1], expected[9]], [expected[4], expected[3]], [expected[4], expected[4]]):
+    assert vm.lossy_match(expected, [expected[1], _stamped(expected[4], 3), _stamped(expected[9], 4)]) == (7, 0)
+    assert vm.lossy_match(expected, [_stamped(expected[9], 4)]) == (8, 1)
+    for bad in ([expected[1], expected[9]], [expected[4], expected[3]], [expected[4], expected[4]],
+                [_stamped(expected[9], 8)], [expected[1], expected[4], _stamped(expected[9], 4)]):
         try:
             vm.lossy_match(expected, bad)
         except ValueError:

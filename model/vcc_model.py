@@ -87,7 +87,7 @@ ADDR_COMMIT = 0x008
 
 
 def id_value(lanes=LANES):
-    return 0x4C560100 | lanes
+    return 0x4C560200 | lanes
 
 
 def commit_errors(cfg, lanes=LANES):
@@ -450,6 +450,7 @@ def frame_end_data(number, errors, opens, shorts):
     return (min(errors, 255) << 48) | (min(shorts, 65535) << 32) | (min(opens, 65535) << 16) | (number & 0xFFFF)
 
 
+FRAME_END_DROPS = 0xFF << 56
 FRAME_END_ERRORS = 0xFF << 48
 FRAME_END_SHORTS = 0xFFFF << 32
 FRAME_END_OPENS = 0xFFFF << 16
@@ -694,66 +695,119 @@ FIFO_DEPTH = 16
 
 
 class RecordFifo:
-    """Cycle model of the record FIFO, the output register and the frame-end holding register."""
+    """Cycle model of the record FIFO, the output register and the frame-end holding register.
+
+    Each call is one clk cycle. The beat made in it is judged on the FIFO and
+    the holding register as they stand at the start of the cycle, and the edge
+    that ends the cycle then moves the output register, the FIFO head and the
+    waiting frame-end beat."""
 
     def __init__(self, depth=FIFO_DEPTH):
         self.depth = depth
+        self.delivered = []
+        self._clear()
+
+    def reset(self):
+        """Core reset: every beat not yet taken is lost uncounted, and a marker goes to delivered."""
+        self.delivered.append(OutBeat(0, marker=True))
+        self._clear()
+
+    def _clear(self):
         self.fifo = []
         self.output = None
         self.holding = None
         self.dropped_records = 0
         self.dropped_frames = 0
-        self.delivered = []
-        self.frame_dropping = False
+        self.frame_drops = 0
 
     def cycle(self, ready, beat=None):
+        full = len(self.fifo) >= self.depth
+        waiting = self.holding
+        entering = None
+        if beat is not None and beat.last:
+            # The frame-end beat takes the count on arrival, whatever becomes of it
+            beat = copy.copy(beat)
+            beat.data = (beat.data & ~FRAME_END_DROPS) | (self.frame_drops << 56)
+            self.frame_drops = 0
+            if waiting is not None:
+                self.dropped_frames += 1
+            elif full:
+                self.holding = beat
+            else:
+                entering = beat
+        elif beat is not None:
+            if full or waiting is not None:
+                self.dropped_records += 1
+                self.frame_drops = min(self.frame_drops + 1, 255)
+            else:
+                entering = beat
+
+        # Edge at the end of the cycle
         if self.output is not None and ready:
             self.delivered.append(self.output)
             self.output = None
         if self.output is None and self.fifo:
             self.output = self.fifo.pop(0)
-        if self.holding is not None and len(self.fifo) < self.depth:
-            self.fifo.append(self.holding)
+        if waiting is not None and not full:
+            self.fifo.append(waiting)
             self.holding = None
-        if beat is None:
-            return
-        full = len(self.fifo) >= self.depth
-        if beat.last:
-            if self.holding is not None:
-                self.dropped_frames += 1
-            elif full:
-                self.holding = beat
-            else:
-                self.fifo.append(beat)
-        elif full or self.holding is not None:
-            self.dropped_records += 1
-        else:
-            self.fifo.append(beat)
+        if entering is not None:
+            self.fifo.append(entering)
+
+
+def frame_drops_field(data):
+    return (data & FRAME_END_DROPS) >> 56
 
 
 def lossy_match(expected, received):
     """Checks received beats against expected under the overflow rules.
 
-    Returns (dropped records, dropped frames) or raises ValueError."""
+    Bits 63:56 of each received frame-end beat must give the record beats
+    found lost since the last expected frame-end beat, up to 255. A marker in
+    received stands for a core reset: matching goes on after the next marker
+    in expected, and the counts start again. Returns (dropped records,
+    dropped frames) since the last core reset, or raises ValueError."""
     position = 0
     frame_seen = False
-    dropped_records = dropped_frames = 0
+    dropped_records = dropped_frames = frame_drops = 0
     for got in received:
+        if got.marker:
+            while position < len(expected) and not expected[position].marker:
+                position += 1
+            if position >= len(expected):
+                raise ValueError("core reset with no marker in the expected beats")
+            position += 1
+            frame_seen = False
+            dropped_records = dropped_frames = frame_drops = 0
+            continue
         while True:
             if position >= len(expected):
                 raise ValueError(f"extra beat {got.data:016x}")
             want = expected[position]
             position += 1
-            if want.data == got.data and want.last == got.last:
+            if want.marker:
+                raise ValueError(f"beat {got.data:016x} where a core reset was due")
+            ignored = FRAME_END_DROPS if got.last else 0
+            if (want.data ^ got.data) & ~ignored & MASK64 == 0 and want.last == got.last:
+                if got.last:
+                    field = frame_drops_field(got.data)
+                    if field != min(frame_drops, 255):
+                        raise ValueError(f"frame-end beat {got.data:016x} gives {field} dropped record beats, "
+                                         f"but {frame_drops} of its frame were lost")
+                    frame_drops = 0
                 frame_seen = not want.last
                 break
             if not want.last:
                 dropped_records += 1
+                frame_drops += 1
             elif frame_seen:
                 raise ValueError(f"frame-end beat {want.data:016x} missing after records of its frame")
             else:
                 dropped_frames += 1
+                frame_drops = 0
     for want in expected[position:]:
+        if want.marker:
+            break
         if not want.last:
             dropped_records += 1
         elif frame_seen:

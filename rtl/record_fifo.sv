@@ -2,7 +2,9 @@
 // falls through to the output register when the FIFO is empty. While the FIFO
 // is full, record beats are dropped, and a frame-end beat waits in a holding
 // register that enters the FIFO ahead of any later beat. A second frame-end
-// beat that comes while one waits is dropped with its frame.
+// beat that comes while one waits is dropped with its frame. We count the
+// record beats dropped since the last frame-end beat arrived, and each
+// frame-end beat carries that count in bits 63:56 as it arrives.
 module record_fifo (
   input  logic clk,
   input  logic rst_n,
@@ -38,13 +40,25 @@ module record_fifo (
   logic push;
   logic [63:0] push_data;
   logic push_last;
+  logic [7:0] frame_drops;
+  logic [63:0] arrival_data;
 
   assign drop_record = beat_valid && !beat_last && (full || hold_valid);
   assign drop_frame = beat_valid && beat_last && hold_valid;
   assign hold_load = beat_valid && beat_last && full && !hold_valid;
   assign push = hold_valid ? !full : beat_valid && !full;
-  assign push_data = hold_valid ? hold_data : beat_data;
+  assign push_data = hold_valid ? hold_data : arrival_data;
   assign push_last = hold_valid || beat_last;
+
+  // Record beats dropped in the current frame, saturating
+  always_ff @(posedge clk) begin
+    if (!rst_n || (beat_valid && beat_last))
+      frame_drops <= '0;
+    else if (drop_record && frame_drops != 8'hFF)
+      frame_drops <= frame_drops + 8'd1;
+  end
+
+  assign arrival_data = beat_last ? {frame_drops, beat_data[55:0]} : beat_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -65,7 +79,7 @@ module record_fifo (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_data <= beat_data;
+    hold_data <= arrival_data;
   end
 
   // Output register side
