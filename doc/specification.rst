@@ -289,14 +289,19 @@ is bounded in the constraints by a maximum delay of one destination period.
 Test
 ----
 
-Every flop is on a scan chain, the synchronizers' too, and every register group
-of eight bits or more that loads under an enable is clocked through a
-``clock_gate`` whose test enable is ``scan_en``. There are eight chains: chain 7
+Every functional flop is on a scan chain, the synchronizers' too, and every
+register group of eight bits or more that loads under an enable is clocked
+through a ``clock_gate`` whose test enable is ``scan_en``. The spare flops
+(Spare cells) are on no chain. There are eight chains: chain 7
 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no chain mixes
 clocks. No chain ends on a synchronizer's first stage. Flops are swapped to scan
 flops after the floorplan and stitched by location after a first global
-placement. ASAP7's scan flop has only an inverted output, so the chains invert
-at every stage. SRAM clocks are never gated, and the memories use their
+placement. Once the clock tree stands, each chain keeps its flops but takes
+them leaf by leaf, from the leaves whose clock arrives latest at FF to the
+earliest, in bins of 16 ps. A step between leaves then lands on a clock that
+comes no later than its own, to within one bin, and the shift path needs no
+hold cell there. ASAP7's scan flop has only an inverted output, so the chains
+invert at every stage. SRAM clocks are never gated, and the memories use their
 enables.
 
 Size and lane count
@@ -383,6 +388,142 @@ kit's only multi-cut V5 rule wants 0.288 um M6. Each macro therefore carries
 its own M5 and M6 straps (0.312 and 0.288 um wide), which cross its M4 pins and
 the M9 straps at many points. In run 02 the drop at a register file was 3.3%
 without them and about 1.2% with them, and 1.85% at worst in the block.
+
+Release 1.2 keeps this floorplan, the outline and every pin (layer, shape and
+position) of release 1.1, so that it drops into the same place at the chip.
+The project's LEF check compares its abstract with release 1.1's.
+
+Hold and threshold voltage
+--------------------------
+
+Release 1.1 had 3,645 hold cells, 5.7% of its cells. Timed on its routed
+wires (``make hold-cells`` on its final layout), they fall into these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Cause
+     - Cells
+     - Where
+   * - Skew between tree branches, the capture clock later than the launch
+     - 1,765
+     - the correlator's window stages into the peak select (1,404 at data
+       pins), 253 at scan inputs
+   * - None on the routed wires: the end meets hold and the 5 ps margin without them
+     - 1,460
+     - padded on the global routes and on placement estimates
+   * - Port budget
+     - 271
+     - ``s_axis_pix_tdata`` into ``u_pixel_in``, and record outputs
+   * - The SRAMs' own 50 ps hold
+     - 127
+     - history writes
+   * - Several terms, or the derate alone
+     - 22
+     - scan inputs
+
+By end, 3,019 cells pad functional data pins, 466 scan inputs and 133 SRAM
+inputs. By unit, the peak select takes 1,451 and the correlator 742.
+
+Nearly every path (84%) has no logic between its flops. The correlator's
+window is copied stage to stage through three gated stages, and the peak
+select takes it on the free tree. That branch comes through one more long
+tree net, so at FF the capture clock is some 17 ps later than the launch, and
+the 5% derate adds 10 ps more on the uncommon part of the tree. An LVT flop's
+clock to output (about 33 ps at FF) then leaves no room.
+
+Release 1.2 takes each group at its cause. Cells move to RVT wherever their
+paths keep their setup slack, the flops too. An RVT cell is about 1.25 times
+as slow as its LVT twin at SS, and an RVT flop's clock to output is 7 ps later
+at FF and 19 ps later at SS, which lengthens every direct path against the
+same skew. Hold is repaired first on the global routes, where the wire
+estimates are close, with a margin just under zero so that no end is padded
+for coupling, which sign-off does not time. The last stage repairs on the
+extracted wires only the ends that miss 3 ps. SLVT stays on the paths that
+need it. The target is at most 1,800 hold cells in the final layout, with
+hold at FF positive in ``func`` and ``shift``.
+
+The tree itself is built as before, with a skew bound of 30 ps. We report the
+flops' clock arrivals (least, median, most at SS and FF) and the SRAM lead of
+each layout beside release 1.1's, which were 223.7, 242.9 and 271.2 ps at SS
+and 130.8, 141.6 and 172.1 ps at FF.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a later change the size of release
+1.1's (8 flops and 49 gates) can be made in the metal layers alone. A group
+stands in each cell of an 8 x 5 grid over the core, 25.3 x 26.8 um, wherever
+that grid cell holds rows. Rows stop at the macros' halos, so no spare cell
+lies under a macro or its keep-out. Each group contains the following RVT
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Names
+   * - ``SDFHx1``
+     - 2
+     - ``spare_C_R_dff0``, ``spare_C_R_dff1``
+   * - ``INVx1``, ``BUFx2``
+     - 1 each
+     - ``spare_C_R_inv``, ``spare_C_R_buf``
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - ``spare_C_R_nand2`` and so on
+   * - ``XOR2x1``, ``AO22x1``, ``OAI21x1``
+     - 1 each
+     - ``spare_C_R_xor2``, ``spare_C_R_ao22``, ``spare_C_R_oai21``
+   * - ``TIELOx1``
+     - 1
+     - ``spare_C_R_tie``, driving ``spare_C_R_tie_lo``
+
+Here C and R are the grid column and row, from the south-west corner. Every
+input is tied low through the group's own tie cell and every output is open.
+The flops' scan inputs and enables are tied too, so they stay off the chains.
+Their clock pins hang on the ``clk`` tree, which takes them as sinks like any
+other flop. That costs two sinks a group (80 in all, 0.5% of the tree's
+sinks) and the clock pins' switching, but an ECO that takes a spare flop then
+needs no new clock branch, only its data and output wires.
+
+The spare cells are placed after the legal placement, each at the free site
+of its grid cell nearest the cell's centre, and then kept fixed and untouched
+through the clock tree, every repair and the ECO stage. The final list, by
+name, cell and place, is ``doc/spare_cells.csv``, and the project's spare-cell
+check compares the layout with it. Cell counts are given as functional cells
+plus spare cells.
+
+Power and area
+--------------
+
+Release 1.2 must not cost more than release 1.1 on the same workload, spare
+cells included. The sign-off command's figures bind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (at SS)
+     - Release 1.1
+     - Release 1.2 target
+   * - Leakage, SRAM models included (``leakage_power_mw``)
+     - 1.97 mW
+     - at most 1.50 mW
+   * - Logic power: clock, sequential and combinational groups
+     - 17.68 mW
+     - at most 17.68 mW
+   * - Cell area (``cell_area_um2``)
+     - 10,720.5 um2
+     - at most 10,720.5 um2
+
+The SRAM models leak 1.03 mW of the total (128.9 uW each), so the leakage
+target halves the logic's 0.94 mW. The macro power figure (63.43 mW in
+release 1.1) is the kit SRAM models' own power plus the 2 mW and 4 mW per
+macro that the limits add.
 
 Timing budgets
 --------------
