@@ -24,9 +24,10 @@ endef
 
 LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK_TIMEOUT_S) $(PNR) checks/$(1).tcl
 
-.PHONY: scan-shift xprop clock-insertion slvt-share rank-paths own-checks views
+.PHONY: scan-shift xprop clock-insertion slvt-share rank-paths hold-cells spare-cells spare-cells-test spare-list \
+    lef-pins lef-pins-test own-checks views
 
-own-checks: xprop scan-shift slvt-share clock-insertion rank-paths
+own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells lef-pins
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
@@ -45,6 +46,46 @@ clock-insertion:
 # SLVT cells as a share of the standard cells, against 35%
 slvt-share:
 	$(call run_check,slvt_share,$(call LAYOUT_CHECK,slvt_share),$(CHECKS_DIR)/slvt_share.log)
+
+# Hold cells by end, unit and cause, against the release 1.2 target
+HOLD_CELL_LIMIT ?= 1800
+hold-cells:
+	$(call run_check,hold_cells,HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(call LAYOUT_CHECK,hold_cells),$(CHECKS_DIR)/hold_cells.log)
+
+# Spare cells against their rules and the committed list, which spare-list
+# writes from the final layout
+SPARE_LIST := doc/spare_cells.csv
+spare-cells:
+	$(call run_check,spare_cells,SPARE_LIST=$(SPARE_LIST) $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_cells.log)
+
+# The spare-cell check on a copy of the layout in which one group has lost its
+# XOR2 to a rename: it must fail
+SPARE_TEST_DIR := $(CHECKS_DIR)/spare_cells_test
+spare-cells-test:
+	@mkdir -p $(SPARE_TEST_DIR)
+	@sed 's/spare_3_2_xor2/renamed_3_2_xor2/g' $(CHECK_DB) > $(SPARE_TEST_DIR)/lampasas_vcc.def
+	@grep -q renamed_3_2_xor2 $(SPARE_TEST_DIR)/lampasas_vcc.def || { echo "FAIL spare_cells_test: no spare_3_2_xor2 in $(CHECK_DB)"; exit 1; }
+	@if $(MAKE) --no-print-directory spare-cells CHECK_DB=$(SPARE_TEST_DIR)/lampasas_vcc.def \
+	        CHECKS_DIR=$(SPARE_TEST_DIR) > $(SPARE_TEST_DIR)/run.log 2>&1; then \
+	    echo "FAIL spare_cells_test: the check passed a group without its XOR2"; exit 1; \
+	elif grep -q '^FAIL spare_contents: 3_2 has 0 XOR2' $(SPARE_TEST_DIR)/run.log; then \
+	    echo "PASS spare_cells_test: the check fails a group without its XOR2"; \
+	else \
+	    echo "FAIL spare_cells_test: the check failed for another reason, see $(SPARE_TEST_DIR)/run.log"; exit 1; \
+	fi
+
+spare-list:
+	$(call run_check,spare_list,SPARE_LIST=$(SPARE_LIST) SPARE_WRITE=1 $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_list.log)
+
+# Outline and pins of the built LEF against release 1.1's, and the check's own
+# test on a moved pin, a lost pin and a cut file
+LEF_REFERENCE := views/1.1/lampasas_vcc.lef
+lef-pins:
+	$(call run_check,lef_pins,python3 checks/lef_pins.py --reference $(LEF_REFERENCE) \
+	    --built $(VIEWS_DIR)/lampasas_vcc.lef,$(CHECKS_DIR)/lef_pins.log)
+
+lef-pins-test:
+	$(call run_check,lef_pins_test,python3 checks/lef_pins_test.py $(LEF_REFERENCE),$(CHECKS_DIR)/lef_pins_test.log)
 
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
@@ -89,14 +130,15 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views: the LEF and both timing models, copied as built. make views
+# Committed views of release 1.2: the LEF and both timing models, copied as
+# built. Those of releases 1.0 (views/) and 1.1 (views/1.1/) stay as released. make views
 # puts the line that names the target and the layout at the top of each, so
 # that the sign-off command's check of [[rebuilt]] views finds them equal.
 COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	mkdir -p views
-	cp $^ views/
+	mkdir -p views/1.2
+	cp $^ views/1.2/
 
 # The views as a chip would use them: the timing models in a top of their own
 # against the block's own timing in OpenROAD, and the LEF against the DEF

@@ -101,6 +101,41 @@ proc time_layout {block work_dir {propagate auto}} {
     return "$clocks, placement estimates"
 }
 
+# Both corners in one session, as the layout stages time them. ASAP7 has one
+# set of extraction rules, so one SPEF serves both.
+proc time_both_corners {block work_dir} {
+    global slow_libs fast_libs sdc_file platform_dir design
+    define_corners SS FF
+    foreach lib $slow_libs {
+        read_liberty -corner SS $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner FF $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+
+    set spef [setting CHECK_SPEF ""]
+    if {$spef ne ""} {
+        if {![file readable $spef]} {
+            error "cannot read $spef"
+        }
+        read_spef $spef
+        return "parasitics from $spef"
+    }
+    if {[is_routed $block]} {
+        file mkdir $work_dir
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $work_dir/$design.spef
+        read_spef $work_dir/$design.spef
+        return "extracted parasitics"
+    }
+    estimate_parasitics -placement
+    return "placement estimates"
+}
+
 # Results. A failed item exits with 1, a check that cannot run with 2.
 set ::check_failures 0
 
