@@ -81,12 +81,19 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(call EQCHECK,$(EQUIV_DIR)/synth)
 	@tail -1 $(EQUIV_DIR)/synth/run.log
 
+# The layout swaps cells to RVT, which synthesis does not use, so the layout's
+# job reads the slow-corner RVT Liberty as well
+RVT_LIBERTY := $(foreach group,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
+    SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz, \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
 equiv-layout: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 	mkdir -p $(EQUIV_DIR)
 	gatesyn ref --top lampasas_vcc $(addprefix --lib ,$(shell cat $(SYNTH_LIBERTY))) --remove-port scan_out \
 	    $(addprefix -I ,$(RTL_INCLUDES)) -o $(EQUIV_DIR)/layout_ref.v --findings $(EQUIV_DIR)/layout_ref.findings $(RTL_FILES)
-	$(EQUIV_JOB) --out $(EQUIV_DIR)/layout --reference $(EQUIV_DIR)/layout_ref.v --netlist $(LAYOUT_NETLIST) \
-	    --hold scan_en=0 --remove-port scan_out
+	{ cat $(SYNTH_LIBERTY); printf '%s\n' $(RVT_LIBERTY); } > $(EQUIV_DIR)/layout_liberty.txt
+	$(EQUIV_JOB) --liberty $(EQUIV_DIR)/layout_liberty.txt --out $(EQUIV_DIR)/layout --reference $(EQUIV_DIR)/layout_ref.v \
+	    --netlist $(LAYOUT_NETLIST) --hold scan_en=0 --remove-port scan_out
 	$(call EQCHECK,$(EQUIV_DIR)/layout)
 	@tail -1 $(EQUIV_DIR)/layout/run.log
 
