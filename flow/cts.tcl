@@ -187,12 +187,27 @@ report_stage_timing cts_tree
 report_clock_tree
 step_done constraints
 
-# Repair at both corners. Hold into the scan inputs (SI) is timed with
-# scan_en held at 0 as well, so the shift paths get their hold repair here.
-# Freed, scan_en only added false misses at the clock gates.
+
+# Repair at the slow corner, and hold at both where tree_hold_repair asks
+# for it. Hold into the scan inputs (SI) is timed with scan_en held at 0 as
+# well, so the shift paths get their hold repair with the rest. Freed,
+# scan_en only added false misses at the clock gates.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+step_done repair_setup
+
+# Threshold voltage by slack, ahead of hold repair: the slower flavours
+# lengthen the short paths too, so that hold needs fewer cells
+source flow/vt_swap.tcl
+report_vt_mix tree
+swap_vt SL L $vt_margin_tree $vt_thresholds
+swap_vt L R $vt_margin_tree $vt_thresholds
+report_vt_mix swapped
+step_done vt_swap
+
+if {$tree_hold_repair} {
+    repair_hold $hold_margin
+}
 step_done repair_timing
 
 detailed_placement

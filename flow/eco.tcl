@@ -44,6 +44,22 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Threshold voltage by slack on the routed wires. The swaps leave cells and
+# wires in place, so they are saved as they stand, ahead of the extraction
+# below, which drops the router's patches.
+read_spef $build_dir/route/$design.spef
+restore_constraints
+report_stage_timing route_wires
+source flow/vt_swap.tcl
+report_vt_mix routed
+puts "Port path cells back to LVT: [keep_port_paths_lvt]"
+set vt_swaps [swap_vt SL L $eco_vt_margin $vt_thresholds]
+incr vt_swaps [swap_vt L R $eco_vt_margin $vt_thresholds]
+report_vt_mix swapped
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+step_done vt_swap
+
 extract_wires routed
 report_stage_timing routed
 set setup_slack [worst_slack_at max SS]
@@ -104,16 +120,8 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
     write_db $stage_dir/$design.odb
     write_def $stage_dir/$design.def
 } else {
-    # Without a round the routed files are the final ones. The session's own
-    # copy has been through an extraction and may have lost the router's
-    # patches.
+    # Without a round the files saved after the swaps are the final ones
     puts "ECO: no round needed"
-    # The copies take the time of writing, since the copy command keeps the
-    # source's, which would leave them older than the stage's input stamp.
-    foreach suffix {odb def} {
-        file copy -force $build_dir/route/$design.$suffix $stage_dir/$design.$suffix
-        file mtime $stage_dir/$design.$suffix [clock seconds]
-    }
 }
 set physical_cells [list $tap_master {*}$fill_cells]
 write_verilog -remove_cells $physical_cells $stage_dir/$design.v

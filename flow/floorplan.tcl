@@ -103,23 +103,58 @@ foreach inst [concat [dict values $line_buffers] [dict values $row_buffers] [dic
     $inst setPlacementStatus FIRM
 }
 
-# Pins: pixel stream, clock and core reset in the middle of the south edge,
-# APB to the west of the line buffers, test to the east, records on the north
-set pixel_low [expr {$middle - $pixel_span / 2.0}]
-set pixel_high [expr {$middle + $pixel_span / 2.0}]
-set west_end [expr {$inner_west - $line_buffer_channel - $regfile_width - $macro_halo}]
-set east_start [expr {$inner_east + 2 * $regfile_width + $line_buffer_channel + $macro_halo}]
-set record_low [expr {$middle - $record_span / 2.0}]
-set record_high [expr {$middle + $record_span / 2.0}]
+# Pins where release 1.1 has them, read from its committed LEF abstract, so
+# that the block drops into the same place at the chip. Release 1.0 placed
+# them by connectivity in regions of the south and north edges: the pixel
+# stream, clock and core reset in the middle of the south edge, APB to the
+# west of the line buffers, test to the east, and records on the north edge.
+proc reference_pins {path} {
+    set pins {}
+    set file [open $path]
+    set name ""
+    while {[gets $file line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN {
+                set name [lindex $words 1]
+                set layer ""
+            }
+            USE {
+                if {[lindex $words 1] in {POWER GROUND}} {
+                    set name ""
+                }
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                if {$name ne "" && ![dict exists $pins $name]} {
+                    dict set pins $name [list $layer {*}[lrange $words 1 4]]
+                }
+            }
+            END {
+                if {[lindex $words 1] eq $name} {
+                    set name ""
+                }
+            }
+        }
+    }
+    close $file
+    return $pins
+}
 
-place_pin -pin_name clk -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names {s_axis_pix_* rst_n} -region bottom:$pixel_low-$pixel_high
-set_io_pin_constraint -pin_names {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr} \
-    -region bottom:$core_left-$west_end
-set_io_pin_constraint -pin_names {scan_en test_mode scan_in* scan_out*} \
-    -region bottom:$east_start-$core_right
-set_io_pin_constraint -pin_names {m_axis_rec_*} -region top:$record_low-$record_high
-place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:*
+set reference_lef [setting PIN_REFERENCE views/1.1/lampasas_vcc.lef]
+set pins [reference_pins $reference_lef]
+set ports [lmap bterm [[ord::get_db_block] getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]
+if {[lsort $ports] ne [lsort [dict keys $pins]]} {
+    error "the ports differ from the pins of $reference_lef"
+}
+dict for {name shape} $pins {
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "Pins: [dict size $pins] placed as in $reference_lef"
 
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -20,7 +20,7 @@ place: $(PLACE_DIR)/lampasas_vcc.odb
 place-picture: $(PLACE_DIR)/lampasas_vcc.png
 
 # Each stage depends on a content stamp of its inputs (tools/tools.mk).
-$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl $(FLOW_NETLIST) \
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl views/1.1/lampasas_vcc.lef $(FLOW_NETLIST) \
     $(FLOW_SDC) $(wildcard constraints/*.tcl)))
 $(FLOORPLAN_DIR)/lampasas_vcc.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(FLOORPLAN_DIR)
@@ -28,7 +28,7 @@ $(FLOORPLAN_DIR)/lampasas_vcc.odb: $(STAMP_DIR)/floorplan.sha256
 	@grep -E '^Core |PSM-0040' $(FLOORPLAN_DIR)/floorplan.log
 
 $(eval $(call content_stamp,place,$(FLOORPLAN_DIR)/lampasas_vcc.odb flow/place.tcl flow/scan_swap.tcl \
-    flow/scan_stitch.tcl flow/netlist_edits.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/*.tcl)))
+    flow/scan_stitch.tcl flow/netlist_edits.tcl flow/spare_cells.tcl flow/settings.tcl $(FLOW_SDC) $(wildcard constraints/*.tcl)))
 $(PLACE_DIR)/lampasas_vcc.odb: $(STAMP_DIR)/place.sha256
 	mkdir -p $(PLACE_DIR)
 	$(call FLOW_RUN,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -49,7 +49,7 @@ FINAL_DIR := build/final
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_ENV += LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-STAGE_SCRIPTS := flow/settings.tcl flow/stage_open.tcl flow/stages.tcl flow/netlist_edits.tcl $(LAYOUT_HOOKS) $(FLOW_SDC) $(wildcard constraints/*.tcl)
+STAGE_SCRIPTS := flow/settings.tcl flow/stage_open.tcl flow/stages.tcl flow/netlist_edits.tcl flow/vt_swap.tcl $(LAYOUT_HOOKS) $(FLOW_SDC) $(wildcard constraints/*.tcl)
 STAGE_SUMMARY := '^(Timing|Clock|Cells|Router violations|Routed block|ECO|Limit violations|Step)'
 
 .PHONY: cts route final gds route-picture congestion-picture
@@ -74,7 +74,7 @@ $(ROUTE_DIR)/lampasas_vcc.odb: $(STAMP_DIR)/route.sha256
 	@grep -E $(STAGE_SUMMARY) $(ROUTE_DIR)/route.log
 
 # The files that sign-off reads: database, DEF and netlist
-$(eval $(call content_stamp,final,$(ROUTE_DIR)/lampasas_vcc.odb flow/eco.tcl $(STAGE_SCRIPTS)))
+$(eval $(call content_stamp,final,$(ROUTE_DIR)/lampasas_vcc.odb $(ROUTE_DIR)/lampasas_vcc.spef flow/eco.tcl $(STAGE_SCRIPTS)))
 $(FINAL_DIR)/lampasas_vcc.odb $(FINAL_DIR)/lampasas_vcc.def $(FINAL_DIR)/lampasas_vcc.v &: $(STAMP_DIR)/final.sha256
 	mkdir -p $(FINAL_DIR)
 	$(call FLOW_RUN,flow/eco.tcl,$(FINAL_DIR)/eco.log)

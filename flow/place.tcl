@@ -132,6 +132,10 @@ global_connect
 check_placement -verbose
 step_done repair_timing
 
+source flow/spare_cells.tcl
+check_placement -verbose
+step_done spare_cells
+
 # Reports
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -21,7 +21,7 @@ step_done global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 stop_on_overflow

@@ -5,8 +5,7 @@
 # the SI pin: on the three-lane block that was 4,165 ends and 6,065 hold
 # buffers. Here each chain keeps its flops, and so its length, but takes them
 # leaf by leaf: the flops on one leaf net stand together, in the order they
-# had, and the leaves follow in the order in which the chain first reached
-# them. Synchronizer stages stay together, first stage ahead, and each chain
+# had, and the leaves follow from the latest clock to the earliest. Synchronizer stages stay together, first stage ahead, and each chain
 # keeps its first net and its last flop, so the stitched ends stand. Sourced by the clock tree stage, with $stage_dir set.
 
 set block [ord::get_db_block]
@@ -57,6 +56,38 @@ proc leaf_of {block name} {
     return [$net getName]
 }
 
+# Leaves from the latest clock arrival at FF to the earliest, so that each
+# step between leaves lands on a clock that comes no later, to within a bin
+# of scan_arrival_bin. The leaves of a bin are taken across the block by
+# their place, in alternate directions.
+proc leaf_arrival {block name} {
+    set pin [get_pins [get_full_name [sta::db_inst_to_sta [$block findInst $name]]]/CLK]
+    with_output_to_variable text {report_arrival -scene FF -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no clock arrival at $name/CLK"
+    }
+    return $late
+}
+
+proc leaf_order {block groups} {
+    global scan_arrival_bin
+    set bins {}
+    dict for {leaf units} $groups {
+        set first [lindex $units 0 0]
+        set bin [expr {int(floor([leaf_arrival $block $first] / $scan_arrival_bin))}]
+        set x [[[$block findInst $first] getBBox] xMin]
+        dict lappend bins $bin [list $leaf $x]
+    }
+    set order {}
+    set forward 1
+    foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+        set leaves [lsort -integer -index 1 [expr {$forward ? "-increasing" : "-decreasing"}] [dict get $bins $bin]]
+        lappend order {*}[lmap entry $leaves { lindex $entry 0 }]
+        set forward [expr {!$forward}]
+    }
+    return $order
+}
+
 set out_file [open $stage_dir/$design.scan_chains w]
 puts $out_file "# Scan chains of $design, reordered by clock leaf by flow/scan_reorder.tcl: chain, position, flop (scan_in first)"
 set removed_before [llength [$block getInsts]]
@@ -70,7 +101,7 @@ dict for {chain names} $chains {
     foreach unit [lrange $units 0 end-1] {
         dict lappend groups [leaf_of $block [lindex $unit 0]] $unit
     }
-    set order [concat {*}[dict values $groups] [list $last_unit]]
+    set order [concat {*}[lmap leaf [leaf_order $block $groups] { dict get $groups $leaf }] [list $last_unit]]
     set new_names [concat {*}$order]
     if {[lsort $new_names] ne [lsort $names]} {
         error "scan chain $chain lost or gained flops in the reorder"

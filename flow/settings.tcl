@@ -19,15 +19,17 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list \
     $platform_dir/lef/fakeregfile_64x64.lef \
     $platform_dir/lef/fakeram_256x128.lef]
 
-# Slow corner libraries, macros last
+# Slow corner libraries, macros last. LVT comes first, as in synthesis;
+# RVT is there for the threshold swaps that recover leakage.
 set slow_libs {}
-foreach vt {L SL} {
-    set vt_name [dict get {L LVT SL SLVT} $vt]
+foreach vt {L SL R} {
+    set vt_name [dict get {L LVT SL SLVT R RVT} $vt]
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
                    SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
         lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name]
@@ -96,6 +98,21 @@ set macro_strap_offset 0.5
 set core_chains 7
 set band_height 8.0
 set sync_pattern {^(.*u_(?:sync|reset)[^./]*[./])}
+# After the tree, chains run from late leaves to early ones in bins of this
+# many ps of clock arrival at FF
+set scan_arrival_bin [setting SCAN_ARRIVAL_BIN 16.0]
+
+# Spare cells (flow/spare_cells.tcl): a group in each cell of a grid of at
+# most spare_pitch um over the core. RVT, as they only leak until an ECO
+# uses them.
+set spare_pitch 27.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_kinds {
+    dff0 SDFHx1_ASAP7_75t_R dff1 SDFHx1_ASAP7_75t_R inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    nand2a NAND2x1_ASAP7_75t_R nand2b NAND2x1_ASAP7_75t_R nor2a NOR2x1_ASAP7_75t_R nor2b NOR2x1_ASAP7_75t_R
+    and2 AND2x2_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R xor2a XOR2x1_ASAP7_75t_R xor2b XOR2x1_ASAP7_75t_R
+    ao22a AO22x1_ASAP7_75t_R ao22b AO22x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R
+}
 
 # Placement
 set place_density [setting PLACE_DENSITY 0.60]
@@ -129,12 +146,29 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # and the global route then overflowed.
 set sram_clock_lead [setting SRAM_CLOCK_LEAD 60]
 
-# Hold repair at both corners, from the clock tree on
+# Threshold voltage by slack (flow/vt_swap.tcl): after the tree, cells move
+# from SLVT to LVT and from LVT to RVT in rounds of falling slack, each
+# round keeping this much setup slack at SS (ps). An RVT cell is about 1.25
+# times as slow as its LVT twin at SS, and an RVT flop's clock to output
+# 19 ps later, so a cell with over 215 ps of slack can go whatever the rest
+# of its path does.
+set vt_margin_tree [setting VT_MARGIN_TREE 25]
+set vt_thresholds {215 170 130 100 75 55 40}
+
+# Hold repair at both corners, first on the global routes. After the tree,
+# placement estimates of the clock wires put in 692 hold cells that the
+# routed wires did not need (run 06d), so that stage repairs no hold unless
+# TREE_HOLD_REPAIR is 1. On the global routes the repair also pads ends that
+# meet hold narrowly, against coupling that the sign-off timing does not
+# model: 1,505 cells in run 06a. A margin just under zero leaves that out,
+# and the last stage repairs what still misses on the extracted wires.
+set tree_hold_repair [setting TREE_HOLD_REPAIR 0]
 set hold_margin 5
+set route_hold_margin [setting ROUTE_HOLD_MARGIN -0.1]
 # Delay cells for hold repair alone. Without them the three-lane block took
 # 7,496 buffers at 4,165 ends after the tree, most at the SRAM inputs, whose
 # 50 ps hold needs several buffers each.
-set hold_delay_cells {HB*xp67_ASAP7_75t_L}
+set hold_delay_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set reset_ports {rst_n presetn}
 
 # Global route: capacity kept back on each layer range. Nets to the outer
@@ -150,7 +184,7 @@ set route_slack_floor -20
 # Fill, widest first: decaps, then plain fillers for the narrow gaps. Each
 # Vt has its own, as a gap takes the implant of the cells beside it.
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
@@ -160,11 +194,14 @@ foreach vt {L SL} {
 # Hold moved by up to 7 ps from the global to the detailed route, and sign-off
 # read it some 0.2 ps lower than the flow's own extraction.
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 5
+# Setup slack at SS that the threshold swaps on the routed wires keep (ps)
+set eco_vt_margin [setting VT_MARGIN_ROUTED 20]
 
 # GDS: layout of the cells and the layer map. The SRAM macros have no
 # layout and stay abstracts.
 set cell_gds [list \
     $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
 set layer_technology $platform_dir/KLayout/asap7.lyt
