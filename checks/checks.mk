@@ -27,7 +27,8 @@ LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK
 .PHONY: scan-shift xprop clock-insertion slvt-share rank-paths hold-cells spare-cells spare-cells-test spare-list \
     lef-pins lef-pins-test own-checks views
 
-own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells lef-pins
+own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test lef-pins \
+    lef-pins-test
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
@@ -59,17 +60,17 @@ spare-cells:
 	$(call run_check,spare_cells,SPARE_LIST=$(SPARE_LIST) $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_cells.log)
 
 # The spare-cell check on a copy of the layout in which one group has lost its
-# XOR2 to a rename: it must fail
+# XOR2 gates to a rename: it must fail
 SPARE_TEST_DIR := $(CHECKS_DIR)/spare_cells_test
 spare-cells-test:
 	@mkdir -p $(SPARE_TEST_DIR)
 	@sed 's/spare_3_2_xor2/renamed_3_2_xor2/g' $(CHECK_DB) > $(SPARE_TEST_DIR)/lampasas_vcc.def
-	@grep -q renamed_3_2_xor2 $(SPARE_TEST_DIR)/lampasas_vcc.def || { echo "FAIL spare_cells_test: no spare_3_2_xor2 in $(CHECK_DB)"; exit 1; }
+	@grep -q renamed_3_2_xor2 $(SPARE_TEST_DIR)/lampasas_vcc.def || { echo "FAIL spare_cells_test: no spare_3_2_xor2 cells in $(CHECK_DB)"; exit 1; }
 	@if $(MAKE) --no-print-directory spare-cells CHECK_DB=$(SPARE_TEST_DIR)/lampasas_vcc.def \
 	        CHECKS_DIR=$(SPARE_TEST_DIR) > $(SPARE_TEST_DIR)/run.log 2>&1; then \
-	    echo "FAIL spare_cells_test: the check passed a group without its XOR2"; exit 1; \
+	    echo "FAIL spare_cells_test: the check passed a group without its XOR2 gates"; exit 1; \
 	elif grep -q '^FAIL spare_contents: 3_2 has 0 XOR2' $(SPARE_TEST_DIR)/run.log; then \
-	    echo "PASS spare_cells_test: the check fails a group without its XOR2"; \
+	    echo "PASS spare_cells_test: the check fails a group without its XOR2 gates"; \
 	else \
 	    echo "FAIL spare_cells_test: the check failed for another reason, see $(SPARE_TEST_DIR)/run.log"; exit 1; \
 	fi
@@ -86,6 +87,17 @@ lef-pins:
 
 lef-pins-test:
 	$(call run_check,lef_pins_test,python3 checks/lef_pins_test.py $(LEF_REFERENCE),$(CHECKS_DIR)/lef_pins_test.log)
+
+# Port timing of the built models against release 1.1's, for the integration
+# notes
+.PHONY: compare-views
+compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
+	@mkdir -p $(REPORTS_DIR)
+	for corner in SS FF; do \
+	    python3 checks/compare_views.py --old views/1.1/lampasas_vcc_$$corner.lib \
+	        --new $(VIEWS_DIR)/lampasas_vcc_$$corner.lib > $(REPORTS_DIR)/compare_views_$$corner.txt || exit 1; \
+	done
+	@grep -E '^(port|m_axis|s_axis|clk )' $(REPORTS_DIR)/compare_views_SS.txt
 
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:

@@ -267,6 +267,16 @@ run_check hold_cells {
         }
     }
     puts ""
+    puts "By unit and cause"
+    set unit_cause {}
+    dict for {name record} $records {
+        dict incr unit_cause "[dict get $record unit]|[dict get $record cause]"
+    }
+    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $unit_cause] {
+        lassign [split $key |] unit cause
+        puts [format "%-14s %-40s %6d" $unit $cause $count]
+    }
+    puts ""
     puts "By end and cause"
     set cross {}
     dict for {name record} $records {

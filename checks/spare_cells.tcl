@@ -16,14 +16,14 @@ set group_kinds {
     {scan flop} {^SDFH} 2
     inverter {^INV} 1
     buffer {^BUF} 1
-    NAND2 {^NAND2} 1
-    NOR2 {^NOR2} 1
+    NAND2 {^NAND2} 2
+    NOR2 {^NOR2} 2
     AND2 {^AND2} 1
     OR2 {^OR2} 1
-    {XOR2 or XNOR2} {^X(N)?OR2} 1
-    {AO22 or AOI22} {^AOI?22} 1
+    {XOR2 or XNOR2} {^X(N)?OR2} 2
+    {AO22 or AOI22} {^AOI?22} 2
     {OAI21 or AOI21} {^(OAI|AOI)21} 1
-    {tie cell} {^TIE(LO|HI)} 1
+    {tie cell} {^TIE(LO|HI)} 2
 }
 
 proc microns {value} {
@@ -106,7 +106,7 @@ run_check spare_cells {
         }
     }
     report_item [expr {![llength $short]}] spare_contents \
-        [expr {[llength $short] ? [join [lrange $short 0 9] {; }] : "every group holds two scan flops and one gate of each kind"}]
+        [expr {[llength $short] ? [join [lrange $short 0 9] {; }] : "every group holds two scan flops, two each of NAND2, NOR2, XOR2 and AO22, and one each of the other kinds"}]
 
     # Connections: inputs on tie cells, flop clocks on the tree, outputs open
     set faults {}
