@@ -326,19 +326,23 @@ proc run_checks {} {
             pins on [join $pin_layers ,], [llength $wrong] shapes elsewhere [lrange [lsort -unique $wrong] 0 3]"
     }
 
-    # Scan chains from scan_in[k] to scan_out[k]
+    # Scan chains from scan_in[k] to scan_out[k]. Spare flops stay off the
+    # chains until an ECO takes them (Lampasas-VCC specification, Spare cells).
     set scan_flops {}
     set plain_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
-        if {[string match SDFH* $master_name]} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops [string match SDFH* $master_name]
+        } elseif {[string match SDFH* $master_name]} {
             dict set scan_flops [$inst getName] [clock_port [[$inst findITerm CLK] getNet]]
         } elseif {[regexp {^(DFF|SDFL)} $master_name]} {
             incr plain_flops
         }
     }
     report [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] scan_flops \
-        "[dict size $scan_flops] scan flops, $plain_flops flops without scan"
+        "[dict size $scan_flops] scan flops, $plain_flops flops without scan, $spare_flops spare flops left out"
     set seen {}
     set lengths {}
     for {set chain 0} {$chain < 8} {incr chain} {

@@ -344,6 +344,182 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - low
      - Text corrected.
      - None needed
+   * - G1
+     - Release 1.2's hold repair: a global-route margin under zero and a last
+       repair at "3 ps" could leave ends between -3 and 0 ps, and the 5 ps
+       margin of release 1.1 was dropped without a reason.
+     - high
+     - The last stage now repairs, on the extracted wires, every end with
+       less than 5 ps of hold slack at SS or FF. The specification gives the
+       signed margins of each stage.
+     - Sign-off ``slack`` on run 06, hold in ``func`` and ``shift`` at SS, TT
+       and FF; the ECO stage's log of run 06 (9 nets rerouted for it)
+   * - G2
+     - With the padding for coupling left out, the direct paths keep no
+       margin for crosstalk at the chip.
+     - medium
+     - Not changed. Sign-off times no crosstalk, and the block keeps 5 ps of
+       hold at FF on its own extraction. The integration notes say so.
+     - None: no crosstalk analysis runs on this machine
+   * - G3
+     - Only the pins are held to release 1.1's. The RVT swap and the new tree
+       move the port timing that the chip closed against.
+     - high
+     - The cells between the core clock's data ports and their registers go
+       back to LVT on the routed wires and are kept out of the swaps.
+       ``make compare-views`` compares the 1.2 models with release 1.1's arc
+       by arc, and the integration notes give the changes.
+     - ``make compare-views`` on run 06 (record outputs -12 ps median at SS,
+       pixel input hold +50 to +60 ps at SS); ``make lef-pins``
+   * - G4
+     - The threshold swap's margin, stage and scope were not stated, and RVT
+       clock cells would raise the insertion toward 350 ps.
+     - medium
+     - The specification states both margins (25 ps after the tree, 20 ps on
+       the routed wires), and that clock cells, port buffers and the port
+       paths keep their flavour.
+     - Sign-off ``slack`` setup at SS; ``make clock-insertion`` (259.9 ps at
+       most in run 06)
+   * - G5
+     - The skew group's stated cause is the tree, but the tree is built as
+       before, and 7 ps of RVT clock to output covers only part of it.
+     - medium
+     - Two changes of the tree were tried and dropped, each with its figures
+       in run 06's record. The groups left alone (SRAM hold, pixel inputs)
+       are named with their reasons.
+     - ``make hold-cells`` on run 06 (714 cells, 498 of them in the skew
+       group)
+   * - G6
+     - The SRAM lead is set at SS and shrinks at FF, where the SRAMs' 50 ps
+       hold must still be met.
+     - medium
+     - The lead at both corners is now stated (45 to 61 ps at SS, 23 to 38 ps
+       at FF in run 06). Hold at the SRAM inputs is repaired and signed off at
+       FF like any other end.
+     - ``make clock-insertion``; sign-off ``slack`` hold at FF
+   * - G7
+     - The tree's 30 ps skew bound is below the 47.5 ps spread of release
+       1.1's flops.
+     - low
+     - The specification says that the bound holds within each tree the
+       builder makes, not across the gated trees.
+     - ``make clock-insertion`` (42.9 ps spread at SS in run 06)
+   * - G8
+     - A 16 ps bin can still put a later clock behind a scan step.
+     - medium
+     - The specification no longer claims that no scan input needs a hold
+       cell. The count is reported.
+     - ``make hold-cells``, scan inputs by end (run 06)
+   * - G9
+     - The scan reorder lengthens wires on the flops' only output, and may
+       end a chain on a synchronizer's first stage.
+     - medium
+     - Each chain keeps its first net and its last flop, so the ends stand.
+       The wire cost (about 5%) is stated, and setup at SS is signed off
+       with it.
+     - Sign-off ``crossings`` and ``slack``; ``make scan-shift`` through
+       every chain
+   * - G10
+     - The chain order differs from release 1.1's, so its tester patterns
+       no longer apply.
+     - medium
+     - The chain list is committed with the views
+       (``views/1.2/lampasas_vcc.scan_chains``), and the integration notes
+       say that patterns must be generated again.
+     - ``make scan-shift`` on the final netlist
+   * - G11
+     - A spare flop that an ECO uses would be off the chains, and the spares'
+       tied inputs are untestable faults.
+     - medium
+     - The specification says how an ECO joins a spare flop to a chain. No
+       ECO uses one yet.
+     - None until an ECO
+   * - G12
+     - One gate of each kind per group gives too few XOR2 and AO22 near one
+       unit for a change like release 1.1's.
+     - high
+     - Groups now hold two each of NAND2, NOR2, XOR2 and AO22, 13 gates and 2
+       flops in all, so four groups hold that change. The check reports the
+       spare flops and gates within 40 um of every unit's centre.
+     - ``make spare-cells`` on run 06 (at least 9 flops and 49 gates within
+       40 um of every unit)
+   * - G13
+     - The 1,800 target was not derived, and the "none" group might be
+       counted cell by cell.
+     - medium
+     - The target is the release's own. The specification now says that a
+       cell counts as "none" only when its path meets hold with every hold
+       cell on it taken out.
+     - ``make hold-cells`` (the limit of 1,800 fails on release 1.1's layout,
+       3,645 cells)
+   * - G14
+     - The hold table's wording did not follow the analysis: the port group
+       named record outputs, the skew group left out 108 cells, and the ends
+       did not add up.
+     - medium
+     - Corrected from the check's output, which now also prints the cells by
+       unit and cause.
+     - ``make hold-cells`` on release 1.1's final layout
+   * - G15
+     - The leakage target was not derived from a Vt mix.
+     - medium
+     - The target is the release's own. A trial swap on release 1.1's routed
+       database took the logic's leakage from 0.85 to 0.27 mW in the flow's
+       power report before any layout changed, and run 06 gives the mix and
+       the sign-off figure.
+     - Sign-off ``goals`` (``leakage_power_mw``)
+   * - G16
+     - The floorplan's supply figures counted the macros at 20 mW, where the
+       sign-off command counts 63 mW.
+     - medium
+     - The paragraph now derives the grid from about 130 mA and gives the
+       measured drop.
+     - Sign-off ``ir``
+   * - G17
+     - How spare cells count in the SLVT share was not stated.
+     - low
+     - Stated: as RVT cells.
+     - ``make slvt-share``
+   * - G18
+     - One tie cell per group would drive about 35 inputs.
+     - low
+     - Each group has two tie cells, one for the flops and one for the gates.
+     - Sign-off ``electrical``
+   * - G19
+     - There are no spare flops on ``pclk``.
+     - low
+     - Not changed. A change on the APB side takes a ``clk`` spare to a
+       ``pclk`` leaf, which the specification states.
+     - None
+   * - G20
+     - Nothing states that release 1.2 has release 1.1's function.
+     - low
+     - ``rtl/`` holds release 1.1's RTL, with ``ID`` 0x4C560203, and the
+       sign-off command proves the final netlist against it.
+     - Sign-off ``rtl``, ``equiv`` and ``bench``
+   * - G21
+     - The logic power has no figure of the sign-off command.
+     - low
+     - It is a goal over the command's clock, sequential and combinational
+       groups, on the same workload run as release 1.1.
+     - Sign-off ``goals`` (``logic_power_mw``)
+   * - G22
+     - The hold target named FF only.
+     - low
+     - The target now names SS and FF in both modes.
+     - Sign-off ``slack``
+   * - G23
+     - A list written from the layout it checks cannot fail.
+     - low
+     - The list is written once and committed. The check judges the rules on
+       the layout and compares a rebuilt layout with the committed list.
+     - ``make spare-cells-test`` (a group without its XOR2 gates fails)
+
+The release 1.2 plan was reviewed from the requirements, the specification's
+plan sections and release 1.1's hold-cell table alone. Besides G1 to G23 the
+reader listed fifteen points that could be read two ways (among them the
+margins' signs, the order within a scan bin, which corner the SRAM lead is set
+at, and how spare cells count), and the specification now states each.
 
 The tracker change was reviewed like the plan, from the requirements and the
 changed specification alone. Besides E1 to E5 it found points that two readers

@@ -296,12 +296,17 @@ through a ``clock_gate`` whose test enable is ``scan_en``. The spare flops
 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no chain mixes
 clocks. No chain ends on a synchronizer's first stage. Flops are swapped to scan
 flops after the floorplan and stitched by location after a first global
-placement. Once the clock tree stands, each chain keeps its flops but takes
-them leaf by leaf, from the leaves whose clock arrives latest at FF to the
-earliest, in bins of 16 ps. A step between leaves then lands on a clock that
-comes no later than its own, to within one bin, and the shift path needs no
-hold cell there. ASAP7's scan flop has only an inverted output, so the chains
-invert at every stage. SRAM clocks are never gated, and the memories use their
+placement. Once the clock tree stands, each chain keeps its flops, its first
+net and its last flop, and takes the others leaf by leaf: the leaf nets go
+from the latest clock arrival at FF (with derates, on placement estimates)
+to the earliest, in bins of 16 ps, and the leaves of one bin from west to
+east and back in turn. A step between leaves then lands on a clock that
+comes at most one bin later than its own. With RVT flops that left 57 hold
+cells at scan inputs in run 06f, against 466 in release 1.1, for about 34 mm
+(5%) more wire. The chain order differs from release 1.1's, so the tester's
+patterns must be generated again from ``views/1.2/lampasas_vcc.scan_chains``.
+ASAP7's scan flop has only an inverted output, so the chains invert at every
+stage. SRAM clocks are never gated, and the memories use their
 enables.
 
 Size and lane count
@@ -376,10 +381,12 @@ then overflowed between the line buffers.
 Signals use M1 to M7. The cell rails are M1 and M2 followpins. Power straps run
 on M8 (horizontal) and M9 (vertical), and single-cut stacks join the M9 straps
 to the rails. The block's supply pins are the M9 straps. The 3% drop budget is
-19 mV at SS (0.63 V). With the macros at 20 mW in all and the logic at roughly
-30 mW, about 80 mA flows, so the grid must stay below about 0.2 ohm from the M9
-pins to any rail. The chip's own grid adds its drop on top of the block's, so
-the block keeps well under its share.
+19 mV at SS (0.63 V). The sign-off command counts the macros at 63 mW (the
+kit models' own power plus the limits' 2 and 4 mW each) and the logic at about
+17 mW, so about 130 mA flows, and the grid must stay below about 0.15 ohm from
+the M9 pins to any rail. The chip's own grid adds its drop on top of the
+block's, so the block keeps well under its budget: the measured drop is about
+1.2% (8 mV).
 
 The macros are the largest single loads. A register file draws about 13 mA at
 SS, and with the M9 pitch of 6.48 um only one or two straps of each net cross
@@ -389,15 +396,18 @@ its own M5 and M6 straps (0.312 and 0.288 um wide), which cross its M4 pins and
 the M9 straps at many points. In run 02 the drop at a register file was 3.3%
 without them and about 1.2% with them, and 1.85% at worst in the block.
 
-Release 1.2 keeps this floorplan, the outline and every pin (layer, shape and
-position) of release 1.1, so that it drops into the same place at the chip.
+Release 1.2 is release 1.1's RTL (``ID`` reads 0x4C560203) laid out again. It
+keeps this floorplan, the outline and every pin (layer, shape and position) of
+release 1.1, so that it drops into the same place at the chip.
 The project's LEF check compares its abstract with release 1.1's.
 
 Hold and threshold voltage
 --------------------------
 
-Release 1.1 had 3,645 hold cells, 5.7% of its cells. Timed on its routed
+Release 1.1 had 3,645 hold cells among its 63,439 cells. Timed on its routed
 wires (``make hold-cells`` on its final layout), they fall into these groups.
+A cell counts under "none" when the worst hold path through it meets hold and
+the flow's 5 ps margin with every hold cell on that path taken out.
 
 .. list-table::
    :header-rows: 1
@@ -408,60 +418,85 @@ wires (``make hold-cells`` on its final layout), they fall into these groups.
      - Where
    * - Skew between tree branches, the capture clock later than the launch
      - 1,765
-     - the correlator's window stages into the peak select (1,404 at data
-       pins), 253 at scan inputs
-   * - None on the routed wires: the end meets hold and the 5 ps margin without them
+     - 1,241 in the peak select, taking the correlator's window, and the
+       rest spread over the lanes and the gather; 1,512 at data pins and
+       253 at scan inputs
+   * - None: the end meets hold and the margin without them on these wires
      - 1,460
-     - padded on the global routes and on placement estimates
+     - 613 in the correlator, 200 in the peak select, 27 at record outputs
    * - Port budget
      - 271
-     - ``s_axis_pix_tdata`` into ``u_pixel_in``, and record outputs
+     - 254 from ``s_axis_pix_tdata`` into ``u_pixel_in``, 15 from ``scan_in``
    * - The SRAMs' own 50 ps hold
      - 127
-     - history writes
+     - writes into the gather's macros
    * - Several terms, or the derate alone
      - 22
-     - scan inputs
+     - scan inputs and the gather
 
-By end, 3,019 cells pad functional data pins, 466 scan inputs and 133 SRAM
-inputs. By unit, the peak select takes 1,451 and the correlator 742.
+By end, 3,019 cells pad functional data pins, 466 scan inputs, 133 SRAM
+inputs and 27 output ports. Nearly every path (84%) has no logic between its
+flops. The correlator's window is copied stage to stage through three gated
+stages, and the peak select takes it on the free tree. That branch comes
+through one more long tree net, so at FF the capture clock is some 17 ps
+later than the launch, and the 5% derate adds 10 ps more on the uncommon part
+of the tree. An LVT flop's clock to output (about 33 ps at FF) then leaves no
+room.
 
-Nearly every path (84%) has no logic between its flops. The correlator's
-window is copied stage to stage through three gated stages, and the peak
-select takes it on the free tree. That branch comes through one more long
-tree net, so at FF the capture clock is some 17 ps later than the launch, and
-the 5% derate adds 10 ps more on the uncommon part of the tree. An LVT flop's
-clock to output (about 33 ps at FF) then leaves no room.
+We take each group at its cause, as far as the tree lets us.
 
-Release 1.2 takes each group at its cause. Cells move to RVT wherever their
-paths keep their setup slack, the flops too. An RVT cell is about 1.25 times
-as slow as its LVT twin at SS, and an RVT flop's clock to output is 7 ps later
-at FF and 19 ps later at SS, which lengthens every direct path against the
-same skew. Hold is repaired first on the global routes, where the wire
-estimates are close, with a margin just under zero so that no end is padded
-for coupling, which sign-off does not time. The last stage repairs on the
-extracted wires only the ends that miss 3 ps. SLVT stays on the paths that
-need it. The target is at most 1,800 hold cells in the final layout, with
-hold at FF positive in ``func`` and ``shift``.
+- Threshold voltage. After the tree and again on the routed wires, cells move
+  from SLVT to LVT and from LVT to RVT in rounds of falling slack, each round
+  keeping 25 ps of setup slack at SS on placement estimates and 20 ps on the
+  extracted wires, the flops included. Clock buffers, clock gates and the
+  port buffers keep their flavour. On the routed wires, the cells between the
+  core clock's data ports (``s_axis_pix_*``, ``m_axis_rec_*``) and their
+  registers, the registers included, go back to LVT and stay there, so that
+  the port timing that the chip sees stays near release 1.1's. An RVT cell is about 1.25 times as slow as
+  its LVT twin at SS, and an RVT flop's clock to output is 7 ps later at FF
+  and 19 ps later at SS, which lengthens every direct path against the same
+  skew.
+- Repair. Hold is not repaired after the tree, where the placement estimates
+  of the clock wires called for the "none" group. It is repaired first on the
+  global routes, with a margin of -0.1 ps, so that no end is padded for
+  coupling, which sign-off does not time. The last stage repairs, on the
+  extracted wires, every end with less than 5 ps of hold slack at SS or FF,
+  in ``func`` with the reset pins' hold into their synchronizers included.
+- Scan order. The chains run from late clock leaves to early ones
+  (section Test).
+- The tree. We tried two changes of the tree itself and kept neither (run
+  06). The router's own tree repair took the skew at SS from 99.0 to
+  94.5 ps and left hold as it was, and feeding the peak select's leaves one
+  level higher made hold worse, because the higher nets slowed.
 
-The tree itself is built as before, with a skew bound of 30 ps. We report the
-flops' clock arrivals (least, median, most at SS and FF) and the SRAM lead of
-each layout beside release 1.1's, which were 223.7, 242.9 and 271.2 ps at SS
-and 130.8, 141.6 and 172.1 ps at FF.
+The SRAMs' hold group stays: the SRAM lead pays most of it, as before. The
+pixel inputs' group stays too, because their port budget counts from the
+mean clock arrival and their registers sit late in the tree.
+
+The target is at most 1,800 hold cells in the final layout, with hold
+positive at SS and FF in ``func`` and ``shift``. The tree builder's skew
+bound is 30 ps, but the flops' arrivals spread wider, because the bound
+applies to each tree the builder makes and the gated trees hang at different
+depths. We report the flops' clock arrivals (least, median, most at SS and
+FF) and the SRAM lead of each layout beside release 1.1's, which were 223.7,
+242.9 and 271.2 ps at SS and 130.8, 141.6 and 172.1 ps at FF. The lead is set
+at SS, 60 ps ahead of each SRAM's flops. It came out at 45 to 61 ps at SS and
+23 to 38 ps at FF in run 06, and the hold at FF of the SRAM inputs is in the
+sign-off command's hold check.
 
 Spare cells
 -----------
 
 The block carries spare cells, so that a later change the size of release
-1.1's (8 flops and 49 gates) can be made in the metal layers alone. A group
-stands in each cell of an 8 x 5 grid over the core, 25.3 x 26.8 um, wherever
-that grid cell holds rows. Rows stop at the macros' halos, so no spare cell
-lies under a macro or its keep-out. Each group contains the following RVT
-cells.
+1.1's (8 flops and 49 gates) can be made in the metal layers alone from the
+groups near one unit. A group stands in each cell of an 8 x 5 grid over the
+core, 25.3 x 26.8 um, wherever that grid cell holds rows. Rows stop at the
+macros' halos, so no spare cell lies under a macro or its keep-out. Each group
+contains the following RVT cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 14 56
 
    * - Cell
      - Count
@@ -469,33 +504,45 @@ cells.
    * - ``SDFHx1``
      - 2
      - ``spare_C_R_dff0``, ``spare_C_R_dff1``
-   * - ``INVx1``, ``BUFx2``
+   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AO22x1``
+     - 2 each
+     - ``spare_C_R_nand2a``, ``spare_C_R_nand2b`` and so on
+   * - ``INVx1``, ``BUFx2``, ``AND2x2``, ``OR2x2``, ``OAI21x1``
      - 1 each
-     - ``spare_C_R_inv``, ``spare_C_R_buf``
-   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
-     - 1 each
-     - ``spare_C_R_nand2`` and so on
-   * - ``XOR2x1``, ``AO22x1``, ``OAI21x1``
-     - 1 each
-     - ``spare_C_R_xor2``, ``spare_C_R_ao22``, ``spare_C_R_oai21``
+     - ``spare_C_R_inv``, ``spare_C_R_buf``, ``spare_C_R_and2``, ``spare_C_R_or2``,
+       ``spare_C_R_oai21``
    * - ``TIELOx1``
-     - 1
-     - ``spare_C_R_tie``, driving ``spare_C_R_tie_lo``
+     - 2
+     - ``spare_C_R_tie0`` for the gates' inputs, ``spare_C_R_tie1`` for the flops'
 
-Here C and R are the grid column and row, from the south-west corner. Every
-input is tied low through the group's own tie cell and every output is open.
-The flops' scan inputs and enables are tied too, so they stay off the chains.
-Their clock pins hang on the ``clk`` tree, which takes them as sinks like any
-other flop. That costs two sinks a group (80 in all, 0.5% of the tree's
-sinks) and the clock pins' switching, but an ECO that takes a spare flop then
-needs no new clock branch, only its data and output wires.
+C and R are the grid column and row, counted from 0 at the south-west corner.
+A group holds 2 flops and 13 gates, so four groups hold release 1.1's change
+with its eight XOR2 for the count, and the spare-cell check reports, for
+every unit, the spare flops and gates within 40 um of the unit's centre.
+There is no spare clock gate, so a spare register loads under an enable
+through an AO22 that feeds its output back.
+
+Every input but the flops' clock pins is tied low through one of the group's
+tie cells, and every output is open. The flops' scan inputs and enables are tied too, so they stay
+off the chains. Their clock pins hang on the ``clk`` tree, which takes them
+as sinks like any other flop. That costs two sinks a group (80 in all, 0.5%
+of the tree's sinks) and the clock pins' switching, but an ECO that takes a
+spare flop then needs no new clock branch, only its data and output wires.
+Such an ECO must also join the flop to a chain, by wiring its ``SE`` to
+``scan_en`` and its ``SI`` and ``QN`` into the chain next to it, to keep full
+scan. There are no spare flops on ``pclk``: a change on the APB side would
+take a ``clk`` spare to a ``pclk`` leaf.
 
 The spare cells are placed after the legal placement, each at the free site
 of its grid cell nearest the cell's centre, and then kept fixed and untouched
 through the clock tree, every repair and the ECO stage. The final list, by
-name, cell and place, is ``doc/spare_cells.csv``, and the project's spare-cell
-check compares the layout with it. Cell counts are given as functional cells
-plus spare cells.
+name, cell and place, is ``doc/spare_cells.csv``, written by ``make
+spare-list`` from the final layout of the release. The spare-cell check
+judges the grid, the contents, the ties, the clocks and the keep-outs on the
+layout itself, and compares the layout with the committed list, so that a
+rebuilt layout that lost or moved a spare cell fails. Cell counts are given
+as functional cells plus spare cells. The spare cells count in the sign-off
+command's cell area and power, and in the SLVT share as RVT cells.
 
 Power and area
 --------------

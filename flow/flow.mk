@@ -108,6 +108,15 @@ record-pictures: $(FINAL_DIR)/lampasas_vcc.def $(PLACE_DIR)/lampasas_vcc.def $(R
 	    $(OPENROAD) -exit flow/congestion.tcl > $(ROUTE_DIR)/record_congestion.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/record_congestion.log; exit 1; }
 
+# The final layout without wires, spare cells highlighted, for the run record
+# named by RUN
+.PHONY: spare-picture
+spare-picture: $(FINAL_DIR)/lampasas_vcc.def flow/picture.tcl
+	@test -n "$(RUN)" || { echo "RUN is not set"; exit 1; }
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build PICTURE_DEF=$< PICTURE_FILE=runs/$(RUN)_spares.png PICTURE_RESOLUTION=0.25 \
+	    PICTURE_HIGHLIGHT='spare_*' $(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/spare_picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/spare_picture.log; exit 1; }
+
 $(ROUTE_DIR)/lampasas_vcc.congestion.png: $(ROUTE_DIR)/lampasas_vcc.odb flow/congestion.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=build $(OPENROAD) -exit flow/congestion.tcl > $(ROUTE_DIR)/congestion.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/congestion.log; exit 1; }
