@@ -369,8 +369,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        back to LVT on the routed wires and are kept out of the swaps.
        ``make compare-views`` compares the 1.2 models with release 1.1's arc
        by arc, and the integration notes give the changes.
-     - ``make compare-views`` on run 06 (record outputs -12 ps median at SS,
-       pixel input hold +50 to +60 ps at SS); ``make lef-pins``
+     - ``make compare-views`` on run 06 (record outputs -12.2 ps at the median at SS,
+       pixel input hold +11 to +74 ps at SS); ``make lef-pins``
    * - G4
      - The threshold swap's margin, stage and scope were not stated, and RVT
        clock cells would raise the insertion toward 350 ps.
@@ -387,7 +387,7 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - Two changes of the tree were tried and dropped, each with its figures
        in run 06's record. The groups left alone (SRAM hold, pixel inputs)
        are named with their reasons.
-     - ``make hold-cells`` on run 06 (714 cells, 498 of them in the skew
+     - ``make hold-cells`` on run 06 (714 cells, 397 of them in the skew
        group)
    * - G6
      - The SRAM lead is set at SS and shrinks at FF, where the SRAMs' 50 ps

@@ -4,29 +4,83 @@ Integration notes
 Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``, and
 the ASIC places four of them side by side, one per beamlet group. This page
 gives chip integration what it needs beyond the port and register description
-in the interface. Figures come from run 03 (commit 57efc43), the signed-off
-layout, unless another run is named.
+in the interface. Figures come from run 06, the release 1.2 layout, unless
+another run is named.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, registers and ``ID`` (0x4C560203),
+laid out again. Its outline, pins (names, layers, shapes, positions and
+order) and supply straps are release 1.1's, and ``make lef-pins`` finds the
+LEF equal to ``views/1.1/lampasas_vcc.lef`` in outline and pins. A floorplan
+built on release 1.1 takes it unchanged. What changes for the chip:
+
+* The timing models (``views/1.2/``). Most cells are RVT now, and the cells
+  between the core clock's data ports and their registers were set back to
+  LVT to keep the port timing near release 1.1's. ``make compare-views``
+  compares each arc with release 1.1's model, at the tables' first point:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Arc (release 1.2 less release 1.1)
+       - SS
+       - FF
+     * - ``clk`` tree delay in the model, latest
+       - -6.6 ps
+       - -11.2 ps
+     * - ``clk`` to ``m_axis_rec_tdata``, median (least to most)
+       - -12.2 ps (-29.1 to +35.6)
+       - -6.8 ps (-15.8 to +15.3)
+     * - ``clk`` to ``m_axis_rec_tvalid``, ``m_axis_rec_tlast``
+       - -1.4 ps, -11.3 ps
+       - -2.3 ps, -7.2 ps
+     * - ``m_axis_rec_tready`` setup, hold
+       - +29.4 ps, -0.4 ps
+       - +17.1 ps, -2.6 ps
+     * - ``s_axis_pix_tdata`` setup, median
+       - -56.4 ps
+       - -25.2 ps
+     * - ``s_axis_pix_tdata`` hold, median (least to most)
+       - +48.6 ps (+10.9 to +70.8)
+       - +19.9 ps (+0.4 to +29.8)
+     * - ``psel``, ``penable``, ``pwrite`` setup
+       - +241 to +242 ps
+       - +101 ps
+     * - ``pclk`` to ``prdata``, median
+       - +73.1 ps
+       - +21.0 ps
+
+  The pixel inputs need more hold and less setup at the pins, because release
+  1.1 padded their paths with 254 hold cells and release 1.2 with 126. Both
+  releases meet the same port budgets inside the block.
+* The clock arrivals at the flops: 217.0 to 259.9 ps at SS (median 232.3) and
+  126.4 to 159.3 ps at FF (median 139.0), against release 1.1's 223.7 to
+  271.2 ps and 130.8 to 172.1 ps.
+* The scan chains are in a new order, each with the same length, ends and
+  ports (``views/1.2/lampasas_vcc.scan_chains``). Release 1.1's tester
+  patterns do not apply, and must be generated again.
+* 80 spare flops hang on the ``clk`` tree, and the block leaks 1.35 mW at SS
+  in place of 1.97 mW.
+
+The block's hold at FF keeps 3.8 ps in sign-off's timing and no margin for
+crosstalk, which sign-off does not time.
 
 Release 1.1
 -----------
 
 Release 1.1 is an ECO of 57 cells on the routed release 1.0 block (run 05).
-For the chip it changes what software and the record aggregator see, and
-nothing else:
+For the chip it changes what software and the record aggregator see:
 
 * Bits 63:56 of each frame-end beat carry the number of record beats of that
   frame that the FIFO dropped, saturating at 255. They are zero wherever no
   record of the frame was dropped, as in release 1.0.
 * ``ID`` reads ``0x4C560203`` (version 2).
 
-Pins, pin order, outline, supply straps and the LEF are release 1.0's (the
-LEF is equal below its first line, which names the layout), so a floorplan
-built on release 1.0 takes release 1.1 unchanged. The timing models are new
-(``views/1.1/``). Of the port paths only ``prdata[9]`` gains a gate, and it
-keeps 1.52 ns of setup and 95 ps of hold against its APB budget in the flow's
-own timing. ``make integration-trial`` on the 1.1 views passed, with every
-compared port within 15 ps at SS and FF. The tables below hold for both
-releases.
+Its pins, outline and LEF are release 1.0's, and its timing models are in
+``views/1.1/``.
 
 Outline and pins
 ----------------
@@ -109,45 +163,43 @@ The project's insertion check gives the clock arrival from the ``clk`` pin:
      - Median
      - Mean
      - Most
-   * - 14,851 ``clk`` flops
+   * - 14,939 ``clk`` flops, 80 of them spare
      - SS
-     - 223.7 ps
-     - 242.9 ps
-     - 245.2 ps
-     - 271.2 ps
-   * - 14,851 ``clk`` flops
+     - 217.0 ps
+     - 232.3 ps
+     - 235.0 ps
+     - 259.9 ps
+   * - 14,939 ``clk`` flops, 80 of them spare
      - FF
-     - 130.8 ps
-     - 141.6 ps
-     - 145.2 ps
-     - 172.1 ps
+     - 126.4 ps
+     - 139.0 ps
+     - 139.4 ps
+     - 159.3 ps
    * - 476 ``pclk`` flops
      - SS
-     - 165.4 ps
-     - 172.3 ps
-     - 172.7 ps
-     - 177.2 ps
+     - 152.5 ps
+     - 164.2 ps
+     - 164.6 ps
+     - 171.7 ps
    * - 476 ``pclk`` flops
      - FF
+     - 90.2 ps
+     - 94.3 ps
      - 94.6 ps
-     - 98.5 ps
-     - 98.6 ps
-     - 102.3 ps
+     - 100.7 ps
 
-The fourteen SRAM clock pins arrive 46 to 63 ps ahead of the flops' median at
-SS (180 to 197 ps) and 19 to 33 ps at FF, on purpose, because the lead gives
-the SRAM inputs their hold time. The top should balance the block on the
-registers' mean arrival. The Liberty models give the ``clk`` tree as 148.4 to
-243.1 ps at SS and 92.5 to 157.4 ps at FF, and the early end of that range is
-the SRAM pins, not the registers.
+The fourteen SRAM clock pins arrive 45 to 61 ps ahead of the flops' median at
+SS and 23 to 38 ps at FF, on purpose, because the lead gives the SRAM inputs
+their hold time. The top should balance the block on the registers' mean
+arrival, and the early end of the models' ``clk`` tree delay is the SRAM pins,
+not the registers.
 
 Port timing counts from the mean clock arrival at the block's registers:
 pixel inputs may arrive up to 355 ps after the clock edge, records leave with
 445 ps left for the trip to the aggregator, and APB has 4 ns each way. The
-record registers sit under the record pins, and the port registers' skew
-against the flops' median is -9.2 to -7.7 ps for ``m_axis_rec_tdata`` at SS.
-Worst port slacks in the block's own timing against a top that instantiates
-the Liberty model with the same constraints (``make integration-trial``):
+record registers sit under the record pins. Worst port slacks in the block's
+own timing against a top that instantiates the Liberty model with the same
+constraints (``make integration-trial``):
 
 .. list-table::
    :header-rows: 1
@@ -159,51 +211,55 @@ the Liberty model with the same constraints (``make integration-trial``):
      - Setup, FF
      - Hold, FF
    * - ``m_axis_rec_tdata``
-     - 294.8 / 288.5 ps
-     - 71.8 / 76.7 ps
-     - 355.9 / 349.6 ps
-     - 33.9 / 38.9 ps
+     - 278.3 / 274.3 ps
+     - 68.8 / 71.8 ps
+     - 348.1 / 344.5 ps
+     - 32.6 / 35.4 ps
    * - ``m_axis_rec_tready``
-     - 58.9 / 63.1 ps
-     - 41.4 / 36.3 ps
-     - 221.6 / 226.4 ps
-     - 15.1 / 9.8 ps
+     - 42.6 / 45.7 ps
+     - 33.8 / 25.5 ps
+     - 210.3 / 213.4 ps
+     - 13.1 / 7.5 ps
    * - ``s_axis_pix_tdata``
-     - 254.7 / 260.1 ps
-     - 62.0 / 56.9 ps
-     - 384.9 / 390.4 ps
-     - 17.3 / 12.0 ps
+     - 307.0 / 310.5 ps
+     - 25.8 / 22.8 ps
+     - 413.5 / 416.7 ps
+     - 4.6 / 1.6 ps
    * - ``pwdata``
-     - 1774.0 / 1773.9 ps
-     - 22.3 / 15.3 ps
-     - 1856.6 / 1856.4 ps
-     - 7.7 / 0.8 ps
+     - 1701.4 / 1701.2 ps
+     - 26.2 / 19.9 ps
+     - 1834.4 / 1834.3 ps
+     - 15.1 / 8.6 ps
 
 Each cell gives the block's own slack, then the model's. Every compared port
-agrees within 15 ps at both corners. The models carry no on-chip-variation
-derate, so the top must apply the block's 5% derates itself, as the trial
-does. ``rst_n`` and ``presetn`` are bounded in the block by a maximum delay
-that ignores clock latency, which a model cannot reproduce, so they are not
-compared.
+agrees within 15 ps at both corners but two ``prdata`` hold slacks at SS,
+which read 16.4 and 18.0 ps lower through the model (about 195 ps left), so
+the trial fails on release 1.2 by its own tolerance. The models carry no
+on-chip-variation derate, so the top must apply the block's 5% derates
+itself, as the trial does. ``rst_n`` and ``presetn`` are bounded in the block
+by a maximum delay that ignores clock latency, which a model cannot
+reproduce, so they are not compared.
 
 Scan and test
 -------------
 
 In shift mode every clock runs at 100 MHz. Eight scan chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 hold 2,121 or 2,122
+``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 hold 2,122 or 2,123
 ``clk`` flops each and chain 7 the 476 ``pclk`` flops. The chains invert at
-every stage, since the kit's scan flop has only an inverted output.
-``test_mode`` makes each reset pin reset its domain directly, and holds every
-clock gate open while ``scan_en`` is high.
+every stage, since the kit's scan flop has only an inverted output. The
+spare flops are on no chain. ``test_mode`` makes each reset pin reset its
+domain directly, and holds every clock gate open while ``scan_en`` is high.
 
 Power
 -----
 
-The workload run draws 81.1 mW at SS, with the SRAMs at the 2 mW (64x64) and
-4 mW (256x128) that the limits state. The static drop inside the block is
-1.21% on VDD and 1.23% on VSS, against 3% at SS, with ideal supplies on the M9
-straps. The chip's own grid adds its drop on top, so its share and the block's
-together must stay within the limit.
+The workload run draws 79.7 mW at SS: 16.3 mW of logic (clock 4.97,
+sequential 8.79, combinational 2.51 mW) and 63.5 mW for the SRAMs, which is the
+kit models' own power plus the 2 mW (64x64) and 4 mW (256x128) that the limits
+add. Leakage is 1.35 mW, 1.03 mW of it in the SRAM models. The static drop
+inside the block is 1.21% on VDD and 1.23% on VSS, against 3% at SS, with
+ideal supplies on the M9 straps. The chip's own grid adds its drop on top, so
+its share and the block's together must stay within the limit.
 
 Reset and start-up
 ------------------
@@ -221,7 +277,9 @@ Views and what was checked
 
 ``make views`` builds the hand-off set from the final layout into
 ``build/views``. The LEF and the two Liberty models are also committed in
-``views/``, and the sign-off command holds them equal to the build.
+``views/1.2/`` with the scan chain list, and the sign-off command holds them
+equal to the build. Release 1.0's stay in ``views/`` and release 1.1's in
+``views/1.1/``.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +296,17 @@ Views and what was checked
    * - ``lampasas_vcc.lef``
      - Abstract: outline, pins, obstructions, supply pins on M9
      - Read back against the DEF: outline, 237 pins by name, edge, layer and
-       position, and every supply shape
+       position, and every supply shape; outline and pins against release
+       1.1's LEF (``make lef-pins``)
    * - ``lampasas_vcc_SS.lib``, ``lampasas_vcc_FF.lib``
      - Timing models, each written with only its corner loaded and without
        port drivers
      - Port slacks through the model against the block's own, within 15 ps
+       but for two ``prdata`` hold slacks at SS (16.4 and 18.0 ps), and each
+       arc against release 1.1's model (``make compare-views``)
+   * - ``lampasas_vcc.scan_chains``
+     - Scan chain order, flop by flop
+     - Shifted through every chain of the final netlist (``make scan-shift``)
    * - ``lampasas_vcc.v``
      - Final netlist, with scan
      - Proved equal to the RTL in functional mode; scan shift simulated

@@ -145,3 +145,81 @@ runs against.
      - 27,097 um2
      - 10,721 um2
      - ``05_release_1_1_eco.rst``
+   * - 06a
+     - working tree before b0e284e
+     - Final stage, trial: RVT and threshold swaps
+     - +12.1 ps (flow)
+     - 0
+     - +9.7 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06b
+     - working tree before b0e284e
+     - Final stage, trial: global-route hold margin -0.1 ps
+     - +12.2 ps (flow)
+     - 0
+     - +5.9 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06c
+     - working tree before b0e284e
+     - Final stage, trials: scan order by clock arrival, bins of 3, 8, 16 ps
+     - +10.3 to +12.1 ps (flow)
+     - 0
+     - +4.1 to +6.2 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06d
+     - working tree before b0e284e
+     - Final stage, trial: spare cells, hold repair after the tree
+     - +12.0 ps (flow)
+     - 0
+     - +5.4 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06e
+     - working tree before b0e284e
+     - Final stage, trial: no hold repair after the tree
+     - +14.1 ps (flow)
+     - 0
+     - +3.4 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06f
+     - working tree before b0e284e
+     - Final stage, trial: pins from release 1.1
+     - +12.1 ps (flow)
+     - 0
+     - +6.9 ps (flow)
+     - 0
+     - router 0, deck not run
+     - 27,097 um2
+     - not recorded
+     - ``06_release_1_2.rst``
+   * - 06
+     - b0e284e, 0a00179
+     - Release 1.2 layout, signed off in the working tree (SIGNOFF PASS)
+     - +27.4 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,610 um2
+     - ``06_release_1_2.rst``, ``06_spares.png``, ``06_placed.png``,
+       ``06_congestion.png``

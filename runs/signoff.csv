@@ -2,32 +2,17 @@ name,figure,value
 lampasas_vcc,bench_cycles,7623
 lampasas_vcc,bench_latency_cycles,21
 lampasas_vcc,bench_sites_per_cycle,3
-lampasas_vcc,cell_area_um2,10712.6
+lampasas_vcc,cell_area_um2,10610
 lampasas_vcc,core_area_um2,27097.1
 lampasas_vcc,die_area_um2,28568.4
 lampasas_vcc,excepted_endpoints,1140
 lampasas_vcc,exceptions,16
-lampasas_vcc,hold_slack_ns,0.005995
+lampasas_vcc,hold_slack_ns,0.003802
+lampasas_vcc,logic_power_mw,16.275
 lampasas_vcc,max_delays_ns,10.889
 lampasas_vcc,period_ns,0.889
-lampasas_vcc,power_mw,81.0996
-lampasas_vcc,setup_slack_ns,0.051989
-lampasas_vcc,synth_cells,56158
-lampasas_vcc,timed_endpoints,63204
-lampasas_vcc,wire_length_um,499593
-lampasas_vcc-eco,bench_cycles,7623
-lampasas_vcc-eco,bench_latency_cycles,21
-lampasas_vcc-eco,bench_sites_per_cycle,3
-lampasas_vcc-eco,cell_area_um2,10720.5
-lampasas_vcc-eco,core_area_um2,27097.1
-lampasas_vcc-eco,die_area_um2,28568.4
-lampasas_vcc-eco,excepted_endpoints,1140
-lampasas_vcc-eco,exceptions,16
-lampasas_vcc-eco,hold_slack_ns,0.005995
-lampasas_vcc-eco,max_delays_ns,10.889
-lampasas_vcc-eco,period_ns,0.889
-lampasas_vcc-eco,power_mw,81.1127
-lampasas_vcc-eco,setup_slack_ns,0.051823
-lampasas_vcc-eco,synth_cells,56131
-lampasas_vcc-eco,timed_endpoints,63236
-lampasas_vcc-eco,wire_length_um,500713
+lampasas_vcc,power_mw,79.7284
+lampasas_vcc,setup_slack_ns,0.027365
+lampasas_vcc,synth_cells,56131
+lampasas_vcc,timed_endpoints,63236
+lampasas_vcc,wire_length_um,518793

@@ -1,4 +1,4 @@
-# Sign-off configuration of the flat block
+# Sign-off configuration of the flat block, release 1.2
 include = "signoff/lampasas_vcc.limits.toml"
 design = "design.json"
 patience = 3
@@ -77,15 +77,30 @@ from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
 
-# Committed hand-off views (make views-commit), equal to what make views builds
+# Committed hand-off views of release 1.2 (make views-commit), equal to what
+# make views builds
 [[rebuilt]]
-committed = "views/lampasas_vcc.lef"
+committed = "views/1.2/lampasas_vcc.lef"
 built = "build/views/lampasas_vcc.lef"
 
 [[rebuilt]]
-committed = "views/lampasas_vcc_SS.lib"
+committed = "views/1.2/lampasas_vcc_SS.lib"
 built = "build/views/lampasas_vcc_SS.lib"
 
 [[rebuilt]]
-committed = "views/lampasas_vcc_FF.lib"
+committed = "views/1.2/lampasas_vcc_FF.lib"
 built = "build/views/lampasas_vcc_FF.lib"
+
+# Release 1.2 against release 1.1 (Lampasas-VCC specification, Power and area)
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.50
+
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 17.68
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10720.5

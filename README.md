@@ -14,72 +14,78 @@ ASIC carries four of them.
 
 ## Targets and results
 
-Release 1.0 was measured by run 03 (`runs/03_tracker_closure.rst`) on commit
-57efc43, and with the same figures by the release run 04
-(`runs/04_release.rst`), `make signoff` with the release bars from a clean
-checkout of ddfa005. Release 1.1 was measured by run 05
-(`runs/05_release_1_1_eco.rst`), the ECO on run 04's database. Figures are at
-SS (0.63 V, 100 C) with 5% OCV unless a corner is named. The sign-off command
-measures every row except the clock insertion and the SLVT share, which the
-project's own checks measure.
+Release 1.2 is measured by run 06 (`runs/06_release_1_2.rst`). Release 1.0
+was measured by run 03 and, with the same figures, by its release run 04
+(`runs/04_release.rst`), and release 1.1 by run 05
+(`runs/05_release_1_1_eco.rst`). Figures are at SS (0.63 V, 100 C) with 5%
+OCV unless a corner is named. The sign-off command measures every row except
+the clock insertion, the SLVT share and the hold cells, which the project's
+own checks measure.
 
-| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) |
-|---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps, slack at least 0 | +52.0 ps | +51.8 ps |
-| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps (same path) |
-| Scan shift at 100 MHz, setup at SS | slack at least 0 | +5.11 ns | +5.11 ns |
-| Placed cells | about 50,000 | 58,816 at placement, 63,382 final | 63,439 final (57 added) |
-| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 |
-| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 |
-| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps (flops 224 to 271 ps, SRAMs 180 to 197 ps) | 271 ps |
-| SLVT share of cells | at most 35% | 1.9% | 1.9% |
-| Starting utilization, outline | 46%, 3:2 wider than tall | 46.0% at freeze, 48.0% with this RTL; 202.3 x 133.9 um core (1.51:1) | outline kept |
-| Die | fixed at RTL freeze, at most 28,569 um2 | 206.7 x 138.2 um, 28,568 um2 | kept |
-| Pins | south and north edges only | 170 south, 67 north, none east or west | kept, LEF unchanged |
-| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited |
-| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21% VDD, 1.23% VSS |
-| Power, workload at SS | none set | 81.1 mW (macros as the limits state) | 81.1 mW |
-| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% |
-| Mutants caught, all and control | at least 85% and 70% | 87% (26 of 30), 95% (19 of 20) | 87% (26 of 30), 95% (19 of 20) |
-| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean |
-| ECO: cells moved, cells added | 0, at most 75 | not an ECO | 0, 57 |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | `SIGNOFF PASS`, 30 checks passed |
+| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 06) |
+|---|---|---|---|---|
+| Core clock, setup at SS, `func` | 889 ps, slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps |
+| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +3.8 ps |
+| Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns |
+| Placed cells | about 50,000 | 63,382 final | 63,439 final | 61,802 final: 61,122 functional and 680 spare |
+| Hold cells | release 1.2: at most 1,800 | 3,645 | 3,645 | 714 |
+| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 |
+| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 |
+| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) |
+| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.4%, RVT 86.9%) |
+| Die | fixed at RTL freeze, at most 28,569 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept |
+| Pins | south and north edges only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF |
+| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited |
+| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% |
+| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW |
+| Logic power (clock, sequential, combinational) | release 1.2: at most 17.68 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.27 mW (4.97, 8.79, 2.51) |
+| Macro power | none set | not recorded | 63.43 mW | 63.45 mW |
+| Leakage, SRAM models' 1.03 mW in it | release 1.2: at most 1.50 mW | not recorded | 1.97 mW | 1.35 mW |
+| Cell area, spare cells in it | release 1.2: at most 10,720.5 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,610.0 um2 |
+| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% |
+| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed |
 
-## Release 1.0
+The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
+macro that the limits add. Release 1.0's and 1.1's README gave +5.11 ns for
+shift setup, which was not the command's shift figure; the table now gives the
+command's figure for each.
 
-Version 1.0 is commit ddfa005. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt every stage and ended `SIGNOFF PASS` (30 checks passed),
-with the project's own checks passing (`runs/04_release.rst`). Everything in
-the table above is signed off; the items below stay open and are not part of
-the sign-off. The hand-off views are built by `make views` (below), and the
-LEF and Liberty models of the release are in `views/`.
+## Releases
 
-## Release 1.1
+Main builds release 1.2. Each earlier release is rebuilt and signed off by
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of its own
+commit, and its hand-off views stay here as released.
 
-Version 1.1 is commit 7c425d8. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of that commit rebuilt release 1.0, applied the ECO, and ended
-`SIGNOFF PASS` for both configurations (30 checks for release 1.0, 31 for
-release 1.1), with the project's own checks passing for both
-(`runs/05_release_1_1_eco.rst`). Release 1.1 adds the number of record beats that the FIFO dropped from each
-frame to bits 63:56 of its frame-end beat, and `ID` reads version 2
-(`doc/interface.rst`, Dropped records by frame). Nothing else changes at the
-ports or in the registers. It is an ECO on release 1.0's routed database:
-the release 1.0 sources, constraints and flow stand unchanged in the lock, the
-RTL, model and test changes are patches in `eco/patches/`, and
-`eco/frame_drops.tcl` adds the change's 57 cells to the routed block without
-moving any of its cells (`runs/05_release_1_1_eco.rst`). Its sign-off
-configuration is `signoff/lampasas_vcc_eco.toml`, and its LEF and Liberty
-models are in `views/1.1/`; the LEF equals release 1.0's below the line that
-names the layout.
+| Release | Commit | Rebuilt and signed off by | Record | Views |
+|---|---|---|---|---|
+| 1.0 | ddfa005 | `make signoff SIGNOFF_FLAGS=--release` at ddfa005 | `runs/04_release.rst` | `views/` |
+| 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
+| 1.2 | see below | `make signoff SIGNOFF_FLAGS=--release` at that commit | `runs/06_release_1_2.rst` | `views/1.2/` |
 
-To build either release from a clean checkout:
+Release 1.1's ECO scripts (`eco/`, with its patches, the patched copy's make
+rules and `eco/frame_drops.tcl`) and its sign-off configuration
+(`signoff/lampasas_vcc_eco.toml`) are no longer run by main and stand in
+commit 7c425d8. Main's `rtl/`, `tb/` and `model/` hold release 1.1's function,
+with the patches folded in, and `tests/cases` all 24 cases of both releases.
+
+Release 1.2 is release 1.1's function laid out again on the same outline and
+pins: hold cells cut at their cause, threshold voltage by slack, and 40 groups
+of spare cells for metal-only changes (`doc/specification.rst`, Hold and
+threshold voltage, Spare cells; `doc/spare_cells.csv`). The scan chains are in
+a new order (`views/1.2/lampasas_vcc.scan_chains`), so tester patterns must
+be generated again. `doc/integration.rst` gives what changes at the ports.
+
+To build from a clean checkout:
 
 | Target | Builds |
 |---|---|
-| `make gds views` | release 1.0: every stage to the final database, GDS and views in `build/` |
-| `make v1_1-gds v1_1-views` | release 1.1: release 1.0's database, the patched copy in `build/v1_1`, the ECO, its GDS and views |
-| `make signoff` | both, then the sign-off command and the project's own checks for release 1.0 and then for release 1.1 |
-| `make` | both releases' databases and views |
+| `make gds views` | every stage to the final database, GDS and views in `build/` |
+| `make signoff` | the same, then the sign-off command and the project's own checks |
+| `make` | the final database and views |
+| `make views-commit` | copies the LEF and Liberty models into `views/1.2/` |
+| `make spare-list` | writes `doc/spare_cells.csv` from the final layout |
 
 ## RTL freeze
 
@@ -94,34 +100,36 @@ a review or a failing test.
 
 ## Open items
 
-Release 1.1 keeps the items below. Besides them, its repair round has never
-changed a layout (the ECO met its margins), the bench checks each frame's
-field against the beats it found dropped rather than against a cycle model
-of the FIFO (review row F1), and further mutant draws left survivors in
-release 1.0 logic that are listed in the review table.
-
 - `neighbor_gather`'s assertions judge from the first clock edge, so from an
   arbitrary power-up state one can fire before the core's reset has acted
   (review item D6). Sign-off's RTL runs start from zeros and do not show it,
   and no clean guard was found.
 - Five mutants survive the bench, none visible at the ports: two are proved
   equal by the equivalence check at a narrower scope and three are argued
-  only (review table, Surviving mutants).
+  only (review table, Surviving mutants). Further draws left six survivors in
+  release 1.0 logic, listed there too.
+- `make integration-trial` fails on release 1.2: two `prdata` hold slacks at
+  SS read 16.4 and 18.0 ps lower through the timing model than in the block,
+  beyond its tolerance of 15 ps, with about 195 ps of slack either way
+  (`runs/06_release_1_2.rst`).
+- Of release 1.2's 714 hold cells, 397 are still for skew between the gated
+  and free branches of the tree. Two changes of the tree were tried and
+  dropped. The block keeps no hold margin for crosstalk, which no tool here
+  times.
 - The SRAMs have typical timing views only, so their paths and power are
   estimates, and the DRC deck runs on the windows that the sign-off command
   draws.
 
 ## Hand-off views
 
-Release 1.1's views are built by `make v1_1-views` into `build/v1_1/views`,
-and `make v1_1-views-commit` copies them into `views/1.1/`.
-
 `make views` writes, from the final layout, the GDS (macros as abstracts), the
 LEF abstract, the netlist with scan, Liberty timing models and SPEF at SS and
 FF, and the SDC of each mode into `build/views`. `make views-commit` copies the
-LEF and the two Liberty models into `views/`, which the sign-off command holds
-equal to the build. `make integration-trial` times a small top through the
-Liberty models and reads the LEF back against the DEF.
+LEF and the two Liberty models into `views/1.2/`, which the sign-off command
+holds equal to the build, and the chain list is committed beside them.
+`make lef-pins` compares the LEF with release 1.1's, `make compare-views` the
+Liberty models, and `make integration-trial` times a small top through the
+models and reads the LEF back against the DEF.
 
 ## Documents
 
@@ -153,13 +161,13 @@ The test command, which continuous integration runs:
 It runs the reference model's self-test, checks that the committed test cases
 are what the model generates, runs the sign-off command's lock, design, bench,
 mutant and coverage checks, synthesizes, proves the netlist equal to the RTL,
-places the block, holds it to the floorplan and scan targets, runs the early
-sign-off on the placed layout, the four-state start-up simulation, the scan
-shift through every chain and the SLVT share, and proves the placed netlist
-equal to the RTL. For release 1.1 it runs the patched model's self-test and
-the sign-off command's lock, design and bench checks on the patched copy.
+places the block with its spare cells, holds it to the floorplan and scan
+targets, runs the early sign-off on the placed layout, the four-state start-up
+simulation, the LEF check's own test, the scan shift through every chain and
+the SLVT share, and proves the placed netlist equal to the RTL.
 
-`make signoff` builds every stage from a clean checkout to GDS, applies the
-release 1.1 ECO, and runs the sign-off command and the project's own checks
-for both releases. `make views` writes the
-hand-off views.
+`make signoff` builds every stage from a clean checkout to GDS and runs the
+sign-off command and the project's own checks: scan shift, start-up, SLVT
+share, clock insertion, the rank-path report, hold cells, spare cells, the LEF
+check, both checks' tests, the floorplan and scan targets, and the layout's
+equivalence. `make views` writes the hand-off views.
