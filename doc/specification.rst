@@ -526,8 +526,11 @@ Every input but the flops' clock pins is tied low through one of the group's
 tie cells, and every output is open. The flops' scan inputs and enables are tied too, so they stay
 off the chains. Their clock pins hang on the ``clk`` tree, which takes them
 as sinks like any other flop. That costs two sinks a group (80 in all, 0.5%
-of the tree's sinks) and the clock pins' switching, but an ECO that takes a
-spare flop then needs no new clock branch, only its data and output wires.
+of the tree's sinks) and the clock pins' switching: in run 06 the spare flops
+drew 86 uW at SS on the workload, nearly all of it in their clock pins, and
+the 680 spare cells leaked 1 uW. The tree's own extra load for them was not
+separated out. In return, an ECO that takes a spare flop needs no new clock
+branch, only its data and output wires.
 Such an ECO must also join the flop to a chain, by wiring its ``SE`` to
 ``scan_en`` and its ``SI`` and ``QN`` into the chain next to it, to keep full
 scan. There are no spare flops on ``pclk``: a change on the APB side would
@@ -594,7 +597,11 @@ nets, on a chain of 22 cell stages from the rank unit's 8th value into the
 classifier's band adder. The paths split 70, 75 and 55 over the three lanes,
 and the worst has 70.4 ps of slack. The centre placement keeps the wires short
 enough that the adders and the compare network, not the distance, set the
-timing.
+timing. In release 1.2 (run 06, ``runs/06_rank_paths.rpt``) the median path
+loses 79.5 ps of wire delay (8.9%), and the worst path 132.8 ps over 67.7 um,
+from the gather's reference register into lane 2's rank unit, with 22.4 ps of
+slack. Its cells are mostly RVT, whose weaker drive makes each net cost more.
+
 SLVT is kept to the paths that need it, under 35% of cells. The project's own
 scripts measure insertion delay, utilization, SLVT share, pin sides, macro
 orientation and scan chains, because the sign-off command does not.

@@ -162,7 +162,19 @@ stand on the 8 x 5 grid. ``make spare-cells`` passes on the final layout, and
 reports at least 9 spare flops and 49 spare gates within 40 um of every unit's
 centre (``u_reset_apb`` has the fewest, 9 and 49). ``doc/spare_cells.csv`` is
 the committed list. ``make spare-cells-test`` sees the check fail on a copy of
-the layout whose group 3_2 lost its XOR2 gates.
+the layout whose group 3_2 lost its XOR2 gates. From the sign-off command's
+power report, the 80 spare flops drew 86 uW on the workload, nearly all in
+their clock pins, and all 680 spare cells leaked 1 uW.
+
+.. code-block:: text
+
+   unit (spares within 40.0 um of its centre)  flops  gates groups
+   g_lane[0].u_lane.u_correlator                14     91      7
+   g_lane[1].u_lane.u_peak                      16    102      8
+   u_fifo                                       12     76      6
+   u_packer                                     10     67      7
+   u_reset_apb                                   9     49      5
+   u_tracker                                    12     78      6
 
 Port timing against release 1.1
 -------------------------------
@@ -304,7 +316,8 @@ Report lines
 
 The own checks on the final layout all passed: scan shift through all eight
 chains, the four-state start-up run, SLVT share (1.7%), clock insertion
-(259.9 ps at most), the rank-path report (200 of 200 paths), hold cells (714,
+(259.9 ps at most), the rank-path report (200 of 200 paths, committed as
+``06_rank_paths.rpt``), hold cells (714,
 limit 1,800), spare cells, the LEF check and both checks' own tests, the
 floorplan and scan targets (with the 80 spare flops left out of the chains)
 and the layout's equivalence with the RTL.

@@ -35,6 +35,10 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 workload = "test=workload"
 
+# The spare cells (Lampasas-VCC specification, Spare cells) meet no sign-off
+# item: structure, equiv, rtl, constrained, clocks and electrical pass with
+# their tied inputs, open outputs and clocked flops, so none is listed here.
+
 # Ports that the register map leaves unused
 [[allow]]
 what = "unread_input"
