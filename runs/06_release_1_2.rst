@@ -322,6 +322,26 @@ limit 1,800), spare cells, the LEF check and both checks' own tests, the
 floorplan and scan targets (with the 80 spare flops left out of the chains)
 and the layout's equivalence with the RTL.
 
+Release run
+-----------
+
+Release 1.2 is commit d4f9223. ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of it, with an empty ``HOME``, rebuilt every stage and ended in
+15 minutes 24 seconds with exit 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 171 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lampasas_vcc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on the rebuilt layout, as listed above, with the spare
+list equal to the committed one, and the layout's equivalence with the RTL.
+The rebuilt final DEF has the SHA-256 prefix 242a7b0c115d2180, the same as run
+06's, and the figures equal run 06's line for line.
+
 Not checked or left open
 ------------------------
 

@@ -223,3 +223,14 @@ runs against.
      - 10,610 um2
      - ``06_release_1_2.rst``, ``06_spares.png``, ``06_placed.png``,
        ``06_congestion.png``
+   * - 06r
+     - d4f9223
+     - Release 1.2 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +27.4 ps
+     - 0
+     - +3.8 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,610 um2
+     - ``06_release_1_2.rst``
