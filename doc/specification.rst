@@ -405,9 +405,10 @@ Hold and threshold voltage
 --------------------------
 
 Release 1.1 had 3,645 hold cells among its 63,439 cells. Timed on its routed
-wires (``make hold-cells`` on its final layout), they fall into these groups.
+wires (``make hold-cells HOLD_CELLS_MARGIN=5`` on its final layout), they fall
+into these groups.
 A cell counts under "none" when the worst hold path through it meets hold and
-the flow's 5 ps margin with every hold cell on that path taken out.
+release 1.1's last hold margin, 5 ps, with every hold cell on that path taken out.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +461,12 @@ We take each group at its cause, as far as the tree lets us.
   of the clock wires called for the "none" group. It is repaired first on the
   global routes, with a margin of -0.1 ps, so that no end is padded for
   coupling, which sign-off does not time. The last stage repairs, on the
-  extracted wires, every end with less than 5 ps of hold slack at SS or FF,
+  extracted wires, every end with less than 10 ps of hold slack at SS or FF,
   in ``func`` with the reset pins' hold into their synchronizers included.
+  The block keeps that margin for the chip: timed flat inside a top, with
+  the top's clock driver and wires, a block's hold reads a few picoseconds
+  worse than the block alone. Run 06 repaired to 5 ps and sign-off read
+  +3.8 ps at FF; run 07 repairs to 10 ps.
 - Scan order. The chains run from late clock leaves to early ones
   (section Test).
 - The tree. We tried two changes of the tree itself and kept neither (run
