@@ -48,10 +48,11 @@ clock-insertion:
 slvt-share:
 	$(call run_check,slvt_share,$(call LAYOUT_CHECK,slvt_share),$(CHECKS_DIR)/slvt_share.log)
 
-# Hold cells by end, unit and cause, against the release 1.2 target
+# Hold cells by end, unit and cause, against the release 1.2 target.
+# HOLD_CELLS_MARGIN replaces the flow's last hold margin (release 1.1: 5 ps).
 HOLD_CELL_LIMIT ?= 1800
 hold-cells:
-	$(call run_check,hold_cells,HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(call LAYOUT_CHECK,hold_cells),$(CHECKS_DIR)/hold_cells.log)
+	$(call run_check,hold_cells,HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(if $(HOLD_CELLS_MARGIN),HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN)) $(call LAYOUT_CHECK,hold_cells),$(CHECKS_DIR)/hold_cells.log)
 
 # Spare cells against their rules and the committed list, which spare-list
 # writes from the final layout

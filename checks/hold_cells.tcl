@@ -23,8 +23,9 @@ source checks/layout_session.tcl
 
 set hold_cell_pattern {^hold[0-9]+$}
 set hold_limit [setting HOLD_CELL_LIMIT ""]
-# The margin with which the flow repairs hold (flow/settings.tcl)
-set flow_margin $hold_margin
+# The margin of the flow's last hold repair (flow/settings.tcl). Release 1.1's
+# layout was repaired to 5 ps, so its table takes HOLD_CELLS_MARGIN=5.
+set flow_margin [setting HOLD_CELLS_MARGIN $eco_hold_margin]
 
 proc unit_of {name} {
     if {[regexp {^g_lane\[[0-9]+\][./]u_lane[./]u_([A-Za-z0-9_]+)} $name -> unit]} {

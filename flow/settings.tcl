@@ -191,10 +191,14 @@ foreach vt {L SL R} {
 }
 
 # ECO round on the routed block, run where the extracted timing misses these.
-# Hold moved by up to 7 ps from the global to the detailed route, and sign-off
-# read it some 0.2 ps lower than the flow's own extraction.
+# Hold moved by up to 7 ps from the global to the detailed route. The block
+# keeps about 10 ps of hold in its own extraction (sign-off read 1.3 ps less in
+# run 06), because timed flat inside a top, with the top's clock driver and
+# wires, a block's hold reads a few picoseconds worse than alone. At 5 ps
+# (run 06) sign-off read +3.8 ps at FF; at 10 ps (run 07) +8.8 ps, for 208
+# more hold cells and no setup.
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin [setting ECO_HOLD_MARGIN 10]
 # Setup slack at SS that the threshold swaps on the routed wires keep (ps)
 set eco_vt_margin [setting VT_MARGIN_ROUTED 20]
 
