@@ -350,16 +350,18 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        margin of release 1.1 was dropped without a reason.
      - high
      - The last stage now repairs, on the extracted wires, every end with
-       less than 5 ps of hold slack at SS or FF. The specification gives the
-       signed margins of each stage.
-     - Sign-off ``slack`` on run 06, hold in ``func`` and ``shift`` at SS, TT
-       and FF; the ECO stage's log of run 06 (9 nets rerouted for it)
+       less than 5 ps of hold slack at SS or FF (run 06), and 10 ps since
+       run 07. The specification gives the signed margins of each stage.
+     - Sign-off ``slack`` on runs 06 and 07, hold in ``func`` and ``shift``
+       at SS, TT and FF (+3.8 and +8.8 ps at FF); the ECO stage's logs (9
+       nets rerouted in run 06, 500 in run 07)
    * - G2
      - With the padding for coupling left out, the direct paths keep no
        margin for crosstalk at the chip.
      - medium
-     - Not changed. Sign-off times no crosstalk, and the block keeps 5 ps of
-       hold at FF on its own extraction. The integration notes say so.
+     - Not changed for crosstalk as such. Sign-off times no crosstalk. Since
+       run 07 the block keeps 10 ps of hold at SS and FF on its own
+       extraction, for the chip's flat timing. The integration notes say so.
      - None: no crosstalk analysis runs on this machine
    * - G3
      - Only the pins are held to release 1.1's. The RVT swap and the new tree
@@ -388,7 +390,7 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        in run 06's record. The groups left alone (SRAM hold, pixel inputs)
        are named with their reasons.
      - ``make hold-cells`` on run 06 (714 cells, 397 of them in the skew
-       group)
+       group) and run 07 (922, 746 in the skew group)
    * - G6
      - The SRAM lead is set at SS and shrinks at FF, where the SRAMs' 50 ps
        hold must still be met.

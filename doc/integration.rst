@@ -4,7 +4,7 @@ Integration notes
 Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``, and
 the ASIC places four of them side by side, one per beamlet group. This page
 gives chip integration what it needs beyond the port and register description
-in the interface. Figures come from run 06, the release 1.2 layout, unless
+in the interface. Figures come from run 07, the release 1.2 layout, unless
 another run is named.
 
 Release 1.2
@@ -41,11 +41,11 @@ built on release 1.1 takes it unchanged. What changes for the chip:
        - +29.4 ps, -0.4 ps
        - +17.1 ps, -2.6 ps
      * - ``s_axis_pix_tdata`` setup, median
-       - -56.4 ps
-       - -25.2 ps
+       - -41.4 ps
+       - -19.5 ps
      * - ``s_axis_pix_tdata`` hold, median (least to most)
-       - +48.6 ps (+10.9 to +70.8)
-       - +19.9 ps (+0.4 to +29.8)
+       - +35.6 ps (+4.6 to +56.1)
+       - +15.4 ps (-4.9 to +24.6)
      * - ``psel``, ``penable``, ``pwrite`` setup
        - +241 to +242 ps
        - +101 ps
@@ -54,7 +54,7 @@ built on release 1.1 takes it unchanged. What changes for the chip:
        - +21.0 ps
 
   The pixel inputs need more hold and less setup at the pins, because release
-  1.1 padded their paths with 254 hold cells and release 1.2 with 126. Both
+  1.1 padded their paths with 254 hold cells and release 1.2 with 133. Both
   releases meet the same port budgets inside the block.
 * The clock arrivals at the flops: 217.0 to 259.9 ps at SS (median 232.3) and
   126.4 to 159.3 ps at FF (median 139.0), against release 1.1's 223.7 to
@@ -65,8 +65,11 @@ built on release 1.1 takes it unchanged. What changes for the chip:
 * 80 spare flops hang on the ``clk`` tree, and the block leaks 1.35 mW at SS
   in place of 1.97 mW.
 
-The block's hold at FF keeps 3.8 ps in sign-off's timing and no margin for
-crosstalk, which sign-off does not time.
+The block's last hold repair keeps 10 ps on its own extracted wires, and
+sign-off reads +8.8 ps at FF (run 06, repaired to 5 ps, read +3.8 ps). The
+margin is for the chip's flat timing, where the top's clock driver and wires
+cost a block some hold; no such top was timed here. The block keeps no margin
+for crosstalk as such, which sign-off does not time.
 
 Release 1.1
 -----------
@@ -211,20 +214,20 @@ constraints (``make integration-trial``):
      - Setup, FF
      - Hold, FF
    * - ``m_axis_rec_tdata``
-     - 278.3 / 274.3 ps
-     - 68.8 / 71.8 ps
-     - 348.1 / 344.5 ps
-     - 32.6 / 35.4 ps
+     - 278.1 / 274.1 ps
+     - 68.7 / 71.7 ps
+     - 347.9 / 344.3 ps
+     - 32.4 / 35.3 ps
    * - ``m_axis_rec_tready``
-     - 42.6 / 45.7 ps
-     - 33.8 / 25.5 ps
-     - 210.3 / 213.4 ps
-     - 13.1 / 7.5 ps
+     - 42.7 / 45.9 ps
+     - 33.9 / 25.7 ps
+     - 210.5 / 213.5 ps
+     - 13.3 / 7.7 ps
    * - ``s_axis_pix_tdata``
-     - 307.0 / 310.5 ps
-     - 25.8 / 22.8 ps
-     - 413.5 / 416.7 ps
-     - 4.6 / 1.6 ps
+     - 304.4 / 307.8 ps
+     - 36.6 / 33.5 ps
+     - 409.2 / 412.4 ps
+     - 10.0 / 7.0 ps
    * - ``pwdata``
      - 1701.4 / 1701.2 ps
      - 26.2 / 19.9 ps

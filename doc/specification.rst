@@ -602,7 +602,7 @@ nets, on a chain of 22 cell stages from the rank unit's 8th value into the
 classifier's band adder. The paths split 70, 75 and 55 over the three lanes,
 and the worst has 70.4 ps of slack. The centre placement keeps the wires short
 enough that the adders and the compare network, not the distance, set the
-timing. In release 1.2 (run 06, ``runs/06_rank_paths.rpt``) the median path
+timing. In release 1.2 (run 07, ``runs/07_rank_paths.rpt``) the median path
 loses 79.5 ps of wire delay (8.9%), and the worst path 132.8 ps over 67.7 um,
 from the gather's reference register into lane 2's rank unit, with 22.4 ps of
 slack. Its cells are mostly RVT, whose weaker drive makes each net cost more.

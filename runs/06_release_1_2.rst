@@ -9,6 +9,12 @@ signing run (06) was ``make gds views`` followed by ``signoff run
 signoff/lampasas_vcc.toml --record`` in the working tree, on the flow of
 commit b0e284e with the checks of 0a00179.
 
+Run 06 was signed off as release 1.2 at commit d4f9223 (section Release run),
+but kept only 3.8 ps of hold at FF. Before hand-off, run 07
+(``07_release_1_2_hold_margin.rst``) laid the last stage again with a 10 ps
+hold margin, and run 07 is the released layout. The analysis, the trials and
+the comparison with release 1.1 below stay as run 06 made them.
+
 .. image:: 06_spares.png
 
 The picture is the final layout without wires, with the 40 spare groups
@@ -325,8 +331,9 @@ and the layout's equivalence with the RTL.
 Release run
 -----------
 
-Release 1.2 is commit d4f9223. ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of it, with an empty ``HOME``, rebuilt every stage and ended in
+Commit d4f9223 was release 1.2 with this layout, until run 07 replaced it.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it, with an
+empty ``HOME``, rebuilt every stage and ended in
 15 minutes 24 seconds with exit 0:
 
 .. code-block:: text

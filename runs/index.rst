@@ -225,7 +225,8 @@ runs against.
        ``06_congestion.png``
    * - 06r
      - d4f9223
-     - Release 1.2 (SIGNOFF PASS with ``--release``, clean checkout)
+     - First release 1.2 sign-off (SIGNOFF PASS with ``--release``, clean
+       checkout), replaced by run 07 before hand-off
      - +27.4 ps
      - 0
      - +3.8 ps
@@ -234,3 +235,15 @@ runs against.
      - 27,097 um2
      - 10,610 um2
      - ``06_release_1_2.rst``
+   * - 07
+     - 1eec048
+     - Release 1.2 layout, last hold repair at 10 ps, signed off in the
+       working tree (SIGNOFF PASS)
+     - +27.4 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,622 um2
+     - ``07_release_1_2_hold_margin.rst``, ``07_spares.png``

@@ -2,17 +2,17 @@ name,figure,value
 lampasas_vcc,bench_cycles,7623
 lampasas_vcc,bench_latency_cycles,21
 lampasas_vcc,bench_sites_per_cycle,3
-lampasas_vcc,cell_area_um2,10610
+lampasas_vcc,cell_area_um2,10622.2
 lampasas_vcc,core_area_um2,27097.1
 lampasas_vcc,die_area_um2,28568.4
 lampasas_vcc,excepted_endpoints,1140
 lampasas_vcc,exceptions,16
-lampasas_vcc,hold_slack_ns,0.003802
-lampasas_vcc,logic_power_mw,16.275
+lampasas_vcc,hold_slack_ns,0.008764
+lampasas_vcc,logic_power_mw,16.2771
 lampasas_vcc,max_delays_ns,10.889
 lampasas_vcc,period_ns,0.889
-lampasas_vcc,power_mw,79.7284
+lampasas_vcc,power_mw,79.7305
 lampasas_vcc,setup_slack_ns,0.027365
 lampasas_vcc,synth_cells,56131
 lampasas_vcc,timed_endpoints,63236
-lampasas_vcc,wire_length_um,518793
+lampasas_vcc,wire_length_um,518898

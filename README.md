@@ -14,7 +14,9 @@ ASIC carries four of them.
 
 ## Targets and results
 
-Release 1.2 is measured by run 06 (`runs/06_release_1_2.rst`). Release 1.0
+Release 1.2 is measured by run 07 (`runs/07_release_1_2_hold_margin.rst`),
+run 06's layout with 10 ps of hold kept for the chip; run 06
+(`runs/06_release_1_2.rst`) holds its analysis and trials. Release 1.0
 was measured by run 03 and, with the same figures, by its release run 04
 (`runs/04_release.rst`), and release 1.1 by run 05
 (`runs/05_release_1_1_eco.rst`). Figures are at SS (0.63 V, 100 C) with 5%
@@ -22,26 +24,26 @@ OCV unless a corner is named. The sign-off command measures every row except
 the clock insertion, the SLVT share and the hold cells, which the project's
 own checks measure.
 
-| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 06) |
+| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) |
 |---|---|---|---|---|
 | Core clock, setup at SS, `func` | 889 ps, slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps |
-| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +3.8 ps |
+| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps |
 | Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns |
-| Placed cells | about 50,000 | 63,382 final | 63,439 final | 61,802 final: 61,122 functional and 680 spare |
-| Hold cells | release 1.2: at most 1,800 | 3,645 | 3,645 | 714 |
+| Placed cells | about 50,000 | 63,382 final | 63,439 final | 62,010 final: 61,330 functional and 680 spare |
+| Hold cells | release 1.2: at most 1,800 | 3,645 | 3,645 | 922 |
 | Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 |
 | Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 |
 | Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) |
-| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.4%, RVT 86.9%) |
+| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.3%, RVT 87.0%) |
 | Die | fixed at RTL freeze, at most 28,569 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept |
 | Pins | south and north edges only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF |
 | Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited |
 | Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% |
 | Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW |
-| Logic power (clock, sequential, combinational) | release 1.2: at most 17.68 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.27 mW (4.97, 8.79, 2.51) |
+| Logic power (clock, sequential, combinational) | release 1.2: at most 17.68 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) |
 | Macro power | none set | not recorded | 63.43 mW | 63.45 mW |
 | Leakage, SRAM models' 1.03 mW in it | release 1.2: at most 1.50 mW | not recorded | 1.97 mW | 1.35 mW |
-| Cell area, spare cells in it | release 1.2: at most 10,720.5 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,610.0 um2 |
+| Cell area, spare cells in it | release 1.2: at most 10,720.5 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 |
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean |
@@ -62,7 +64,7 @@ commit, and its hand-off views stay here as released.
 |---|---|---|---|---|
 | 1.0 | ddfa005 | `make signoff SIGNOFF_FLAGS=--release` at ddfa005 | `runs/04_release.rst` | `views/` |
 | 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
-| 1.2 | d4f9223 | `make signoff SIGNOFF_FLAGS=--release` at d4f9223 | `runs/06_release_1_2.rst` | `views/1.2/` |
+| 1.2 | see below | `make signoff SIGNOFF_FLAGS=--release` at that commit | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
 
 Release 1.1's ECO scripts (`eco/`, with its patches, the patched copy's make
 rules and `eco/frame_drops.tcl`) and its sign-off configuration
@@ -70,13 +72,11 @@ rules and `eco/frame_drops.tcl`) and its sign-off configuration
 commit 7c425d8. Main's `rtl/`, `tb/` and `model/` hold release 1.1's function,
 with the patches folded in, and `tests/cases` all 24 cases of both releases.
 
-Release 1.2 is commit d4f9223. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of it ended `SIGNOFF PASS` (30 checks) in 15 minutes, with every
-own check passing and the final DEF's SHA-256 prefix 242a7b0c115d2180, run
-06's. It is release 1.1's function laid out again on the same outline and
+Release 1.2 is release 1.1's function laid out again on the same outline and
 pins: hold cells cut at their cause, threshold voltage by slack, and 40 groups
 of spare cells for metal-only changes (`doc/specification.rst`, Hold and
-threshold voltage, Spare cells; `doc/spare_cells.csv`). The scan chains are in
+threshold voltage, Spare cells; `doc/spare_cells.csv`), with 10 ps of hold
+kept on the extracted wires for the chip. The scan chains are in
 a new order (`views/1.2/lampasas_vcc.scan_chains`), so tester patterns must
 be generated again. `doc/integration.rst` gives what changes at the ports.
 
@@ -114,11 +114,12 @@ a review or a failing test.
 - `make integration-trial` fails on release 1.2: two `prdata` hold slacks at
   SS read 16.4 and 18.0 ps lower through the timing model than in the block,
   beyond its tolerance of 15 ps, with about 195 ps of slack either way
-  (`runs/06_release_1_2.rst`).
-- Of release 1.2's 714 hold cells, 397 are still for skew between the gated
-  and free branches of the tree. Two changes of the tree were tried and
-  dropped. The block keeps no hold margin for crosstalk, which no tool here
-  times.
+  (`runs/07_release_1_2_hold_margin.rst`).
+- Of release 1.2's 922 hold cells, 746 are for skew between the gated and
+  free branches of the tree. Two changes of the tree were tried and dropped.
+  The block keeps 10 ps of hold in its own extraction (+8.8 ps at FF in
+  sign-off's) for the chip's flat timing; no flat timing of a top with the
+  block was run, and no tool here times crosstalk.
 - The SRAMs have typical timing views only, so their paths and power are
   estimates, and the DRC deck runs on the windows that the sign-off command
   draws.
