@@ -226,6 +226,26 @@ beyond its 15 ps tolerance; every other port agrees within 15 ps at SS and
 FF. ``prdata`` has 906 combinational arcs in the model, which the top
 derates whole; why only these two bits differ by more was not found.
 
+Release run
+-----------
+
+Release 1.2 is commit a311de8. ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout of it, with an empty ``HOME``, rebuilt every stage and ended
+in 35 minutes 38 seconds with exit 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 3 s
+   PASS  slack        36 of 36 items passed, 334 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lampasas_vcc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on the rebuilt layout, as listed above, with the spare
+list equal to the committed one, and the layout's equivalence with the RTL.
+The rebuilt final DEF has the SHA-256 prefix 2fec4f0f5b3b909e, the same as
+run 07's, and the figures equal run 07's line for line.
+
 Not checked or left open
 ------------------------
 

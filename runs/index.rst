@@ -247,3 +247,14 @@ runs against.
      - 27,097 um2
      - 10,622 um2
      - ``07_release_1_2_hold_margin.rst``, ``07_spares.png``
+   * - 07r
+     - a311de8
+     - Release 1.2 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +27.4 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,622 um2
+     - ``07_release_1_2_hold_margin.rst``

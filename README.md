@@ -64,7 +64,7 @@ commit, and its hand-off views stay here as released.
 |---|---|---|---|---|
 | 1.0 | ddfa005 | `make signoff SIGNOFF_FLAGS=--release` at ddfa005 | `runs/04_release.rst` | `views/` |
 | 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
-| 1.2 | see below | `make signoff SIGNOFF_FLAGS=--release` at that commit | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
+| 1.2 | a311de8 | `make signoff SIGNOFF_FLAGS=--release` at a311de8 | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
 
 Release 1.1's ECO scripts (`eco/`, with its patches, the patched copy's make
 rules and `eco/frame_drops.tcl`) and its sign-off configuration
@@ -72,7 +72,10 @@ rules and `eco/frame_drops.tcl`) and its sign-off configuration
 commit 7c425d8. Main's `rtl/`, `tb/` and `model/` hold release 1.1's function,
 with the patches folded in, and `tests/cases` all 24 cases of both releases.
 
-Release 1.2 is release 1.1's function laid out again on the same outline and
+Release 1.2 is commit a311de8. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it ended `SIGNOFF PASS` (30 checks) in 36 minutes, with
+every own check passing and the final DEF's SHA-256 prefix 2fec4f0f5b3b909e,
+run 07's. It is release 1.1's function laid out again on the same outline and
 pins: hold cells cut at their cause, threshold voltage by slack, and 40 groups
 of spare cells for metal-only changes (`doc/specification.rst`, Hold and
 threshold voltage, Spare cells; `doc/spare_cells.csv`), with 10 ps of hold
