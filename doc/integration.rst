@@ -237,7 +237,10 @@ constraints (``make integration-trial``):
 Each cell gives the block's own slack, then the model's. Every compared port
 agrees within 15 ps at both corners but two ``prdata`` hold slacks at SS,
 which read 16.4 and 18.0 ps lower through the model (about 195 ps left), so
-the trial fails on release 1.2 by its own tolerance. The models carry no
+the trial fails on release 1.2 by its own tolerance. The model's
+clock-to-``prdata`` arcs are the short side there, which is pessimistic for
+hold; the ``prdata`` registers' clock arrivals spread over 15.2 ps at SS
+(run 07's record gives the probe). The models carry no
 on-chip-variation derate, so the top must apply the block's 5% derates
 itself, as the trial does. ``rst_n`` and ``presetn`` are bounded in the block
 by a maximum delay that ignores clock latency, which a model cannot

@@ -223,8 +223,22 @@ integration-abstract`` passes. ``make integration-timing`` still fails on the
 same two ``prdata`` hold slacks at SS, 16.4 and 18.0 ps lower through the
 model than in the block (211.5 against 195.1 ps and 211.4 against 193.4 ps),
 beyond its 15 ps tolerance; every other port agrees within 15 ps at SS and
-FF. ``prdata`` has 906 combinational arcs in the model, which the top
-derates whole; why only these two bits differ by more was not found.
+FF.
+
+Probe sessions, run by hand and not committed, looked at ``prdata[21]``
+at SS. In the block its worst hold path starts at ``paddr[8]``; at the top
+it is the model's ``pclk`` to ``prdata[21]`` arc. The block's shortest path
+from a register, ``u_apb.template_neg[21]``, takes 356.1 ps from the clock
+port to the output without derates, where the model's arc at the top's clock
+slew (41.8 ps) and load gives about 337 ps. The model's tables stayed the same
+when it was written with the SDC's derates, with derates of 1.0 and of 0.5
+and 1.5 set after the SDC, and with no derate read, so the models carry no
+derate, as the integration notes say. The ``prdata`` registers'
+clock arrivals spread over 15.2 ps at SS and 10.5 ps at FF (``make
+clock-insertion``). A model that pairs the earliest register clock of a port
+with its shortest data path would be short by about that spread, which fits
+a miss at SS alone. That is an explanation, not a proof. The model is then
+pessimistic for hold at those bits, by less than a tenth of their slack.
 
 Release run
 -----------

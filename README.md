@@ -116,8 +116,11 @@ a review or a failing test.
   release 1.0 logic, listed there too.
 - `make integration-trial` fails on release 1.2: two `prdata` hold slacks at
   SS read 16.4 and 18.0 ps lower through the timing model than in the block,
-  beyond its tolerance of 15 ps, with about 195 ps of slack either way
-  (`runs/07_release_1_2_hold_margin.rst`).
+  beyond its tolerance of 15 ps, with about 195 ps of slack either way. The
+  model's clock-to-`prdata` arcs are the short side; a probe found the
+  `prdata` registers' clock arrivals spread over 15.2 ps at SS, which fits
+  but does not prove a model that pairs the earliest clock with the shortest
+  data path (`runs/07_release_1_2_hold_margin.rst`).
 - Of release 1.2's 922 hold cells, 746 are for skew between the gated and
   free branches of the tree. Two changes of the tree were tried and dropped.
   The block keeps 10 ps of hold in its own extraction (+8.8 ps at FF in
