@@ -15,7 +15,7 @@ ASIC carries four of them.
 ## Targets and results
 
 Release 1.2 is measured by run 07 (`runs/07_release_1_2_hold_margin.rst`),
-run 06's layout with 10 ps of hold kept for the chip; run 06
+run 06's flow with its last hold repair at 10 ps, kept for the chip; run 06
 (`runs/06_release_1_2.rst`) holds its analysis and trials. Release 1.0
 was measured by run 03 and, with the same figures, by its release run 04
 (`runs/04_release.rst`), and release 1.1 by run 05
