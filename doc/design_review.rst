@@ -516,6 +516,108 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - The list is written once and committed. The check judges the rules on
        the layout and compares a rebuilt layout with the committed list.
      - ``make spare-cells-test`` (a group without its XOR2 gates fails)
+   * - Z1
+     - The zero-site rule of release 1.3 departs from the classifier rule of
+       the requirements, which is the band test alone and never mentions
+       blanking. Among references of 1000 the requirements make a zero site
+       an open.
+     - high
+     - Kept, since release 1.3 exists to make this change. The interface now
+       calls it an exception to the requirements' band test. The requirements
+       themselves are not the project's to change, so the difference stays
+       open until they carry the rule.
+     - ``zero_lone_sites``, ``zero_blank_row`` (fail on release 1.2)
+   * - Z2
+     - A zero value is taken as proof of a blank. A live site whose selected
+       pixels all read 0 is the darkest possible open and is now not
+       reported, while a site of value 1 is.
+     - medium
+     - Stated in the interface (Zero sites). The block cannot tell the two
+       apart.
+     - ``zero_lone_sites`` (class 3 for every zero site)
+   * - Z3
+     - A site only partly in a blank has a value above zero and still gives
+       an open (about 667 against ``lower`` = 936 for one blanked line of the
+       reset mask).
+     - medium
+     - Stated in the interface. Such a site is classified as in release 1.2.
+     - No case of its own
+   * - Z4
+     - "Its column's place" in a beat reads either as the column's lane or
+       as its position after the beat's first column, which differ when a
+       beat does not start at a multiple of ``LANES``.
+     - medium
+     - The interface gives the slot as the column minus the beat's first
+       column.
+     - ``zero_beat_slots`` (zero site at slots 0, 1 and 2 of three-site beats
+       and 0 and 1 of two-site beats)
+   * - Z5
+     - At ``R`` = 1 row ``r + 1`` is also row ``r + R``, so beside a blank row
+       it has four zero references, not three, and is not unchanged.
+     - low
+     - The table states the case (same band, 0 to 2064).
+     - No case at ``R`` = 1; ``zero_blank_row`` runs at ``R`` = 2
+   * - Z6
+     - The rule as first framed held that a zero reference lowers ``v3``
+       and widens the band, so that a live site beside a blank is flagged
+       less often. That does not hold in general: with references 50 to 140
+       and the 140 replaced by a zero, a site of 200 turns from normal to a
+       short, and with seven of 100 and three of 300, one 300 replaced turns
+       a site of 20 into an open. The first rank rule in the interface also
+       drew its line at ``v3`` where ``v5`` and ``v8`` have their own.
+     - medium
+     - The interface gives the exact rank rule, both examples, and the case
+       ``K`` below 4, in which one zero can turn an open into a short.
+     - ``zero_ref_thresholds``; model tests ``zero_site_table`` and
+       ``zero_reference_lowers_ranks`` (2000 random draws)
+   * - Z7
+     - "The band's half width becomes ``(K * v8) >> 2``" leaves out
+       ``OFFSET``.
+     - low
+     - Now ``m = (K * v8) >> 2``.
+     - ``zero_blank_row`` (band 0 to 2064)
+   * - Z8
+     - "A valid reference of its neighbors" leaves a zero sister's validity
+       open.
+     - low
+     - Now "of every site that uses it, as a lattice neighbor or as a
+       sister".
+     - ``zero_blank_row`` (rows ``r + R`` and ``r + 2R`` keep their open
+       and short)
+   * - Z9
+     - Eight or more zero references give the band 0 to ``OFFSET``, so every
+       live site above 64 is a short, and the table stopped at three.
+     - low
+     - Added to the table.
+     - No bench case; the model test ``zero_reference_lowers_ranks`` checks
+       the ranks
+   * - Z10
+     - ``OPENS`` and ``SHORTS`` did not say whether they saturate, and at
+       ``R`` = 1 and ``S`` = 192 a frame can hold 96,710 classified sites.
+     - low
+     - Both registers now saturate as in the frame-end beat, which they copy.
+     - No case reaches 65,535 flags in a frame
+   * - Z11
+     - The sentence on release 1.0 could be read as giving release 1.0 the
+       zero-site rule.
+     - low
+     - Reworded.
+     - Text only
+   * - Z12
+     - The rule was given four times.
+     - low
+     - It stands in Zero sites, with one clause in Classification.
+     - Text only
+
+The release 1.3 change was reviewed from the requirements and the changed
+interface alone, by a reader who had no part in it, and worked through every
+case of the Zero sites table with the reader's own figures, which agreed.
+Besides Z1 to Z12 it listed ten readings that it judged harmless, and the
+interface settles each. The testbench's author, who also worked from the
+interface alone, found Z5 as well, and noted that the interface does not say
+what a zero site with references from unknown windows reads. The model takes
+its class as known (3), following "whatever its references", and no case
+reaches it.
 
 The release 1.2 plan was reviewed from the requirements, the specification's
 plan sections and release 1.1's hold-cell table alone. Besides G1 to G23 the

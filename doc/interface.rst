@@ -7,9 +7,11 @@ This page specifies everything that can be seen at the ports and registers of
 written as 10.6 are unsigned, with 10 integer and 6 fraction bits, so 4.0 is
 ``0x0100``.
 
-It describes release 1.1. Release 1.0 differs in two places only: its ``ID``
-reads version 1, and bits 63:56 of its frame-end beats are always zero
-(`Dropped records by frame`_).
+It describes release 1.3. Releases 1.1 and 1.2 differ in two places only:
+their ``ID`` reads version 2, and they classify a site whose footprint value is
+zero like any other (`Zero sites`_). Release 1.0 also classifies such sites
+like any other, but its ``ID`` reads version 1 and bits 63:56 of its frame-end
+beats are always zero (`Dropped records by frame`_).
 
 Ports
 -----
@@ -268,9 +270,10 @@ Its ten reference values are the eight lattice neighbors ``(r + a, c + b)`` for
 invalid where its site does not exist in the frame (row below 0, the flush row,
 column -1 or ``S``) or is a fill site.
 
-A site is unclassified if its own value or any reference is invalid. So the
-first and last site of every row, the first and last row, and every row below
-``2R`` are always unclassified. Otherwise the references are sorted in
+A site is unclassified if its own value or any reference is invalid, or if
+its own value is zero (`Zero sites`_). So the first and last site of every
+row, the first and last row, and every row below ``2R`` are always
+unclassified. Otherwise the references are sorted in
 ascending order, ``v3``, ``v5`` and ``v8`` are the 3rd, 5th and 8th smallest,
 and:
 
@@ -290,6 +293,103 @@ classified in one cycle. The last site ``(r, S - 1)`` is classified one cycle
 after ``(r + 1, S - 1)``. Fill sites are issued ``LANES`` per cycle in order,
 starting in a cycle of their own, or in the cycle of the sites placed late
 after a line's ``tlast`` beat.
+
+Zero sites
+~~~~~~~~~~
+
+The inspector blanks the beam between array fields, and the digitizer sends
+gray level 0 while it is blanked. A site read in a blank has a footprint value
+of zero, and from release 1.3 we leave every site of value zero unclassified
+(class 3), whatever its references. This is an exception to the band test
+alone that the block's requirements give for the classifier. Such a site is
+neither an open nor a short, so it writes no record beat of its own unless
+``REPORT_ALL`` is set, and it counts neither in the frame-end beat nor in
+``OPENS`` and ``SHORTS``. Its record value stays 0, not ``0x1FFF``, so the
+aggregator can tell it from an invalid site. Note that the block cannot tell a
+blank from a live site whose selected pixels all read 0, so such a site, the
+darkest possible open, is not reported either. A zero site that also has an
+invalid reference is unclassified on both counts, with the same record.
+
+A zero site stays a valid reference of every site that uses it, as a lattice
+neighbor or as a sister. A zero sorts first and never raises ``v3``, ``v5`` or
+``v8``. One zero in place of a reference of value ``x`` lowers ``v3`` to the
+2nd smallest value if ``x >= v3``, ``v5`` to the 4th smallest if
+``x >= v5``, and ``v8`` to the 7th smallest if ``x >= v8``, and leaves each
+alone otherwise. Where only ``v3`` falls, the band widens about the same
+centre, and the live site can only lose a flag. Where ``v5`` or ``v8`` falls
+too, the band can move, widen or narrow, so a live site next to a blank can
+also become an open or a short that it would not have been with a live
+reference in the zero's place. With ``K`` below 4 a single zero can even turn
+an open into a short. Three or more zeros among the ten make ``v3`` zero, so
+``m = (K * v8) >> 2``, and eight or more make the band 0 to ``OFFSET``. The
+aggregator should weigh flags within one row or column of a blank, and ``R``
+and ``2R`` rows after one, with that in mind.
+
+A site only partly in a blank, with some of its selected pixels at 0 and the
+rest live, has a value above zero and is classified like any other, so blank
+edges can still give opens.
+
+The table gives the outcomes at ``K`` = 4 and ``OFFSET`` = 64, the reset
+values, with ``R`` of 2 or more and every other reference and site at 1000
+unless stated. "Beat" is the record beat with ``REPORT_ALL`` clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - One zero site among live ones
+     - The zero site is class 3 with value 0 and writes no beat (release 1.2
+       made it an open, since ``lower`` = 936). Each site that has it as a
+       reference still sorts nine values of 1000 above it, so ``v3``, ``v5``
+       and ``v8`` stay 1000 and nothing else changes.
+   * - A whole row ``r`` of zero sites
+     - Every site of the row is class 3 with value 0, and the row writes no
+       beat. The sites of rows ``r - 1`` and ``r + 1`` have three zero
+       references each, so ``v3`` = 0, ``m`` = 1000, ``lower`` = 0 and
+       ``upper`` = 2064: none of them can be an open, and only a value above
+       2064 is a short. Rows ``r + R`` and ``r + 2R`` have one zero sister
+       each and are unchanged. At ``R`` = 1, row ``r + 1`` is also row
+       ``r + R`` and has four zero references, with the same band.
+   * - A zero reference of a live site that is an open or a short
+     - A live site of 500 is an open and one of 2000 a short, with or without
+       one zero among its references. With three zero references (a blank
+       row beside it) both are normal.
+   * - A zero reference that makes a live site a short
+     - References 50, 60, 70, ..., 140 give ``v3`` = 70, ``v5`` = 90,
+       ``v8`` = 120 and ``upper`` = 204, so a site of 200 is normal. With the
+       140 replaced by a zero, ``v3`` = 60, ``v5`` = 80, ``v8`` = 110 and
+       ``upper`` = 194, and the site is a short.
+   * - A zero reference that makes a live site an open
+     - Seven references of 100 and three of 300 give ``m`` = 200 and
+       ``lower`` = 0, so a site of 20 is normal. With one 300 replaced by a
+       zero, ``v8`` = 100, ``m`` = 0 and ``lower`` = 36, and the site is an
+       open.
+   * - Eight or more zero references (a live row between blank rows whose
+       sisters are blank too)
+     - ``v3`` = ``v5`` = ``v8`` = 0 and the band is 0 to 64, so every live
+       site above 64 is a short.
+   * - A zero site with an invalid reference (first or last site of a row,
+       a row below ``2R``)
+     - Class 3 with value 0, as in release 1.2, and no beat of its own.
+   * - ``MASK`` = 0, so that every value is zero
+     - Every site is class 3 with value 0, and fill sites keep ``0x1FFF``.
+       The frame writes only its frame-end beat, with zero opens and shorts
+       (release 1.2 found every site with valid references normal, since
+       ``upper`` = 64).
+   * - A frame whose only flagged sites in release 1.2 were zero sites
+     - With ``REPORT_ALL`` clear, the frame writes only its frame-end beat,
+       with zero opens and shorts, and ``OPENS`` and ``SHORTS`` then read 0.
+       With ``REPORT_ALL`` set, every classification cycle writes its beat as
+       usual, the zero sites in it with class 3 and value 0, and the
+       frame-end beat still counts zero opens and shorts.
+   * - A zero site in a beat with a live open
+     - The open writes the beat. The zero site keeps its slot in the beat
+       (its column minus the beat's first column, so site 0, 1 or 2 in a
+       beat of three sites and site 0 or 1 in a beat of two) with class 3
+       and value 0, and the frame counts one open. A beat of one site cannot
+       hold both.
 
 Record beats
 ------------
@@ -319,7 +419,9 @@ is set.
      - Site 0: class in 14:13, value in 12:0
 
 The class is 0 for normal, 1 for open, 2 for short and 3 for unclassified. The
-value is the site's footprint value, or ``0x1FFF`` when it is invalid.
+value is the site's footprint value, or ``0x1FFF`` when it is invalid. A beat
+whose sites are all normal or unclassified is written only when
+``REPORT_ALL`` is set.
 ``tlast`` is low.
 
 A frame-end beat follows the frame's last record beat, with ``tlast`` high:
@@ -456,8 +558,9 @@ wait states. Unused bits read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4C560203``
-     - 31:16 ``0x4C56``, 15:8 version 2 (1 in release 1.0), 7:0 ``LANES``
+     - ``0x4C560303``
+     - 31:16 ``0x4C56``, 15:8 version 3 (2 in releases 1.1 and 1.2, 1 in
+       release 1.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -543,12 +646,12 @@ wait states. Unused bits read as zero.
      - ``OPENS``
      - RO
      - 0
-     - 15:0 opens in that frame
+     - 15:0 opens in that frame, saturating as in the frame-end beat
    * - 0x088
      - ``SHORTS``
      - RO
      - 0
-     - 15:0 shorts in that frame
+     - 15:0 shorts in that frame, saturating as in the frame-end beat
    * - 0x08C
      - ``FRAMING_ERRORS``
      - RO

@@ -545,12 +545,87 @@ The spare cells are placed after the legal placement, each at the free site
 of its grid cell nearest the cell's centre, and then kept fixed and untouched
 through the clock tree, every repair and the ECO stage. The final list, by
 name, cell and place, is ``doc/spare_cells.csv``, written by ``make
-spare-list`` from the final layout of the release. The spare-cell check
+spare-list`` from the final layout of the release, with a last column that
+names the release that took each cell into use. The spare-cell check
 judges the grid, the contents, the ties, the clocks and the keep-outs on the
 layout itself, and compares the layout with the committed list, so that a
-rebuilt layout that lost or moved a spare cell fails. Cell counts are given
+rebuilt layout that lost or moved a spare cell fails. On a release that uses
+spare cells it judges the cells that the list marks for it as wired in (no
+input tied, the output loaded, a flop also on a scan chain), fails a cell
+that the layout uses and the list does not mark, and reports the spare flops
+and gates left free around each unit. Cell counts are given
 as functional cells plus spare cells. The spare cells count in the sign-off
 command's cell area and power, and in the SLVT share as RVT cells.
+
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 leaves a site of footprint value zero unclassified (Lampasas-VCC
+interface, Zero sites) and reads version 3 in ``ID``. It is made as a
+metal-only ECO on release 1.2's routed database: the same cells in the same
+places, with spare cells taken off their ties and wired into the logic, and
+only wires and vias changed. The RTL change behind it is two lines.
+
+The zero test enters each lane in the rank unit's second stage, as
+``invalid_q2 <= invalid_q1 || value_q1 == 0``. An invalid flag already makes
+the classifier leave the site unclassified, and the record value comes from
+the value itself, so a zero site gets class 3 and keeps value 0 with nothing
+else changed. We chose that stage by slack. On the 1.2 layout at SS the D pins
+of ``invalid_q2`` have 364 to 380 ps of setup slack and the ``value_q1``
+outputs 680 ps, while ``out_value``, which feeds the classifier's compare, has
+47 to 91 ps, and the compare path itself is the block's tightest. The
+``value_q1`` outputs drive only an inverter and a scan input, so the added
+load touches no other path.
+
+Each lane's test is a 16-input AND of the ``value_q1`` flops' inverted
+outputs (high for a zero bit), built from two groups' gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Gates
+     - Output
+   * - 1
+     - 4 NAND2-like and 4 AND2-like, on bit pairs
+     - 4 inverted and 4 true pair terms
+   * - 2
+     - 2 NOR2 on inverted pairs, 2 NAND2-like on true pairs
+     - 2 true and 2 inverted quad terms
+   * - 3
+     - 1 AND2-like on true quads, 1 NOR2 on inverted quads
+     - two 8-bit zero terms
+   * - 4
+     - 1 AO22: both 8-bit terms, or the old D input on both B pins
+     - the new ``invalid_q2`` D input
+
+NAND2-like is a NAND2 or an OAI21 with both A inputs on one net, and AND2-like
+an AND2 or an AO22 with each input pair on the same nets, so no input of a
+used gate stays tied. A lane takes all four NAND2, both OAI21, both AND2, all
+four AO22 and three of the four NOR2 of its two groups. The groups are the
+nearest free ones to the lane's ``value_q1`` flops: (5, 3) and (5, 4) for
+lane 0, (6, 3) and (7, 3) for lane 2, and (5, 2) and (6, 1) for lane 1, whose
+``value_q1`` flops lie in three clusters from (140, 98) to (185, 29). Within
+its lane's pool each gate is the nearest of its kind to its inputs, and bits
+are paired by place. The path has four gates against 364 ps of slack, and
+hold at the new D input only gains from the AO22. No spare flop is needed.
+
+``ID`` bit 8 is 0 in version 2. ``prdata[8]`` is an inverter after an AND5
+of inverted field terms, and the ID address already reaches ``prdata[9]`` as
+an active-low select (the OR of the ten word address bits). The ECO puts
+``spare_1_3_and2`` between the AND5 and the inverter, with that select on its
+second input, so the bit reads 1 at address 0x000 and is unchanged
+elsewhere. That group lies 11 um from the inverter.
+
+In all, 7 of the 40 groups give 46 gates. The ECO script finds every cell and
+net by query, checks each spare cell that it takes against the committed list
+and its ties, and stops on any mismatch. It then routes the changed nets
+incrementally. Setup and hold are repaired only with spare buffers and
+inverter pairs, or with another group, because a metal-only change can add no
+cell. The sign-off command's ``[frozen]`` table compares the result with the
+1.2 database (ports, pins, pin order, outline, base layers), and
+``doc/spare_cells.csv`` marks the cells that release 1.3 uses.
 
 Power and area
 --------------
