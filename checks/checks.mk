@@ -55,29 +55,66 @@ hold-cells:
 	$(call run_check,hold_cells,HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(if $(HOLD_CELLS_MARGIN),HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN)) $(call LAYOUT_CHECK,hold_cells),$(CHECKS_DIR)/hold_cells.log)
 
 # Spare cells against their rules and the committed list, which spare-list
-# writes from the final layout
+# writes from a release's final layout, marking the cells that SPARE_RELEASE
+# uses. SPARE_USED_BY names the release whose marks the check applies: empty on
+# release 1.2's layout, 1.3 on the ECO's.
 SPARE_LIST := doc/spare_cells.csv
+SPARE_USED_BY ?=
+SPARE_RELEASE ?=
 spare-cells:
-	$(call run_check,spare_cells,SPARE_LIST=$(SPARE_LIST) $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_cells.log)
+	$(call run_check,spare_cells,SPARE_LIST=$(SPARE_LIST) SPARE_USED_BY=$(SPARE_USED_BY) \
+	    $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_cells.log)
 
-# The spare-cell check on a copy of the layout in which one group has lost its
-# XOR2 gates to a rename: it must fail
+spare-list:
+	$(call run_check,spare_list,SPARE_LIST=$(SPARE_LIST) SPARE_RELEASE=$(SPARE_RELEASE) SPARE_WRITE=1 \
+	    $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_list.log)
+
+# The spare-cell check's own test. It must fail a copy of the layout in which
+# one group has lost its XOR2 gates to a rename. Copies with a spare flop and
+# an AND2 of group 2_1 wired in are then judged against a list written from
+# the first of them for release 1.3: that copy must pass, and the check must
+# fail the AND2 with an input still tied, an OR2 wired in that the list does
+# not mark, and the layout itself, which leaves the marked cells tied. Release
+# 1.3's change leaves group 2_1 alone, so the test can run on either release.
 SPARE_TEST_DIR := $(CHECKS_DIR)/spare_cells_test
+SPARE_TEST_LIST := $(SPARE_TEST_DIR)/spare_cells.csv
+SPARE_TEST_GROUP := 2_1
+SPARE_TEST_MARKS := SPARE_LIST=$(SPARE_TEST_LIST) SPARE_USED_BY=1.3
+
+# Case, layout, settings, what the layout holds, and the line the check must
+# fail with
+define spare_fault
+@if $(MAKE) --no-print-directory spare-cells CHECK_DB=$(2) CHECKS_DIR=$(SPARE_TEST_DIR)/$(1) $(3) \
+        > $(SPARE_TEST_DIR)/$(1).log 2>&1; then \
+    echo "FAIL spare_cells_test: the check passed $(4)"; exit 1; \
+elif grep -q '$(5)' $(SPARE_TEST_DIR)/$(1).log; then \
+    echo "PASS spare_cells_test: the check fails $(4)"; \
+else \
+    echo "FAIL spare_cells_test: the check failed $(4) for another reason, see $(SPARE_TEST_DIR)/$(1).log"; exit 1; \
+fi
+endef
+
 spare-cells-test:
 	@mkdir -p $(SPARE_TEST_DIR)
 	@sed 's/spare_3_2_xor2/renamed_3_2_xor2/g' $(CHECK_DB) > $(SPARE_TEST_DIR)/lampasas_vcc.def
 	@grep -q renamed_3_2_xor2 $(SPARE_TEST_DIR)/lampasas_vcc.def || { echo "FAIL spare_cells_test: no spare_3_2_xor2 cells in $(CHECK_DB)"; exit 1; }
-	@if $(MAKE) --no-print-directory spare-cells CHECK_DB=$(SPARE_TEST_DIR)/lampasas_vcc.def \
-	        CHECKS_DIR=$(SPARE_TEST_DIR) > $(SPARE_TEST_DIR)/run.log 2>&1; then \
-	    echo "FAIL spare_cells_test: the check passed a group without its XOR2 gates"; exit 1; \
-	elif grep -q '^FAIL spare_contents: 3_2 has 0 XOR2' $(SPARE_TEST_DIR)/run.log; then \
-	    echo "PASS spare_cells_test: the check fails a group without its XOR2 gates"; \
-	else \
-	    echo "FAIL spare_cells_test: the check failed for another reason, see $(SPARE_TEST_DIR)/run.log"; exit 1; \
-	fi
-
-spare-list:
-	$(call run_check,spare_list,SPARE_LIST=$(SPARE_LIST) SPARE_WRITE=1 $(call LAYOUT_CHECK,spare_cells),$(CHECKS_DIR)/spare_list.log)
+	$(call spare_fault,no_xor2,$(SPARE_TEST_DIR)/lampasas_vcc.def,,a group without its XOR2 gates,^FAIL spare_contents: 3_2 has 0 XOR2)
+	@CHECK_DB=$(CHECK_DB) SPARE_TEST_DIR=$(SPARE_TEST_DIR) SPARE_TEST_GROUP=$(SPARE_TEST_GROUP) \
+	    timeout $(CHECK_TIMEOUT_S) $(PNR) checks/spare_cells_test.tcl > $(SPARE_TEST_DIR)/copies.log 2>&1 \
+	    || { echo "FAIL spare_cells_test: cannot wire spare cells in, see $(SPARE_TEST_DIR)/copies.log"; exit 1; }
+	@$(MAKE) --no-print-directory spare-list CHECK_DB=$(SPARE_TEST_DIR)/wired.odb CHECKS_DIR=$(SPARE_TEST_DIR)/list \
+	        SPARE_LIST=$(SPARE_TEST_LIST) SPARE_RELEASE=1.3 > $(SPARE_TEST_DIR)/list.log 2>&1 \
+	    || { echo "FAIL spare_cells_test: the check failed the wired copy as it wrote the list, see $(SPARE_TEST_DIR)/list.log"; exit 1; }
+	@grep -q '^spare_$(SPARE_TEST_GROUP)_dff0,.*,1\.3$$' $(SPARE_TEST_LIST) \
+	    && grep -q '^spare_$(SPARE_TEST_GROUP)_and2,.*,1\.3$$' $(SPARE_TEST_LIST) \
+	    || { echo "FAIL spare_cells_test: $(SPARE_TEST_LIST) does not mark the flop and the AND2 wired in"; exit 1; }
+	@$(MAKE) --no-print-directory spare-cells CHECK_DB=$(SPARE_TEST_DIR)/wired.odb CHECKS_DIR=$(SPARE_TEST_DIR)/wired \
+	        $(SPARE_TEST_MARKS) > $(SPARE_TEST_DIR)/wired.log 2>&1 \
+	    && echo "PASS spare_cells_test: the check passes a flop and an AND2 wired in as the list marks them" \
+	    || { echo "FAIL spare_cells_test: the check failed the wired copy, see $(SPARE_TEST_DIR)/wired.log"; exit 1; }
+	$(call spare_fault,tied_input,$(SPARE_TEST_DIR)/tied_input.odb,$(SPARE_TEST_MARKS),a marked AND2 with an input still tied,^FAIL spare_used: .*spare_$(SPARE_TEST_GROUP)_and2/B is still tied)
+	$(call spare_fault,unmarked,$(SPARE_TEST_DIR)/unmarked.odb,$(SPARE_TEST_MARKS),an OR2 wired in that the list does not mark,^FAIL spare_used: .*spare_$(SPARE_TEST_GROUP)_or2 is wired in but not marked used by 1.3)
+	$(call spare_fault,left_tied,$(CHECK_DB),$(SPARE_TEST_MARKS),marked cells that the layout leaves tied,^FAIL spare_used: .*spare_$(SPARE_TEST_GROUP)_and2 is marked used by 1.3 but left tied)
 
 # Outline and pins of the built LEF against release 1.1's, and the check's own
 # test on a moved pin, a lost pin and a cut file
@@ -89,16 +126,32 @@ lef-pins:
 lef-pins-test:
 	$(call run_check,lef_pins_test,python3 checks/lef_pins_test.py $(LEF_REFERENCE),$(CHECKS_DIR)/lef_pins_test.log)
 
-# Port timing of the built models against release 1.1's, for the integration
-# notes
+# Port timing of the built models against an earlier release's, for the
+# integration notes
+COMPARE_REFERENCE ?= views/1.1
 .PHONY: compare-views
 compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
 	@mkdir -p $(REPORTS_DIR)
 	for corner in SS FF; do \
-	    python3 checks/compare_views.py --old views/1.1/lampasas_vcc_$$corner.lib \
+	    python3 checks/compare_views.py --old $(COMPARE_REFERENCE)/lampasas_vcc_$$corner.lib \
 	        --new $(VIEWS_DIR)/lampasas_vcc_$$corner.lib > $(REPORTS_DIR)/compare_views_$$corner.txt || exit 1; \
 	done
 	@grep -E '^(port|m_axis|s_axis|clk )' $(REPORTS_DIR)/compare_views_SS.txt
+
+# The model's clock-to-prdata arcs against the block's own register paths,
+# timed in the timer that wrote the views and in the trial's
+PROBE_DIR ?= build/prdata_probe
+PROBE_RUN = mkdir -p $(PROBE_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) PROBE_DIR=$(PROBE_DIR) \
+    PROBE_STEP=$(1) PROBE_TIMER=$(2) timeout $(CHECK_TIMEOUT_S) $(3) checks/prdata_probe.tcl \
+    > $(PROBE_DIR)/$(1)_$(2).log 2>&1 || { grep '^FAIL' $(PROBE_DIR)/$(1)_$(2).log || tail -5 $(PROBE_DIR)/$(1)_$(2).log; \
+    echo "FAIL prdata_probe: the $(1) step in the $(2) timer stopped, see $(PROBE_DIR)/$(1)_$(2).log"; exit 1; }
+
+.PHONY: prdata-probe
+prdata-probe: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _SS.spef _func.sdc)
+	@$(call PROBE_RUN,block,views,$(PNR))
+	@$(call PROBE_RUN,block,trial,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit)
+	@$(call PROBE_RUN,model,trial,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit)
+	@grep -E '^(Cases|RESULT)' $(PROBE_DIR)/probe.txt
 
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
