@@ -11,6 +11,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include checks/checks.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lampasas_vcc.toml
@@ -60,19 +61,21 @@ early-placed: $(PLACE_DIR)/lampasas_vcc.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/lampasas_vcc.def -j 4
 
 ci: model-test cases-check function synth equiv-synth place floorplan-check \
-    early-placed xprop lef-pins-test
+    early-placed xprop lef-pins-test v1_3-model-test v1_3-bench
 	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 
 # Every stage from the sources to GDS and the views, then the sign-off command
 # and the project's own checks on the final layout. A run that ends SIGNOFF
 # OPEN lists what is pending in signoff/pending.
-signoff: gds route-picture congestion-picture views bench-cases
+signoff: gds route-picture congestion-picture views bench-cases v1_3-views v1_3-cases v1_3-synth
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks CHECK_DB=$(FINAL_DIR)/lampasas_vcc.def SCAN_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
 	PLACED_DEF=$(FINAL_DIR)/lampasas_vcc.def $(MAKE) floorplan-check || status=1; \
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
+	$(MAKE) v1_3-signoff-run || status=1; \
+	$(MAKE) v1_3-own-checks || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
