@@ -7,6 +7,35 @@ gives chip integration what it needs beyond the port and register description
 in the interface. Figures come from run 07, the release 1.2 layout, unless
 another run is named.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO on the routed release 1.2 block (run 08). Its
+cells, places, fill, outline, pins and supply straps are release 1.2's, and
+its LEF equals ``views/1.2/lampasas_vcc.lef`` below the line that names the
+layout, so a floorplan built on release 1.2 takes it unchanged, and a chip
+whose base layers carry release 1.2 needs new masks for the metal and via
+layers only. What changes for the chip:
+
+* A site whose footprint value is zero, as every site read while the beam is
+  blanked, is unclassified (class 3), writes no record beat of its own unless
+  ``REPORT_ALL`` is set, and counts neither as an open nor as a short. Its
+  record value is 0, where an invalid site's is ``0x1FFF``. A zero site stays
+  a reference of its neighbors, which can move their flags either way, and a
+  live site whose selected pixels all read 0 is treated as blanked
+  (Lampasas-VCC interface, Zero sites).
+* ``ID`` reads ``0x4C560303`` (version 3).
+* The timing models (``views/1.3/``). ``make v1_3-compare-views`` finds every
+  arc equal to release 1.2's at the tables' first point but ``prdata``'s.
+  Bit 8 now passes one more gate, and the ID address select that it takes
+  feeds other bits too. Of the bus's 906 arcs from ``paddr`` the median is
+  unchanged and the extremes move by -86.8 and +67.6 ps at SS, and its arcs
+  from ``pclk`` by -0.3 to +67.2 ps. Which bits the extremes belong to was
+  not broken down. ``pclk`` runs at 10 ns, and sign-off meets the block's
+  port budgets as before.
+
+The scan chains, their order and the tester patterns are release 1.2's.
+
 Release 1.2
 -----------
 
@@ -237,10 +266,15 @@ constraints (``make integration-trial``):
 Each cell gives the block's own slack, then the model's. Every compared port
 agrees within 15 ps at both corners but two ``prdata`` hold slacks at SS,
 which read 16.4 and 18.0 ps lower through the model (about 195 ps left), so
-the trial fails on release 1.2 by its own tolerance. The model's
-clock-to-``prdata`` arcs are the short side there, which is pessimistic for
-hold; the ``prdata`` registers' clock arrivals spread over 15.2 ps at SS
-(run 07's record gives the probe). The models carry no
+the trial fails on release 1.2 by its own tolerance, and on release 1.3 by
+15.3 and 18.0 ps. ``make prdata-probe`` tested the explanation that the
+model pairs the earliest register clock with the shortest data path, and
+refuted it on both releases' views: the model's clock-to-``prdata`` arcs
+equal the block's shortest real register path in the timer that writes the
+views (``prdata[21]`` falling 329.3 ps, ``prdata[24]`` 327.5 ps), while the
+trial's own timer reads that path about 25 ps longer, most of it in one
+AO332 arc (run 08's record). The difference between the two timers is not
+explained. The model is the pessimistic side for hold. The models carry no
 on-chip-variation derate, so the top must apply the block's 5% derates
 itself, as the trial does. ``rst_n`` and ``presetn`` are bounded in the block
 by a maximum delay that ignores clock latency, which a model cannot

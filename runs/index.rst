@@ -258,3 +258,15 @@ runs against.
      - 27,097 um2
      - 10,622 um2
      - ``07_release_1_2_hold_margin.rst``
+   * - 08
+     - 62817bc
+     - Release 1.3, metal-only ECO on run 07's database, signed off in the
+       working tree (SIGNOFF PASS, ECO configuration)
+     - +27.4 ps
+     - 0
+     - +8.8 ps
+     - 0 (incremental)
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,622 um2
+     - ``08_release_1_3_zero_sites.rst``, ``08_eco.png``

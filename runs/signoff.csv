@@ -16,3 +16,20 @@ lampasas_vcc,setup_slack_ns,0.027365
 lampasas_vcc,synth_cells,56131
 lampasas_vcc,timed_endpoints,63236
 lampasas_vcc,wire_length_um,518898
+lampasas_vcc-eco,bench_cycles,7623
+lampasas_vcc-eco,bench_latency_cycles,21
+lampasas_vcc-eco,bench_sites_per_cycle,3
+lampasas_vcc-eco,cell_area_um2,10622.2
+lampasas_vcc-eco,core_area_um2,27097.1
+lampasas_vcc-eco,die_area_um2,28568.4
+lampasas_vcc-eco,excepted_endpoints,1140
+lampasas_vcc-eco,exceptions,16
+lampasas_vcc-eco,hold_slack_ns,0.008761
+lampasas_vcc-eco,logic_power_mw,16.2805
+lampasas_vcc-eco,max_delays_ns,10.889
+lampasas_vcc-eco,period_ns,0.889
+lampasas_vcc-eco,power_mw,79.7338
+lampasas_vcc-eco,setup_slack_ns,0.027365
+lampasas_vcc-eco,synth_cells,56311
+lampasas_vcc-eco,timed_endpoints,63236
+lampasas_vcc-eco,wire_length_um,520476
