@@ -232,7 +232,11 @@ through the eight chains, the four-state start-up run of the patched RTL,
 floorplan and scan targets, clock insertion (259.9 ps), SLVT share (1.7%),
 hold cells (922), the spare cells (46 in use by 1.3, 634 tied), the LEF
 against release 1.1's and release 1.2's, the rank-path report written again,
-and the layout's equivalence with the patched RTL.
+and the layout's equivalence with the patched RTL. The rank-path report
+(``08_rank_paths.rpt``) reads a worst slack of 22.2 ps over its 200 paths
+(run 07: 22.4 ps) and a median path's wire delay of 80.5 ps (79.5 ps). The
+rerouted value bits lie in the rank units, but which paths moved was not
+traced.
 
 Integration trial and the prdata probe
 --------------------------------------
@@ -275,3 +279,19 @@ Not checked
   comes from the final DEF.
 - No spare flop was used, so the scan rule for a used spare flop was tested
   only on the spare check's own test layout.
+
+Release run
+-----------
+
+Release 1.3 is commit f09ba22. ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of it, with an empty ``HOME``, rebuilt release 1.2 to its final
+DEF digest 2fec4f0f5b3b909e (run 07's), applied the ECO to the final DEF
+digest b1fcc0958939e073 (run 08's), and ended::
+
+    SIGNOFF PASS lampasas_vcc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lampasas_vcc-eco: 31 passed; not applicable: antenna, levels, faults
+
+with every own check passing on both layouts, in 81 min 30 s. The
+continuous-integration script passed on a clean clone of f09ba22 in 15 min
+27 s, with the ECO configuration's lock, design and bench checks on the
+patched copy.

@@ -270,3 +270,15 @@ runs against.
      - 27,097 um2
      - 10,622 um2
      - ``08_release_1_3_zero_sites.rst``, ``08_eco.png``
+   * - 08r
+     - f09ba22
+     - Release 1.3 (SIGNOFF PASS with ``--release`` for both configurations,
+       clean checkout)
+     - +27.4 ps
+     - 0
+     - +8.8 ps
+     - 0 (incremental)
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,622 um2
+     - ``08_release_1_3_zero_sites.rst``

@@ -49,7 +49,7 @@ own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 checks passed (ECO configuration, run 08) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add. Release 1.0's and 1.1's README gave +5.11 ns for
@@ -67,7 +67,7 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.0 | ddfa005 | `make signoff SIGNOFF_FLAGS=--release` at ddfa005 | `runs/04_release.rst` | `views/` |
 | 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
 | 1.2 | a311de8 | `make signoff SIGNOFF_FLAGS=--release` at a311de8 | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
-| 1.3 | named below once its release run has passed | `make signoff SIGNOFF_FLAGS=--release` at its commit, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
+| 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
 
 Release 1.1's ECO scripts (`eco/`, with its patches, the patched copy's make
 rules and `eco/frame_drops.tcl`) and its sign-off configuration
@@ -75,7 +75,11 @@ rules and `eco/frame_drops.tcl`) and its sign-off configuration
 commit 7c425d8. Main's `rtl/`, `tb/` and `model/` hold release 1.1's function,
 with the patches folded in, and `tests/cases` all 24 cases of both releases.
 
-Release 1.3 leaves a site of footprint value zero unclassified and reads
+Release 1.3 is commit f09ba22. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it ended `SIGNOFF PASS` for both configurations (30 and 31
+checks) in 81 minutes, with every own check passing on both layouts, release 1.2
+rebuilt to its DEF digest 2fec4f0f5b3b909e and the ECO's final DEF digest
+b1fcc0958939e073, run 08's. It leaves a site of footprint value zero unclassified and reads
 version 3 in `ID` (`doc/interface.rst`, Zero sites). It is a metal-only ECO
 on release 1.2's routed database: `eco/patches/` holds the RTL, model and
 bench changes, which `make` applies to a copy under `build/v1_3`, and
