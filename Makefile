@@ -11,10 +11,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include checks/checks.mk
-include eco/eco.mk
 
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/lampasas_vcc.toml
+SIGNOFF_CONFIG := signoff/lampasas_vcc_1g25.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases cases-check bench function early-placed signoff signoff-run
@@ -34,10 +33,10 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out build/cases_check > /dev/null
 	diff -r -q build/cases_check tests/cases
 
-# The bench reads its cases from build/v1_1/tests/cases, a path fixed in the
-# specification's bench since release 1.1, so the committed cases are copied
+# The bench reads its cases from build/v1_3/tests/cases, a path fixed in the
+# specification's bench since release 1.3, so the committed cases are copied
 # there before every run of it
-BENCH_CASES := build/v1_1/tests/cases
+BENCH_CASES := build/v1_3/tests/cases
 $(eval $(call content_stamp,bench_cases,$(shell find tests/cases -type f | sort)))
 $(BENCH_CASES)/.copied: $(STAMP_DIR)/bench_cases.sha256
 	rm -rf $(BENCH_CASES)
@@ -61,21 +60,19 @@ early-placed: $(PLACE_DIR)/lampasas_vcc.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/lampasas_vcc.def -j 4
 
 ci: model-test cases-check function synth equiv-synth place floorplan-check \
-    early-placed xprop lef-pins-test v1_3-model-test v1_3-bench
+    early-placed xprop lef-pins-test
 	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 
 # Every stage from the sources to GDS and the views, then the sign-off command
 # and the project's own checks on the final layout. A run that ends SIGNOFF
 # OPEN lists what is pending in signoff/pending.
-signoff: gds route-picture congestion-picture views bench-cases v1_3-views v1_3-cases v1_3-synth
+signoff: gds route-picture congestion-picture views bench-cases
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k own-checks CHECK_DB=$(FINAL_DIR)/lampasas_vcc.def SCAN_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
 	PLACED_DEF=$(FINAL_DIR)/lampasas_vcc.def $(MAKE) floorplan-check || status=1; \
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(FINAL_DIR)/lampasas_vcc.v || status=1; \
-	$(MAKE) v1_3-signoff-run || status=1; \
-	$(MAKE) v1_3-own-checks || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv

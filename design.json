@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "build/v1_1/tests/cases"
+      "build/v1_3/tests/cases"
     ],
     "seconds": 10,
     "plusargs": [
@@ -67,12 +67,12 @@
       "+test=backpressure +seed=2 +then=drops_saturation,drops_across_end",
       "+test=framing +then=long_lines,crowded_rows",
       "+test=core_reset +then=drops_core_reset,drops_reset_waiting",
-      "+test=apb_reset",
+      "+test=apb_reset +then=zero_blank_row",
       "+test=commits +then=commit_retry",
-      "+test=apb_errors",
-      "+test=clamp_origin +then=tall_frame",
-      "+test=history_limit +then=rising_rows",
-      "+test=short_rows +then=fill_sisters"
+      "+test=apb_errors +then=zero_lone_sites",
+      "+test=clamp_origin +then=tall_frame,zero_edges_mask",
+      "+test=history_limit +then=rising_rows,zero_ref_thresholds",
+      "+test=short_rows +then=fill_sisters,zero_beat_slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,7 +118,7 @@ spare-cells-test:
 
 # Outline and pins of the built LEF against release 1.1's, and the check's own
 # test on a moved pin, a lost pin and a cut file
-LEF_REFERENCE := views/1.1/lampasas_vcc.lef
+LEF_REFERENCE := views/1.3/lampasas_vcc.lef
 lef-pins:
 	$(call run_check,lef_pins,python3 checks/lef_pins.py --reference $(LEF_REFERENCE) \
 	    --built $(VIEWS_DIR)/lampasas_vcc.lef,$(CHECKS_DIR)/lef_pins.log)
@@ -128,7 +128,7 @@ lef-pins-test:
 
 # Port timing of the built models against an earlier release's, for the
 # integration notes
-COMPARE_REFERENCE ?= views/1.1
+COMPARE_REFERENCE ?= views/1.3
 .PHONY: compare-views
 compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
 	@mkdir -p $(REPORTS_DIR)
@@ -203,8 +203,8 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
-	mkdir -p views/1.2
-	cp $^ views/1.2/
+	mkdir -p views/2.0
+	cp $^ views/2.0/
 
 # The views as a chip would use them: the timing models in a top of their own
 # against the block's own timing in OpenROAD, and the LEF against the DEF

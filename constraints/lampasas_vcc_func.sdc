@@ -1,6 +1,6 @@
 # Lampasas-VCC, functional mode (ps, fF)
 
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 source constraints/environment.tcl

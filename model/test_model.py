@@ -86,7 +86,7 @@ def reset_values(lanes):
     centre = sum(1 << (5 * i + j) for i in (1, 2, 3) for j in (1, 2, 3))
     assert cfg.mask == centre == 0x000739C0
     regs = vm.ApbRegisters(lanes)
-    assert regs.read(0x000) == {2: 0x4C560202, 3: 0x4C560203}[lanes]
+    assert regs.read(0x000) == {2: 0x4C560302, 3: 0x4C560303}[lanes]
     assert regs.read(0x010) == 0x00C0 and regs.read(0x014) == 0x0200 and regs.read(0x01C) == 64
 
 
@@ -203,9 +203,9 @@ def threshold_formula(lanes):
     assert vm.classify(140 - 50 - 65, refs, 4, 64) == vm.CLASS_OPEN
     assert vm.classify(140 + 50 + 64, refs, 4, 64) == vm.CLASS_NORMAL
     assert vm.classify(140 + 50 + 65, refs, 4, 64) == vm.CLASS_SHORT
-    assert vm.classify(0, refs, 15, 0xFFFF) == vm.CLASS_NORMAL
+    assert vm.classify(1, refs, 15, 0xFFFF) == vm.CLASS_NORMAL
     assert vm.classify(6375, refs, 15, 0xFFFF) == vm.CLASS_NORMAL
-    assert vm.classify(0, [0] * 10, 0, 0) == vm.CLASS_NORMAL
+    assert vm.classify(0, [0] * 10, 0, 0) == vm.CLASS_UNCLASSIFIED
 
 
 @test
@@ -268,6 +268,97 @@ def report_all_off_writes_flagged_only(lanes):
     flagged = [decode_record(b.data) for b in core.out[:-1]]
     assert any(row == 3 and any(klass == vm.CLASS_OPEN for klass, _ in sites) for row, _col, sites in flagged)
     assert all(any(klass in (1, 2) for klass, _ in sites) for _row, _col, sites in flagged)
+
+
+# Zero sites
+
+@test
+def zero_site_table(lanes):
+    # The examples of the interface's table, at K = 4 and OFFSET = 64
+    k, offset = 4, 64
+    field = [1000] * 10
+    one_zero = [0] + [1000] * 9
+    three_zeros = [0] * 3 + [1000] * 7
+    assert vm.band(field, k, offset) == (1000, 1000, 1000, 0, 936, 1064)
+    assert vm.band(one_zero, k, offset) == (1000, 1000, 1000, 0, 936, 1064)
+    assert vm.classify(0, one_zero, k, offset) == vm.CLASS_UNCLASSIFIED
+
+    # A blank row beside the site
+    assert vm.band(three_zeros, k, offset) == (0, 1000, 1000, 1000, 0, 2064)
+    assert vm.classify(1, three_zeros, k, offset) == vm.CLASS_NORMAL
+    assert vm.classify(2064, three_zeros, k, offset) == vm.CLASS_NORMAL
+    assert vm.classify(2065, three_zeros, k, offset) == vm.CLASS_SHORT
+
+    # Opens and shorts with no zero, one zero and three zeros among the references
+    for references in (field, one_zero):
+        assert vm.classify(500, references, k, offset) == vm.CLASS_OPEN
+        assert vm.classify(2000, references, k, offset) == vm.CLASS_SHORT
+    assert vm.classify(500, three_zeros, k, offset) == vm.CLASS_NORMAL
+    assert vm.classify(2000, three_zeros, k, offset) == vm.CLASS_NORMAL
+
+    # A zero that makes a short
+    rising = list(range(50, 150, 10))
+    assert vm.band(rising, k, offset) == (70, 90, 120, 50, 0, 204)
+    assert vm.classify(200, rising, k, offset) == vm.CLASS_NORMAL
+    rising[-1] = 0
+    assert vm.band(rising, k, offset) == (60, 80, 110, 50, 0, 194)
+    assert vm.classify(200, rising, k, offset) == vm.CLASS_SHORT
+
+    # A zero that makes an open
+    split = [100] * 7 + [300] * 3
+    assert vm.band(split, k, offset) == (100, 100, 300, 200, 0, 364)
+    assert vm.classify(20, split, k, offset) == vm.CLASS_NORMAL
+    split[-1] = 0
+    assert vm.band(split, k, offset) == (100, 100, 100, 0, 36, 164)
+    assert vm.classify(20, split, k, offset) == vm.CLASS_OPEN
+
+    # MASK = 0: release 1.2 found these normal, below an upper bound of 64
+    assert vm.band([0] * 10, k, offset) == (0, 0, 0, 0, 0, 64)
+    assert vm.classify(0, [0] * 10, k, offset) == vm.CLASS_UNCLASSIFIED
+
+
+@test
+def zero_reference_lowers_ranks(lanes):
+    # A zero in place of any reference leaves v3, v5 and v8 as they were or
+    # one rank lower, and three zeros give v3 = 0 and m = (K * v8) >> 2
+    rng = random.Random(lanes)
+    for _ in range(2000):
+        references = [rng.randrange(1, 6376) for _ in range(10)]
+        k = rng.randrange(16)
+        before = sorted(references)
+        at = rng.randrange(10)
+        after = sorted(references[:at] + [0] + references[at + 1:])
+        for rank in (2, 4, 7):
+            assert after[rank] in (before[rank], before[rank - 1]), (references, at, rank)
+        for zeros in range(3, 8):
+            blanked = [0] * zeros + references[zeros:]
+            v3, _v5, v8, spread, _lower, _upper = vm.band(blanked, k, 64)
+            assert v3 == 0 and spread == (k * v8) >> 2
+
+
+@test
+def zero_site_in_frame(lanes):
+    # Site (3, 5) reads a blank in a lattice of 720s: no record beat without
+    # REPORT_ALL and no open counted, class 3 and value 0 with it
+    cfg = vm.Config(enable=1, report_all=0, origin=0x00C0, pitch=0x0200, gain=0, sites=12,
+                    rows=6, row_first=2, row_pitch=3, repeat=1)
+    lines = [bytearray(lattice_line(512, 3, 8)) for _ in frame_lines(cfg, b"")]
+    for line in lines[10:13]:
+        line[42:45] = bytes(3)
+    lines = [bytes(line) for line in lines]
+    core, _ = run_frame(cfg, lines, lanes)
+    assert len(core.out) == 1 and core.out[0].last and core.out[0].data == 0
+    assert core.snapshots[-1].opens == core.snapshots[-1].shorts == 0
+
+    core, _ = run_frame(cfg.copy(report_all=1), lines, lanes)
+    sites = {}
+    for beat in core.out[:-1]:
+        row, col, entries = decode_record(beat.data)
+        for offset, entry in enumerate(entries):
+            sites[(row, col + offset)] = entry
+    assert sites[(3, 5)] == (vm.CLASS_UNCLASSIFIED, 0)
+    assert all(sites[(r, c)] == (vm.CLASS_NORMAL, 720) for r in (2, 3, 4) for c in range(1, 11) if (r, c) != (3, 5))
+    assert core.out[-1].data == 0
 
 
 # Registers and commits

@@ -87,7 +87,7 @@ ADDR_COMMIT = 0x008
 
 
 def id_value(lanes=LANES):
-    return 0x4C560200 | lanes
+    return 0x4C560300 | lanes
 
 
 def commit_errors(cfg, lanes=LANES):
@@ -411,12 +411,21 @@ VALUE_INVALID = 0x1FFF
 MASK64 = (1 << 64) - 1
 
 
-def classify(value, references, k, offset):
+def band(references, k, offset):
+    """(v3, v5, v8, m, lower, upper) of a site's ten reference values."""
     ordered = sorted(references)
     v3, v5, v8 = ordered[2], ordered[4], ordered[7]
     spread = (k * (v8 - v3)) >> 2
     lower = max(v5 - spread - offset, 0)
     upper = min(v5 + spread + offset, 65535)
+    return v3, v5, v8, spread, lower, upper
+
+
+def classify(value, references, k, offset):
+    """Class of a site whose value and references are all valid."""
+    if value == 0:
+        return CLASS_UNCLASSIFIED
+    _v3, _v5, _v8, _spread, lower, upper = band(references, k, offset)
     if value < lower:
         return CLASS_OPEN
     if value > upper:
@@ -635,6 +644,10 @@ def finish_frame(frame, trigger_index, lanes=LANES):
             refs = [reference(r + a, c + b) for a in (-1, 0, 1) for b in (-1, 0, 1) if (a, b) != (0, 0)]
             refs += [reference(r - R, c), reference(r - 2 * R, c)]
             if own is None or any(ref is None for ref in refs):
+                klass = CLASS_UNCLASSIFIED
+            elif own.known and own.value == 0:
+                # A zero site is unclassified whatever its references, so
+                # references from unknown windows leave its class known
                 klass = CLASS_UNCLASSIFIED
             elif not own.known or not all(ref.known for ref in refs):
                 klass = None

@@ -51,7 +51,7 @@ module apb_regs #(
   localparam logic [9:0] ADDR_DROPPED_RECORDS = 10'h024;
   localparam logic [9:0] ADDR_DROPPED_FRAMES = 10'h025;
 
-  localparam logic [31:0] ID_VALUE = {16'h4C56, 8'h02, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4C56, 8'h03, 8'(LANES)};
 
   // Commit limits that follow from the lane count (10.6 for MIN_STEP)
   localparam logic [15:0] MIN_STEP = LANES == 1 ? 16'd512 : LANES == 2 ? 16'd256 : 16'd171;

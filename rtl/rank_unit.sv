@@ -93,7 +93,8 @@ module rank_unit (
     refs_q2 <= refs_q1;
     slot_q2 <= slot_q1;
     value_q2 <= value_q1;
-    invalid_q2 <= invalid_q1;
+    // Zero value: a blanked site, left unclassified
+    invalid_q2 <= invalid_q1 || value_q1 == '0;
     if (!rst_n) begin
       slot_q2.valid <= 1'b0;
       slot_q2.frame_start <= 1'b0;

@@ -1,37 +1,13 @@
-# Sign-off configuration of release 1.3, a metal-only ECO on the routed
-# database of release 1.2
-include = "signoff/lampasas_vcc.limits.toml"
-name = "lampasas_vcc-eco"
-design = "build/v1_3/design.json"
+# Sign-off configuration of the flat block, release 2.0: the 1.25 GHz speed
+# grade of release 1.3
+include = "signoff/lampasas_vcc_1g25.limits.toml"
+design = "design.json"
 patience = 3
 
 [files]
-synth = "build/v1_3/synth/lampasas_vcc.v"
-def = "build/v1_3/final/lampasas_vcc.def"
-gds = "build/v1_3/final/lampasas_vcc.gds"
-
-# The change takes spare cells and rewires them, so only wires and vias differ
-# from release 1.2's routed database
-[frozen]
-start = "build/final/lampasas_vcc.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
-reason = "release 1.3 is made in the metal layers of release 1.2, whose base layers, ports, pins and outline the chip already uses"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+synth = "build/synth/lampasas_vcc.v"
+def = "build/final/lampasas_vcc.def"
+gds = "build/final/lampasas_vcc.gds"
 
 # Kit macros, with the project's own behavioural models
 [[macro]]
@@ -106,31 +82,30 @@ from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
 
-
-# Committed hand-off views of release 1.3, whose LEF is release 1.2's below
-# its first line
+# Committed hand-off views of release 2.0 (make views-commit), equal to what
+# make views builds
 [[rebuilt]]
-committed = "views/1.3/lampasas_vcc.lef"
-built = "build/v1_3/views/lampasas_vcc.lef"
-
-[[rebuilt]]
-committed = "views/1.3/lampasas_vcc_SS.lib"
-built = "build/v1_3/views/lampasas_vcc_SS.lib"
+committed = "views/2.0/lampasas_vcc.lef"
+built = "build/views/lampasas_vcc.lef"
 
 [[rebuilt]]
-committed = "views/1.3/lampasas_vcc_FF.lib"
-built = "build/v1_3/views/lampasas_vcc_FF.lib"
+committed = "views/2.0/lampasas_vcc_SS.lib"
+built = "build/views/lampasas_vcc_SS.lib"
 
-# Release 1.2's power and area goals still hold, since the ECO adds no cell
+[[rebuilt]]
+committed = "views/2.0/lampasas_vcc_FF.lib"
+built = "build/views/lampasas_vcc_FF.lib"
+
+# Release 2.0's budgets (Lampasas-VCC specification, The 1.25 GHz grade)
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.50
+max = 2.0
 
 [[goal]]
 figure = "logic_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 17.68
+max = 20.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10720.5
+max = 11700
