@@ -24,7 +24,7 @@ endef
 
 LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK_TIMEOUT_S) $(PNR) checks/$(1).tcl
 
-.PHONY: scan-shift xprop clock-insertion slvt-share rank-paths hold-cells spare-cells spare-cells-test spare-list \
+.PHONY: scan-shift xprop clock-insertion slvt-share rank-paths path-classes hold-cells spare-cells spare-cells-test spare-list \
     lef-pins lef-pins-test own-checks views
 
 own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test lef-pins \
@@ -153,6 +153,11 @@ prdata-probe: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _SS.spef _func.
 	@$(call PROBE_RUN,model,trial,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit)
 	@grep -E '^(Cases|RESULT)' $(PROBE_DIR)/probe.txt
 
+# Setup slack at SS by path class, every clk endpoint's worst path, a study
+# report for the run records
+path-classes:
+	$(call run_check,path_classes,PATH_CLASS_REPORT=$(REPORTS_DIR)/path_classes.rpt $(call LAYOUT_CHECK,path_classes),$(CHECKS_DIR)/path_classes.log)
+
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
 	$(call run_check,rank_paths,RANK_REPORT=$(REPORTS_DIR)/rank_paths.rpt $(call LAYOUT_CHECK,rank_paths),$(CHECKS_DIR)/rank_paths.log)
@@ -196,13 +201,14 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views of release 1.2: the LEF and both timing models, copied as
-# built. Those of releases 1.0 (views/) and 1.1 (views/1.1/) stay as released. make views
+# Committed views of release 2.0: the LEF, both timing models and the scan
+# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 1.3
+# (views/1.1/ to views/1.3/) stay as released. make views
 # puts the line that names the target and the layout at the top of each, so
 # that the sign-off command's check of [[rebuilt]] views finds them equal.
 COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
 
-views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CTS_DIR)/lampasas_vcc.scan_chains
 	mkdir -p views/2.0
 	cp $^ views/2.0/
 

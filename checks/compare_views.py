@@ -51,12 +51,26 @@ def main():
     args = parser.parse_args()
     old, old_caps = arcs(args.old)
     new, new_caps = arcs(args.new)
-    if old.keys() != new.keys():
-        only = sorted(old.keys() ^ new.keys())[:5]
-        sys.exit(f"the models' arcs differ, for example {only}")
+    if old_caps.keys() != new_caps.keys():
+        only = sorted(old_caps.keys() ^ new_caps.keys())[:5]
+        sys.exit(f"the models' pins differ, for example {only}")
+
+    # A new layout can split a pin pair's arcs differently (one table for
+    # each unateness), so only the arcs of both models are compared, and the
+    # rest are counted by port
+    pairs = lambda arcs: {key[:4] for key in arcs}
+    unmatched = {}
+    for name, arcs_of, other in (("old", old, new), ("new", new, old)):
+        for key in arcs_of.keys() - other.keys():
+            unmatched.setdefault((group(key[0]), name), set()).add(key[:4])
+    if not old.keys() & new.keys():
+        sys.exit("the models share no arc")
+    if pairs(old) != pairs(new):
+        only = sorted(pairs(old) ^ pairs(new))[:5]
+        sys.exit(f"the models time different pin pairs, for example {only}")
 
     rows = {}
-    for key in old:
+    for key in old.keys() & new.keys():
         pin, related, kind, table, _ = key
         rows.setdefault((group(pin), related if related in ("clk", "pclk") else "data", kind, table), []).append(
             new[key] - old[key])
@@ -65,6 +79,8 @@ def main():
     for (port, related, kind, table), deltas in sorted(rows.items()):
         print(f"{port:28s} {related:6s} {kind:18s} {table:16s} {len(deltas):5d} {min(deltas):8.1f} "
               f"{statistics.median(deltas):8.1f} {max(deltas):8.1f}")
+    for (port, name), tables in sorted(unmatched.items()):
+        print(f"Tables only in the {name} model: {len(tables)} on {port}")
     changed = [pin for pin in old_caps if abs(new_caps.get(pin, 0.0) - old_caps[pin]) > 1e-4]
     print(f"Pin capacitance changed on {len(changed)} of {len(old_caps)} pins"
           + (f", for example {', '.join(changed[:4])}" if changed else ""))
