@@ -23,3 +23,7 @@ set_timing_derate -late -net_delay 1.05
 set sram_masters [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $sram_masters
 set_timing_derate -late -cell_delay 1.10 $sram_masters
+# Their setup and hold times come from the same typical view, so both checks
+# grow by the same 10%.
+set_timing_derate -late -cell_check 1.10 $sram_masters
+set_timing_derate -early -cell_check 1.10 $sram_masters
