@@ -608,6 +608,147 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - low
      - It stands in Zero sites, with one clause in Classification.
      - Text only
+   * - S1
+     - At three lanes and the least pitch, site ``n + 24`` is placed eight
+       cycles after site ``n``, and the peak decision reaches the tracker
+       six cycles after placement, with two codes of margin (``LIVE_FROM``).
+       A stage added anywhere between placement and the peak decision, a
+       fourth correlator stage for example, would land each correction 27
+       sites late, and positions would drift from the model.
+     - high
+     - No cycle is added: release 2.0 keeps release 1.3's RTL, and the
+       scores-to-``ahead`` path is timed on its own in the 1.25 GHz study
+       (+21.8 ps on the first pass's final layout, +19.2 ps on run 09b's).
+     - ``workload`` and ``clamp_origin`` (three lanes, least pitch, every
+       site's value and class against the model); equivalence of the
+       layout with the RTL
+   * - S2
+     - ``m_axis_rec_tready`` had 42.7 ps of setup at 889 ps, about -46 ps at
+       800 ps, with its cells already LVT. A capture clock 46 ps later at SS
+       costs about 28 ps of hold at FF, where it has 13.3 ps.
+     - medium
+     - SLVT and sizing by slack from the placement's repair, exempt from the
+       rule that port paths stay LVT; no useful skew and no RTL change. The
+       class had +19.3 ps placed and +45.5 ps on the final layout of run 09.
+     - Sign-off's setup and hold items at SS and FF, which time the port
+       budget
+   * - S3
+     - ``u_peak.out_peak`` to ``u_integrator.row_sum`` was the worst path of
+       releases 1.0 and 1.1, +52.0 ps at 889 ps with 98% LVT, so about 37 ps
+       short at 800 ps even with LVT.
+     - medium
+     - SLVT by slack on the class, and no stage after ``out_peak``, so the
+       three spare latency cycles stay unused. The class had +18.6 ps placed
+       and +18.5 ps on the final layout of run 09.
+     - The study's class report (``make path-classes``) and sign-off's setup
+       item
+   * - S4
+     - Release 1.2's 922 hold cells rest on RVT flops; release 1.1's
+       LVT-heavy layout needed 3,645.
+     - medium
+     - Flops go to RVT by slack like the logic, and the short copy paths
+       keep them RVT. Run 09 has 308 hold cells, by cause.
+     - ``make hold-cells`` on the final layout (limit 1,800)
+   * - S5
+     - The leakage goal was given as "no more than release 1.1's 1.97 mW"
+       and set at 2.0 mW.
+     - low
+     - 2.0 mW is derived on its own: the SRAM models' 1.03 mW and 0.97 mW for
+       the cells. Release 1.1's figure is context only.
+     - The goal in the release 2.0 configuration
+   * - T1
+     - The layout is made again, and the chains are stitched again by clock
+       arrival, so their order changes. Patterns generated from release
+       1.2's chain list would unload wrong bits on every chain.
+     - high
+     - The specification and the integration notes say that the order is
+       new and that patterns must be generated again. ``make
+       views-commit`` copies the chain list into ``views/2.0``.
+     - The project's scan shift check through every chain of the release 2.0
+       netlist, with its own chain list
+   * - T2
+     - The rule that moves port path cells back to LVT on the routed wires
+       seemed to undo the SLVT that closes ``m_axis_rec_tready``.
+     - medium
+     - The rule raises RVT cells only and keeps port path cells out of the
+       swaps, so the SLVT cells that the repair puts there stay. The
+       specification now says so, and that the model's ``tready`` arcs are
+       faster than release 1.3's.
+     - Sign-off's setup and hold items; ``make compare-views`` against
+       release 1.3's models
+   * - T3
+     - The 10% derate of the SRAMs' typical views covered their delays
+       only, so their setup and hold checks kept typical values while the
+       SRAM writes fell to +22.2 ps.
+     - medium
+     - Both checks carry the 10% derate (``-cell_check``, early and late).
+       On the first pass's layout it took 5 ps from the worst write's setup
+       and 5 ps from the worst SRAM input's hold at FF.
+     - Sign-off's setup and hold items at SS and FF (run 09)
+   * - T4
+     - The cost goals seemed unenforced, and the plan gave expectations
+       where the first pass had figures. Scaled from release 1.2, the area
+       could reach 11,714 um2 and the logic power 19.5 mW.
+     - medium
+     - Leakage, logic power and cell area are goals of the release 2.0
+       configuration, which sign-off's goals check judges. SLVT share,
+       insertion and hold cells are own checks. Run 09 gives each figure
+       beside release 1.3's (10,679.4 um2 and 18.22 mW in the first pass).
+     - Sign-off's goals check and the own checks on the final layout
+   * - T5
+     - Worst paths with SLVT cells and 45 ps more slack than the swaps'
+       margin (the packer, 15 of 19 SLVT at +65.3 ps) suggested that the
+       swaps left SLVT behind.
+     - medium
+     - Measured on the first pass's layout: the SLVT cells with over 100 ps
+       of slack are the 148 port buffers, which keep their flavour, and
+       every other SLVT cell has less than 100 ps through it. A cell's slack
+       is its worst path's, which a per-end report does not show.
+     - Sign-off's leakage goal; the own SLVT share check
+   * - T6
+     - ``scan_en`` is held by case analysis in both modes, so its net to the
+       scan and test enable pins is timed in neither, and a capture mode
+       (``test_mode`` at 1, ``scan_en`` at 0) has no constraints.
+     - medium
+     - Not fixed. The limits name ``func`` and ``shift`` only, as in every
+       release. The enable settles over a tester cycle of 10 ns, but no
+       timing run shows it.
+     - No run; listed open
+   * - T7
+     - The plan leaned on hold without hold figures in the study.
+     - medium
+     - Run 09 gives hold at SS, TT and FF in both modes from sign-off and
+       the hold cells by cause. The last repair runs in ``func``; shift hold
+       is judged by sign-off.
+     - Sign-off's hold items; ``make hold-cells``
+   * - T8
+     - "No class below the threshold swaps' margins" did not match the
+       reports, where eight classes end below 20 ps.
+     - low
+     - Reworded. The routed swaps keep 20 ps or the block's own worst slack
+       where that is less (+9.1 ps after the detailed route in the first
+       pass), and the final stage ended at +16.0 ps.
+     - Text only
+   * - T9
+     - "Within about 10 um" of the record pins did not match the first
+       pass's 11.9 um median.
+     - low
+     - Reworded. The budget holds with about 160 ps to spare, so no distance
+       rule is added.
+     - Sign-off's setup item on the record outputs
+
+The plan for the 1.25 GHz grade was reviewed from the requirements, the
+limits, the specification with the plan, the constraints and the study's
+class reports, by a reader who had no part in the plan, looking at the
+budgets and at mode changes. Besides T1 to T9 it judged these harmless: the
+port budgets (328 and 418 ps, 320 ps for the tester pins in ``func``), the
+latency and the correction loop without an RTL change, the SLVT share, the
+reset's bound of one core period and its false hold paths, and ``ID``
+reading as in release 1.3, which the grades share by design. It also read
+the false hold paths from the reset pins in the functional constraints
+against the statement that the last repair includes the reset pins' hold.
+Both stand: the shift constraints time that hold, and the flow lifts the
+exceptions while it repairs hold.
 
 The release 1.3 change was reviewed from the requirements and the changed
 interface alone, by a reader who had no part in it, and worked through every

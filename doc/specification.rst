@@ -17,8 +17,9 @@ test structure and floorplan, with the main sizes and margins worked out.
 Data flow
 ---------
 
-Everything runs on the core clock ``clk`` (1.125 GHz, 889 ps) except the APB
-registers on ``pclk`` (100 MHz).
+Everything runs on the core clock ``clk`` except the APB registers on ``pclk``
+(100 MHz). The core clock is 1.25 GHz (800 ps) in release 2.0 and 1.125 GHz
+(889 ps) in release 1.3 and before (see `The 1.25 GHz grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,8 @@ lane count`_). A word carries eight pixels, so steps of ``8 / LANES`` pixels or
 more never need more than ``LANES`` placements in one cycle. Two lanes would
 classify two sites a cycle, 2.25 G sites/s at 1.125 GHz, which covers any
 lattice pitch of four pixels or more; three lanes classify three, 3.375 G
-sites/s, down to a pitch of 8/3 pixels. A row holds at most 128 sites at one or
+sites/s at 1.125 GHz and 3.75 G sites/s at 1.25 GHz, down to a pitch of 8/3
+pixels. A row holds at most 128 sites at one or
 two lanes and 192 at three, so the site index is 8 bits.
 
 The tracker's position accumulator is the one loop that must close in a cycle.
@@ -685,3 +687,180 @@ slack. Its cells are mostly RVT, whose weaker drive makes each net cost more.
 SLVT is kept to the paths that need it, under 35% of cells. The project's own
 scripts measure insertion delay, utilization, SLVT share, pin sides, macro
 orientation and scan chains, because the sign-off command does not.
+
+The 1.25 GHz grade
+------------------
+
+Release 2.0 is release 1.3's function (``ID`` reads 0x4C560303), ports and
+register map with ``clk`` at 800 ps, on the same outline and pins, with the
+same eight macros, eight scan chains and both modes, laid out again in every
+layer. The chains are stitched again by clock arrival, so their order is new
+(``views/2.0/lampasas_vcc.scan_chains``) and tester patterns must be generated
+again. The 1.125 GHz grade stays release 1.3. The digitizer interface and the aggregator keep their delays in
+ns, so at 800 ps a record output or ``m_axis_rec_tready`` has
+800 - 445 - 27 = 328 ps, less derates, for its flop, wire and port buffer,
+and a pixel input 800 - 355 - 27 = 418 ps to its register.
+
+Study
+~~~~~
+
+Release 1.3's RTL was synthesized at 800 ps and laid out with release 1.2's
+flow, changed in nothing but the period (run 09, first pass). Synthesis gave
+56,937 cells and estimated 800 ps missed by 19 ps, on ``m_axis_rec_tvalid``
+alone. Every ``clk`` endpoint's worst setup path at SS, with the 5% derates and
+27 ps of uncertainty, is classed by where it starts and ends (``make
+path-classes``; a study report, which judges nothing). The table gives each
+class's worst slack after the placement's repair (ideal clocks), after the
+tree (propagated clocks, after the threshold swaps), and on the final
+layout's extracted wires. An end counts once, under the class of its worst
+path, so the correction loop, the tracker's position add and peak select to
+integrator are also timed on their own, from their start registers to their
+end registers, and the table gives those figures for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 9 53
+
+   * - Class (endpoints)
+     - Placed
+     - Tree
+     - Final
+     - Worst path and cause
+   * - Correction loop: a lane's scores into the tracker (101 to 157)
+     - 17.3
+     - 19.6
+     - 21.8
+     - ``u_correlator.score`` through the peak decision and the correction
+       queue's bypass into ``u_tracker.ahead``, 22 to 24 stages, 17 to 21
+       of them SLVT. One cycle by design (S1).
+   * - Tracker position, ``ahead`` to ``pos`` (39 to 51)
+     - 54.0
+     - 42.4
+     - 44.7
+     - The 16-bit add of the position loop, 18 to 19 stages, nearly all
+       LVT. One cycle, as each placement feeds the next.
+   * - Peak select to integrator (146 to 164)
+     - 18.6
+     - 17.1
+     - 18.5
+     - ``u_peak.out_peak`` selecting the row sums into
+       ``u_integrator.row_sum``, 11 to 19 stages, up to 11 SLVT (S3).
+   * - ``m_axis_rec_tready`` (16)
+     - 19.3
+     - 22.8
+     - 45.5
+     - The port into the FIFO's ``full``, ``empty`` and read pointer, 10
+       to 12 stages, 7 to 11 SLVT (S2).
+   * - Record outputs (66)
+     - 161.4
+     - 104.8
+     - 159.2
+     - Flop, wire and port buffer. The registers sit 11.9 um from their
+       pins at the median and 26.2 um at most.
+   * - Pixel inputs (67)
+     - 271.9
+     - 235.6
+     - 218.9
+     - Port buffer into ``u_pixel_in``.
+   * - SRAM writes (744)
+     - 60.1
+     - 24.1
+     - 22.2
+     - Into the gather's macros, whose typical views carry 10% derate on
+       their delays. Their setup and hold checks were not derated in this
+       pass (T3).
+   * - SRAM reads (640)
+     - 415.1
+     - 467.9
+     - 491.1
+     - Read data registered at the macro's pins.
+   * - Clock-gate enables (93)
+     - 164.4
+     - 87.3
+     - 41.9
+     - The gather's slot gates, enabled from the integrators' slots.
+   * - Classifier (873)
+     - 16.6
+     - 19.4
+     - 17.3
+     - The band's compare, 20 to 29 stages, about half SLVT.
+   * - Rank network (3,318)
+     - 20.5
+     - 18.1
+     - 16.3
+     - ``u_gather.cls_refs`` into ``u_rank``, 12 to 15 stages, mostly RVT.
+   * - Neighbor gather (5,093)
+     - 28.2
+     - 16.5
+     - 17.6
+     - Integrator slots into the gather's invalid flags.
+   * - Correlator (7,452)
+     - 45.3
+     - 15.9
+     - 16.0
+     - Template taps, 11 to 17 stages.
+   * - Integrator, rest of tracker, FIFO, extract, packer, slab and the
+       rest
+     - 17.8 or more
+     - 19.4 or more
+     - 16.7 or more
+     - The swaps leave most classes between +16 and +25 ps.
+
+Every class meets 800 ps at each stage. The three classes that the records
+pointed at as short (the correction loop, peak select to integrator and
+``m_axis_rec_tready``) close with SLVT cells that the placement's repair
+puts on them, which is what the faster grade pays for: the rest of the block
+goes back to RVT and LVT by slack. Cell delay, not wire, sets the long
+paths; the tree's skew (105 ps at SS across 14,947 sinks) sets the short
+ones.
+
+Plan
+~~~~
+
+No RTL change is made, because no report shows the need: the correction
+loop keeps its cycles, the tracker's accumulation stays in one cycle,
+``out_peak`` gets no stage, and the latency stays at 21 cycles. For each
+class the fix is the flow's own, by slack:
+
+- Threshold voltage. Synthesis maps the logic to LVT with SLVT where its
+  estimate asks for it (4.9% of cells), and the placement's repair adds SLVT
+  on the three short classes. After the tree and on the routed wires, cells
+  go from SLVT to LVT and from LVT to RVT in rounds of falling slack, keeping
+  25 and 20 ps, or the block's own worst slack where that is less (section
+  Hold and threshold voltage). The first pass met setup at +16.0 ps on the
+  layout's own extraction with 2.3% SLVT, 21.1% LVT and 76.6% RVT cells.
+  The SLVT cells with over 100 ps of slack are the 148 port buffers alone,
+  which keep their flavour. Every other SLVT cell has less than 100 ps of
+  slack through it, and 1,088 of them less than 60 ps. A cell's slack is
+  that of the worst path through any of its pins, which can be less than
+  the worst path of the end that a report lists it under.
+- Sizing: the repair's, on the same paths. No cell is barred beyond release
+  1.2's list.
+- Port registers: the placer keeps the record output registers near their
+  pins (11.9 um at the median in the first pass), and the budget of 328 ps
+  holds with about 160 ps to spare, so no distance rule is added.
+- Port paths: the rule of release 1.2 that moves the RVT cells between the
+  core clock's data ports and their registers back to LVT stays, and it
+  keeps those cells out of the swaps. It raises RVT cells only, so the SLVT
+  cells that the placement's repair puts on the ``m_axis_rec_tready`` path
+  stay SLVT, and the model's ``tready`` arcs are faster than release 1.3's.
+- SRAM checks: the macros' setup and hold times come from the same typical
+  view as their delays, so both checks carry the 10% derate too (review
+  T3). On the first pass's layout this takes 5 ps from the worst SRAM
+  write's setup (22.2 to 17.2 ps) and 5 ps from the worst SRAM input's hold
+  at FF (22.1 to 17.1 ps).
+- Clock arrival: the tree is release 1.2's, with the SRAM lead and scan
+  chains ordered by clock arrival; no useful skew is added, as no class
+  needs it and ``m_axis_rec_tready``'s hold at FF leaves no room for a later
+  capture clock (S2).
+
+The costs that the goals bound are the sign-off command's figures at SS on
+the workload: logic power scales with the clock (release 1.2's 16.28 mW at
+889 ps is 18.1 mW at 800 ps) and the SLVT and LVT cells add leakage. The
+goals are logic power at most 20.0 mW, leakage at most 2.0 mW (the SRAM
+models' 1.03 mW and 0.97 mW for the cells, three times release 1.2's
+0.32 mW) and cell area at most 11,700 um2 with the spare cells. Run 09 gives
+each figure beside release 1.3's.
+
+Were a class short after three different attempts, its best figure and what
+limits it would go on the pending list and into the README.
