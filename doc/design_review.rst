@@ -629,7 +629,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - medium
      - SLVT and sizing by slack from the placement's repair, exempt from the
        rule that port paths stay LVT; no useful skew and no RTL change. The
-       class had +19.3 ps placed and +45.5 ps on the final layout of run 09.
+       class had +19.3 ps placed and +45.5 ps on the final layout of run
+       09a, and +25.6 ps on run 09b's.
      - Sign-off's setup and hold items at SS and FF, which time the port
        budget
    * - S3
@@ -639,7 +640,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - medium
      - SLVT by slack on the class, and no stage after ``out_peak``, so the
        three spare latency cycles stay unused. The class had +18.6 ps placed
-       and +18.5 ps on the final layout of run 09.
+       and +18.5 ps on the final layout of run 09a, and +18.2 ps on run
+       09b's.
      - The study's class report (``make path-classes``) and sign-off's setup
        item
    * - S4
@@ -647,7 +649,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        LVT-heavy layout needed 3,645.
      - medium
      - Flops go to RVT by slack like the logic, and the short copy paths
-       keep them RVT. Run 09 has 308 hold cells, by cause.
+       keep them RVT. Runs 09a and 09b have 308 and 576 hold cells, by
+       cause, with 14,012 of 15,523 flops and clock gates RVT in run 09b.
      - ``make hold-cells`` on the final layout (limit 1,800)
    * - S5
      - The leakage goal was given as "no more than release 1.1's 1.97 mW"
@@ -684,7 +687,7 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - Both checks carry the 10% derate (``-cell_check``, early and late).
        On the first pass's layout it took 5 ps from the worst write's setup
        and 5 ps from the worst SRAM input's hold at FF.
-     - Sign-off's setup and hold items at SS and FF (run 09)
+     - Sign-off's setup and hold items at SS and FF (run 09b)
    * - T4
      - The cost goals seemed unenforced, and the plan gave expectations
        where the first pass had figures. Scaled from release 1.2, the area

@@ -4,8 +4,67 @@ Integration notes
 Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``, and
 the ASIC places four of them side by side, one per beamlet group. This page
 gives chip integration what it needs beyond the port and register description
-in the interface. Figures come from run 07, the release 1.2 layout, unless
+in the interface. Figures come from run 09b, the release 2.0 layout, unless
 another run is named.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of release 1.3: the same function,
+registers and ports, with ``clk`` at 800 ps, laid out again in every layer
+(run 09b). It takes the same slot as release 1.3. Its outline, pins (names,
+layers, shapes, positions and order) and supply straps are release 1.3's,
+and ``make lef-pins`` finds the LEF equal to ``views/1.3/lampasas_vcc.lef``
+in outline and pins. What changes for the chip:
+
+* The period of ``clk`` is 800 ps. The port delays stay in ns, so the chip
+  keeps 355 ps for the pixel inputs and 445 ps for the record ports, counted
+  from the block's mean clock arrival, as before. The aggregator and the
+  digitizer interface need no change.
+* The timing models (``views/2.0/``). ``make compare-views`` against
+  release 1.3's, at the tables' first point:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Arc (release 2.0 less release 1.3)
+       - SS
+       - FF
+     * - ``clk`` tree delay in the model, latest; earliest
+       - +5.1 ps; -11.9 ps
+       - +5.4 ps; -2.3 ps
+     * - ``clk`` to ``m_axis_rec_tdata``, median (least to most)
+       - +4.7 ps (-40.6 to +40.1)
+       - +2.5 ps (-18.6 to +18.6)
+     * - ``clk`` to ``m_axis_rec_tvalid``, ``m_axis_rec_tlast``
+       - -18.4 ps, +20.0 ps
+       - -6.4 ps, +11.0 ps
+     * - ``m_axis_rec_tready`` setup, hold
+       - -74.9 ps, -9.5 ps
+       - -44.3 ps, -1.6 ps
+     * - ``s_axis_pix_tdata`` setup, median
+       - +18.8 ps
+       - +7.4 ps
+     * - ``s_axis_pix_tdata`` hold, median (least to most)
+       - -12.4 ps (-42.4 to +7.1)
+       - -1.8 ps (-13.9 to +9.1)
+     * - ``pclk`` to ``prdata``, median
+       - -2.5 ps
+       - -3.3 ps
+
+  ``m_axis_rec_tready`` needs 75 ps less setup at SS, because the cells
+  behind it are SLVT now. Release 2.0's model has 64 fewer tables on
+  ``prdata``'s combinational arcs from ``paddr``, where the new logic splits
+  them differently; those are left out of the comparison.
+* The scan chains are in a new order, each with the same length, ends and
+  ports (``views/2.0/lampasas_vcc.scan_chains``). Release 1.3's tester
+  patterns do not apply, and must be generated again.
+* ``ID`` reads ``0x4C560303`` in both grades, so software cannot tell them
+  apart. The chip must know which grade it carries.
+* Power on the workload rises with the clock, from 79.7 to 86.2 mW at SS.
+
+The 1.125 GHz grade stays release 1.3, rebuilt from its own commit.
 
 Release 1.3
 -----------
@@ -25,7 +84,7 @@ layers only. What changes for the chip:
   live site whose selected pixels all read 0 is treated as blanked
   (Lampasas-VCC interface, Zero sites).
 * ``ID`` reads ``0x4C560303`` (version 3).
-* The timing models (``views/1.3/``). ``make v1_3-compare-views`` finds every
+* The timing models (``views/1.3/``). ``make v1_3-compare-views`` (at f09ba22) finds every
   arc equal to release 1.2's at the tables' first point but ``prdata``'s.
   Bit 8 now passes one more gate, and the ID address select that it takes
   feeds other bits too. Of the bus's 906 arcs from ``paddr`` the median is
@@ -182,7 +241,8 @@ margin, which keeps its cells and pins clear of the abutting copy.
 Clocks and timing
 -----------------
 
-``clk`` runs at 1.125 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+``clk`` runs at 1.25 GHz in release 2.0 (1.125 GHz in release 1.3) and
+``pclk`` at 100 MHz, asynchronous to each other.
 The project's insertion check gives the clock arrival from the ``clk`` pin:
 
 .. list-table::
@@ -197,41 +257,43 @@ The project's insertion check gives the clock arrival from the ``clk`` pin:
      - Most
    * - 14,939 ``clk`` flops, 80 of them spare
      - SS
-     - 217.0 ps
-     - 232.3 ps
-     - 235.0 ps
-     - 259.9 ps
+     - 212.5 ps
+     - 232.9 ps
+     - 234.7 ps
+     - 264.1 ps
    * - 14,939 ``clk`` flops, 80 of them spare
      - FF
-     - 126.4 ps
-     - 139.0 ps
-     - 139.4 ps
-     - 159.3 ps
+     - 125.1 ps
+     - 140.2 ps
+     - 141.9 ps
+     - 164.7 ps
    * - 476 ``pclk`` flops
      - SS
-     - 152.5 ps
-     - 164.2 ps
+     - 158.7 ps
+     - 164.9 ps
      - 164.6 ps
-     - 171.7 ps
+     - 170.6 ps
    * - 476 ``pclk`` flops
      - FF
-     - 90.2 ps
-     - 94.3 ps
-     - 94.6 ps
-     - 100.7 ps
+     - 89.8 ps
+     - 95.3 ps
+     - 95.5 ps
+     - 101.8 ps
 
-The fourteen SRAM clock pins arrive 45 to 61 ps ahead of the flops' median at
-SS and 23 to 38 ps at FF, on purpose, because the lead gives the SRAM inputs
+The fourteen SRAM clock pins arrive 20 to 77 ps ahead of the flops' median at
+SS and 4 to 43 ps at FF, on purpose, because the lead gives the SRAM inputs
 their hold time. The top should balance the block on the registers' mean
 arrival, and the early end of the models' ``clk`` tree delay is the SRAM pins,
 not the registers.
 
 Port timing counts from the mean clock arrival at the block's registers:
 pixel inputs may arrive up to 355 ps after the clock edge, records leave with
-445 ps left for the trip to the aggregator, and APB has 4 ns each way. The
-record registers sit under the record pins. Worst port slacks in the block's
-own timing against a top that instantiates the Liberty model with the same
-constraints (``make integration-trial``):
+445 ps left for the trip to the aggregator, and APB has 4 ns each way. At
+800 ps that leaves the block 418 ps for a pixel input and 328 ps for a record
+port, less derates. The record registers sit near the record pins (10.9 um at
+the median in run 09b). Worst port slacks in the block's own timing against
+a top that instantiates the Liberty model with the same constraints (``make
+integration-trial`` on release 2.0's views):
 
 .. list-table::
    :header-rows: 1
@@ -243,42 +305,40 @@ constraints (``make integration-trial``):
      - Setup, FF
      - Hold, FF
    * - ``m_axis_rec_tdata``
-     - 278.1 / 274.1 ps
-     - 68.7 / 71.7 ps
-     - 347.9 / 344.3 ps
-     - 32.4 / 35.3 ps
+     - 188.2 / 184.9 ps
+     - 71.3 / 73.8 ps
+     - 260.2 / 257.2 ps
+     - 31.7 / 34.0 ps
    * - ``m_axis_rec_tready``
-     - 42.7 / 45.9 ps
-     - 33.9 / 25.7 ps
-     - 210.5 / 213.5 ps
-     - 13.3 / 7.7 ps
+     - 25.5 / 28.1 ps
+     - 37.9 / 35.4 ps
+     - 159.7 / 162.3 ps
+     - 14.2 / 11.8 ps
    * - ``s_axis_pix_tdata``
-     - 304.4 / 307.8 ps
-     - 36.6 / 33.5 ps
-     - 409.2 / 412.4 ps
-     - 10.0 / 7.0 ps
+     - 183.3 / 186.0 ps
+     - 56.1 / 53.6 ps
+     - 305.4 / 308.1 ps
+     - 15.8 / 13.3 ps
    * - ``pwdata``
-     - 1701.4 / 1701.2 ps
-     - 26.2 / 19.9 ps
-     - 1834.4 / 1834.3 ps
-     - 15.1 / 8.6 ps
+     - 1700.6 / 1700.2 ps
+     - 23.9 / 18.4 ps
+     - 1835.0 / 1834.8 ps
+     - 10.5 / 5.0 ps
 
 Each cell gives the block's own slack, then the model's. Every compared port
-agrees within 15 ps at both corners but two ``prdata`` hold slacks at SS,
-which read 16.4 and 18.0 ps lower through the model (about 195 ps left), so
-the trial fails on release 1.2 by its own tolerance, and on release 1.3 by
-15.3 and 18.0 ps. ``make prdata-probe`` tested the explanation that the
-model pairs the earliest register clock with the shortest data path, and
-refuted it on both releases' views: the model's clock-to-``prdata`` arcs
-equal the block's shortest real register path in the timer that writes the
-views (``prdata[21]`` falling 329.3 ps, ``prdata[24]`` 327.5 ps), while the
-trial's own timer reads that path about 25 ps longer, most of it in one
-AO332 arc (run 08's record). The difference between the two timers is not
-explained. The model is the pessimistic side for hold. The models carry no
-on-chip-variation derate, so the top must apply the block's 5% derates
-itself, as the trial does. ``rst_n`` and ``presetn`` are bounded in the block
-by a maximum delay that ignores clock latency, which a model cannot
-reproduce, so they are not compared.
+agrees within 15 ps at both corners but ``pwdata[2]``'s hold, which reads
+25.1 ps lower through the model at SS (53.5 against 28.4 ps) and 16.1 ps
+lower at FF (25.4 against 9.3 ps), so the trial fails on release 2.0 by its
+own tolerance. The model is the pessimistic side, and the cause was not
+traced. The two ``prdata`` hold slacks that failed the trial on releases 1.2
+and 1.3 now agree within 5.3 ps. ``make prdata-probe`` refuted, on both
+earlier releases' views, the explanation that the model pairs the earliest
+register clock with the shortest data path; the trial's timer read one AO332
+arc about 25 ps slower than the timer that writes the views (run 08's
+record). The models carry no on-chip-variation derate, so the top must apply
+the block's 5% derates itself, as the trial does. ``rst_n`` and ``presetn``
+are bounded in the block by a maximum delay that ignores clock latency,
+which a model cannot reproduce, so they are not compared.
 
 Scan and test
 -------------
@@ -293,11 +353,11 @@ domain directly, and holds every clock gate open while ``scan_en`` is high.
 Power
 -----
 
-The workload run draws 79.7 mW at SS: 16.3 mW of logic (clock 4.97,
-sequential 8.79, combinational 2.51 mW) and 63.5 mW for the SRAMs, which is the
+The workload run draws 86.2 mW at SS at 800 ps: 18.0 mW of logic (clock 5.42,
+sequential 9.77, combinational 2.79 mW) and 68.2 mW for the SRAMs, which is the
 kit models' own power plus the 2 mW (64x64) and 4 mW (256x128) that the limits
-add. Leakage is 1.35 mW, 1.03 mW of it in the SRAM models. The static drop
-inside the block is 1.21% on VDD and 1.23% on VSS, against 3% at SS, with
+add. Leakage is 1.39 mW, 1.03 mW of it in the SRAM models. The static drop
+inside the block is 1.31% on VDD and 1.33% on VSS, against 3% at SS, with
 ideal supplies on the M9 straps. The chip's own grid adds its drop on top, so
 its share and the block's together must stay within the limit.
 
@@ -317,9 +377,9 @@ Views and what was checked
 
 ``make views`` builds the hand-off set from the final layout into
 ``build/views``. The LEF and the two Liberty models are also committed in
-``views/1.2/`` with the scan chain list, and the sign-off command holds them
-equal to the build. Release 1.0's stay in ``views/`` and release 1.1's in
-``views/1.1/``.
+``views/2.0/`` with the scan chain list, and the sign-off command holds them
+equal to the build. Release 1.0's stay in ``views/`` and those of releases
+1.1 to 1.3 in ``views/1.1/`` to ``views/1.3/``.
 
 .. list-table::
    :header-rows: 1
@@ -337,13 +397,13 @@ equal to the build. Release 1.0's stay in ``views/`` and release 1.1's in
      - Abstract: outline, pins, obstructions, supply pins on M9
      - Read back against the DEF: outline, 237 pins by name, edge, layer and
        position, and every supply shape; outline and pins against release
-       1.1's LEF (``make lef-pins``)
+       1.3's LEF (``make lef-pins``)
    * - ``lampasas_vcc_SS.lib``, ``lampasas_vcc_FF.lib``
      - Timing models, each written with only its corner loaded and without
        port drivers
      - Port slacks through the model against the block's own, within 15 ps
-       but for two ``prdata`` hold slacks at SS (16.4 and 18.0 ps), and each
-       arc against release 1.1's model (``make compare-views``)
+       but for ``pwdata[2]``'s hold (25.1 ps at SS, 16.1 ps at FF), and each
+       arc against release 1.3's model (``make compare-views``)
    * - ``lampasas_vcc.scan_chains``
      - Scan chain order, flop by flop
      - Shifted through every chain of the final netlist (``make scan-shift``)

@@ -705,7 +705,7 @@ Study
 ~~~~~
 
 Release 1.3's RTL was synthesized at 800 ps and laid out with release 1.2's
-flow, changed in nothing but the period (run 09, first pass). Synthesis gave
+flow, changed in nothing but the period (run 09a). Synthesis gave
 56,937 cells and estimated 800 ps missed by 19 ps, on ``m_axis_rec_tvalid``
 alone. Every ``clk`` endpoint's worst setup path at SS, with the 5% derates and
 27 ps of uncertainty, is classed by where it starts and ends (``make
@@ -859,8 +859,15 @@ the workload: logic power scales with the clock (release 1.2's 16.28 mW at
 889 ps is 18.1 mW at 800 ps) and the SLVT and LVT cells add leakage. The
 goals are logic power at most 20.0 mW, leakage at most 2.0 mW (the SRAM
 models' 1.03 mW and 0.97 mW for the cells, three times release 1.2's
-0.32 mW) and cell area at most 11,700 um2 with the spare cells. Run 09 gives
-each figure beside release 1.3's.
+0.32 mW) and cell area at most 11,700 um2 with the spare cells.
 
-Were a class short after three different attempts, its best figure and what
-limits it would go on the pending list and into the README.
+Result
+~~~~~~
+
+Run 09b, the release 2.0 layout, is run 09a's flow with the SRAM check
+derate. Sign-off meets setup at +22.1 ps at SS and hold at +8.6 ps at FF in
+both modes, with logic power 17.98 mW, leakage 1.39 mW and 10,650.7 um2 of
+cells against the goals above (release 1.3: 16.28 mW, 1.35 mW and
+10,622.2 um2 at 889 ps). It has 1.8% SLVT, 17.9% LVT and 80.3% RVT cells,
+576 hold cells, and clock insertion of at most 264.1 ps at SS
+(``runs/09_release_2_0_1g25.rst``).

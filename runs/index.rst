@@ -282,3 +282,29 @@ runs against.
      - 27,097 um2
      - 10,622 um2
      - ``08_release_1_3_zero_sites.rst``
+   * - 09a
+     - eb7c0a5
+     - Release 2.0 study: release 1.2's flow at 800 ps, signed off in the
+       working tree (sign-off checks passing, not recorded)
+     - +23.5 ps
+     - 0
+     - +8.7 ps
+     - not recorded
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,679 um2
+     - ``09_release_2_0_1g25.rst``
+   * - 09b
+     - d41ee92
+     - Release 2.0, with the SRAM check derate, signed off in the working
+       tree (SIGNOFF PASS, ``--record``)
+     - +22.1 ps
+     - 0
+     - +8.6 ps
+     - 1 track on 1 edge; 0 router violations
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,651 um2
+     - ``09_release_2_0_1g25.rst``, ``09_placed.png``,
+       ``09_congestion.png``, ``09_rank_paths.rpt``,
+       ``09_path_classes.rpt``

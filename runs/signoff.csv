@@ -33,3 +33,20 @@ lampasas_vcc-eco,setup_slack_ns,0.027365
 lampasas_vcc-eco,synth_cells,56311
 lampasas_vcc-eco,timed_endpoints,63236
 lampasas_vcc-eco,wire_length_um,520476
+lampasas_vcc_1g25,bench_cycles,7743
+lampasas_vcc_1g25,bench_latency_cycles,21
+lampasas_vcc_1g25,bench_sites_per_cycle,3
+lampasas_vcc_1g25,cell_area_um2,10650.7
+lampasas_vcc_1g25,core_area_um2,27097.1
+lampasas_vcc_1g25,die_area_um2,28568.4
+lampasas_vcc_1g25,excepted_endpoints,1140
+lampasas_vcc_1g25,exceptions,16
+lampasas_vcc_1g25,hold_slack_ns,0.008645
+lampasas_vcc_1g25,logic_power_mw,17.9829
+lampasas_vcc_1g25,max_delays_ns,10.8
+lampasas_vcc_1g25,period_ns,0.8
+lampasas_vcc_1g25,power_mw,86.1995
+lampasas_vcc_1g25,setup_slack_ns,0.022112
+lampasas_vcc_1g25,synth_cells,56879
+lampasas_vcc_1g25,timed_endpoints,63236
+lampasas_vcc_1g25,wire_length_um,529444
