@@ -27,7 +27,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.125 GHz.
+     - Core clock, 1.25 GHz in release 2.0 and 1.125 GHz in release 1.3.
    * - ``rst_n``
      - in
      - 1

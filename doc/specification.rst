@@ -633,7 +633,8 @@ Power and area
 --------------
 
 Release 1.2 must not cost more than release 1.1 on the same workload, spare
-cells included. The sign-off command's figures bind.
+cells included. The sign-off command's figures bind. Release 2.0's goals are
+in `The 1.25 GHz grade`_.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +661,10 @@ macro that the limits add.
 Timing budgets
 --------------
 
-Port delays count from the mean clock arrival at the registers, so insertion
-delay cancels, but each port register must be clocked near that mean. A record
+The figures below are the 1.125 GHz grade's; `The 1.25 GHz grade`_ gives
+them at 800 ps. Port delays count from the mean clock arrival at the
+registers, so insertion delay cancels, but each port register must be
+clocked near that mean. A record
 output has 889 - 445 - 27 = 417 ps, less derates, for its flop, wire and port
 buffer, so the output registers sit within about 10 um of the record pins. A
 pixel input has 889 - 355 - 27 = 507 ps to its input register, which also sits

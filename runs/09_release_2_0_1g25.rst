@@ -203,6 +203,26 @@ power 17.98 mW (at most 20.0), leakage 1.39 mW (at most 2.0) and cell area
 five survivors as run 08, none in logic that release 1.3 changed; line and
 branch coverage 99.2% and 98.2%.
 
+Release run
+-----------
+
+Release 2.0 is commit 7ef4bc0. ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout of it, with an empty HOME, took 35 min 11 s:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lampasas_vcc_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS hold_cells: 576 hold cells, limit 1800
+   PASS lef_pins: 239 pins, outline 206.658 x 138.24 um equal to views/1.3/lampasas_vcc.lef
+   Verdict: EQUIVALENT (exit 0)
+
+Every own check passed, and the final DEF's SHA-256 prefix was
+6cb9d039392646d9, run 09b's, with the figures of the table above. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of 7ef4bc0 in
+12 min 41 s, beside the release run.
+
 What was not checked
 --------------------
 

@@ -308,3 +308,14 @@ runs against.
      - ``09_release_2_0_1g25.rst``, ``09_placed.png``,
        ``09_congestion.png``, ``09_rank_paths.rpt``,
        ``09_path_classes.rpt``
+   * - 09r
+     - 7ef4bc0
+     - Release 2.0 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +22.1 ps
+     - 0
+     - +8.6 ps
+     - 1 track on 1 edge; 0 router violations
+     - 0 (59 of 294 windows)
+     - 27,097 um2
+     - 10,651 um2
+     - ``09_release_2_0_1g25.rst``

@@ -51,7 +51,7 @@ own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 29 checks passed (`lampasas_vcc_1g25`) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add. Release 1.0's and 1.1's README gave +5.11 ns for
@@ -70,9 +70,12 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
 | 1.2 | a311de8 | `make signoff SIGNOFF_FLAGS=--release` at a311de8 | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
 | 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
-| 2.0 | not yet released | `make signoff SIGNOFF_FLAGS=--release` at its commit | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
+| 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 (main) | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
 
-Release 2.0 is release 1.3's function, ports and register map (`ID` reads
+Release 2.0 is commit 7ef4bc0. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` (30 checks) in
+35 minutes, with every own check passing and the final DEF's SHA-256 prefix
+6cb9d039392646d9, run 09b's. It is release 1.3's function, ports and register map (`ID` reads
 0x4C560303 in both grades) with `clk` at 800 ps, laid out again in every
 layer on the same outline and pins, with the same eight macros, eight scan
 chains and both modes (`doc/specification.rst`, The 1.25 GHz grade). No RTL
