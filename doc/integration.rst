@@ -330,7 +330,10 @@ agrees within 15 ps at both corners but ``pwdata[2]``'s hold, which reads
 25.1 ps lower through the model at SS (53.5 against 28.4 ps) and 16.1 ps
 lower at FF (25.4 against 9.3 ps), so the trial fails on release 2.0 by its
 own tolerance. The model is the pessimistic side, and the cause was not
-traced. The two ``prdata`` hold slacks that failed the trial on releases 1.2
+traced. In the timer that writes the views, the two shortest paths from
+``pwdata[2]`` end through an AO332x1 input each (``u_apb.repeat_rows[2]``
+and ``u_apb.k[2]``), the cell type on which the two timers differed in run
+08's probe; that they differ here too was not measured. The two ``prdata`` hold slacks that failed the trial on releases 1.2
 and 1.3 now agree within 5.3 ps. ``make prdata-probe`` refuted, on both
 earlier releases' views, the explanation that the model pairs the earliest
 register clock with the shortest data path; the trial's timer read one AO332

@@ -226,6 +226,11 @@ Every own check passed, and the final DEF's SHA-256 prefix was
 What was not checked
 --------------------
 
+- ``make integration-trial`` on run 09b's views fails on ``pwdata[2]``'s
+  hold, 25.1 ps lower through the model at SS and 16.1 ps at FF, beyond its
+  tolerance of 15 ps. Its two shortest paths run through AO332x1 cells, as
+  the ``prdata`` misses of releases 1.2 and 1.3 did; the cause was not
+  traced.
 - The drop of 1.95% in run 09a sat at an SRAM clock buffer and fell to 1.31%
   in run 09b with no change to the grid; the cause of the difference was
   not traced.

@@ -143,7 +143,9 @@ a review or a failing test.
 - `make integration-trial` fails on release 2.0: `pwdata[2]`'s hold reads
   25.1 ps lower through the timing model at SS (53.5 against 28.4 ps) and
   16.1 ps lower at FF (25.4 against 9.3 ps), beyond the trial's tolerance of
-  15 ps; the model is the pessimistic side, and the cause was not traced. It
+  15 ps; the model is the pessimistic side, and the cause was not traced
+  (the two shortest paths from `pwdata[2]` run through AO332x1 cells, the
+  type on which the timers differed in run 08's probe). It
   failed on releases 1.2 and 1.3 on two `prdata` hold slacks, which now agree;
   `make prdata-probe` refuted the earlier explanation there, and the two
   timers' reading of one AO332 arc differs by about 25 ps
