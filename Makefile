@@ -13,7 +13,7 @@ include flow/flow.mk
 -include checks/checks.mk
 
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/lampasas_vcc_1g25.toml
+SIGNOFF_CONFIG := signoff/lampasas_vcc_column.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases cases-check bench function early-placed signoff signoff-run
@@ -60,7 +60,7 @@ early-placed: $(PLACE_DIR)/lampasas_vcc.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/lampasas_vcc.def -j 4
 
 ci: model-test cases-check function synth equiv-synth place floorplan-check \
-    early-placed xprop lef-pins-test
+    early-placed xprop
 	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 

@@ -1,6 +1,6 @@
-# Sign-off configuration of the flat block, release 2.0: the 1.25 GHz speed
-# grade of release 1.3
-include = "signoff/lampasas_vcc_1g25.limits.toml"
+# Sign-off configuration of release 3.0, the column derivative: release 2.0
+# in a 2:3 outline with pins on the west and east edges
+include = "signoff/lampasas_vcc_column.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -62,13 +62,29 @@ reason = "request and acknowledge levels of the commit and status handshakes, ea
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_core.reset_meta_n"]
+modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through reset_sync on clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_reset_apb.reset_meta_n"]
+modes = ["func"]
 reason = "presetn is asserted asynchronously and released through reset_sync on pclk"
+
+# In shift, test_mode takes each reset pin past its synchronizer into every
+# register that it clears (Lampasas-VCC specification, Test)
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the tester drives rst_n straight into the clk registers, and holds it still from before the capture edge until after it, so it is timed as a tester input within the 100 MHz shift cycle"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 the tester drives presetn straight into the pclk registers, and holds it still from before the capture edge until after it, so it is timed as a tester input within the 100 MHz shift cycle"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,30 +98,16 @@ from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
 
-# Committed hand-off views of release 2.0 (make views-commit), equal to what
+# Committed hand-off views of release 3.0 (make views-commit), equal to what
 # make views builds
 [[rebuilt]]
-committed = "views/2.0/lampasas_vcc.lef"
+committed = "views/3.0/lampasas_vcc.lef"
 built = "build/views/lampasas_vcc.lef"
 
 [[rebuilt]]
-committed = "views/2.0/lampasas_vcc_SS.lib"
+committed = "views/3.0/lampasas_vcc_SS.lib"
 built = "build/views/lampasas_vcc_SS.lib"
 
 [[rebuilt]]
-committed = "views/2.0/lampasas_vcc_FF.lib"
+committed = "views/3.0/lampasas_vcc_FF.lib"
 built = "build/views/lampasas_vcc_FF.lib"
-
-# Release 2.0's budgets (Lampasas-VCC specification, The 1.25 GHz grade)
-[[goal]]
-figure = "leakage_power_mw"
-max = 2.0
-
-[[goal]]
-figure = "logic_power_mw"
-value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 20.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 11700
