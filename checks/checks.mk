@@ -25,10 +25,9 @@ endef
 LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK_TIMEOUT_S) $(PNR) checks/$(1).tcl
 
 .PHONY: scan-shift xprop clock-insertion slvt-share rank-paths path-classes hold-cells spare-cells spare-cells-test spare-list \
-    lef-pins lef-pins-test own-checks views
+    own-checks views
 
-own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test lef-pins \
-    lef-pins-test
+own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
@@ -116,19 +115,9 @@ spare-cells-test:
 	$(call spare_fault,unmarked,$(SPARE_TEST_DIR)/unmarked.odb,$(SPARE_TEST_MARKS),an OR2 wired in that the list does not mark,^FAIL spare_used: .*spare_$(SPARE_TEST_GROUP)_or2 is wired in but not marked used by 1.3)
 	$(call spare_fault,left_tied,$(CHECK_DB),$(SPARE_TEST_MARKS),marked cells that the layout leaves tied,^FAIL spare_used: .*spare_$(SPARE_TEST_GROUP)_and2 is marked used by 1.3 but left tied)
 
-# Outline and pins of the built LEF against release 1.1's, and the check's own
-# test on a moved pin, a lost pin and a cut file
-LEF_REFERENCE := views/1.3/lampasas_vcc.lef
-lef-pins:
-	$(call run_check,lef_pins,python3 checks/lef_pins.py --reference $(LEF_REFERENCE) \
-	    --built $(VIEWS_DIR)/lampasas_vcc.lef,$(CHECKS_DIR)/lef_pins.log)
-
-lef-pins-test:
-	$(call run_check,lef_pins_test,python3 checks/lef_pins_test.py $(LEF_REFERENCE),$(CHECKS_DIR)/lef_pins_test.log)
-
 # Port timing of the built models against an earlier release's, for the
 # integration notes
-COMPARE_REFERENCE ?= views/1.3
+COMPARE_REFERENCE ?= views/2.0
 .PHONY: compare-views
 compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
 	@mkdir -p $(REPORTS_DIR)
@@ -156,10 +145,12 @@ prdata-probe: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _SS.spef _func.
 # Setup slack at SS by path class, every clk endpoint's worst path, a study
 # report for the run records
 path-classes:
+	@mkdir -p $(REPORTS_DIR)
 	$(call run_check,path_classes,PATH_CLASS_REPORT=$(REPORTS_DIR)/path_classes.rpt $(call LAYOUT_CHECK,path_classes),$(CHECKS_DIR)/path_classes.log)
 
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
+	@mkdir -p $(REPORTS_DIR)
 	$(call run_check,rank_paths,RANK_REPORT=$(REPORTS_DIR)/rank_paths.rpt $(call LAYOUT_CHECK,rank_paths),$(CHECKS_DIR)/rank_paths.log)
 
 # Hand-off views of the final layout
@@ -201,16 +192,16 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views of release 2.0: the LEF, both timing models and the scan
-# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 1.3
-# (views/1.1/ to views/1.3/) stay as released. make views
+# Committed views of release 3.0: the LEF, both timing models and the scan
+# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 2.0
+# (views/1.1/ to views/2.0/) stay as released. make views
 # puts the line that names the target and the layout at the top of each, so
 # that the sign-off command's check of [[rebuilt]] views finds them equal.
 COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CTS_DIR)/lampasas_vcc.scan_chains
-	mkdir -p views/2.0
-	cp $^ views/2.0/
+	mkdir -p views/3.0
+	cp $^ views/3.0/
 
 # The views as a chip would use them: the timing models in a top of their own
 # against the block's own timing in OpenROAD, and the LEF against the DEF

@@ -1,4 +1,4 @@
-# Floorplan targets on the floorplan and placed DEFs (openroad -exit checks/floorplan_targets.tcl)
+# Floorplan and scan targets on the floorplan and placed DEFs (openroad -exit checks/floorplan_targets.tcl)
 
 source flow/settings.tcl
 set floorplan_def [setting FLOORPLAN_DEF $build_dir/floorplan/$design.def]
@@ -122,47 +122,107 @@ proc macros_of {block} {
     return $found
 }
 
-proc run_checks {} {
-    global floorplan_def placed_def core_width core_height macro_halo signal_layers clock_layers
-    global pixel_span supply_pin_layer sync_pattern
+# Edge of the die that a box touches
+proc edge_of {die box} {
+    if {[$box xMin] == [$die xMin]} {
+        return west
+    } elseif {[$box xMax] == [$die xMax]} {
+        return east
+    } elseif {[$box yMin] == [$die yMin]} {
+        return south
+    } elseif {[$box yMax] == [$die yMax]} {
+        return north
+    }
+    return inside
+}
 
-    # Outline at the floorplan: the core fixed at RTL freeze, 3:2, wider than
-    # tall. The 46% starting utilization was met when it was fixed, so the
-    # utilization of later RTL is reported only.
-    set frozen_width $core_width
-    set frozen_height $core_height
+# Where each macro kind stands in each arrangement: edges that its box
+# touches, and the side its pins face
+set macro_rules {
+    corners {
+        line {edges west faces east}
+        history {edges {east north|south} faces west}
+        row {edges north|south faces east}
+    }
+    middle {
+        line {edges west faces east}
+        history {edges {north|south} faces west centred 1}
+        row {edges {east north|south} faces west}
+    }
+}
+
+proc run_checks {} {
+    global floorplan_def placed_def core_width core_height core_margin macro_halo signal_layers clock_layers
+    global supply_pin_layer sync_pattern macro_arrangement macro_rules strap_pitch fifo_pattern
+
+    # Outline at the floorplan: release 2.0's die area at most, height over
+    # width 1.47 to 1.53, and release 2.0's margin on every edge
     set block [load_layout $floorplan_def]
+    set die [$block getDieArea]
     set core [$block getCoreArea]
-    set core_width [um $block [$core dx]]
-    set core_height [um $block [$core dy]]
+    set die_width [um $block [$die dx]]
+    set die_height [um $block [$die dy]]
+    set margins [list [um $block [expr {[$core xMin] - [$die xMin]}]] [um $block [expr {[$die xMax] - [$core xMax]}]] \
+        [um $block [expr {[$core yMin] - [$die yMin]}]] [um $block [expr {[$die yMax] - [$core yMax]}]]]
+    set ratio [expr {$die_height / $die_width}]
+    set margins_ok 1
+    foreach margin $margins {
+        if {abs($margin - $core_margin) > 0.001} {
+            set margins_ok 0
+        }
+    }
+    # Release 2.0's die area at 46% on the frozen RTL is 48.4% on today's
+    # netlist, so the starting utilization may not pass 48.5%.
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
         set used [expr {$used + [master_area $block $master]}]
     }
-    set utilization [expr {$used / ($core_width * $core_height)}]
-    report [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] outline \
-        [format "core %.3f x %.3f um, fixed at RTL freeze %.3f x %.3f um, %.2f%% used at the floorplan" \
-            $core_width $core_height $frozen_width $frozen_height [expr {100 * $utilization}]]
-    set aspect [expr {$core_width / $core_height}]
-    report [expr {abs($aspect - 1.5) <= 0.03 && $core_width > $core_height}] aspect \
-        [format "core width over height %.3f, target 1.5" $aspect]
+    set utilization [expr {100.0 * $used / ([um $block [$core dx]] * [um $block [$core dy]])}]
+    report [expr {$utilization <= 48.5}] utilization [format "%.2f%% of the core at the floorplan, at most 48.5%%" $utilization]
+    report [expr {$die_width * $die_height <= 28569 && $ratio >= 1.47 && $ratio <= 1.53 && $margins_ok}] outline \
+        [format "die %.3f x %.3f um (%.1f um2, at most 28569), height over width %.3f (1.47 to 1.53),\
+            margins west, east, south, north %s um (%.2f)" $die_width $die_height [expr {$die_width * $die_height}] \
+            $ratio [join [lmap margin $margins {format %.2f $margin}] ", "] $core_margin]
 
     # Everything else on the placed layout
     set block [load_layout $placed_def]
     set die [$block getDieArea]
     set core [$block getCoreArea]
-    set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-    set slack [expr {[$block getDbUnitsPerMicron] / 100}]
+    set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    # A macro snapped onto the M4 tracks can stand up to one track pitch
+    # (0.048 um) off the edge that it is placed against.
+    set slack [expr {[$block getDbUnitsPerMicron] / 20}]
 
-    # Macros: position, pins toward the middle
+    # Macros: edges, pins facing, orientation
     set macros [macros_of $block]
     report [expr {[llength $macros] == 8}] macro_count "[llength $macros] of 8 macros found by master and name"
+    if {![dict exists $macro_rules $macro_arrangement]} {
+        error "no rules for the macro arrangement $macro_arrangement"
+    }
+    set rules [dict get $macro_rules $macro_arrangement]
     foreach entry $macros {
         lassign $entry kind inst
         set box [$inst getBBox]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set rule [dict get $rules $kind]
+        set touches {}
+        if {abs([$box xMin] - [$core xMin]) <= $slack} { lappend touches west }
+        if {abs([$box xMax] - [$core xMax]) <= $slack} { lappend touches east }
+        if {abs([$box yMin] - [$core yMin]) <= $slack} { lappend touches south }
+        if {abs([$box yMax] - [$core yMax]) <= $slack} { lappend touches north }
+        set edge_ok 1
+        foreach wanted [dict get $rule edges] {
+            if {![llength [lsearch -all -inline -regexp $touches "^($wanted)\$"]]} {
+                set edge_ok 0
+            }
+        }
+        if {[dict exists $rule centred]} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            if {abs($centre - $middle_x) > [$block getDbUnitsPerMicron]} {
+                set edge_ok 0
+            }
+        }
         set pin_x 0.0
         set pin_count 0
         foreach iterm [$inst getITerms] {
@@ -172,28 +232,14 @@ proc run_checks {} {
             incr pin_count
         }
         set pin_x [expr {$pin_x / max($pin_count, 1)}]
-        set facing [expr {($centre < $middle) == ($pin_x > $centre)}]
-        switch $kind {
-            line {
-                set edge_ok [expr {abs([$box yMin] - [$core yMin]) <= $slack}]
-                set where "south edge"
-            }
-            history {
-                set edge_ok [expr {abs([$box yMax] - [$core yMax]) <= $slack
-                                   && (abs([$box xMin] - [$core xMin]) <= $slack || abs([$box xMax] - [$core xMax]) <= $slack)}]
-                set where "north corner"
-            }
-            row {
-                set edge_ok [expr {abs([$box xMin] - [$core xMin]) <= $slack || abs([$box xMax] - [$core xMax]) <= $slack}]
-                set where "west or east edge"
-            }
-        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set faces [expr {$pin_x > $centre ? "east" : "west"}]
+        set orient [$inst getOrient]
         set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-        report [expr {$facing && $edge_ok && $fixed}] "macro" \
-            [format "%s %s at (%.2f, %.2f), pins %s, %s %s" [$inst getName] [$inst getOrient] \
-                [um $block [$box xMin]] [um $block [$box yMin]] \
-                [expr {$facing ? "face the middle" : "face away from the middle"}] $where \
-                [expr {$edge_ok ? "held" : "missed"}]]
+        report [expr {$edge_ok && $faces eq [dict get $rule faces] && $orient in {R0 MX MY R180} && $fixed}] macro \
+            [format "%s %s at (%.2f, %.2f), touches %s (wanted %s), pins face %s (wanted %s), %s" [$inst getName] \
+                $orient [um $block [$box xMin]] [um $block [$box yMin]] [expr {[llength $touches] ? [join $touches ,] : "no edge"}] \
+                [join [dict get $rule edges] " and "] $faces [dict get $rule faces] [expr {$fixed ? "fixed" : "not fixed"}]]
     }
 
     # Keep-outs: no row and no cell within the halo of a macro
@@ -219,12 +265,43 @@ proc run_checks {} {
     report [expr {[llength $intrusions] == 0}] keep_outs \
         "[llength $intrusions] rows or cells within $macro_halo um of a macro [lrange $intrusions 0 2]"
 
-    # Pins: edges and groups
-    set south_patterns {clk pclk rst_n presetn s_axis_pix_* paddr* psel penable pwrite pwdata* prdata*
-                        pready pslverr scan_en test_mode scan_in* scan_out*}
-    set north_patterns {m_axis_rec_*}
-    set counts {south 0 north 0 east 0 west 0 unplaced 0}
+    # Record FIFO region: every FIFO cell inside it and no cell of another
+    # unit. Cells that the repair adds join no region.
+    set region [$block findRegion record_fifo]
+    if {$region eq "NULL" || [llength [$region getBoundaries]] == 0} {
+        report 0 fifo_region "no region record_fifo"
+    } else {
+        set area [lindex [$region getBoundaries] 0]
+        set outside 0
+        set strangers 0
+        set unnamed 0
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set inside [contains $area 0 [$inst getBBox]]
+            if {[regexp "^$fifo_pattern\$" [$inst getName]]} {
+                incr members
+                incr outside [expr {!$inside}]
+            } elseif {$inside && [regexp {^(u_|g_)} [$inst getName]]} {
+                incr strangers
+            } elseif {$inside && ![string match *TAP* [[$inst getMaster] getName]]} {
+                incr unnamed
+            }
+        }
+        report [expr {$members > 0 && $outside == 0 && $strangers == 0 && [edge_of $die $area] eq "inside"
+                      && abs([$area xMax] - [$core xMax]) <= $slack}] fifo_region \
+            [format "%.1f x %.1f um against the east core edge, %d FIFO cells with %d outside it, %d cells of other\
+                units inside, and %d repair, port or spare cells" \
+                [um $block [$area getDX]] [um $block [$area getDY]] $members $outside $strangers $unnamed]
+    }
+
+    # Pins: west and east edges only, horizontal layers, buses in order
+    # from south to north, clk at the middle of the west edge
+    set east_patterns {m_axis_rec_*}
+    set counts {south 0 north 0 east 0 west 0 inside 0 unplaced 0}
     set misplaced {}
+    set layers {}
+    set buses {}
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
@@ -234,39 +311,57 @@ proc run_checks {} {
             lappend misplaced "$name unplaced"
             continue
         }
-        if {[$pin_box yMin] == [$die yMin]} {
-            set edge south
-        } elseif {[$pin_box yMax] == [$die yMax]} {
-            set edge north
-        } elseif {[$pin_box xMin] == [$die xMin]} {
-            set edge west
-        } else {
-            set edge east
-        }
+        set edge [edge_of $die $pin_box]
         dict incr counts $edge
-        set wanted ""
-        foreach pattern $south_patterns {
-            if {[string match $pattern $name]} { set wanted south }
-        }
-        foreach pattern $north_patterns {
-            if {[string match $pattern $name]} { set wanted north }
+        set wanted west
+        foreach pattern $east_patterns {
+            if {[string match $pattern $name]} { set wanted east }
         }
         if {$wanted ne $edge} {
             lappend misplaced "$name on $edge"
         }
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-        if {[string match s_axis_pix_* $name] || $name eq "clk"} {
-            set distance [expr {abs($pin_x - $middle) / [$block getDbUnitsPerMicron]}]
-            if {$distance > $pixel_span / 2.0 + 0.5 || ($name eq "clk" && $distance > 1.0)} {
-                lappend misplaced [format "%s %.1f um from the middle" $name $distance]
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                dict incr layers [[$shape getTechLayer] getName]
+            }
+        }
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+            dict lappend buses $bus [list $pin_y $bit $edge]
+        }
+        if {$name eq "clk"} {
+            set offset [um $block [expr {abs($pin_y - ([$die yMin] + [$die yMax]) / 2.0)}]]
+            if {$offset > 1.0} {
+                lappend misplaced [format "clk %.2f um from the middle of the west edge" $offset]
             }
         }
     }
-    report [expr {[dict get $counts east] == 0 && [dict get $counts west] == 0 && [dict get $counts unplaced] == 0}] \
-        pin_edges "south [dict get $counts south], north [dict get $counts north],\
-        east [dict get $counts east], west [dict get $counts west], unplaced [dict get $counts unplaced]"
+    report [expr {[dict get $counts west] == 170 && [dict get $counts east] == 67 && [dict get $counts north] == 0
+                  && [dict get $counts south] == 0 && [dict get $counts inside] == 0 && [dict get $counts unplaced] == 0}] \
+        pin_edges "west [dict get $counts west] (170), east [dict get $counts east] (67), north [dict get $counts north],\
+        south [dict get $counts south], off the edges [dict get $counts inside], unplaced [dict get $counts unplaced]"
     report [expr {[llength $misplaced] == 0}] pin_groups \
-        "[llength $misplaced] pins out of their group or region [lrange $misplaced 0 4]"
+        "[llength $misplaced] pins off their edge or place [lrange $misplaced 0 4]"
+    set layer_names [dict keys $layers]
+    report [expr {[llength $layer_names] > 0 && [llength [lsearch -all -inline -not -regexp $layer_names {^M[46]$}]] == 0}] \
+        pin_layers "pins on [join [lmap {layer count} $layers {string cat $layer " " $count}] {, }] (M4 or M6 wanted)"
+    set unordered {}
+    dict for {bus bits} $buses {
+        set previous -1
+        set edges [lsort -unique [lmap bit $bits {lindex $bit 2}]]
+        foreach bit [lsort -integer -index 0 $bits] {
+            if {[lindex $bit 1] <= $previous} {
+                lappend unordered $bus
+                break
+            }
+            set previous [lindex $bit 1]
+        }
+        if {[llength $edges] != 1} {
+            lappend unordered "$bus over [join $edges ,]"
+        }
+    }
+    report [expr {[llength $unordered] == 0}] pin_order \
+        "[dict size $buses] buses, [llength $unordered] not on one edge in bit order from south to north [lrange $unordered 0 3]"
 
     # Routing layers in the settings
     set layer_ok 1
@@ -288,6 +383,8 @@ proc run_checks {} {
         }
         set layers {}
         set wrong {}
+        set strap_centres {}
+        set short_straps 0
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
                 if {[$wire isVia]} continue
@@ -295,6 +392,12 @@ proc run_checks {} {
                 set shape [$wire getWireShapeType]
                 set direction [expr {[$wire getDX] >= [$wire getDY] ? "horizontal" : "vertical"}]
                 dict incr layers "$layer $shape $direction"
+                if {$layer eq "M9" && $shape eq "STRIPE"} {
+                    lappend strap_centres [expr {([$wire xMin] + [$wire xMax]) / 2 - [$die xMin]}]
+                    if {[$wire yMin] > [$die yMin] || [$wire yMax] < [$die yMax]} {
+                        incr short_straps
+                    }
+                }
                 set over_macro 0
                 foreach entry $macros {
                     if {[contains [[lindex $entry 1] getBBox] $halo $wire]} {
@@ -324,6 +427,22 @@ proc run_checks {} {
         report [expr {$has_straps && $has_rails && [llength $wrong] == 0 && $pin_layers eq $supply_pin_layer}] \
             "grid_$net_name" "straps [expr {$has_straps ? "M8 and M9" : "missing"}], rails [expr {$has_rails ? "M1 and M2" : "missing"}],\
             pins on [join $pin_layers ,], [llength $wrong] shapes elsewhere [lrange [lsort -unique $wrong] 0 3]"
+
+        # Supply pins of instances abutted in a column meet when the M9
+        # straps keep one pitch from an offset at the west edge and run to
+        # the north and south die edges.
+        set strap_centres [lsort -integer -unique $strap_centres]
+        set pitch [expr {round($strap_pitch * [$block getDbUnitsPerMicron])}]
+        set irregular 0
+        foreach left [lrange $strap_centres 0 end-1] right [lrange $strap_centres 1 end] {
+            if {$right - $left != $pitch} {
+                incr irregular
+            }
+        }
+        report [expr {[llength $strap_centres] > 1 && $irregular == 0 && $short_straps == 0}] "supply_pins_$net_name" \
+            [format "%d M9 straps from %.3f um off the west edge at %.2f um pitch, %d steps off the pitch,\
+                %d short of the north or south die edge" \
+                [llength $strap_centres] [um $block [lindex $strap_centres 0]] $strap_pitch $irregular $short_straps]
     }
 
     # Scan chains from scan_in[k] to scan_out[k]. Spare flops stay off the

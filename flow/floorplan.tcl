@@ -65,9 +65,22 @@ proc master_size {master_name} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# Puts a macro at (x, y) with its pins on M4 tracks, whatever its orientation
 proc place_block {inst x y orient} {
-    # Snap y down onto the M4 pitch so that the pins sit on tracks.
-    set y [expr {0.048 * floor($y / 0.048 + 1e-6)}]
+    set master [$inst getMaster]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+    }
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {$orient in {MX R180}} {
+        set pin_y [expr {$height - $pin_y}]
+    }
+    set track [expr {0.012 + 0.048 * floor(($y + $pin_y - 0.012) / 0.048 + 1e-6)}]
+    set y [expr {$track - $pin_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
@@ -80,81 +93,113 @@ if {[dict size $line_buffers] != 4 || [dict size $row_buffers] != 2 || [dict siz
 }
 lassign [master_size $regfile_master] regfile_width regfile_height
 lassign [master_size $ram_master] ram_width ram_height
-set middle [expr {($core_left + $core_right) / 2.0}]
+set middle_x [expr {($core_left + $core_right) / 2.0}]
+set middle_y [expr {($core_bottom + $core_top) / 2.0}]
 
-# Line buffers on the south edge, two either side of the pixel pins. The
-# kit's pins are on the left edge, so the west pair is mirrored to face east.
-set inner_west [expr {$middle - $pixel_gap - $regfile_width}]
-set inner_east [expr {$middle + $pixel_gap}]
-place_block [dict get $line_buffers 1] $inner_west $core_bottom MY
-place_block [dict get $line_buffers 0] [expr {$inner_west - $line_buffer_channel - $regfile_width}] $core_bottom MY
-place_block [dict get $line_buffers 2] $inner_east $core_bottom R0
-place_block [dict get $line_buffers 3] [expr {$inner_east + $regfile_width + $line_buffer_channel}] $core_bottom R0
+# Line buffers in a column on the west edge, pins facing east, with the
+# pixel pins in the gap at the middle
+set inner_south [expr {$middle_y - $line_buffer_gap - $regfile_height}]
+set inner_north [expr {$middle_y + $line_buffer_gap}]
+set stack [expr {$regfile_height + 2 * $macro_halo}]
+place_block [dict get $line_buffers 1] $core_left $inner_south MY
+place_block [dict get $line_buffers 0] $core_left [expr {$inner_south - $stack}] MY
+place_block [dict get $line_buffers 2] $core_left $inner_north R180
+place_block [dict get $line_buffers 3] $core_left [expr {$inner_north + $stack}] R180
 
-# History macros in the north corners, row buffers right below them
-set history_bottom [expr {$core_top - $ram_height}]
-set row_buffer_bottom [expr {$history_bottom - $regfile_height}]
-place_block [dict get $histories 0] $core_left $history_bottom MY
-place_block [dict get $histories 1] [expr {$core_right - $ram_width}] $history_bottom R0
-place_block [dict get $row_buffers 0] $core_left $row_buffer_bottom MY
-place_block [dict get $row_buffers 1] [expr {$core_right - $regfile_width}] $row_buffer_bottom R0
+switch $macro_arrangement {
+    corners {
+        # History macros in the east corners, pins facing west; row buffers
+        # on the north and south edges west of the middle, pins facing it
+        place_block [dict get $histories 0] [expr {$core_right - $ram_width}] [expr {$core_top - $ram_height}] MX
+        place_block [dict get $histories 1] [expr {$core_right - $ram_width}] $core_bottom R0
+        set row_x [expr {$middle_x - $regfile_width - $macro_halo}]
+        place_block [dict get $row_buffers 0] $row_x [expr {$core_top - $regfile_height}] R180
+        place_block [dict get $row_buffers 1] $row_x $core_bottom MY
+    }
+    middle {
+        # History macros on the north and south edges in the middle of the
+        # width, row buffers in the east corners, all pins facing west
+        set history_x [expr {$middle_x - $ram_width / 2.0}]
+        place_block [dict get $histories 0] $history_x [expr {$core_top - $ram_height}] MX
+        place_block [dict get $histories 1] $history_x $core_bottom R0
+        place_block [dict get $row_buffers 0] [expr {$core_right - $regfile_width}] [expr {$core_top - $regfile_height}] MX
+        place_block [dict get $row_buffers 1] [expr {$core_right - $regfile_width}] $core_bottom R0
+    }
+    default {
+        error "unknown macro arrangement $macro_arrangement"
+    }
+}
+puts "Macro arrangement: $macro_arrangement"
 
 foreach inst [concat [dict values $line_buffers] [dict values $row_buffers] [dict values $histories]] {
     $inst setPlacementStatus FIRM
 }
 
-# Pins where release 1.1 has them, read from its committed LEF abstract, so
-# that the block drops into the same place at the chip. Release 1.0 placed
-# them by connectivity in regions of the south and north edges: the pixel
-# stream, clock and core reset in the middle of the south edge, APB to the
-# west of the line buffers, test to the east, and records on the north edge.
-proc reference_pins {path} {
-    set pins {}
-    set file [open $path]
-    set name ""
-    while {[gets $file line] >= 0} {
-        set words [regexp -all -inline {\S+} $line]
-        switch -- [lindex $words 0] {
-            PIN {
-                set name [lindex $words 1]
-                set layer ""
-            }
-            USE {
-                if {[lindex $words 1] in {POWER GROUND}} {
-                    set name ""
+# Pins on the west and east edges, in bus order from south to north, each
+# group centred on its place along the edge
+proc group_pins {patterns} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach pattern $patterns {
+        if {[regexp {^(.*)\[(\*|(\d+):(\d+))\]$} $pattern -> base range low high]} {
+            set bits {}
+            foreach bterm [$block getBTerms] {
+                if {[regexp "^[string map {[ \\[ ] \\]} $base]\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]
+                        && ($range eq "*" || ($bit >= $low && $bit <= $high))} {
+                    lappend bits $bit
                 }
             }
-            LAYER {
-                set layer [lindex $words 1]
+            if {![llength $bits]} {
+                error "no port matches $pattern"
             }
-            RECT {
-                if {$name ne "" && ![dict exists $pins $name]} {
-                    dict set pins $name [list $layer {*}[lrange $words 1 4]]
-                }
+            foreach bit [lsort -integer $bits] {
+                lappend names "$base\[$bit\]"
             }
-            END {
-                if {[lindex $words 1] eq $name} {
-                    set name ""
-                }
-            }
+        } elseif {[$block findBTerm $pattern] ne "NULL"} {
+            lappend names $pattern
+        } else {
+            error "no port $pattern"
         }
     }
-    close $file
-    return $pins
+    return $names
 }
 
-set reference_lef [setting PIN_REFERENCE views/1.1/lampasas_vcc.lef]
-set pins [reference_pins $reference_lef]
+proc place_edge_pins {names edge centre pitch anchor} {
+    global pin_layer pin_depth die_right
+    set anchor_index [expr {$anchor eq "" ? ([llength $names] - 1) / 2.0 : [lsearch -exact $names $anchor]}]
+    set index 0
+    foreach name $names {
+        set y [expr {$centre + ($index - $anchor_index) * $pitch}]
+        set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
+        set x [expr {$edge eq "west" ? $pin_depth / 2.0 : $die_right - $pin_depth / 2.0}]
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $pin_depth 0.024]
+        incr index
+    }
+}
+
+set line_column_south [expr {$inner_south - $stack - $macro_halo}]
+set line_column_north [expr {$inner_north + $stack + $regfile_height + $macro_halo}]
+set placed {}
+dict for {group patterns} $west_pin_groups {
+    set names [group_pins $patterns]
+    switch $group {
+        test { place_edge_pins $names west [expr {($core_bottom + $line_column_south) / 2.0}] $pin_pitch "" }
+        pixel { place_edge_pins $names west $middle_y $pin_pitch clk }
+        apb { place_edge_pins $names west [expr {($line_column_north + $core_top) / 2.0}] $pin_pitch "" }
+        default { error "no place for pin group $group" }
+    }
+    lappend placed {*}$names
+}
+dict for {group patterns} $east_pin_groups {
+    set names [group_pins $patterns]
+    place_edge_pins $names east $middle_y $record_pin_pitch ""
+    lappend placed {*}$names
+}
 set ports [lmap bterm [[ord::get_db_block] getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]
-if {[lsort $ports] ne [lsort [dict keys $pins]]} {
-    error "the ports differ from the pins of $reference_lef"
+if {[lsort $ports] ne [lsort $placed]} {
+    error "pin groups and ports differ: [llength $placed] placed, [llength $ports] ports"
 }
-dict for {name shape} $pins {
-    lassign $shape layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-}
-puts "Pins: [dict size $pins] placed as in $reference_lef"
+puts "Pins: [llength $placed] placed on the west and east edges"
 
 # Taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -20,7 +20,7 @@ place: $(PLACE_DIR)/lampasas_vcc.odb
 place-picture: $(PLACE_DIR)/lampasas_vcc.png
 
 # Each stage depends on a content stamp of its inputs (tools/tools.mk).
-$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl views/1.1/lampasas_vcc.lef $(FLOW_NETLIST) \
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/settings.tcl $(FLOW_NETLIST) \
     $(FLOW_SDC) $(wildcard constraints/*.tcl)))
 $(FLOORPLAN_DIR)/lampasas_vcc.odb: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(FLOORPLAN_DIR)

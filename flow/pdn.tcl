@@ -16,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+# The M9 straps run to the north and south die edges, where the straps of
+# the instances abutted in the column meet them.
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # Single cuts of least width down to the rails keep M3 to M7 open for signals.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}
@@ -43,14 +45,35 @@ pdngen
 proc rail_stacks {net_name} {
     # {y {{x_min x_max} ..}} of the M8 landing pads of the stacks on each rail
     set stacks {}
+    set pads {}
     set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+            dict lappend pads [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+        }
+    }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
             set via [$box getBlockVia]
             if {[[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9"} continue
             lassign [$box getViaXY] x y
-            dict lappend stacks $y [list [$box xMin] [$box xMax]]
+            # A stack cut short by a rail's end has an M8 pad beyond its cut,
+            # which the strap must cover, or its end leaves a step too short
+            # for the deck.
+            set x_min [$box xMin]
+            set x_max [$box xMax]
+            if {[dict exists $pads $y]} {
+                foreach pad [dict get $pads $y] {
+                    lassign $pad pad_min pad_max
+                    if {$pad_min < $x_max && $x_min < $pad_max} {
+                        set x_min [expr {min($x_min, $pad_min)}]
+                        set x_max [expr {max($x_max, $pad_max)}]
+                    }
+                }
+            }
+            dict lappend stacks $y [list $x_min $x_max]
         }
     }
     return $stacks

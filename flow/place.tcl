@@ -60,40 +60,28 @@ foreach macro $macros {
     }
 }
 
-# The channels between the outer and inner line buffers take only a share of
-# cells. Logic placed there talks to the middle across the inner buffer on M6,
-# the one horizontal layer over it, whose tracks the macro straps thin out.
-set line_buffers {}
-set channels {}
-foreach macro $macros {
-    if {[regexp "^$line_buffer_pattern\$" [$macro getName] -> index]} {
-        dict set line_buffers $index $macro
+# Record FIFO in its own region by the record pins, between the halos of
+# the east macros and clear of their pins, so the rest of the logic keeps out
+set block [ord::get_db_block]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set ram_height [[[ord::get_db] findMaster $ram_master] getHeight]
+set slot [expr {[$core dy] - 2 * ($ram_height + [ord::microns_to_dbu $macro_halo])}]
+set fifo_region [odb::dbRegion_create $block record_fifo]
+odb::dbBox_create $fifo_region [expr {[$core xMax] - [ord::microns_to_dbu $fifo_region_depth]}] \
+    [expr {$middle_y - $slot / 2}] [$core xMax] [expr {$middle_y + $slot / 2}]
+$fifo_region setRegionType EXCLUSIVE
+set fifo_group [odb::dbGroup_create $fifo_region record_fifo]
+set fifo_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp "^$fifo_pattern\$" [$inst getName]]} {
+        $fifo_group addInst $inst
+        incr fifo_cells
     }
 }
-foreach {outer inner} [list [dict get $line_buffers 0] [dict get $line_buffers 1] \
-        [dict get $line_buffers 3] [dict get $line_buffers 2]] {
-    set outer_box [$outer getBBox]
-    set inner_box [$inner getBBox]
-    if {[$outer_box xMin] < [$inner_box xMin]} {
-        set channel_left [$outer_box xMax]
-        set channel_right [$inner_box xMin]
-    } else {
-        set channel_left [$inner_box xMax]
-        set channel_right [$outer_box xMin]
-    }
-    set channel [odb::dbBlockage_create [ord::get_db_block] $channel_left [$core yMin] $channel_right \
-        [expr {max([$outer_box yMax], [$inner_box yMax])}]]
-    $channel setSoft
-    $channel setMaxDensity $line_buffer_channel_density
-    lappend channels $channel
-}
+puts "Record FIFO region: $fifo_cells cells"
 
-# Global placement. The channel blockages go once it is done, because DEF
-# cannot hold a blockage that is both soft and partial.
+# Global placement
 global_placement -timing_driven -routability_driven -density $place_density
-foreach channel $channels {
-    odb::dbBlockage_destroy $channel
-}
 step_done global_placement
 
 # Scan chains, port buffers, then the buffer tree on scan_en and other
@@ -113,6 +101,23 @@ foreach port [all_outputs] {
         -filter "direction == output"]]
 }
 set_dont_touch $port_buffers
+
+# The record ports' buffers join the FIFO's region, beside their pins
+set record_buffers 0
+foreach cell $port_buffers {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match m_axis_rec_* [$bterm getName]] && [$inst getGroup] eq "NULL"} {
+                $fifo_group addInst $inst
+                incr record_buffers
+            }
+        }
+    }
+}
+puts "Record port buffers in the FIFO region: $record_buffers"
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

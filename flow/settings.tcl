@@ -11,6 +11,7 @@ proc setting {name default} {
 set design lampasas_vcc
 set netlist_file [setting DESIGN_NETLIST build/synth/$design.v]
 set sdc_file [setting DESIGN_SDC constraints/${design}_func.sdc]
+set shift_sdc_file [setting SHIFT_SDC constraints/${design}_shift.sdc]
 set build_dir [setting BUILD_DIR build]
 set thread_count 8
 
@@ -43,27 +44,44 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* I
 
 # Floorplan
 set site_name asap7sc7p5t
-# The core is fixed at RTL freeze. It came from 46% utilization at 3:2 for the
-# cells and macros of the frozen RTL, and later changes must fit in it.
-set core_width 202.338
-set core_height 133.920
-# Die margin and core height move in steps of 2.16 um (eight rows), so that the macros
-# standing on the south and north core edges have their M4 pins on the M4 tracks.
+# Release 3.0 stands in a column of four, so its die is release 2.0's area
+# in a 2:3 rectangle: 2,470 sites by 752 rows of core (94 steps of eight rows,
+# which keeps the macros' M4 pins on tracks) inside a 2.16 um margin, a die of
+# 137.700 x 207.360 um with height over width 1.506.
+set core_width 133.380
+set core_height 203.040
 set core_margin 2.16
-set height_step 2.16
 set regfile_master fakeregfile_64x64
 set ram_master fakeram_256x128
 set line_buffer_pattern {u_line_buffers[./]u_line_([0-3])[./]u_macro}
 set row_buffer_pattern {u_gather[./]u_rowbuf_([01])[./]u_macro}
 set history_pattern {u_gather[./]u_hist_([01])[./]u_macro}
-set pixel_gap 12.0
-set line_buffer_channel 20.0
 set macro_halo 2.16
 
-# Pins, on the south and north edges only
-set pin_layer M5
-set pixel_span 24.0
-set record_span 48.0
+# Macro arrangement. corners: history macros in the east corners with the
+# record FIFO between them, row buffers on the north and south edges.
+# middle: history macros on the north and south edges in the middle of the
+# width, row buffers in the east corners. Line buffers stand in a column on
+# the west edge in both, two either side of the pixel pins.
+set macro_arrangement [setting MACRO_ARRANGEMENT corners]
+set line_buffer_gap 12.0
+set fifo_pattern {u_fifo[./].*}
+set fifo_region_depth 34.0
+
+# Pins on M4 tracks of the west and east edges, in bus order from south to
+# north. The pixel stream and clk take the gap in the line-buffer column.
+set pin_layer M4
+set pin_depth 0.084
+set pin_pitch 0.288
+set record_pin_pitch 0.384
+set west_pin_groups {
+    test {scan_in[*] scan_out[*] scan_en test_mode}
+    pixel {rst_n s_axis_pix_tdata[0:31] clk s_axis_pix_tdata[32:63] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}
+    apb {pclk presetn paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr}
+}
+set east_pin_groups {
+    record {m_axis_rec_tdata[*] m_axis_rec_tvalid m_axis_rec_tlast m_axis_rec_tready}
+}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -116,8 +134,6 @@ set spare_kinds {
 
 # Placement
 set place_density [setting PLACE_DENSITY 0.60]
-# Largest cell density in the channels beside the outer line buffers (%)
-set line_buffer_channel_density [setting LINE_BUFFER_CHANNEL_DENSITY 25]
 
 # Repair at the slow corner
 set setup_margin 0
