@@ -41,7 +41,12 @@ proc ps {value} {
     return [sta::time_sta_ui $value]
 }
 
-# Kind of an end: SRAM input, scan input, data pin, or an output port
+proc mode_of {scene} {
+    return [expr {[string match shift_* $scene] ? "shift" : "func"}]
+}
+
+# Kind of an end: SRAM input, scan input, scan or test enable, data pin, or
+# an output port
 proc end_kind {pin} {
     if {[get_property $pin is_port]} {
         return "output port"
@@ -52,6 +57,9 @@ proc end_kind {pin} {
     }
     if {[get_property $pin lib_pin_name] eq "SI"} {
         return "scan input"
+    }
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+        return "scan enable"
     }
     return "data pin"
 }
@@ -85,6 +93,20 @@ proc launch_clock_arrival {start_pin corner} {
     error "no clock pin on [get_full_name $cell]"
 }
 
+# Cells counted by one field of their records and by cause
+proc print_pairs {title records field width} {
+    puts ""
+    puts $title
+    set pairs {}
+    dict for {name record} $records {
+        dict incr pairs "[dict get $record $field]|[dict get $record cause]"
+    }
+    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
+        lassign [split $key |] value cause
+        puts [format "$width %-40s %6d" $value $cause $count]
+    }
+}
+
 # Launch clock at the register, the data's start (after clock to output),
 # capture clock and CRPR of a path end from a register
 proc clock_terms {path_end corner} {
@@ -101,7 +123,7 @@ run_check hold_cells {
     set block [load_layout [setting CHECK_DB ""]]
     set work_dir [setting CHECK_DIR $build_dir/checks/hold_cells]
     file mkdir $work_dir
-    set source [time_both_corners $block $work_dir]
+    set source [time_both_corners $block $work_dir 1]
     puts "Hold cells of [setting CHECK_DB {}] (propagated clocks, $source)"
 
     # The reset pins' hold into their synchronizers is timed in shift alone,
@@ -123,7 +145,7 @@ run_check hold_cells {
         set name [$inst getName]
         set pin [get_pins $name/A]
         set best ""
-        foreach corner {SS FF} {
+        foreach corner {SS FF shift_SS shift_FF} {
             set path_end [worst_through $pin $corner]
             if {$path_end eq ""} continue
             set slack [ps [$path_end slack]]
@@ -132,7 +154,7 @@ run_check hold_cells {
             }
         }
         if {$best eq ""} {
-            dict set records $name [dict create kind "untimed" unit [unit_of $name] cause "no timed path" \
+            dict set records $name [dict create kind "untimed" mode "-" unit [unit_of $name] cause "no timed path" \
                 structure "-" master [[$inst getMaster] getName]]
             continue
         }
@@ -183,7 +205,7 @@ run_check hold_cells {
         # Clock to output and data delay, without the hold cells
         set data_without [expr {$arrival - $launch - $padding}]
         set deficit [expr {$margin + $uncertainty + $capture - $launch + $crpr + $flow_margin - $data_without}]
-        dict set records $name [dict create corner $corner slack [dict get $best slack] \
+        dict set records $name [dict create corner $corner mode [mode_of $corner] slack [dict get $best slack] \
             end [get_full_name $end_pin] start [get_full_name $start_pin] kind [end_kind $end_pin] \
             unit [unit_of [get_full_name $end_pin]] margin $margin uncertainty $uncertainty \
             skew_derated [expr {$capture - $launch + $crpr}] padding $padding data $data_without \
@@ -195,6 +217,9 @@ run_check hold_cells {
 
     # Second pass, every derate at 1: the skew alone
     unset_timing_derate
+    set_mode shift
+    unset_timing_derate
+    set_mode func
     set nominal {}
     dict for {key pins} $ends {
         lassign $key start end corner
@@ -210,8 +235,8 @@ run_check hold_cells {
 
     # Causes
     set csv [open $work_dir/hold_cells.csv w]
-    puts $csv "cell,master,kind,unit,corner,slack_ps,deficit_ps,skew_ps,ocv_ps,uncertainty_ps,hold_time_ps,padding_ps,data_ps,logic_cells,start,end,cause"
-    set tables {kind {} unit {} cause {} structure {}}
+    puts $csv "cell,master,kind,unit,mode,corner,slack_ps,deficit_ps,skew_ps,ocv_ps,uncertainty_ps,hold_time_ps,padding_ps,data_ps,logic_cells,start,end,cause"
+    set tables {kind {} unit {} cause {} structure {} mode {}}
     dict for {name record} $records {
         if {[dict get $record kind] eq "untimed"} {
             set cause "no timed path"
@@ -242,7 +267,7 @@ run_check hold_cells {
                 set cause "several terms"
             }
             puts $csv [join [list $name [dict get $record master] [dict get $record kind] [dict get $record unit] \
-                [dict get $record corner] [format %.1f [dict get $record slack]] [format %.1f $deficit] \
+                [dict get $record mode] [dict get $record corner] [format %.1f [dict get $record slack]] [format %.1f $deficit] \
                 [format %.1f $skew] [format %.1f $ocv] [format %.1f [dict get $record uncertainty]] \
                 [format %.1f [dict get $record margin]] [format %.1f [dict get $record padding]] \
                 [format %.1f [dict get $record data]] [dict get $record logic] [dict get $record start] \
@@ -250,7 +275,7 @@ run_check hold_cells {
         }
         dict set record cause $cause
         dict set record structure $structure
-        foreach table {kind unit cause structure} {
+        foreach table {kind unit cause structure mode} {
             dict set tables $table [dict get $record $table] \
                 [expr {[dict exists $tables $table [dict get $record $table]] ? [dict get $tables $table [dict get $record $table]] + 1 : 1}]
         }
@@ -260,23 +285,16 @@ run_check hold_cells {
 
     # Tables
     set total [llength $hold_cells]
-    foreach {table title} {kind "By end" unit "By unit of the end" cause "By cause" structure "By path"} {
+    foreach {table title} {mode "By mode of the worst end" kind "By end" unit "By unit of the end" cause "By cause"
+                           structure "By path"} {
         puts ""
         puts [format "%-36s %6s %6s" $title cells share]
         foreach {value count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $tables $table]] {
             puts [format "%-36s %6d %5.1f%%" $value $count [expr {100.0 * $count / max($total, 1)}]]
         }
     }
-    puts ""
-    puts "By unit and cause"
-    set unit_cause {}
-    dict for {name record} $records {
-        dict incr unit_cause "[dict get $record unit]|[dict get $record cause]"
-    }
-    foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $unit_cause] {
-        lassign [split $key |] unit cause
-        puts [format "%-14s %-40s %6d" $unit $cause $count]
-    }
+    print_pairs "By mode and cause" $records mode %-8s
+    print_pairs "By unit and cause" $records unit %-14s
     puts ""
     puts "By end and cause"
     set cross {}

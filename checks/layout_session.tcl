@@ -101,10 +101,11 @@ proc time_layout {block work_dir {propagate auto}} {
     return "$clocks, placement estimates"
 }
 
-# Both corners in one session, as the layout stages time them. ASAP7 has one
-# set of extraction rules, so one SPEF serves both.
-proc time_both_corners {block work_dir} {
-    global slow_libs fast_libs sdc_file platform_dir design
+# Both corners in one session, and the shift mode at both where asked, as
+# the layout stages time them. ASAP7 has one set of extraction rules, so one
+# SPEF serves all.
+proc time_both_corners {block work_dir {with_shift 0}} {
+    global slow_libs fast_libs sdc_file shift_sdc_file platform_dir design
     define_corners SS FF
     foreach lib $slow_libs {
         read_liberty -corner SS $lib
@@ -113,7 +114,14 @@ proc time_both_corners {block work_dir} {
         read_liberty -corner FF $lib
     }
     set ::clock_tree_built 1
+    set_mode func
     read_sdc $sdc_file
+    if {$with_shift} {
+        read_sdc -mode shift $shift_sdc_file
+        define_scene shift_SS -mode shift -liberty $slow_libs
+        define_scene shift_FF -mode shift -liberty $fast_libs
+        set_mode func
+    }
     source $platform_dir/setRC.tcl
 
     set spef [setting CHECK_SPEF ""]

@@ -3,8 +3,9 @@
 # The two clocks are asynchronous. Each crossing is bounded to one period of the
 # capturing clock and has no hold check. Clock groups and full false paths are not
 # used, because they would leave the crossings without any bound. Registers are
-# found by name, not by clock, because a clock gate held open by scan_en stops the
-# timer's clock at its output.
+# found by name, not by clock, so that the same lists serve every mode. In shift
+# the tester captures each clock in a cycle of its own, so the crossings carry no
+# hold check there either.
 
 proc registers_named {pattern} {
     set found {}

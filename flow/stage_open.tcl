@@ -22,7 +22,15 @@ read_db $build_dir/$input_stage/$design.odb
 if {$input_stage ne "place"} {
     set ::clock_tree_built 1
 }
+set_mode func
 read_sdc $sdc_file
+
+# Shift mode at both corners, so that hold is repaired on the scan_en net,
+# the reset bypass and the capture edge too
+read_sdc -mode shift $shift_sdc_file
+define_scene shift_SS -mode shift -liberty $slow_libs
+define_scene shift_FF -mode shift -liberty $fast_libs
+set_mode func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

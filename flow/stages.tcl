@@ -8,14 +8,15 @@ proc step_done {name} {
 # The constraints again, so that port budgets count from the clock arrivals
 # on the wires at hand
 proc restore_constraints {} {
-    global sdc_file
+    global sdc_file shift_sdc_file
     read_sdc $sdc_file
+    read_sdc -mode shift $shift_sdc_file
 }
 
-# The shift constraints time hold from the reset pins into their
-# synchronizers, which the func constraints leave out as asynchronous. Hold
-# is repaired and reported with those exceptions lifted, and they come back
-# with the constraints read again.
+# The func constraints leave the reset pins' hold into their synchronizers
+# out as asynchronous, and the shift mode times it along with the reset
+# bypass. Hold is repaired and reported with the func exceptions lifted as
+# well, and they come back with the constraints read again.
 proc lift_reset_hold_exceptions {} {
     global reset_ports
     unset_path_exceptions -hold -from [get_ports $reset_ports]
@@ -91,15 +92,19 @@ proc report_stage_timing {stage} {
     set hold_slow [worst_slack_at min SS]
     set hold_fast [worst_slack_at min FF]
     set hold_total [total_negative_slack min]
+    set shift_slow [worst_slack_at min shift_SS]
+    set shift_fast [worst_slack_at min shift_FF]
     restore_constraints
-    puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps (SS); hold WNS %.1f ps (SS), %.1f ps (FF), TNS %.1f ps" \
-        $stage $setup $setup_total $hold_slow $hold_fast $hold_total]
+    puts [format "Timing %s: setup WNS %.1f ps, TNS %.1f ps (SS); hold WNS %.1f ps (SS), %.1f ps (FF), TNS %.1f ps;\
+        shift hold WNS %.1f ps (SS), %.1f ps (FF)" \
+        $stage $setup $setup_total $hold_slow $hold_fast $hold_total $shift_slow $shift_fast]
 }
 
 # Worst hold slack over both corners, reset pins included
 proc worst_hold_slack {} {
     lift_reset_hold_exceptions
-    set slack [expr {min([worst_slack_at min SS], [worst_slack_at min FF])}]
+    set slack [expr {min([worst_slack_at min SS], [worst_slack_at min FF],
+                         [worst_slack_at min shift_SS], [worst_slack_at min shift_FF])}]
     restore_constraints
     return $slack
 }
