@@ -6,7 +6,7 @@ ECO stage and the GDS, and the sign-off command was run in full on the result,
 in the ``func`` and ``shift`` modes at SS, TT and FF. The first complete pass
 failed on five checks. This record gives the cause and fix of each, and the
 figures of the run that signed the block off. The routed layout picture is
-``doc/layout.png``, and the placement (54,229 cells) and the congestion of the
+``02_layout.png`` (the README's picture at the time), and the placement (54,229 cells) and the congestion of the
 global route are ``02_placed.png`` and ``02_congestion.png`` beside this file,
 all drawn by ``make record-pictures RUN=02``. ``02_rank_paths.rpt`` is the report of the 200 worst setup paths
 through the rank units, written by ``make rank-paths`` from the same final

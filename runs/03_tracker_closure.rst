@@ -8,7 +8,7 @@ tracker now lets sites fall a cycle behind their beat, with a third slab word
 for their windows, and limits a short step only while a whole cycle of sites
 waits (specification, Sites, lanes and throughput). This run takes that RTL
 through the layout again and signs it off. The routed picture is
-``doc/layout.png``, and the placement and global route congestion are
+``03_layout.png`` (the README's picture at the time), and the placement and global route congestion are
 ``03_placed.png`` and ``03_congestion.png`` beside this file, all drawn by
 ``make record-pictures RUN=03``. ``03_rank_paths.rpt`` is the report of the
 200 worst setup paths through the rank units, written by ``make rank-paths``

@@ -11,8 +11,8 @@ the working tree at commit 1eec048.
 .. image:: 07_spares.png
 
 The picture is the final layout without wires, with the 40 spare groups
-highlighted (``make spare-picture RUN=07``). The README's picture comes from
-``make record-pictures RUN=07``. Every stage before the last is run 06's: the
+highlighted (``make spare-picture RUN=07``). The routed picture, the
+README's at the time, is ``07_layout.png``, from ``make record-pictures RUN=07``. Every stage before the last is run 06's: the
 placement and congestion pictures that the same command wrote were equal to
 ``06_placed.png`` and ``06_congestion.png`` byte for byte, so they are not
 committed again.

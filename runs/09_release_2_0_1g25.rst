@@ -11,9 +11,9 @@ the commit before this record's, and both ended with every sign-off check
 and own check passing. The final DEF of run 09b has the SHA-256 prefix
 6cb9d039392646d9.
 
-.. image:: ../doc/layout.png
+.. image:: 09_layout.png
 
-The picture is run 09b's routed layout (``make record-pictures RUN=09``),
+The picture is run 09b's routed layout (``make record-pictures RUN=09``, kept as ``09_layout.png``),
 beside ``09_placed.png`` and ``09_congestion.png`` from the same command.
 
 Study
