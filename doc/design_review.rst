@@ -739,6 +739,131 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
      - Reworded. The budget holds with about 160 ps to spare, so no distance
        rule is added.
      - Sign-off's setup item on the record outputs
+   * - K1
+     - With ``scan_en`` freed in shift and ``test_mode`` at 1, the reset
+       pins reach about 14,900 ``clk`` registers and the 476 ``pclk``
+       registers past their synchronizers, none of them a listed end, so
+       the crossing check fails in shift.
+     - high
+     - The two reset crossings carry ``modes = ["func"]``, and shift has an
+       ``other`` entry for each reset pin, with the reason that the tester
+       holds the reset pins still over each capture.
+     - Sign-off's crossings check in both modes (run 10)
+   * - K2
+     - Shift hold ends that ``scan_en`` opens were never repaired, since the
+       flow repaired hold in ``func`` alone, and ``pclk`` flops were timed
+       from ``clk``'s mean arrival, 46 ps later than ``pclk``'s at FF.
+     - medium
+     - ``scan_en`` has an input delay against both clocks, the layout stages
+       time the shift mode at both corners and repair hold there too, and
+       the hold-cell report gives each cell's mode.
+     - Sign-off's hold in shift at FF; ``make hold-cells`` by cause and mode
+       (run 10)
+   * - K3
+     - The slot between the history macros is about 30 um between their
+       halos, not 38.
+     - low
+     - The specification gives 35.0 um between the macros and 30.7 um between
+       their halos. The FIFO's region (34.0 x 30.7 um) is reserved in the
+       floor plan, and the macros' pins face west above and below it.
+     - The floorplan check's ``fifo_region`` item; the study's pictures; the
+       record outputs' setup at SS
+   * - K4
+     - A table read on release 3.0's layout cannot settle release 2.0's
+       ``pwdata[2]`` trial miss, because the new layout places the APB logic
+       again.
+     - low
+     - The AO332 arc was read by hand on release 2.0's own layout, at its
+       slew and load, and set beside both timers' figures. The table agrees
+       with OpenROAD's figure within 0.002 ps. The router, which writes the
+       views, takes 20.1 ps (SS) and 11.0 ps (FF) off the arc, because the
+       cell's A2 and A3 share one net and it times such inputs as switching
+       together. That covers 19.5 of the 25.1 ps at SS and 10.5 of the
+       16.1 ps at FF, and the rest is the 5.6 to 6.2 ps that every
+       ``pwdata`` bit shows.
+     - ``checks/liberty_arc.py`` and ``checks/pwdata_hold_probe.tcl`` on
+       release 2.0's layout (run 10's record); ``make integration-trial`` on
+       ``views/3.0``
+   * - V1
+     - The M9 straps stopped 2.1 um short of the north and south die edges,
+       and the LEF blocks the rest of M9, so abutted instances left a gap of
+       4.2 um between their straps and the inner instances of the column had
+       no planned feed.
+     - high
+     - The M9 straps run to the north and south die edges, so those of
+       abutted instances meet. The chip feeds the column's straps from the
+       bump layer above them.
+     - The floorplan check's ``supply_pins`` items (straps at one pitch and
+       offset, reaching both edges); the LEF in ``views/3.0``. The drop with
+       the chip's own bump points was not run (see run 10's record).
+   * - V2
+     - ``scan_en``'s delays against both clocks also time the cross pairs,
+       so ``clk``'s scan-enable pins are held against ``pclk``'s earlier mean
+       arrival, 33 ps tighter at FF than the plan's figure.
+     - medium
+     - Kept as the conservative reading. The shift repair put in 9 hold
+       cells whose worst end is in shift, so the cross pairs cost little and
+       no exception is added.
+     - ``make hold-cells`` by mode; sign-off's hold in shift at FF (run 10)
+   * - V3
+     - The record ports' buffers stood outside the FIFO's exclusive region,
+       21 to 29 um from their pins, and the text said that no other logic
+       stands in the region, which repair cells and two spare groups do.
+     - medium
+     - The record ports' buffers join the FIFO's region after the port
+       buffers are placed. The text names the cells that the repair adds,
+       which join no region.
+     - The floorplan check's ``fifo_region`` item; the record outputs' and
+       ``tready``'s setup at SS (run 10)
+   * - V4
+     - The timing models are written from the functional constraints, so
+       they carry no shift arcs, and a top cannot time its scan paths from
+       them.
+     - medium
+     - The integration notes say that shift is timed flat, from the
+       netlist, the SPEF and the shift constraints that the views provide.
+     - Text only
+   * - V5
+     - The plan did not name the ``pwdata[2]`` probe or an integration trial
+       on the new views.
+     - medium
+     - Both are in the plan (see K4).
+     - K4's probe; ``make integration-trial`` on ``views/3.0``
+   * - V6
+     - The crossings carry no hold check in any mode, so a capture that
+       pulses both clocks on one edge is unchecked there.
+     - low
+     - The specification says that the tester captures each clock in a
+       cycle of its own.
+     - Text only
+   * - V7
+     - The 46% starting utilization holds for the frozen RTL. Today's
+       netlist fills release 2.0's die, and this one, to 48.4%, and the
+       floorplan check no longer reported utilization.
+     - low
+     - The specification gives both figures, and the floorplan check holds
+       utilization at the floorplan to 48.5% at most.
+     - ``make floorplan-check``
+   * - V8
+     - The macro study was referred to but not written, the text said that
+       the eight-row steps keep the macros' pins on tracks, which the
+       placement by pin no longer needs, and two comments in the
+       constraints and the flow described the old shift mode.
+     - low
+     - The study section gives both arrangements' figures and the choice,
+       the text says how the macros are put on tracks, and the comments are
+       rewritten.
+     - Run 10's record with both arrangements' pictures
+
+The plan for release 3.0 was reviewed from the requirements, the limits,
+the specification with the plan, the constraints and the layout settings,
+by a reader who had no part in the plan, against the budgets and the mode
+changes. The macro study had already been laid out, and the review came
+before run 10's passes. Besides V1 to V8 it checked and found sound the
+outline and pin arithmetic, the slot between the history macros, the strap
+pitch and offsets, the limits against both modes' constraints, K1's
+crossing entries and the order of the synchronizer pairs in the chains. It
+did not time anything.
 
 The plan for the 1.25 GHz grade was reviewed from the requirements, the
 limits, the specification with the plan, the constraints and the study's

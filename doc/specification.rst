@@ -874,3 +874,237 @@ cells against the goals above (release 1.3: 16.28 mW, 1.35 mW and
 10,622.2 um2 at 889 ps). It has 1.8% SLVT, 17.9% LVT and 80.3% RVT cells,
 576 hold cells, and clock insertion of at most 264.1 ps at SS
 (``runs/09_release_2_0_1g25.rst``).
+
+The column derivative
+---------------------
+
+Release 3.0 is release 2.0 for the next inspector ASIC, which stacks four
+classifiers in a column between the digitizer interface to the west and the
+aggregator to the east. Its RTL, function, ports, register map (``ID`` reads
+0x4C560303), clock names, modes and budgets at 1.25 GHz are release 2.0's.
+The outline, pins, floor plan, power grid and scan order are new, and the
+shift mode is timed in full. Release 2.0 keeps the 3:2 slot.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die may take release 2.0's area, 28,569 um2, with height over width
+between 1.47 and 1.53. We use a core of 2,470 sites by 752 rows
+(133.380 x 203.040 um) inside release 2.0's margin of 2.16 um on every edge,
+which gives a die of 137.700 x 207.360 um (28,553.5 um2, 1.506). The core is
+0.06% smaller than release 2.0's. The frozen RTL filled release 2.0's core to
+46%, and today's netlist (8,898 um2 of cells) fills this one to 48.4% at the
+floorplan, as it does release 2.0's. The floorplan check holds it at 48.5%
+at most. Each macro is placed with its first signal pin on an M4 track, so a
+macro against the north edge can stand up to one track pitch (0.048 um)
+below it.
+
+Pixels, APB, clocks, resets and test come in on the west edge and records
+leave on the east edge. The north and south edges abut the neighbors and
+carry no pins. Every pin is a 0.024 x 0.084 um shape on an M4 track, and
+each group runs from south to north in bus order, so that a top can take
+each bus straight across on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 8 10 24
+
+   * - Edge
+     - Group, south to north
+     - Pins
+     - Pitch
+     - Place (pin centres)
+   * - West
+     - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``, ``test_mode``
+     - 18
+     - 0.288 um
+     - 13.2 to 18.1 um, south of the line-buffer column
+   * - West
+     - ``rst_n``, ``s_axis_pix_tdata[0:31]``, ``clk``,
+       ``s_axis_pix_tdata[32:63]``, ``tvalid``, ``tuser``, ``tlast``
+     - 69
+     - 0.288 um
+     - 94.2 to 113.8 um, ``clk`` at 103.692 um, the track nearest the
+       middle
+   * - West
+     - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``,
+       ``pwrite``, ``pwdata[0:31]``, ``prdata[0:31]``, ``pready``,
+       ``pslverr``
+     - 83
+     - 0.288 um
+     - 179.9 to 203.5 um, north of the column
+   * - East
+     - ``m_axis_rec_tdata[0:63]``, ``tvalid``, ``tlast``, ``tready``
+     - 67
+     - 0.384 um
+     - 91.0 to 116.4 um, between the history macros
+
+Floor plan
+~~~~~~~~~~
+
+The macros keep their pin edges vertical (R0, MX, MY and R180), because R90
+would turn their M4 pins across M4's direction. The four line buffers stand
+in a column against the west edge with their pins facing east, two either
+side of the pixel pins, 12 um from the middle to the inner pair (MY south,
+R180 north). The two buffers of a pair are stacked halo to halo, so no row
+is left between them. Two arrangements of the other four macros were laid
+out and compared (see `Macro study`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Arrangement
+     - History macros
+     - Row buffers
+   * - corners
+     - East edge, north and south corners, pins facing west (MX, R0)
+     - North and south edges just west of the middle, pins facing east
+       (R180, MY)
+   * - middle
+     - North and south edges in the middle of the width, pins facing west
+       (MX, R0)
+     - East edge, north and south corners, pins facing west (MX, R0)
+
+The two history macros are 84 um tall, so in the corners arrangement they
+leave 35.0 um between them at the east edge, and 30.7 um between their
+halos (review K3). The record pins and the record FIFO go there. The FIFO's
+2,309 cells (1,239 flops, 573 um2 once placed) are held in an exclusive
+region of 34.0 x 30.7 um against the east edge, which they fill to about
+55%, together with the record ports' buffers (review V3). No cell of
+another unit is placed in it. Cells that the repair adds later join no
+region, and some of them and two spare groups stand in it. The history
+macros' pins are on their west edges above and below the region, so their
+escapes stay clear of it. The middle arrangement keeps the same region. The neighbor
+gather, the rank units and the classifiers stay in the centre, and the
+correlators and integrators fill the west half.
+
+The clock enters at the middle of the west edge, and its trunk runs to the
+core centre (68.8, 103.7 um) before it branches, against 350 ps of
+insertion. The tree is release 2.0's, with the SRAM clock lead.
+
+The power grid is laid out for the new outline. M9 straps of 0.4 um at a
+6.48 um pitch run the die's full height: VSS centred 3.36 um from the die's
+west edge and VDD 6.60 um, then every 6.48 um (21 VSS and 20 VDD straps).
+They are the block's supply pins. Every instance of the column stands at
+the same x and the straps reach the north and south die edges, so the
+straps of abutted instances meet and form one strap through the column
+(review V1). The LEF blocks the rest of M9, so the chip feeds the column
+from the bump layer above it, onto these straps. The M8 straps run over the
+rails every 11.34 um as in release 2.0, and each macro keeps its own M5 and
+M6 straps.
+
+Macro study
+~~~~~~~~~~~
+
+Both arrangements were laid out from the same netlist with release 2.0's
+flow, changed in nothing but the outline, pins, macros and grid, and timed
+on each stage's own wires (study runs of run 10, ``runs/10_release_3_0_column.rst``).
+Setup is at SS with the 5% derates, the drop is the sign-off command's on
+the workload with every M9 pin fed, and the rank paths are ``make
+rank-paths`` on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - corners
+     - middle
+   * - Setup slack after placement (ideal clocks)
+     - +14.7 ps
+     - +16.3 ps
+   * - ``clk`` insertion at SS after the tree, flops and SRAMs
+     - 145.7 to 267.1 ps
+     - 157.9 to 269.4 ps
+   * - Global route, first pass: gcell edges over capacity
+     - 1,944
+     - 2,231
+   * - Global route, share of M2 to M7 tracks used
+     - 22.0%
+     - 22.5%
+   * - Routed wire
+     - 550,841 um
+     - 564,388 um
+   * - Rank paths: worst slack, wire delay on the median path
+     - +26.4 ps, 54.8 ps
+     - +15.7 ps, 61.6 ps
+   * - Worst class on the final layout (``make path-classes``)
+     - +7.8 ps (``m_axis_rec_tready``)
+     - +11.6 ps (``m_axis_rec_tready``)
+   * - Classifier, correlator, rank network, SRAM writes
+     - +20.0, +20.4, +26.4, +28.1 ps
+     - +15.7, +15.9, +20.2, +17.5 ps
+   * - Static drop, VDD and VSS
+     - 1.16%, 1.68%
+     - 1.29%, 1.29%
+
+We keep the corners arrangement. Its rank paths have 10.7 ps more slack
+and less wire, most classes end 4 to 10 ps better, and its global route
+starts with 13% fewer edges over capacity. In the middle arrangement the
+two history macros leave a neck of 30.7 um at mid-width, where the gather,
+the rank units and the clock's branch point stand, and the congestion map
+shows the rows west of it and along the line buffers crowded. The corners
+arrangement drops more on VSS (1.68%), at a clock buffer beside the
+line-buffer column, where each register file crosses only three M9 straps.
+That is within the 3% budget. The ``m_axis_rec_tready`` class is the worst
+in both, because the FIFO registers that it feeds are clocked up to 34 ps
+before the mean arrival at SS and up to 29 ps after it at FF, so a hold cell
+at the port takes setup slack from all of its paths.
+
+Scan and the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 held ``scan_en`` at 1 in shift by case analysis, so neither its
+net nor the capture edge was timed (review T6). In release 3.0 the shift
+constraints leave ``scan_en`` free, with an input delay against both ``clk``
+and ``pclk`` (0 to 4 ns, 40% of the 10 ns shift cycle), because it reaches
+the scan-enable pins of both clocks' flops and the test enables of the clock
+gates. Its buffer tree is then timed for setup and hold to every such pin,
+and with ``scan_en`` at 0 the capture edge's paths are timed too.
+``test_mode`` stays at 1 in shift. The tester captures each clock in a
+cycle of its own, so the paths between ``clk`` and ``pclk`` keep the
+bounds and the missing hold checks of the functional crossings in shift as
+well (review V6). The timing models hold ``scan_en`` and ``test_mode`` at 0,
+so a top times shift flat, from the netlist, the SPEF and the shift
+constraints that ``views/3.0`` and ``make views`` provide (review V4).
+
+With ``test_mode`` at 1, each reset pin bypasses its synchronizer and reaches
+every register that it clears, about 14,900 ``clk`` registers for ``rst_n``
+and the 476 ``pclk`` registers for ``presetn`` (review K1). The two reset
+crossings are therefore listed for ``func`` alone, and shift has an entry of
+its own for each pin, with the reason that the tester holds the reset pins
+still from before each capture edge to after it. In shift the reset pins are
+timed as tester inputs within the shift cycle.
+
+The flow times both modes at both corners from the clock tree on, so hold
+is repaired in shift as well as in ``func``, and the last repair keeps 10 ps
+at FF on the extracted wires in both (review K2). The hold-cell report gives
+each cell's cause and the mode of the worst end behind it, and all of them
+count against 1,800. The eight chains are stitched again by location and
+clock arrival, chain 7 still holds the ``pclk`` flops, and the new chain
+list is handed over in ``views/3.0``.
+
+Plan and costs
+~~~~~~~~~~~~~~
+
+No RTL change is planned. The netlist is release 2.0's, so the cell count,
+the SLVT share and the power should move only with wire length and the new
+hold cells. Release 2.0's figures (run 09b) against the goals are logic
+power 17.98 mW (at most 20.0), leakage 1.39 mW (at most 2.0), cell area
+10,650.7 um2 (at most 11,700), 576 hold cells (at most 1,800), insertion
+264.1 ps (at most 350) and 1.8% SLVT (at most 35%). The shift repair adds
+hold cells on the ``scan_en`` tree and the reset pins' paths where a leaf's
+clock comes later than the mean arrival from which their input delay
+counts, about 23 ps at FF, plus the hold time and the 10 ps margin. The
+tall outline moves the record FIFO and its ``m_axis_rec_tready`` path to the
+east edge's middle and stretches the distance from the pixel pins to the
+history macros to about 120 um, so the record ports and the SRAM writes are
+the classes to watch.
+
+Two checks concern the hand-off (review K4 and V5). Release 2.0's
+integration trial missed on ``pwdata[2]``'s hold, so the AO332 arc on that
+path is read by hand from the Liberty table, at the slew and load of
+release 2.0's own layout, and set beside both timers' figures. Release
+3.0's views then go through ``make integration-trial``, which passes or is
+listed with its difference.
