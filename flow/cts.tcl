@@ -6,9 +6,40 @@ set input_stage place
 source flow/stage_open.tcl
 step_done setup
 
+# A buffer at each clock pin drives the trunk into the core. Left to the tree
+# builder, clk's root stood 115 um from its pin, on an unbuffered port net
+# that slowed the tree by about 20 ps and whose slew the timing model does not
+# reproduce. The spare flops' dont-touch is lifted while their clock pins move.
+set block [ord::get_db_block]
+set trunk_ports {}
+foreach port_name {clk pclk} {
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_pin_$port_name]
+    set trunk [odb::dbNet_create $block clknet_pin_$port_name]
+    $trunk setSigType CLOCK
+    dict set trunk_ports [$trunk getName] $port_name
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $trunk
+        $inst setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $trunk
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 2.0]}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+step_done clock_pin_buffers
+
 # SRAM clock pins off the net for the tree, so that the tree builder does not
 # give them a macro tree of their own, clocked apart from their flops
-set block [ord::get_db_block]
 set sram_ports {}
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -16,11 +47,11 @@ foreach inst [$block getInsts] {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
         if {![get_property $pin is_clock]} continue
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        set ports [[$iterm getNet] getBTerms]
-        if {[llength $ports] != 1} {
-            error "[$inst getName]/[[$iterm getMTerm] getName] is not on the net of a clock port"
+        set net_name [[$iterm getNet] getName]
+        if {![dict exists $trunk_ports $net_name]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not on the trunk of a clock pin"
         }
-        dict set sram_ports [$inst getName] [[lindex $ports 0] getName]
+        dict set sram_ports [$inst getName] [dict get $trunk_ports $net_name]
         dict lappend sram_pins [$inst getName] $iterm
         $iterm disconnect
     }
