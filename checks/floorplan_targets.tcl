@@ -284,7 +284,7 @@ proc run_checks {} {
                 incr outside [expr {!$inside}]
             } elseif {$inside && [regexp {^(u_|g_)} [$inst getName]]} {
                 incr strangers
-            } elseif {$inside && ![string match *TAP* [[$inst getMaster] getName]]} {
+            } elseif {$inside && ![regexp {TAP|^FILLER|^DECAP} [[$inst getMaster] getName]]} {
                 incr unnamed
             }
         }
