@@ -1,11 +1,130 @@
 Integration notes
 =================
 
-Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``, and
-the ASIC places four of them side by side, one per beamlet group. This page
-gives chip integration what it needs beyond the port and register description
-in the interface. Figures come from run 09b, the release 2.0 layout, unless
-another run is named.
+Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``.
+Release 3.0 stands in the column slot of the next inspector ASIC, which
+stacks four instances between the digitizer interface and the aggregator.
+Releases 1.0 to 2.0 stand side by side in the first ASIC's 3:2 slot. This
+page gives chip integration what it needs beyond the port and register
+description in the interface. Figures in the Release 3.0 section come from
+run 10, and those in the sections after it from run 09b, the release 2.0
+layout, unless another run is named.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's function, registers, ports, clocks and modes
+(``ID`` reads 0x4C560303) in a die of 137.700 x 207.360 um, taller than
+wide, laid out again in every layer. Its pins are on the west and east
+edges, and the north and south edges abut the neighbors in the column.
+
+Pins. Every pin is a 0.024 x 0.084 um shape on M4, on an M4 track, and each
+group runs from south to north in bus order, so each bus can be taken
+straight across on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 30
+
+   * - Edge
+     - Pins, south to north
+     - Pitch
+     - Pin centres
+   * - West
+     - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``, ``test_mode``
+     - 0.288 um
+     - 13.212 to 18.108 um
+   * - West
+     - ``rst_n``, ``s_axis_pix_tdata[0:31]``, ``clk``,
+       ``s_axis_pix_tdata[32:63]``, ``s_axis_pix_tvalid``, ``tuser``,
+       ``tlast``
+     - 0.288 um
+     - 94.188 to 113.772 um
+   * - West
+     - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``,
+       ``pwrite``, ``pwdata[0:31]``, ``prdata[0:31]``, ``pready``,
+       ``pslverr``
+     - 0.288 um
+     - 179.868 to 203.484 um
+   * - East
+     - ``m_axis_rec_tdata[0:63]``, ``m_axis_rec_tvalid``, ``tlast``,
+       ``tready``
+     - 0.384 um
+     - 91.020 to 116.364 um
+   * - North, south
+     - none
+     -
+     -
+
+Abutment. The core sits 2.16 um inside every die edge, as in release 2.0,
+so two abutted instances keep 4.32 um between their cores with nothing but
+the supply straps in it. The supply pins are the M9 straps, 0.4 um wide at a
+6.48 um pitch over the die's full height: VSS centred 3.36 um from the west
+edge and VDD 6.60 um, then every 6.48 um (21 VSS and 20 VDD). Instances of
+the column stand at the same x, so their straps meet at each abutted edge
+and form one strap per position through the column. The LEF blocks the rest
+of M9, so the chip feeds the straps from the bump layer above them. The
+block's drop (see the table below) was judged with every strap fed, so the
+chip's bump pitch adds its own share.
+
+Clock. ``clk`` enters at (0.042, 103.692) um, the M4 track nearest the
+middle of the west edge, and ``pclk`` at (0.042, 179.868) um. In run 10
+``clk`` reaches its flops and SRAMs in 185.7 to 304.8 ps at SS and 111.2 to
+187.6 ps at FF, and ``pclk`` in 146.7 to 195.9 ps and 87.1 to 113.8 ps.
+Port budgets count from the mean arrival, as before.
+
+Scan. The chains are stitched again by location and clock arrival, so their
+order is new (``views/3.0/lampasas_vcc.scan_chains``) and tester patterns
+must be generated again. Chain 7 still holds the 476 ``pclk`` flops, chains
+0 to 6 the ``clk`` flops. In shift ``scan_en`` is a signal, timed from its pin
+against both clocks with 0 to 4 ns of input delay, and ``test_mode`` is held
+at 1. The timing models are written from the functional constraints, so a top
+times shift flat, from the netlist, the SPEF and
+``build/views/lampasas_vcc_shift.sdc`` that ``make views`` writes. The tester
+must capture ``clk`` and ``pclk`` in cycles of their own and hold the reset
+pins still over each capture.
+
+Timing models (``views/3.0/``). ``make compare-views`` against release 2.0's,
+at the tables' first point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc (release 3.0 less release 2.0)
+     - SS
+     - FF
+   * - ``clk`` tree delay in the model, latest; earliest
+     - +14.6 to +18.8 ps; +33.2 to +34.3 ps
+     - +9.8 to +12.4 ps; +16.0 to +17.4 ps
+   * - ``clk`` to ``m_axis_rec_tdata``, median (least to most)
+     - +82 ps (+38 to +110)
+     - +41 ps (+20 to +56)
+   * - ``m_axis_rec_tready`` setup, hold
+     - -43.5 ps, +25.4 ps
+     - not listed, +13.5 ps
+   * - ``s_axis_pix_tdata`` setup, median (least to most)
+     - -19.0 ps (-44.0 to -6.3)
+     -
+   * - ``pclk`` tree delay in the model, latest
+     - +36.3 to +38.0 ps
+     -
+
+The record outputs come up to 110 ps later at SS than release 2.0's, because
+the FIFO's output registers and port buffers now sit in the FIFO's region,
+about 21 um from their pins, and the clock reaches the east edge later. The
+outputs still meet the aggregator's 445 ps with 126 ps to spare in the
+trial.
+
+``make integration-trial`` on release 3.0's views passes. Every compared
+port agrees with the block's own timing within 15 ps at both corners. The
+largest difference is 13.6 ps, on one ``prdata`` bit's hold at SS, where
+the worst bit reads 150.1 ps in the block and 149.8 ps through the model.
+The stream ports differ by 6.6 to 8.3 ps, the model's side pessimistic for
+output setup and input hold. Before the clock pins had their own buffers,
+``clk``'s port net ran 115 um to the tree's root, and the same comparison
+differed by up to 15.3 ps on the stream ports and 29.1 ps on ``pwdata``'s
+hold (run 10a's views), so the trial failed.
 
 Release 2.0
 -----------
@@ -14,8 +133,8 @@ Release 2.0 is the 1.25 GHz grade of release 1.3: the same function,
 registers and ports, with ``clk`` at 800 ps, laid out again in every layer
 (run 09b). It takes the same slot as release 1.3. Its outline, pins (names,
 layers, shapes, positions and order) and supply straps are release 1.3's,
-and ``make lef-pins`` finds the LEF equal to ``views/1.3/lampasas_vcc.lef``
-in outline and pins. What changes for the chip:
+and ``make lef-pins`` at its commit found the LEF equal to
+``views/1.3/lampasas_vcc.lef`` in outline and pins. What changes for the chip:
 
 * The period of ``clk`` is 800 ps. The port delays stay in ns, so the chip
   keeps 355 ps for the pixel inputs and 445 ps for the record ports, counted
@@ -100,7 +219,7 @@ Release 1.2
 
 Release 1.2 has release 1.1's function, registers and ``ID`` (0x4C560203),
 laid out again. Its outline, pins (names, layers, shapes, positions and
-order) and supply straps are release 1.1's, and ``make lef-pins`` finds the
+order) and supply straps are release 1.1's, and ``make lef-pins`` at its commit found the
 LEF equal to ``views/1.1/lampasas_vcc.lef`` in outline and pins. A floorplan
 built on release 1.1 takes it unchanged. What changes for the chip:
 

@@ -1108,3 +1108,15 @@ path is read by hand from the Liberty table, at the slew and load of
 release 2.0's own layout, and set beside both timers' figures. Release
 3.0's views then go through ``make integration-trial``, which passes or is
 listed with its difference.
+
+Result
+~~~~~~
+
+Run 10c, the release 3.0 layout, is the corners arrangement with the record
+ports' buffers in the FIFO's region, the shift mode repaired too, and a
+buffer at each clock pin. Sign-off meets setup at +20.0 ps at SS and hold at
++8.6 ps at FF in both modes, with shift setup at +1.352 ns, logic power
+18.23 mW, leakage 1.45 mW and 10,766.0 um2 of cells. It has 2.2% SLVT cells,
+639 hold cells (5 for shift ends), clock insertion of at most 285.8 ps at SS
+and a drop of 1.22% (``runs/10_release_3_0_column.rst``). The integration
+trial on its views passes.

@@ -319,3 +319,52 @@ runs against.
      - 27,097 um2
      - 10,651 um2
      - ``09_release_2_0_1g25.rst``
+   * - 10s
+     - 3ad0a95
+     - Release 3.0 study: both macro arrangements routed with release 2.0's
+       flow in the 2:3 outline (flow's figures; drop by ``--only power,ir``)
+     - +6.4 ps (corners), +5.7 ps (middle), final stage
+     - 0
+     - +9.8 ps, +10.0 ps (final stage)
+     - 0 after the rounds; 1,944 and 2,231 edges over at the first pass;
+       10 M8 router violations each
+     - not run
+     - 27,081 um2
+     - not recorded
+     - ``10_release_3_0_column.rst``, ``10_study_*.png``
+   * - 10a
+     - 3ad0a95
+     - Routed, sign-off's timing groups passed (``--only``)
+     - +14.8 ps
+     - 0
+     - +8.6 ps
+     - 0; 0 router violations
+     - not run
+     - 27,081 um2
+     - not recorded
+     - ``10_release_3_0_column.rst``
+   * - 10b
+     - 3ad0a95
+     - Clock tree only, shift mode after the tree; dropped
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 27,081 um2
+     - not recorded
+     - ``10_release_3_0_column.rst``
+   * - 10c
+     - 90aea84
+     - Release 3.0, signed off in the working tree (SIGNOFF PASS,
+       ``--record``)
+     - +20.0 ps
+     - 0
+     - +8.6 ps
+     - 0; 0 router violations
+     - 0 (59 of 294 windows)
+     - 27,081 um2
+     - 10,766 um2
+     - ``10_release_3_0_column.rst``, ``10_placed.png``,
+       ``10_congestion.png``, ``10_rank_paths.rpt``,
+       ``10_path_classes.rpt``

@@ -50,3 +50,21 @@ lampasas_vcc_1g25,setup_slack_ns,0.022112
 lampasas_vcc_1g25,synth_cells,56879
 lampasas_vcc_1g25,timed_endpoints,63236
 lampasas_vcc_1g25,wire_length_um,529444
+lampasas_vcc_column,bench_cycles,7743
+lampasas_vcc_column,bench_latency_cycles,21
+lampasas_vcc_column,bench_sites_per_cycle,3
+lampasas_vcc_column,cell_area_um2,10766
+lampasas_vcc_column,core_area_um2,27081.5
+lampasas_vcc_column,die_area_um2,28553.5
+lampasas_vcc_column,die_height_over_width,1.50588
+lampasas_vcc_column,excepted_endpoints,1140
+lampasas_vcc_column,exceptions,15
+lampasas_vcc_column,hold_slack_ns,0.008552
+lampasas_vcc_column,logic_power_mw,18.2335
+lampasas_vcc_column,max_delays_ns,10.8
+lampasas_vcc_column,period_ns,0.8
+lampasas_vcc_column,power_mw,86.5082
+lampasas_vcc_column,setup_slack_ns,0.019977
+lampasas_vcc_column,synth_cells,56879
+lampasas_vcc_column,timed_endpoints,78679
+lampasas_vcc_column,wire_length_um,564254

@@ -7,16 +7,19 @@ digitizer, tracks a lattice of contact sites across each image line, scores a
 brightness, and ranks it against eight lattice neighbors and two sister sites
 from earlier array repeats. Sites far darker than their neighborhood are
 reported as opens and far brighter ones as shorts, on a 64-bit record stream.
-The block is a flat ASAP7 hard macro with eight SRAM macros in two speed
-grades: release 2.0 at 1.25 GHz, which main builds, and release 1.3 at
-1.125 GHz. The ASIC carries four of them.
+The block is a flat ASAP7 hard macro with eight SRAM macros. Release 3.0,
+which main builds, runs at 1.25 GHz in a 2:3 outline for an ASIC that stacks
+four of them in a column. Release 2.0 is the same design at 1.25 GHz in the
+first ASIC's 3:2 slot, and release 1.3 its 1.125 GHz grade.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Release 2.0 is measured by run 09b (`runs/09_release_2_0_1g25.rst`), a new
-layout of release 1.3's RTL at 800 ps. Release 1.3 is measured by run 08 (`runs/08_release_1_3_zero_sites.rst`), a
+Release 3.0 is measured by run 10c (`runs/10_release_3_0_column.rst`),
+release 2.0's RTL laid out in the column outline. Release 2.0 is measured by
+run 09b (`runs/09_release_2_0_1g25.rst`), a new layout of release 1.3's RTL
+at 800 ps. Release 1.3 is measured by run 08 (`runs/08_release_1_3_zero_sites.rst`), a
 metal-only ECO on release 1.2's database. Release 1.2 is measured by run 07
 (`runs/07_release_1_2_hold_margin.rst`),
 run 06's flow with its last hold repair at 10 ps, kept for the chip; run 06
@@ -25,33 +28,33 @@ was measured by run 03 and, with the same figures, by its release run 04
 (`runs/04_release.rst`), and release 1.1 by run 05
 (`runs/05_release_1_1_eco.rst`). Figures are at SS (0.63 V, 100 C) with 5%
 OCV unless a corner is named. The sign-off command measures every row except
-the clock insertion, the SLVT share and the hold cells, which the project's
-own checks measure.
+the clock insertion, the SLVT share, the hold cells and the pin edges, which
+the project's own checks measure.
 
-| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps (2.0: 800 ps), slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps | +27.4 ps | +22.1 ps |
-| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps | +8.8 ps | +8.6 ps |
-| Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns | +1.242 ns | +1.246 ns |
-| Placed cells | about 50,000 | 63,382 final | 63,439 final | 62,010 final: 61,330 functional and 680 spare | 62,010 final, unchanged: 46 spare cells now in use | 62,307 final: 61,627 functional and 680 spare |
-| Hold cells | 1.2 and 2.0: at most 1,800 | 3,645 | 3,645 | 922 | 922 | 576 |
-| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 | 3 | 3 |
-| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 | 21 | 21 |
-| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) | 260 ps | 264 ps (flops 213 to 264 ps) |
-| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.3%, RVT 87.0%) | 1.7% | 1.8% (LVT 17.9%, RVT 80.3%) |
-| Die | fixed at RTL freeze, at most 28,569 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept | kept | kept |
-| Pins | south and north edges only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF |
-| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited |
-| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% |
-| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW |
-| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) |
-| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW |
-| Leakage, SRAM models' 1.03 mW in it | 1.2: at most 1.50 mW; 2.0: at most 2.0 mW | not recorded | 1.97 mW | 1.35 mW | 1.35 mW | 1.39 mW |
-| Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 |
-| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% |
-| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) |
+| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) | Release 3.0 (run 10c) |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS, `func` | 889 ps (2.0 and 3.0: 800 ps), slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps | +27.4 ps | +22.1 ps | +20.0 ps |
+| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps | +8.8 ps | +8.6 ps | +8.6 ps, `scan_en` timed in shift |
+| Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns | +1.242 ns | +1.246 ns | +1.352 ns |
+| Placed cells | about 50,000 | 63,382 final | 63,439 final | 62,010 final: 61,330 functional and 680 spare | 62,010 final, unchanged: 46 spare cells now in use | 62,307 final: 61,627 functional and 680 spare | 63,137 final: 62,457 functional and 680 spare |
+| Hold cells | 1.2 to 3.0: at most 1,800 | 3,645 | 3,645 | 922 | 922 | 576 | 639, 5 of them for shift ends |
+| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 | 3 | 3 | 3 |
+| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 | 21 | 21 | 21 |
+| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) | 260 ps | 264 ps (flops 213 to 264 ps) | 286 ps |
+| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.3%, RVT 87.0%) | 1.7% | 1.8% (LVT 17.9%, RVT 80.3%) | 2.2% (LVT 21.0%, RVT 76.8%) |
+| Die | at most 28,569 um2; fixed at RTL freeze to 3:2, 3.0: height over width 1.47 to 1.53 | 206.7 x 138.2 um, 28,568 um2 | kept | kept | kept | kept | 137.7 x 207.4 um, 28,553 um2, height over width 1.506 |
+| Pins | south and north edges only; 3.0: west and east only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF | 170 west, 67 east, none north or south |
+| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited | as limited |
+| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% |
+| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW |
+| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 and 3.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) |
+| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW |
+| Leakage, SRAM models' 1.03 mW in it | 1.2: at most 1.50 mW; 2.0 and 3.0: at most 2.0 mW | not recorded | 1.97 mW | 1.35 mW | 1.35 mW | 1.39 mW | 1.45 mW |
+| Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0 and 3.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 | 10,766.0 um2 |
+| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% |
+| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed (`lampasas_vcc_column`) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add. Release 1.0's and 1.1's README gave +5.11 ns for
@@ -60,7 +63,7 @@ command's figure for each.
 
 ## Releases
 
-Main builds release 2.0, the 1.25 GHz grade. Each earlier release is rebuilt
+Main builds release 3.0, the column derivative. Each earlier release is rebuilt
 and signed off by `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its own commit, and its hand-off views stay here as released.
 
@@ -70,7 +73,21 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.1 | 7c425d8 | `make signoff SIGNOFF_FLAGS=--release` at 7c425d8, which builds 1.0 and applies the ECO | `runs/05_release_1_1_eco.rst` | `views/1.1/` |
 | 1.2 | a311de8 | `make signoff SIGNOFF_FLAGS=--release` at a311de8 | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
 | 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
-| 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 (main) | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
+| 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
+| 3.0 | main | `make signoff SIGNOFF_FLAGS=--release` (main) | `runs/10_release_3_0_column.rst` | `views/3.0/` |
+
+Release 3.0 is run 10c's layout, which `make signoff SIGNOFF_FLAGS=--record`
+ended `SIGNOFF PASS` (29 checks) in the working tree, with every own check
+passing and the final DEF's SHA-256 prefix c39afa67d24fc0eb. It is release 2.0's RTL,
+function, ports, register map (`ID` reads 0x4C560303), clocks and modes in a
+137.700 x 207.360 um die for the column slot, with pins on the west (170) and
+east (67) edges only and M9 supply straps that meet those of the abutted
+instances (`doc/specification.rst`, The column derivative). The shift mode
+now times `scan_en` as a signal and hold is repaired in both modes. No RTL
+change was needed. The scan chains are in a new order
+(`views/3.0/lampasas_vcc.scan_chains`), so tester patterns must be generated
+again. `signoff/lampasas_vcc_column.toml` signs it off against the column
+limits, and `doc/integration.rst` gives the pins, abutment, clock and views.
 
 Release 2.0 is commit 7ef4bc0. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` (30 checks) in
@@ -83,7 +100,7 @@ change was needed: the layout flow's repair and threshold swaps close every
 path class, with the SRAMs' setup and hold checks now derated like their
 delays. The scan chains are in a new order (`views/2.0/lampasas_vcc.scan_chains`),
 so tester patterns must be generated again. `signoff/lampasas_vcc_1g25.toml`
-signs it off against the 1.25 GHz limits and the release's power and area
+(at 7ef4bc0) signs it off against the 1.25 GHz limits and the release's power and area
 goals. `doc/integration.rst` gives what changes at the ports.
 
 Release 1.3's patches are folded into main's `rtl/`, `tb/` and `model/`, and
@@ -101,7 +118,7 @@ Release 1.2 is release 1.1's function laid out again on the same outline and
 pins: hold cells cut at their cause, threshold voltage by slack, and 40 groups
 of spare cells for metal-only changes (`doc/specification.rst`, Hold and
 threshold voltage, Spare cells; `doc/spare_cells.csv`, which now lists
-release 2.0's spares), with 10 ps of hold kept on the extracted wires for the
+release 3.0's spares), with 10 ps of hold kept on the extracted wires for the
 chip. Its release run ended `SIGNOFF PASS` (30 checks) with the final DEF's
 SHA-256 prefix 2fec4f0f5b3b909e.
 
@@ -112,10 +129,11 @@ To build from a clean checkout:
 | `make gds views` | every stage to the final database, GDS and views in `build/` |
 | `make signoff` | the same, then the sign-off command and the project's own checks |
 | `make` | the final database and views |
-| `make views-commit` | copies the LEF, the Liberty models and the scan chains into `views/2.0/` |
-| `make spare-list SPARE_RELEASE=2.0` | writes `doc/spare_cells.csv` from the final layout |
+| `make views-commit` | copies the LEF, the Liberty models and the scan chains into `views/3.0/` |
+| `make spare-list SPARE_RELEASE=3.0` | writes `doc/spare_cells.csv` from the final layout |
 | `make path-classes` | setup slack by path class on the latest layout, for the study |
-| `make compare-views` | the built models' port arcs against release 1.3's |
+| `make compare-views` | the built models' port arcs against release 2.0's |
+| `make floorplan-check` | the floorplan and placed layout against the outline, pin, macro, grid and scan targets |
 | `make integration-trial` | the views in a small top, and the LEF against the DEF |
 | `make prdata-probe` | tests the model's `prdata` arcs against the block's register paths |
 
@@ -140,32 +158,31 @@ a review or a failing test.
   equal by the equivalence check at a narrower scope and three are argued
   only (review table, Surviving mutants). Further draws left six survivors in
   release 1.0 logic, listed there too.
-- `make integration-trial` fails on release 2.0: `pwdata[2]`'s hold reads
-  25.1 ps lower through the timing model at SS (53.5 against 28.4 ps) and
-  16.1 ps lower at FF (25.4 against 9.3 ps), beyond the trial's tolerance of
-  15 ps; the model is the pessimistic side, and the cause was not traced
-  (the two shortest paths from `pwdata[2]` run through AO332x1 cells, the
-  type on which the timers differed in run 08's probe). It
-  failed on releases 1.2 and 1.3 on two `prdata` hold slacks, which now agree;
-  `make prdata-probe` refuted the earlier explanation there, and the two
-  timers' reading of one AO332 arc differs by about 25 ps
-  (`runs/08_release_1_3_zero_sites.rst`).
+- `make integration-trial` failed on release 2.0 on `pwdata[2]`'s hold (25.1
+  ps at SS, 16.1 ps at FF). A hand read of the AO332x1 arc on that path, on
+  release 2.0's own layout, agrees with OpenROAD within 0.002 ps; the router
+  that writes the views times the cell's two inputs on one net as switching
+  together and takes 20.1 ps (SS) off the arc, which explains 19.5 ps of the
+  miss, and the rest is the 6 ps that every `pwdata` bit shows (run 10's
+  record). Release 2.0's views were not written again, so its trial still
+  fails; release 3.0's passes, with every port within 13.6 ps.
 - Release 1.3's zero rule is an exception to the classifier rule in the
   block's requirements, which give the band test alone (review row Z1), and
   a live site whose selected pixels all read 0 is now left unclassified like
   a blanked one (Z2).
-- Of release 2.0's 576 hold cells, 258 are for skew between tree branches
-  and 159 are not needed on the final wires (143 of those in the peak
-  select, placed by the repair on the global routes). The block keeps 10 ps
-  of hold in its own extraction (+8.6 ps at FF in sign-off's) for the chip's
-  flat timing; no flat timing of a top with the block was run, and no tool
-  here times crosstalk.
-- `scan_en` is held by case analysis in both modes, so its net to the scan
-  and test enable pins is timed in neither, and no capture mode is timed
-  (review row T6). The limits name `func` and `shift` only.
-- Run 09a's static drop of 1.95% on VDD, at an SRAM clock buffer, fell to
-  1.31% in run 09b with no change to the grid; the difference was not
-  traced.
+- Of release 3.0's 639 hold cells, 393 are for skew between tree branches
+  (351 in the peak select) and 226 for the port budgets (193 at the pixel
+  inputs). The block keeps 10 ps of hold in its own extraction (+8.6 ps at FF
+  in sign-off's) for the chip; no flat timing of a column of four was run,
+  and no tool here times crosstalk.
+- The static drop (1.22%) is judged with every M9 strap fed; the share that
+  the chip's bump pitch adds along the column's joined straps was not
+  computed.
+- The timing models hold `scan_en` and `test_mode` at 0, so shift at the top
+  must be timed flat, and no capture mode beyond shift's capture edge is
+  timed; the limits name `func` and `shift` only.
+- The tree builder's insertion moved by some 30 ps between placements of the
+  same flow (run 10b); the cause was not traced.
 - The SRAMs have typical timing views only, so their paths and power are
   estimates, and the DRC deck runs on the windows that the sign-off command
   draws.
@@ -175,12 +192,13 @@ a review or a failing test.
 `make views` writes, from the final layout, the GDS (macros as abstracts), the
 LEF abstract, the netlist with scan, Liberty timing models and SPEF at SS and
 FF, and the SDC of each mode into `build/views`. `make views-commit` copies the
-LEF, the two Liberty models and the chain list into `views/2.0/`, which the
-sign-off command holds equal to the build. `views/1.1/` to `views/1.3/` hold
+LEF, the two Liberty models and the chain list into `views/3.0/`, which the
+sign-off command holds equal to the build. `views/1.1/` to `views/2.0/` hold
 the earlier releases' LEF and models, and `views/` release 1.0's.
-`make lef-pins` compares the LEF with release 1.3's, `make compare-views` the
-Liberty models, and `make integration-trial` times a small top through the
-models and reads the LEF back against the DEF.
+`make compare-views` compares the Liberty models with release 2.0's, and
+`make integration-trial` times a small top through the models and reads the
+LEF back against the DEF. The models hold `scan_en` and `test_mode` at 0, so
+a top times shift flat from the netlist, the SPEF and the shift SDC.
 
 ## Documents
 
@@ -214,12 +232,12 @@ are what the model generates, runs the sign-off command's lock, design, bench,
 mutant and coverage checks, synthesizes, proves the netlist equal to the RTL,
 places the block with its spare cells, holds it to the floorplan and scan
 targets, runs the early sign-off on the placed layout, the four-state start-up
-simulation, the LEF check's own test, the scan shift through every chain and
-the SLVT share, and proves the placed netlist equal to the RTL, all against
-the release 2.0 configuration.
+simulation, the scan shift through every chain and the SLVT share, and proves
+the placed netlist equal to the RTL, all against the release 3.0
+configuration.
 
 `make signoff` builds every stage from a clean checkout to GDS and runs the
 sign-off command and the project's own checks: scan shift, start-up, SLVT
-share, clock insertion, the rank-path report, hold cells, spare cells, the LEF
-check, both checks' tests, the floorplan and scan targets, and the layout's
-equivalence. `make views` writes the hand-off views.
+share, clock insertion, the rank-path report, hold cells by cause and mode,
+spare cells and that check's own test, the floorplan and scan targets, and
+the layout's equivalence. `make views` writes the hand-off views.
