@@ -300,6 +300,16 @@ a cycle and 21 cycles of latency. Against release 2.0 the tall outline has 6.6% 
 wire, 830 more cells (63 of them hold cells) and 0.25 mW more logic power;
 the rest of the cells were not split by cause.
 
+Release run
+-----------
+
+Release 3.0 is commit c0c3ca5. ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout with an empty HOME rebuilt every stage to the final DEF
+prefix c39afa67d24fc0eb, run 10c's, and ended ``SIGNOFF PASS`` for
+``lampasas_vcc_column`` (30 checks, the record included) with every own
+check passing, in 49 min 15 s beside a CI run on another clean checkout,
+which passed in 15 min 29 s.
+
 What was not checked
 --------------------
 

@@ -368,3 +368,14 @@ runs against.
      - ``10_release_3_0_column.rst``, ``10_placed.png``,
        ``10_congestion.png``, ``10_rank_paths.rpt``,
        ``10_path_classes.rpt``
+   * - 10r
+     - c0c3ca5
+     - Release 3.0 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +20.0 ps
+     - 0
+     - +8.6 ps
+     - 0; 0 router violations
+     - 0 (59 of 294 windows)
+     - 27,081 um2
+     - 10,766 um2
+     - ``10_release_3_0_column.rst``

@@ -54,7 +54,7 @@ the project's own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed (`lampasas_vcc_column`) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add. Release 1.0's and 1.1's README gave +5.11 ns for
@@ -74,11 +74,12 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.2 | a311de8 | `make signoff SIGNOFF_FLAGS=--release` at a311de8 | `runs/07_release_1_2_hold_margin.rst`, with `runs/06_release_1_2.rst` | `views/1.2/` |
 | 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
 | 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
-| 3.0 | main | `make signoff SIGNOFF_FLAGS=--release` (main) | `runs/10_release_3_0_column.rst` | `views/3.0/` |
+| 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 (main) | `runs/10_release_3_0_column.rst` | `views/3.0/` |
 
-Release 3.0 is run 10c's layout, which `make signoff SIGNOFF_FLAGS=--record`
-ended `SIGNOFF PASS` (29 checks) in the working tree, with every own check
-passing and the final DEF's SHA-256 prefix c39afa67d24fc0eb. It is release 2.0's RTL,
+Release 3.0 is commit c0c3ca5. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` (30 checks) in
+49 minutes beside a CI run, with every own check passing and the final DEF's
+SHA-256 prefix c39afa67d24fc0eb, run 10c's. It is release 2.0's RTL,
 function, ports, register map (`ID` reads 0x4C560303), clocks and modes in a
 137.700 x 207.360 um die for the column slot, with pins on the west (170) and
 east (67) edges only and M9 supply straps that meet those of the abutted
