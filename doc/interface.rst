@@ -5,13 +5,42 @@ This page specifies everything that can be seen at the ports and registers of
 ``lampasas_vcc``. The testbench and the reference model are written from it.
 ``LANES`` is the number of site lanes (3 in this design). Fixed-point numbers
 written as 10.6 are unsigned, with 10 integer and 6 fraction bits, so 4.0 is
-``0x0100``.
+``0x0100``, and 11.6 numbers have one more integer bit.
 
-It describes release 1.3. Releases 1.1 and 1.2 differ in two places only:
-their ``ID`` reads version 2, and they classify a site whose footprint value is
-zero like any other (`Zero sites`_). Release 1.0 also classifies such sites
-like any other, but its ``ID`` reads version 1 and bits 63:56 of its frame-end
-beats are always zero (`Dropped records by frame`_).
+It describes release 4.0, which takes lines of up to 1,024 pixels and rows of
+up to 384 sites. Releases 1.3 to 3.0 behave the same on lines of up to 512
+pixels and rows of up to 192 sites, and differ in these places only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.3 to 3.0
+     - Release 4.0
+   * - ``ID`` version
+     - 3
+     - 4
+   * - Longest line (`Pixel stream`_)
+     - 64 beats; beats 65 and later are a framing error
+     - 128 beats; beats 129 and later are a framing error
+   * - ``SITES`` field and limit
+     - 7:0, at most 192 at three lanes
+     - 8:0, at most 384 at three lanes
+   * - ``ORIGIN`` limit
+     - below 509.0
+     - below 1,021.0
+   * - ``REPEAT`` limit
+     - ``2 * R * ceil(S / 16) <= 256``
+     - ``2 * R * ceil(S / 32) <= 256``
+   * - Record beat (`Record beats`_)
+     - first column in 54:47, number of sites in 46:45
+     - first column in 54:46, bit 45 zero, no number of sites
+
+Releases 1.1 and 1.2 also read version 2 and classify a site whose footprint
+value is zero like any other (`Zero sites`_). Release 1.0 does the same, reads
+version 1, and its frame-end beats carry zero in bits 63:56 (`Dropped records
+by frame`_).
 
 Ports
 -----
@@ -27,7 +56,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.25 GHz in release 2.0 and 1.125 GHz in release 1.3.
+     - Core clock, 1.25 GHz from release 2.0 and 1.125 GHz in release 1.3.
    * - ``rst_n``
      - in
      - 1
@@ -103,7 +132,7 @@ Pixel stream
 A beat is taken on every rising edge of ``clk`` at which ``s_axis_pix_tvalid``
 is high and the core is out of reset. A frame begins with the beat that carries
 ``tuser``, which is beat 0 of line 0. Each line ends with the beat that carries
-``tlast``. A line has at most 64 beats (512 pixels). Beats that arrive before
+``tlast``. A line has at most 128 beats (1,024 pixels). Beats that arrive before
 the first ``tuser`` after a core reset, or while the core is disabled, are
 ignored.
 
@@ -118,8 +147,8 @@ The block expects a regular stream and counts three framing errors:
    * - ``tuser`` in mid-line
      - The line in progress ends before this beat, the frame ends early (see
        below), and this beat is beat 0 of a new frame.
-   * - Line longer than 64 beats
-     - Beats from the 65th up to and including the ``tlast`` beat are ignored.
+   * - Line longer than 128 beats
+     - Beats from the 129th up to and including the ``tlast`` beat are ignored.
        The line ends with its ``tlast``.
    * - Frame ended early
      - A ``tuser`` arrives before the frame's last site row has been placed.
@@ -135,8 +164,19 @@ last beat of a row's placement line to the first beat of the next row's
 placement line there must be at least ``ceil(S / LANES) + 4`` cycles, and from
 the last row's placement line to line ``ROW_FIRST + 2`` of the next frame at
 least ``2 * ceil(S / LANES) + 16`` cycles and at least ``ceil(S / LANES) + 23``
-cycles. At two or three lanes, lines of 40
-beats or more always give this under the commit rules. Where a stream breaks this rule, the values and
+cycles. Lines of ``B`` beats sent without gaps give ``(ROW_PITCH - 1) * B + 1``
+cycles between rows and ``(ROW_FIRST + 2) * B + 1`` cycles to the next frame.
+With ``C = ceil(S / LANES)``, they therefore meet the rule when
+
+.. code-block:: text
+
+   (ROW_PITCH - 1) * B + 1  >=  C + 4
+   (ROW_FIRST + 2) * B + 1  >=  max(2 * C + 16, C + 23)
+
+At the smallest commit values (``ROW_PITCH`` 3, ``ROW_FIRST`` 2) and three
+lanes, 384 sites need lines of at least 66 beats for the first and 68 for the
+second, and 192 sites need 34 and 36. Gaps between beats only add cycles.
+Where a stream breaks this rule, the values and
 classes of the affected sites are not specified, but every row still yields
 its sites in order and the frame still ends with its frame-end beat. Frames
 that come closer than the frame gap wait to be closed, up to eight of them;
@@ -152,8 +192,7 @@ ROW_PITCH``. Its sites are placed while line ``y + 2`` arrives, because their
 sites, numbered ``n = 0`` to ``S - 1``, and site ``n`` is handled by lane
 ``n mod LANES``.
 
-Positions are 10.6 numbers. Site 0 lies at ``X(0) = ORIGIN``, and each later
-site one step on:
+Site 0 lies at ``X(0) = ORIGIN``, and each later site one step on:
 
 .. code-block:: text
 
@@ -187,6 +226,12 @@ site one step on:
 The correction queue starts empty in each row, so the first 24 sites of a row
 are uncorrected and the last 24 corrections are dropped.
 
+Positions are 11.6 numbers, exact sums of the 10.6 fields. Placement looks at
+most ``LANES`` sites past the last site placed, so no position that decides
+placement reaches 1,240 pixels (a placed site lies below 1,021.0, and three
+steps of at most 72.0 and the 3-pixel offset come on top), and none wraps. A site past the line end is a
+fill site, never a site placed again from the start of the line.
+
 The site's pixel column is the integer part ``x(n) = X(n) >> 6``, and its due
 beat is beat ``(x(n) + 3) >> 3`` of line ``y + 2``, the beat that holds pixel
 ``x + 3``. Placement starts on the line's first beat and goes cycle by cycle.
@@ -199,7 +244,7 @@ placing cycle. Sites are waiting after a placing cycle when ``LANES`` sites
 were placed in it and the next site's due beat had arrived as well. Placement
 lags in it when the due beats of all the next ``LANES`` sites had arrived, so
 that a whole cycle's worth of sites is waiting. A cycle without a beat (``tvalid``
-low, or a beat past the 64th of a line) places only sites that are waiting.
+low, or a beat past the 128th of a line) places only sites that are waiting.
 
 The step to site ``n`` is chosen in the placing cycle before the one that
 places site ``n - LANES``, and it is limited when placement lagged in that
@@ -218,12 +263,12 @@ further. Depending on the origin's phase in the word, a row then takes 5.5 to
 8.625 pixels at gain 1/8 (reference model, every phase in 1/64 pixel steps). At pitches of ``MIN_STEP`` plus the gain or more, no step is
 ever limited.
 
-A site whose due beat is not among the line's first 64 beats up to its
+A site whose due beat is not among the line's first 128 beats up to its
 ``tlast`` (its window would pass the line end) is a fill site. The row's fill
 sites are issued ``LANES`` per cycle from the cycle after the line's ``tlast``
 beat. When sites are still waiting after the cycle of the ``tlast`` beat, they
 are placed in that next cycle, and fill sites take the rest of its ``LANES``
-slots. For a line of more than 64 beats, the cycles of the ignored beats are
+slots. For a line of more than 128 beats, the cycles of the ignored beats are
 cycles without a beat, and fill sites start after the ignored ``tlast`` beat.
 A ``tuser`` in mid-line ends the line in the cycle of its beat, which places no
 site of the old line. Sites still waiting then become fill sites, unless a
@@ -407,10 +452,10 @@ is set.
      - Field
    * - 63:55
      - Row ``r`` (0 to 511)
-   * - 54:47
-     - Column of the first site in the beat
-   * - 46:45
-     - Number of sites in the beat (1 to ``LANES``)
+   * - 54:46
+     - Column of the first site in the beat (0 to 383)
+   * - 45
+     - Zero
    * - 44:30
      - Site 2: class in 44:43, value in 42:30 (zero when absent)
    * - 29:15
@@ -422,6 +467,13 @@ The class is 0 for normal, 1 for open, 2 for short and 3 for unclassified. The
 value is the site's footprint value, or ``0x1FFF`` when it is invalid. A beat
 whose sites are all normal or unclassified is written only when
 ``REPORT_ALL`` is set.
+
+The beat has no field for the number of its sites. A beat holds one to
+``LANES`` sites in slots 0 upward, and an absent slot reads class 0 with value
+0. No present site reads so, because a site of value 0 is class 3
+(`Zero sites`_), so the number of sites is one more than the highest slot
+that is not all zero. Release 3.0's beats had the number in 46:45 and the
+column in 54:47, and ``ID``'s version tells the two formats apart.
 ``tlast`` is low.
 
 A frame-end beat follows the frame's last record beat, with ``tlast`` high:
@@ -558,9 +610,9 @@ wait states. Unused bits read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4C560303``
-     - 31:16 ``0x4C56``, 15:8 version 3 (2 in releases 1.1 and 1.2, 1 in
-       release 1.0), 7:0 ``LANES``
+     - ``0x4C560403``
+     - 31:16 ``0x4C56``, 15:8 version 4 (3 in releases 1.3 to 3.0, 2 in
+       releases 1.1 and 1.2, 1 in release 1.0), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -591,7 +643,7 @@ wait states. Unused bits read as zero.
      - ``SITES``
      - RW
      - 64
-     - 7:0 sites per row ``S``
+     - 8:0 sites per row ``S``
    * - 0x020
      - ``ROWS``
      - RW
@@ -696,9 +748,9 @@ changed, if the registers break any of these rules:
    * - ``GAIN``
      - ``GAIN <= 8.0``
    * - ``ORIGIN``
-     - ``3.0 <= ORIGIN < 509.0``, so that site 0's window lies in the line
+     - ``3.0 <= ORIGIN < 1021.0``, so that site 0's window lies in the line
    * - ``SITES``
-     - ``1 <= S <= 128`` at one or two lanes, ``S <= 192`` at three
+     - ``1 <= S <= 256`` at one or two lanes, ``S <= 384`` at three
    * - ``ROWS``
      - ``1 <= ROWS <= 512``
    * - ``ROW_FIRST``
@@ -706,8 +758,9 @@ changed, if the registers break any of these rules:
    * - ``ROW_PITCH``
      - ``ROW_PITCH >= 3``
    * - ``REPEAT``
-     - ``1 <= R <= 16`` and ``2 * R * ceil(S / 16) <= 256`` (the history
-       holds ``2R`` rows of ``ceil(S / 16)`` words in each bank)
+     - ``1 <= R <= 16`` and ``2 * R * ceil(S / 32) <= 256`` (the history
+       holds ``2R`` rows of ``ceil(S / 32)`` words in each bank), so ``R``
+       reaches 16 at 256 sites and 10 at 384
    * - ``TEMPLATE_POS``, ``TEMPLATE_NEG``
      - No tap set in both
 
@@ -801,7 +854,7 @@ Requests that meet
        written one cycle later, so a read and a write of one address never
        meet on one edge in a line of two or more beats. For a line of one
        beat the next line's read of that column returns the new word.
-   * - ``tuser`` in mid-line, a line longer than 64 beats, a frame ended early
+   * - ``tuser`` in mid-line, a line longer than 128 beats, a frame ended early
      - As in `Pixel stream`_.
    * - ``tlast`` and ``tuser`` on one beat
      - A frame whose line 0 has one beat; not an error.

@@ -165,18 +165,22 @@ Memories
      - Count
      - Organization
    * - ``u_line_0`` to ``u_line_3``
-     - fakeregfile_64x64 (1R1W)
+     - fakeregfile_128x64 (1R1W)
      - 4
-     - One image line each, a word is 8 pixels
+     - One image line of up to 1,024 pixels each, a word is 8 pixels
    * - ``u_rowbuf_0``, ``u_rowbuf_1``
-     - fakeregfile_64x64 (1R1W)
+     - fakeregfile_128x64 (1R1W)
      - 2
      - Even and odd sites. A word holds two site columns of one parity for
-       both stored rows, 16 bits each
+       both stored rows, 16 bits each, so a bank holds 256 columns
    * - ``u_hist_0``, ``u_hist_1``
-     - fakeram_256x128 (single port)
+     - fakeram7_256x256 (single port)
      - 2
-     - Even and odd sites. A word holds 8 sites of one parity and one row
+     - Even and odd sites. A word holds 16 sites of one parity and one row
+
+Release 3.0 and earlier used fakeregfile_64x64 for the line and row buffers
+and fakeram_256x128 for the history, with 8 sites of a parity in a history
+word, for lines of up to 512 pixels and rows of up to 192 sites.
 
 Each beat reads column ``j`` of the four stored lines, and the live line's word
 is written one cycle later. No line buffer is then read and written at one
@@ -185,17 +189,17 @@ a line of a single beat, whose word the next line reads at once: that read is
 taken from the write data instead of the macro.
 
 The row buffers are read before they are rewritten for each column, so a pass
-reads rows ``r - 1`` and ``r`` and writes ``r`` and ``r + 1``. At 128 sites a
-row takes 32 words of each bank.
+reads rows ``r - 1`` and ``r`` and writes ``r`` and ``r + 1``. At 384 sites a
+row takes 96 words of each bank.
 
-The history holds ``2R`` rows in a ring. A row takes ``ceil(S / 16)`` words in
-each bank, so ``2R * ceil(S / 16)`` must not exceed 256: R can reach 16 for rows
-of 128 sites and 10 for rows of 192. The history writes row ``r`` as it is
+The history holds ``2R`` rows in a ring. A row takes ``ceil(S / 32)`` words in
+each bank, so ``2R * ceil(S / 32)`` must not exceed 256: R can reach 16 for rows
+of 256 sites and 10 for rows of 384. The history writes row ``r`` as it is
 classified and reads rows ``r - R`` and ``r - 2R`` ahead of use. Row
 ``r - 2R`` shares its slot with row ``r``, so each of its words is read before
-row ``r`` overwrites it. Per 16 site columns each history macro makes three
-accesses, which takes 8 cycles at two lanes and 5.3 at three, so the single
-port keeps up with a prefetch of one word.
+row ``r`` overwrites it. Per 32 site columns each history macro makes three
+accesses, which takes 10.7 cycles at three lanes, so the single port keeps up
+with a prefetch of one word.
 
 Every memory's read data is registered at its pins inside its wrapper, so a
 read returns two cycles after its address. The macros' timing views are
