@@ -13,7 +13,7 @@ include flow/flow.mk
 -include checks/checks.mk
 
 PYTHON ?= python3
-SIGNOFF_CONFIG := signoff/lampasas_vcc_column.toml
+SIGNOFF_CONFIG := signoff/lampasas_vcc_1k.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases cases-check bench function early-placed signoff signoff-run

@@ -78,8 +78,8 @@
   "spec": "doc/interface.rst",
   "model": "model/vcc_model.py",
   "macros": [
-    "fakeregfile_64x64",
-    "fakeram_256x128"
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

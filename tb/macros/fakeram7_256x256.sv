@@ -1,15 +1,15 @@
-// Behavioural model of the kit's 256 x 128 single-port SRAM. A write leaves
+// Behavioural model of the kit's 256 x 256 single-port SRAM. A write leaves
 // the read data unchanged.
-module fakeram_256x128 (
+module fakeram7_256x256 (
   input  logic clk,
   input  logic ce_in,
   input  logic we_in,
   input  logic [7:0] addr_in,
-  input  logic [127:0] wd_in,
-  output logic [127:0] rd_out
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
 );
 
-  logic [127:0] mem [0:255];
+  logic [255:0] mem [0:255];
 
   always @(posedge clk) begin
     if (ce_in) begin

@@ -1,6 +1,6 @@
-# Sign-off configuration of release 3.0, the column derivative: release 2.0
-# in a 2:3 outline with pins on the west and east edges
-include = "signoff/lampasas_vcc_column.limits.toml"
+# Sign-off configuration of release 4.0, the 1k-line derivative: release 3.0
+# with 128x64 register files and 256x256 history RAMs for 1,024-pixel lines
+include = "signoff/lampasas_vcc_1k.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -11,12 +11,12 @@ gds = "build/final/lampasas_vcc.gds"
 
 # Kit macros, with the project's own behavioural models
 [[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
 
 [[mode]]
 name = "func"
@@ -98,16 +98,16 @@ from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
 
-# Committed hand-off views of release 3.0 (make views-commit), equal to what
+# Committed hand-off views of release 4.0 (make views-commit), equal to what
 # make views builds
 [[rebuilt]]
-committed = "views/3.0/lampasas_vcc.lef"
+committed = "views/4.0/lampasas_vcc.lef"
 built = "build/views/lampasas_vcc.lef"
 
 [[rebuilt]]
-committed = "views/3.0/lampasas_vcc_SS.lib"
+committed = "views/4.0/lampasas_vcc_SS.lib"
 built = "build/views/lampasas_vcc_SS.lib"
 
 [[rebuilt]]
-committed = "views/3.0/lampasas_vcc_FF.lib"
+committed = "views/4.0/lampasas_vcc_FF.lib"
 built = "build/views/lampasas_vcc_FF.lib"
