@@ -23,8 +23,8 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list \
-    $platform_dir/lef/fakeregfile_64x64.lef \
-    $platform_dir/lef/fakeram_256x128.lef]
+    $platform_dir/lef/fakeregfile_128x64.lef \
+    $platform_dir/lef/fakeram7_256x256.lef]
 
 # Slow corner libraries, macros last. LVT comes first, as in synthesis;
 # RVT is there for the threshold swaps that recover leakage.
@@ -36,7 +36,7 @@ foreach vt {L SL R} {
         lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt_name]
     }
 }
-lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib $platform_dir/lib/NLDM/fakeram7_256x256.lib
 
 # Cells kept out of repair: the smallest drives, flops without a scan twin,
 # falling-edge scan flops, new clock gates, and SLVT flops (flops stay LVT)
@@ -44,15 +44,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* I
 
 # Floorplan
 set site_name asap7sc7p5t
-# Release 3.0 stands in a column of four, so its die is release 2.0's area
-# in a 2:3 rectangle: 2,470 sites by 752 rows of core (94 steps of eight rows,
-# which keeps the macros' M4 pins on tracks) inside a 2.16 um margin, a die of
-# 137.700 x 207.360 um with height over width 1.506.
-set core_width 133.380
-set core_height 203.040
+# Provisional core of about 46% for 9,400 um2 of cells: 2,853 sites by 864
+# rows (108 steps of eight rows, which keeps the macros' M4 pins on tracks)
+# inside a 2.16 um margin, a die of 158.382 x 237.600 um.
+set core_width [setting CORE_WIDTH 154.062]
+set core_height [setting CORE_HEIGHT 233.280]
 set core_margin 2.16
-set regfile_master fakeregfile_64x64
-set ram_master fakeram_256x128
+set regfile_master fakeregfile_128x64
+set ram_master fakeram7_256x256
 set line_buffer_pattern {u_line_buffers[./]u_line_([0-3])[./]u_macro}
 set row_buffer_pattern {u_gather[./]u_rowbuf_([01])[./]u_macro}
 set history_pattern {u_gather[./]u_hist_([01])[./]u_macro}
