@@ -60,9 +60,7 @@ def frame_lines(cfg, line_pixels):
 
 
 def decode_record(data):
-    count = (data >> 45) & 3
-    sites = [((data >> (15 * slot + 13)) & 3, (data >> (15 * slot)) & 0x1FFF) for slot in range(count)]
-    return (data >> 55) & 0x1FF, (data >> 47) & 0xFF, sites
+    return vm.record_fields(data)
 
 
 CENTRE_TEMPLATE = dict(template_pos=(1 << 7) | (1 << 12) | (1 << 17),
@@ -86,7 +84,7 @@ def reset_values(lanes):
     centre = sum(1 << (5 * i + j) for i in (1, 2, 3) for j in (1, 2, 3))
     assert cfg.mask == centre == 0x000739C0
     regs = vm.ApbRegisters(lanes)
-    assert regs.read(0x000) == {2: 0x4C560302, 3: 0x4C560303}[lanes]
+    assert regs.read(0x000) == {2: 0x4C560402, 3: 0x4C560403}[lanes]
     assert regs.read(0x010) == 0x00C0 and regs.read(0x014) == 0x0200 and regs.read(0x01C) == 64
 
 
@@ -145,7 +143,7 @@ def placement_lags_one_cycle_and_limits(lanes):
     pitch = vm.min_step(lanes)
     cfg = vm.Config(enable=1, report_all=1, origin=4 * vm.ONE, pitch=pitch, gain=0x20, sites=vm.max_sites(lanes) - 8,
                     rows=1, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
-    lines = [_line(lattice_line(512, 3, pitch / vm.ONE)) for _ in range(5)]
+    lines = [_line(lattice_line(1024, 3, pitch / vm.ONE)) for _ in range(5)]
     sites, groups = vm.place_row(cfg, lines, 2, lanes)
     assert all(site.placed for site in sites)
     assert all(len(cols) <= lanes for cols, _index in groups)
@@ -191,6 +189,78 @@ def min_step_places_lanes_sites_a_beat(lanes):
     last = max(site.col for site in sites if site.placed)
     assert (sites[last].position >> 6) <= 508 < (sites[last].position + cfg.pitch) >> 6
     assert sum(sizes) == last + 1
+
+
+@test
+def line_of_1024_pixels_at_min_step(lanes):
+    # 384 sites from 3.0 at 171/64 reach x = 1020 at site 381, due on beat
+    # 127; sites 382 and 383 fall past the line end and are fill sites
+    cfg = vm.Config(enable=1, origin=3 * vm.ONE, pitch=vm.min_step(lanes), gain=0, sites=vm.max_sites(lanes),
+                    row_first=2, row_pitch=3)
+    sites, groups = vm.place_row(cfg, [_line(bytes(1024))] * 10, 2, lanes)
+    placed = [site for site in sites if site.placed]
+    last = placed[-1]
+    assert (last.position >> 6) <= 1020 < (last.position + cfg.pitch) >> 6
+    assert last.beat == 127 and vm.due_beat(last.position) == 127
+    if lanes == 3:
+        assert len(placed) == 382 and [site.col for site in sites if not site.placed] == [382, 383]
+    sizes = [len(cols) for cols, index in groups if index is not None]
+    assert sum(sizes) == len(placed) and max(sizes) == lanes
+
+
+@test
+def lines_of_65_to_129_beats(lanes):
+    # Lines of up to 128 beats are whole; from the 129th beat on the line is
+    # cut, counted once, and its last sites become fill sites
+    cfg = vm.Config(enable=1, report_all=1, origin=3 * vm.ONE, pitch=8 * vm.ONE, gain=0, sites=128,
+                    rows=1, row_first=2, row_pitch=3, repeat=1)
+    placed = {}
+    for beats in (64, 65, 127, 128, 129, 140):
+        core = vm.Core(lanes)
+        core.commit(cfg)
+        index = 0
+        for number in range(5):
+            for j in range(beats):
+                core.beat(0x0101010101010101 * (1 + j % 200), number == 0 and j == 0, j == beats - 1, index)
+                index += 1
+        assert core.framing_total == (5 if beats > 128 else 0), (beats, core.framing_total)
+        records = [vm.record_fields(beat.data) for beat in core.out if not beat.last]
+        placed[beats] = sum(1 for row, _col, entries in records if row == 0
+                            for klass, value in entries if value != vm.VALUE_INVALID)
+    # x = 3 + 8n is due on beat n + 0 (x + 3 = 8n + 6), so a line of B beats places min(B, 128) sites
+    assert placed == {64: 64, 65: 65, 127: 127, 128: 128, 129: 128, 140: 128}, placed
+
+
+@test
+def origin_near_line_end(lanes):
+    # Site 0 below 1,021.0 lies in a 1,024-pixel line; the next site is past
+    # it and is a fill site, not a site near pixel 0 as a 10-bit position
+    # would make it
+    line = _line(bytes(1024))
+    line.tlast_end = True
+    for origin, pitch in ((0xFF3F, vm.min_step(lanes)), (1016 * vm.ONE, 8 * vm.ONE), (1020 * vm.ONE, 64 * vm.ONE)):
+        cfg = vm.Config(origin=origin, pitch=pitch, gain=0, sites=6)
+        sites, groups = vm.place_row(cfg, [line] * 5, 2, lanes)
+        assert sites[0].placed and sites[0].beat == 127
+        assert not any(site.placed for site in sites[1:]), (origin, pitch)
+        assert sites[1].position == origin + pitch >= 1023 * vm.ONE
+        assert groups[0] == ([0], 127)
+    assert vm.commit_errors(vm.Config(origin=0xFF3F)) == []
+    assert vm.commit_errors(vm.Config(origin=1021 * vm.ONE)) == ["ORIGIN"]
+
+
+@test
+def positions_stay_within_reach(lanes):
+    # The longest steps (PITCH 64.0 plus GAIN 8.0) from sites near the line
+    # end pass 1,024 pixels but stay below 1,240
+    line = _line(bytes(1024))
+    line.tlast_end = True
+    cfg = vm.Config(origin=3 * vm.ONE, pitch=40 * vm.ONE, gain=8 * vm.ONE, sites=40)
+    sites, _groups = vm.place_row(cfg, [line] * 5, 2, lanes, peaks=[1] * 40)
+    known = [site.position for site in sites if site.position is not None]
+    assert max(known) >= 1024 * vm.ONE and max(known) < vm.POSITION_REACH
+    assert sites[24].position - sites[23].position == 48 * vm.ONE
+    assert [site.placed for site in sites].index(False) == 26
 
 
 # Classification
@@ -248,14 +318,48 @@ def record_grouping(lanes):
 @test
 def record_layout(lanes):
     data = vm.record_data(511, 200, [(3, 0x1FFF), (2, 6375)])
-    assert data >> 55 == 511 and (data >> 47) & 0xFF == 200 and (data >> 45) & 3 == 2
+    assert data >> 55 == 511 and (data >> 46) & 0x1FF == 200 and (data >> 45) & 1 == 0
     assert data & 0x7FFF == (3 << 13) | 0x1FFF
     assert (data >> 15) & 0x7FFF == (2 << 13) | 6375
     assert (data >> 30) & 0x7FFF == 0
     three = vm.record_data(3, 189, [(0, 1), (1, 2), (2, 0x1FFF)])
-    assert (three >> 45) & 3 == 3 and (three >> 30) & 0x7FFF == (2 << 13) | 0x1FFF
+    assert (three >> 45) & 1 == 0 and (three >> 30) & 0x7FFF == (2 << 13) | 0x1FFF
+    assert vm.record_fields(three) == (3, 189, [(0, 1), (1, 2), (2, 0x1FFF)])
     end = vm.frame_end_data(0x1_0005, 300, 70000, 12)
     assert end == (255 << 48) | (12 << 32) | (65535 << 16) | 5
+
+
+@test
+def record_column_above_255(lanes):
+    # The column takes nine bits from 46 up, so column 256 sets bit 54 and
+    # column 383 reads back whole; bit 45 stays zero
+    for column in (255, 256, 300, 383):
+        data = vm.record_data(7, column, [(1, 40)])
+        assert (data >> 46) & 0x1FF == column and (data >> 45) & 1 == 0
+        assert data >> 55 == 7
+        assert vm.record_fields(data) == (7, column, [(1, 40)])
+    assert vm.record_data(0, 256, [(0, 1)]) == (1 << 54) | 1
+    assert vm.record_data(0, 1, [(0, 1)]) == (1 << 46) | 1
+
+
+@test
+def record_sites_from_slots(lanes):
+    # No count field: absent slots read zero, and a present site never does,
+    # so the number of sites is the highest slot that is not zero, plus one
+    one = vm.record_data(9, 30, [(1, 500)])
+    assert (one >> 15) == 9 << 40 | 30 << 31
+    assert vm.record_fields(one)[2] == [(1, 500)]
+    two = vm.record_data(9, 30, [(3, 0), (1, 500)])
+    assert (two >> 30) & 0x7FFF == 0 and vm.record_fields(two)[2] == [(3, 0), (1, 500)]
+    assert vm.record_fields(vm.record_data(9, 30, [(0, 1), (0, 2), (3, 0x1FFF)]))[2] == [(0, 1), (0, 2), (3, 0x1FFF)]
+    cfg = vm.Config(enable=1, report_all=1, origin=0x00C0, pitch=vm.min_step(lanes), gain=0, sites=9,
+                    rows=2, row_first=2, row_pitch=3, repeat=1)
+    core, _ = run_frame(cfg, frame_lines(cfg, bytes(512)), lanes)
+    for beat in core.out[:-1]:
+        assert beat.data >> 45 & 1 == 0
+        assert len(vm.record_fields(beat.data)[2]) == beat.sites, hex(beat.data)
+
+
 
 
 @test
@@ -367,11 +471,11 @@ def zero_site_in_frame(lanes):
 def commit_rule_limits(lanes):
     base = vm.Config()
     step = {2: 0x0100, 3: 0x00AB}[lanes]
-    most = {2: 128, 3: 192}[lanes]
+    most = {2: 256, 3: 384}[lanes]
     assert vm.commit_errors(base, lanes) == []
     cases = [
         (dict(pitch=step - 1), "PITCH"), (dict(pitch=0x1001), "PITCH"),
-        (dict(gain=0x0201), "GAIN"), (dict(origin=0x00BF), "ORIGIN"), (dict(origin=0x7F40), "ORIGIN"),
+        (dict(gain=0x0201), "GAIN"), (dict(origin=0x00BF), "ORIGIN"), (dict(origin=0xFF40), "ORIGIN"),
         (dict(sites=0), "SITES"), (dict(sites=most + 1, repeat=1), "SITES"), (dict(rows=0), "ROWS"),
         (dict(rows=513), "ROWS"), (dict(row_first=1), "ROW_FIRST"), (dict(row_pitch=2), "ROW_PITCH"),
         (dict(repeat=0), "REPEAT"), (dict(repeat=17, sites=16), "REPEAT"),
@@ -380,7 +484,8 @@ def commit_rule_limits(lanes):
     for changes, rule in cases:
         assert rule in vm.commit_errors(base.copy(**changes), lanes), (changes, rule)
     good = [dict(pitch=step), dict(pitch=0x1000), dict(gain=0x0200), dict(origin=0x00C0),
-            dict(origin=0x7F3F), dict(sites=most, repeat=1), dict(sites=128, repeat=16), dict(rows=512),
+            dict(origin=0xFF3F), dict(origin=0x7F40), dict(sites=most, repeat=1), dict(sites=256, repeat=16),
+            dict(sites=193, repeat=1), dict(rows=512),
             dict(row_first=2), dict(row_pitch=3)]
     for changes in good:
         assert vm.commit_errors(base.copy(**changes), lanes) == [], changes
@@ -388,16 +493,38 @@ def commit_rule_limits(lanes):
 
 @test
 def history_limit(lanes):
+    # 2 * R * ceil(S / 32) <= 256: R reaches 16 at 256 sites and 10 at 384
+    assert vm.commit_errors(vm.Config(sites=256, repeat=16), lanes) == []
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=256, repeat=17), lanes)
+    assert "REPEAT" in vm.commit_errors(vm.Config(sites=257, repeat=16), lanes)
+    assert vm.commit_errors(vm.Config(sites=192, repeat=16), lanes) == []
     assert vm.commit_errors(vm.Config(sites=128, repeat=16), lanes) == []
-    assert "REPEAT" in vm.commit_errors(vm.Config(sites=128, repeat=17), lanes)
-    assert vm.commit_errors(vm.Config(sites=48, repeat=16), lanes) == []
-    most = {2: 128, 3: 192}[lanes]
+    most = {2: 256, 3: 384}[lanes]
     repeat = {2: 16, 3: 10}[lanes]
     assert vm.max_repeat(most) == repeat
     assert vm.commit_errors(vm.Config(sites=most, repeat=repeat), lanes) == []
     assert "REPEAT" in vm.commit_errors(vm.Config(sites=most, repeat=repeat + 1), lanes)
     if lanes == 3:
-        assert "REPEAT" in vm.commit_errors(vm.Config(sites=144, repeat=15), lanes)
+        assert vm.max_repeat(352) == 11 and vm.max_repeat(353) == 10
+        assert vm.commit_errors(vm.Config(sites=352, repeat=11), lanes) == []
+        assert "REPEAT" in vm.commit_errors(vm.Config(sites=353, repeat=11), lanes)
+        assert "SITES" in vm.commit_errors(vm.Config(sites=385, repeat=1), lanes)
+
+
+@test
+def sites_field_nine_bits(lanes):
+    regs = vm.ApbRegisters(lanes)
+    regs.write(0x01C, 0xFFFFFFFF)
+    assert regs.read(0x01C) == 0x1FF
+    regs.write(0x01C, 0x200 | 384)
+    assert regs.read(0x01C) == 384
+    regs.write(0x02C, 1)
+    error, committed = regs.write(0x008, 1)
+    assert (error, committed is None) == ((False, False) if lanes == 3 else (True, True))
+    regs = vm.ApbRegisters(lanes)
+    regs.write(0x01C, vm.max_sites(lanes) + 1)
+    regs.write(0x02C, 1)
+    assert regs.write(0x008, 1) == (True, None) and regs.read(0x008) == 2
 
 
 @test
@@ -444,7 +571,7 @@ def framing_errors(lanes):
     core.commit(cfg)
     index = 0
     for line in range(6):
-        beats = 70 if line == 1 else 64
+        beats = {1: 129, 2: 128, 3: 65}.get(line, 64)
         for j in range(beats):
             core.beat(0, line == 0 and j == 0, j == beats - 1, index)
             index += 1
@@ -649,12 +776,22 @@ def lossy_match_keeps_framing(lanes):
 # Stream rule
 
 @test
-def forty_beat_lines_give_row_time(lanes):
+def stream_rule_line_lengths(lanes):
+    # Lines sent without gaps at the least ROW_PITCH and ROW_FIRST: 384 sites
+    # at three lanes need 66 and 68 beats, 192 need 34 and 36. A short row
+    # is held by the frame gap's C + 23 term.
+    assert vm.least_line_beats(384, 3, 2, 3) == (66, 68)
+    assert vm.least_line_beats(192, 3, 2, 3) == (34, 36)
+    assert vm.least_line_beats(256, 3, 2, 2) == (66, 68)
+    assert vm.least_line_beats(6, 3, 2, 3) == (3, 6)
     for sites in range(1, vm.max_sites(lanes) + 1):
-        between_rows = (3 - 1) * 40
-        between_frames = 4 * 40
-        assert between_rows >= -(-sites // lanes) + 4
-        assert between_frames >= max(2 * -(-sites // lanes) + 16, -(-sites // lanes) + 23)
+        columns = -(-sites // lanes)
+        for row_pitch, row_first in ((3, 2), (4, 2), (3, 5), (8, 2)):
+            rows, frames = vm.least_line_beats(sites, row_pitch, row_first, lanes)
+            assert (row_pitch - 1) * rows + 1 >= columns + 4 > (row_pitch - 1) * (rows - 1) + 1
+            frame_gap = max(2 * columns + 16, columns + 23)
+            assert (row_first + 2) * frames + 1 >= frame_gap > (row_first + 2) * (frames - 1) + 1
+    assert vm.least_line_beats(vm.max_sites(lanes), 3, 2, lanes)[1] <= vm.LINE_BEATS
 
 
 @test
@@ -662,12 +799,12 @@ def placement_never_two_cycles_late(lanes):
     # Runs of peaks against every step near the least pitch, over gains and
     # origin phases; place_row fails on a site placed two cycles late
     rng = random.Random(lanes)
-    line = _line(bytes(512))
+    line = _line(bytes(1024))
     line.tlast_end = True
     pitches = [vm.min_step(lanes) + d for d in (0, 1, 3, 8, 21, 64)]
     gains = [1, 2, 4, 8, 16, 24, 32, 43, 64, 85, 100, 128, 171, 256, 512]
     for pitch in pitches:
-        sites = min(vm.max_sites(lanes), 500 * vm.ONE // pitch)
+        sites = min(vm.max_sites(lanes), 1012 * vm.ONE // pitch)
         for gain in gains:
             for origin in range(3 * vm.ONE, 11 * vm.ONE, 37):
                 runs = []
@@ -675,7 +812,7 @@ def placement_never_two_cycles_late(lanes):
                     runs += [rng.choice((-1, -1, 0, 1))] * rng.randrange(1, 40)
                 for peaks in ([-1] * sites, [1] * 8 + [-1] * sites, runs):
                     cfg = vm.Config(origin=origin, pitch=pitch, gain=gain, sites=sites)
-                    line.gap_after = set(rng.sample(range(64), rng.choice((0, 0, 4, 16))))
+                    line.gap_after = set(rng.sample(range(128), rng.choice((0, 0, 8, 32))))
                     placed, _groups = vm.place_row(cfg, [line] * 5, 2, lanes, peaks=peaks)
                     for site in placed:
                         assert site.placed or site.position is None or vm.due_beat(site.position) >= line.beats, \
@@ -741,10 +878,14 @@ def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model")
     parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, action="append",
                         help="lane count to test (default: all of %(choices)s)")
+    parser.add_argument("--test", action="append", help="test to run (default: all)")
     args = parser.parse_args()
+    chosen = [function for function in TESTS if not args.test or function.__name__ in args.test]
+    if args.test and len(chosen) != len(set(args.test)):
+        parser.error("unknown test name")
     passed = failed = missed = 0
     for lanes in args.lanes or LANE_COUNTS:
-        for function in TESTS:
+        for function in chosen:
             name = f"{function.__name__} ({lanes} lanes)"
             try:
                 function(lanes)

@@ -6,8 +6,11 @@ from dataclasses import dataclass
 # Lane count of the design (LANES of lampasas_vcc); make_cases.py builds the cases for it
 LANES = 3
 ONE = 64  # one pixel in 10.6
-LINE_BEATS = 64
+LINE_BEATS = 128
 HISTORY_WORDS = 256
+HISTORY_SITES_PER_WORD = 32  # both banks together, 16 of each parity
+ORIGIN_LIMIT = 1021 * ONE
+POSITION_REACH = 1240 * ONE  # no position that decides placement gets here, so 11.6 never wraps
 WINDOW_COLUMNS = 7
 
 
@@ -16,12 +19,34 @@ def min_step(lanes=LANES):
 
 
 def max_sites(lanes=LANES):
-    return 192 if lanes == 3 else 128
+    return 384 if lanes == 3 else 256
 
 
 def max_repeat(sites):
     """Largest REPEAT whose 2R sister rows fit in the history."""
-    return min(16, HISTORY_WORDS // (2 * -(-sites // 16)))
+    return min(16, HISTORY_WORDS // (2 * history_words(sites)))
+
+
+def history_words(sites):
+    return -(-sites // HISTORY_SITES_PER_WORD)
+
+
+def row_gap_cycles(sites, lanes=LANES):
+    """Least cycles from a row's placement line to the next row's."""
+    return -(-sites // lanes) + 4
+
+
+def frame_gap_cycles(sites, lanes=LANES):
+    """Least cycles from the last row's placement line to line ROW_FIRST + 2 of the next frame."""
+    columns = -(-sites // lanes)
+    return max(2 * columns + 16, columns + 23)
+
+
+def least_line_beats(sites, row_pitch, row_first, lanes=LANES):
+    """Shortest lines, sent without gaps, that meet the row gap and the frame gap."""
+    between_rows = -(-(row_gap_cycles(sites, lanes) - 1) // (row_pitch - 1))
+    between_frames = -(-(frame_gap_cycles(sites, lanes) - 1) // (row_first + 2))
+    return between_rows, between_frames
 
 
 class UnspecifiedError(Exception):
@@ -62,7 +87,7 @@ CONFIG_REGISTERS = {
     0x010: ("origin", 16),
     0x014: ("pitch", 16),
     0x018: ("gain", 16),
-    0x01C: ("sites", 8),
+    0x01C: ("sites", 9),
     0x020: ("rows", 10),
     0x024: ("row_first", 8),
     0x028: ("row_pitch", 8),
@@ -87,7 +112,7 @@ ADDR_COMMIT = 0x008
 
 
 def id_value(lanes=LANES):
-    return 0x4C560300 | lanes
+    return 0x4C560400 | lanes
 
 
 def commit_errors(cfg, lanes=LANES):
@@ -97,7 +122,7 @@ def commit_errors(cfg, lanes=LANES):
         broken.append("PITCH")
     if cfg.gain > 8 * ONE:
         broken.append("GAIN")
-    if not (3 * ONE <= cfg.origin < 509 * ONE):
+    if not (3 * ONE <= cfg.origin < ORIGIN_LIMIT):
         broken.append("ORIGIN")
     if not (1 <= cfg.sites <= max_sites(lanes)):
         broken.append("SITES")
@@ -107,8 +132,7 @@ def commit_errors(cfg, lanes=LANES):
         broken.append("ROW_FIRST")
     if cfg.row_pitch < 3:
         broken.append("ROW_PITCH")
-    words = -(-cfg.sites // 16)
-    if not (1 <= cfg.repeat <= 16) or 2 * cfg.repeat * words > HISTORY_WORDS:
+    if not (1 <= cfg.repeat <= 16) or 2 * cfg.repeat * history_words(cfg.sites) > HISTORY_WORDS:
         broken.append("REPEAT")
     if cfg.template_pos & cfg.template_neg:
         broken.append("TEMPLATE")
@@ -351,6 +375,8 @@ def place_row(cfg, lines, y, lanes=LANES, peaks=None):
             n = m + lanes + i
             if n < extent:
                 positions.append(positions[n - 1] + ahead[i])
+                if positions[-1] >= POSITION_REACH:
+                    raise AssertionError(f"site {n} at {positions[-1] / ONE} px, past the 11.6 reach")
         m += count
         lagging = count == lanes and due_beat(positions[m + lanes - 1]) <= newest
         ahead = []
@@ -449,10 +475,21 @@ class OutBeat:
 
 
 def record_data(row, col, entries):
-    data = (row << 55) | (col << 47) | (len(entries) << 45)
+    data = (row << 55) | (col << 46)
     for slot, (klass, value) in enumerate(entries):
         data |= ((klass << 13) | value) << (15 * slot)
     return data
+
+
+def record_fields(data):
+    """(row, first column, [(class, value)] of the sites present) of a record beat.
+
+    An absent slot reads class 0 and value 0, which no present site can,
+    since a site of value 0 is class 3."""
+    slots = [((data >> (15 * slot + 13)) & 3, (data >> (15 * slot)) & 0x1FFF) for slot in range(3)]
+    while slots and slots[-1] == (0, 0):
+        slots.pop()
+    return (data >> 55) & 0x1FF, (data >> 46) & 0x1FF, slots
 
 
 def frame_end_data(number, errors, opens, shorts):
