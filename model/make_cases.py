@@ -97,6 +97,10 @@ def lattice_image(rng, cfg, beats, lines=None, x0=None, pitch_px=None, drift=0.0
     return [bytes(max(0, min(255, int(round(p)))) for p in row) for row in image]
 
 
+def noise_beats(rng, beats):
+    return bytes(rng.randrange(256) for _ in range(8 * beats))
+
+
 def random_defects(rng, cfg, count, rows=None, sites=None):
     rows = rows or range(cfg.rows)
     sites = sites or range(1, max(2, cfg.sites - 1))
@@ -190,9 +194,9 @@ class Case:
             if frame.rows_begun < cfg.rows and len(frame.lines) == cfg.row_first + frame.rows_begun * cfg.row_pitch + 2:
                 if frame.rows_begun == 0:
                     sites = max(cfg.sites, self.last_placement_sites)
-                    need = max(need, 2 * ceil_div(sites, LANES) + 16, ceil_div(sites, LANES) + 23)
+                    need = max(need, vm.frame_gap_cycles(sites, LANES))
                 else:
-                    need = max(need, ceil_div(cfg.sites, LANES) + 4)
+                    need = max(need, vm.row_gap_cycles(cfg.sites, LANES))
                 self._placement_sites = cfg.sites
         return need
 
@@ -555,6 +559,25 @@ def by_lanes(two, three):
     return {2: two, 3: three}[LANES]
 
 
+# The cases of release 3.0 keep its row limit and its largest REPEAT there,
+# so that each is the same case in release 4.0
+def sites_512():
+    return by_lanes(128, 192)
+
+
+def repeat_512():
+    return by_lanes(16, 10)
+
+
+def commit_or_refusal(case):
+    """Commits the registers as they stand to a disabled core, or sees the commit refused."""
+    if vm.commit_errors(case.regs.fields, LANES):
+        case.commit(expect_error=True)
+        return False
+    case.recommit()
+    return True
+
+
 def base_config(**changes):
     cfg = vm.Config(enable=1, report_all=1, origin=4 * ONE, pitch=8 * ONE, gain=0x10, sites=32, rows=5,
                     row_first=2, row_pitch=3, repeat=1, k=4, offset=64, **CENTRE_TEMPLATE)
@@ -590,7 +613,7 @@ def case_workload():
 def random_config(rng, report_all):
     while True:
         pitch = rng.randint(vm.min_step(LANES), 12 * ONE)
-        sites = rng.randint(4, min(vm.max_sites(LANES), 520 * ONE // pitch))
+        sites = rng.randint(4, min(sites_512(), 520 * ONE // pitch))
         repeat = rng.randint(1, 2)
         gain = rng.choice((0, rng.randint(1, ONE // 4), rng.randint(ONE // 4, 2 * ONE), rng.randint(1, 8 * ONE)))
         cfg = vm.Config(
@@ -691,8 +714,10 @@ def case_framing():
     image_b = lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3), drift=-0.01)
     case.commit_now(cfg)
 
-    # Frame 0: line 1 runs to 70 beats
-    long_line = image_a[1] + bytes(rng.randrange(256) for _ in range(30 * 8))
+    # Frame 0: line 1 runs to 129 beats. Beats past the 70th come from a
+    # generator of their own, so the frames keep release 3.0's pixels.
+    extra = random.Random(4041)
+    long_line = image_a[1] + noise_beats(rng, 30) + noise_beats(extra, vm.LINE_BEATS + 1 - 70)
     case.frame([image_a[0], long_line] + image_a[2:])
 
     # Frame 1 ends with tuser in mid-line 8, its row 1 placement line
@@ -1039,17 +1064,17 @@ def case_apb_errors():
     good = base_config(enable=0, sites=16, rows=4)
     case.configure(good)
     case.recommit()
+    # Release 4.0 takes the ORIGIN and SITES values just past release 3.0's bounds
     min_step = vm.min_step(LANES)
-    max_sites = vm.max_sites(LANES)
     rules = [
         (0x014, min_step - 1, min_step), (0x014, 0x1001, 0x1000), (0x018, 0x0201, 0x0200), (0x010, 0x00BF, 0x00C0),
-        (0x010, 0x7F40, 0x7F3F), (0x01C, 0, 1), (0x01C, max_sites + 1, max_sites), (0x020, 0, 1), (0x020, 513, 512),
-        (0x024, 1, 2), (0x028, 2, 3), (0x02C, 0, 1), (0x02C, 17, 16),
+        (0x010, 0x7F40, 0x7F3F), (0x01C, 0, 1), (0x01C, sites_512() + 1, sites_512()), (0x020, 0, 1),
+        (0x020, 513, 512), (0x024, 1, 2), (0x028, 2, 3), (0x02C, 0, 1), (0x02C, 17, 16),
     ]
     for address, bad, limit in rules:
         name = vm.CONFIG_REGISTERS[address][0]
         case.write(address, bad)
-        case.commit(expect_error=True)
+        commit_or_refusal(case)
         case.read(vm.ADDR_COMMIT)
         case.write(address, limit)
         case.recommit()
@@ -1064,11 +1089,12 @@ def case_apb_errors():
     case.write(0x038, 0)
     case.write(0x03C, 0)
 
-    # The longest row fills the history at the largest R; one row more is refused
-    repeat = vm.max_repeat(max_sites)
-    case.write(0x01C, max_sites)
+    # The longest row fills the history at the largest R; one row more is
+    # refused in release 3.0 and taken in release 4.0 at three lanes
+    repeat = repeat_512()
+    case.write(0x01C, sites_512())
     case.write(0x02C, repeat + 1)
-    case.commit(expect_error=True)
+    commit_or_refusal(case)
     case.write(0x02C, repeat)
     case.recommit()
 
@@ -1163,15 +1189,20 @@ def case_history_limit():
     case = Case("history_limit")
     rng = random.Random(1010)
 
-    # The longest row with the largest REPEAT fills the history; one row more is refused
-    sites = vm.max_sites(LANES)
-    repeat = vm.max_repeat(sites)
+    # Release 3.0's longest row with its largest REPEAT fills its history, and
+    # one row more is refused there. Release 4.0 takes that commit at three
+    # lanes, so the frame's own settings then wait for its start.
+    sites = sites_512()
+    repeat = repeat_512()
     cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0, sites=sites, rows=2 * repeat + 3,
                       repeat=repeat, report_all=1, k=4, offset=30)
     case.configure(cfg.copy(repeat=repeat + 1))
-    case.commit(expect_error=True)
+    taken = commit_or_refusal(case)
     case.read(vm.ADDR_COMMIT)
-    case.commit_now(cfg)
+    if taken:
+        case.commit_next(cfg)
+    else:
+        case.commit_now(cfg)
     image = lattice_image(rng, cfg, 64, x0=3.0, pitch_px=cfg.pitch / ONE, noise=4,
                           row_level=lambda r: 1.35 if r % cfg.repeat == 0 else 1.0,
                           defects=random_defects(rng, cfg, 10, rows=range(2 * repeat - 1, 2 * repeat + 3)))
@@ -1196,7 +1227,7 @@ def case_short_rows():
     case.frame(image_2, poll=True)
     case.wait_frames()
     fills = sum(1 for beat in case.items if not beat.last and not beat.marker
-                for slot in range((beat.data >> 45) & 3) if (beat.data >> (15 * slot)) & 0x1FFF == 0x1FFF)
+                for _klass, value in vm.record_fields(beat.data)[2] if value == vm.VALUE_INVALID)
     if fills < 20:
         raise AssertionError(f"short_rows: only {fills} fill sites")
 
@@ -1433,17 +1464,18 @@ def case_drops_reset_waiting():
 # Framing errors by frame
 
 def case_long_lines():
-    # Ten whole frames, each with one to three lines of 70 beats away from the
+    # Ten whole frames, each with one to three lines of 129 beats away from the
     # placement lines, so that every slot of the tracker's frame queue closes
     # a frame with a known error count
     case = Case("long_lines")
     rng = random.Random(1401)
+    extra = random.Random(14011)
     cfg = base_config(sites=6, rows=2)
     case.commit_now(cfg)
     for number in range(10):
         image = lattice_image(rng, cfg, 8, defects=random_defects(rng, cfg, 1))
         for line in (1, 3, 5)[:number % 3 + 1]:
-            image[line] += bytes(rng.randrange(256) for _ in range(62 * 8))
+            image[line] += noise_beats(rng, 62) + noise_beats(extra, vm.LINE_BEATS + 1 - 70)
         case.frame(image)
     case.check_status()
     return case
@@ -1654,10 +1686,9 @@ def record_sites(beats):
         if beat.last:
             end = beat
             continue
-        row, col, count = beat.data >> 55, (beat.data >> 47) & 0xFF, (beat.data >> 45) & 3
-        for slot in range(count):
-            field = (beat.data >> (15 * slot)) & 0x7FFF
-            sites[(row, col + slot)] = (field >> 13, field & 0x1FFF)
+        row, col, entries = vm.record_fields(beat.data)
+        for slot, entry in enumerate(entries):
+            sites[(row, col + slot)] = entry
     return sites, end
 
 

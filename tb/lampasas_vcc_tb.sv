@@ -333,11 +333,19 @@ module lampasas_vcc_tb;
     end
   endtask
 
+  // A record beat has no count: its sites fill slots 0 upward, and an absent
+  // slot reads all zero, which a present site never does
+  function automatic int record_sites(logic [63:0] data);
+    if (data[44:30] != 15'd0) return 3;
+    if (data[29:15] != 15'd0) return 2;
+    return 1;
+  endfunction
+
   // Runs of back-to-back record beats that pixel beats complete, so not the flush row's
   task automatic note_rate(logic [63:0] data, logic last, bit from_line);
     int sites;
     real rate;
-    sites = last ? 0 : int'(data[46:45]);
+    sites = last ? 0 : record_sites(data);
     if (!from_line) begin
       run_length = 0;
       return;
@@ -704,8 +712,8 @@ module lampasas_vcc_tb;
         APB_READ: begin
           apb_transfer(1'b0, address, 32'h0, rdata, error);
           if (error !== 1'b0) fail($sformatf("read 0x%03h: pslverr", address));
-          if (address[11:2] == 10'd0 && rdata[31:8] !== 24'h4C5603)
-            fail($sformatf("ID reads %08h, expected version 3 (4c5603xx)", rdata));
+          if (address[11:2] == 10'd0 && rdata[31:8] !== 24'h4C5604)
+            fail($sformatf("ID reads %08h, expected version 4 (4c5604xx)", rdata));
           if (flags[1]) begin
             if (rdata === data) alternative = 0;
             else if (rdata === data2) alternative = 1;
