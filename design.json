@@ -62,17 +62,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=random +then=close_scores",
+      "+test=random +then=close_scores,workload_512",
       "+test=backpressure +then=drops_holding,drops_lost_frame",
       "+test=backpressure +seed=2 +then=drops_saturation,drops_across_end",
-      "+test=framing +then=long_lines,crowded_rows",
+      "+test=framing +then=long_lines,crowded_rows,line_lengths",
       "+test=core_reset +then=drops_core_reset,drops_reset_waiting",
-      "+test=apb_reset +then=zero_blank_row",
-      "+test=commits +then=commit_retry",
-      "+test=apb_errors +then=zero_lone_sites",
+      "+test=apb_reset +then=zero_blank_row,stream_bound",
+      "+test=commits +then=commit_retry,origin_end",
+      "+test=apb_errors +then=zero_lone_sites,limits_1k",
       "+test=clamp_origin +then=tall_frame,zero_edges_mask",
       "+test=history_limit +then=rising_rows,zero_ref_thresholds",
-      "+test=short_rows +then=fill_sisters,zero_beat_slots"
+      "+test=short_rows +then=fill_sisters,zero_beat_slots,history_1k"
     ]
   },
   "spec": "doc/interface.rst",

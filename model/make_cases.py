@@ -584,8 +584,9 @@ def base_config(**changes):
     return cfg.copy(**changes)
 
 
-def case_workload():
-    case = Case("workload", measure_rate=True)
+def case_workload_512():
+    # Release 3.0's workload on 512-pixel lines
+    case = Case("workload_512", measure_rate=True)
     rng = random.Random(101)
     cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x08, sites=by_lanes(125, 190), rows=10,
                       row_pitch=5, repeat=2, k=4, offset=96)
@@ -1894,6 +1895,197 @@ def case_zero_beat_slots():
         sites, end = valued_frame(case, cfg, valued_image(rng, cfg, beats, value_grid(cfg, changes)))
         check_frame(case.name, cfg, sites, end, outcome, len(pairs), 0)
         assert set(sites) == written, f"zero_beat_slots: beats other than the {len(pairs)} of the opens"
+    case.check_status()
+    return case
+
+
+# Lines of 1,024 pixels and rows of 384 sites
+
+def flagged_columns(beats):
+    """Columns of the opens and shorts among record beats."""
+    columns = set()
+    for beat in beats:
+        if beat.last or beat.marker:
+            continue
+        _row, col, entries = vm.record_fields(beat.data)
+        columns |= {col + slot for slot, (klass, _value) in enumerate(entries) if klass in (vm.CLASS_OPEN, vm.CLASS_SHORT)}
+    return columns
+
+
+def full_rows(cfg, image, placed):
+    """Checks that every row places the given number of sites, LANES on every beat after the first."""
+    lines = [_whole_line(pixels) for pixels in image]
+    for r in range(cfg.rows):
+        sites, groups = vm.place_row(cfg, lines, cfg.row_first + r * cfg.row_pitch, LANES)
+        sizes = [len(cols) for cols, index in groups if index is not None]
+        assert sum(1 for site in sites if site.placed) == placed, f"row {r} places {sum(sizes)} sites"
+        assert all(size == LANES for size in sizes[1:]), f"row {r} has a beat of fewer sites"
+
+
+def case_workload():
+    # Lines of 128 beats at the least pitch with the longest rows. Without
+    # corrections each beat after the first holds LANES sites, so the rows
+    # run at the full rate, and at three lanes the last two sites of each
+    # row lie past the line end.
+    case = Case("workload", measure_rate=True)
+    rng = random.Random(111)
+    cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0, sites=vm.max_sites(LANES), rows=10,
+                      row_pitch=5, repeat=2, k=4, offset=96)
+    case.commit_now(cfg)
+    placed = by_lanes(vm.max_sites(2), vm.max_sites(3) - 2)
+    for frame in range(2):
+        start = len(case.items)
+        defects = random_defects(rng, cfg, 16, rows=range(3, 9))
+        image = lattice_image(rng, cfg, vm.LINE_BEATS, x0=3.0, pitch_px=cfg.pitch / ONE, defects=defects, noise=4)
+        full_rows(cfg, image, placed)
+        case.frame(image)
+        assert max(flagged_columns(case.items[start:])) > 255, "workload: no flagged site above column 255"
+    case.check_status()
+    return case
+
+
+def case_line_lengths():
+    # A site every eight pixels, each due on its own beat, with placement
+    # lines of 65, 127, 128 and 129 beats. The 129th beat is ignored and
+    # counted as a framing error, so that row ends like the 128-beat one.
+    # The row pitch of five keeps each placement line out of the other rows'
+    # windows.
+    case = Case("line_lengths")
+    rng = random.Random(1901)
+    cfg = base_config(origin=3 * ONE, pitch=8 * ONE, gain=0, sites=vm.LINE_BEATS, rows=4, row_pitch=5,
+                      repeat=1, report_all=1)
+    case.commit_now(cfg)
+    lengths = (65, 127, 128, 129)
+    image = lattice_image(rng, cfg, vm.LINE_BEATS, defects=random_defects(rng, cfg, 6))
+    for r, beats in enumerate(lengths):
+        line = cfg.row_first + r * cfg.row_pitch + 2
+        image[line] = image[line][:8 * beats] if beats <= vm.LINE_BEATS else image[line] + noise_beats(rng, 1)
+    start = len(case.items)
+    case.frame(image)
+    sites, end = record_sites(case.items[start:])
+    for r, beats in enumerate(lengths):
+        valid = sum(1 for c in range(cfg.sites) if sites[(r, c)][1] != vm.VALUE_INVALID)
+        assert valid == min(beats, vm.LINE_BEATS), f"line_lengths: row {r} has {valid} sites"
+    assert (end.data >> 48) & 0xFF == 1, "line_lengths: the 129-beat line is not one framing error"
+
+    # Two frames of 65-beat lines, then one whose every line has 129 beats
+    for _frame in range(2):
+        case.frame([pixels[:8 * 65] for pixels in image])
+    case.frame([pixels[:8 * vm.LINE_BEATS] + noise_beats(rng, 1) for pixels in image])
+    case.check_status()
+    return case
+
+
+def case_origin_end():
+    # Site 0 just below 1,021.0 at the least pitch, at 1016.0 with a pitch
+    # of eight pixels, and at 990.0 with a pitch of three, on 1,024-pixel
+    # lines. Each row's sites past pixel 1020 are fill sites at the line end.
+    case = Case("origin_end")
+    rng = random.Random(1902)
+    plans = [(0xFF3F, vm.min_step(LANES), 4, 1), (1016 * ONE, 8 * ONE, 4, 1), (990 * ONE, 3 * ONE, 16, 11)]
+    configs = [base_config(origin=origin, pitch=pitch, gain=0, sites=sites, rows=5, report_all=1)
+               for origin, pitch, sites, _placed in plans]
+    case.commit_now(configs[0])
+    for number, (cfg, (_origin, _pitch, _sites, placed)) in enumerate(zip(configs, plans)):
+        following = configs[number + 1] if number + 1 < len(configs) else None
+        image = lattice_image(rng, cfg, vm.LINE_BEATS, defects=random_defects(rng, cfg, 3) if placed > 2 else None)
+        start = len(case.items)
+        case.frame(image, commit=following, poll=number > 0)
+        sites, _end = record_sites(case.items[start:])
+        for r in range(cfg.rows):
+            valid = [c for c in range(cfg.sites) if sites[(r, c)][1] != vm.VALUE_INVALID]
+            assert valid == list(range(placed)), f"origin_end: row {r} places {valid}"
+    case.check_status()
+    return case
+
+
+def case_limits_1k():
+    # SITES takes nine bits and 384 sites at three lanes, ORIGIN runs to
+    # just below 1,021.0, and the history holds R = 16 at 256 sites and 10
+    # at 384. One past each bound is refused with pslverr and COMMIT bit 1.
+    case = Case("limits_1k")
+    good = base_config(enable=0, sites=16, rows=4)
+    case.configure(good)
+    case.recommit()
+    case.write(0x01C, 0xFFFFFFFF)
+    case.read(0x01C)
+    most = vm.max_sites(LANES)
+    checks = [
+        ({"sites": most + 1}, {"sites": most}),
+        ({"origin": 1021 * ONE}, {"origin": 1021 * ONE - 1}),
+        ({"sites": most, "repeat": vm.max_repeat(most) + 1}, {"sites": most, "repeat": vm.max_repeat(most)}),
+        ({"sites": 257, "repeat": 16}, {"sites": 256, "repeat": 16}),
+        ({"sites": 352, "repeat": 12}, {"sites": 352, "repeat": 11}),
+    ]
+    for bad, limit in checks:
+        for values, refused in ((bad, True), (limit, False)):
+            for name, value in values.items():
+                case.write(next(a for a, (field, _w) in vm.CONFIG_REGISTERS.items() if field == name), value)
+            if commit_or_refusal(case) == refused:
+                raise AssertionError(f"limits_1k: {values} {'taken' if refused else 'refused'}")
+            case.read(vm.ADDR_COMMIT)
+            case.read(0x01C)
+        case.configure(good)
+    for address in [vm.ADDR_ID] + list(vm.CONFIG_REGISTERS):
+        case.read(address)
+    return case
+
+
+def case_history_1k():
+    # The history at its largest R for 384 sites (R = 10) and for 256 sites
+    # (R = 16), with frames of 2R + 3 rows, so that sisters come back from R
+    # and 2R rows above in the last rows. Every R-th row is brighter, so a
+    # sister read from the wrong row moves the band.
+    case = Case("history_1k")
+    rng = random.Random(1903)
+    plans = [(vm.max_sites(LANES), vm.LINE_BEATS), (256, 88)]
+    configs = []
+    for sites, _beats in plans:
+        repeat = vm.max_repeat(sites)
+        configs.append(base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0, sites=sites,
+                                   rows=2 * repeat + 3, repeat=repeat, report_all=0, k=4, offset=30))
+    case.configure(configs[0].copy(repeat=configs[0].repeat + 1))
+    if commit_or_refusal(case):
+        raise AssertionError("history_1k: R = 11 taken at 384 sites")
+    case.read(vm.ADDR_COMMIT)
+    case.commit_now(configs[0])
+    for number, (cfg, (_sites, beats)) in enumerate(zip(configs, plans)):
+        following = configs[number + 1] if number + 1 < len(configs) else None
+        repeat = cfg.repeat
+        image = lattice_image(rng, cfg, beats, x0=3.0, pitch_px=cfg.pitch / ONE, noise=4,
+                              row_level=lambda r, repeat=repeat: 1.35 if r % repeat == 0 else 1.0,
+                              defects=random_defects(rng, cfg, 14, rows=range(2 * repeat - 1, 2 * repeat + 3)))
+        start = len(case.items)
+        case.frame(image, commit=following, poll=number > 0)
+        flagged = flagged_columns(case.items[start:])
+        assert flagged, "history_1k: no flagged site"
+        if cfg.sites > 256:
+            assert max(flagged) > 255, "history_1k: no flagged site above column 255"
+    case.check_status()
+    return case
+
+
+def case_stream_bound():
+    # 384 sites at three lanes on lines at the stream rule's bound: 66-beat
+    # lines at ROW_PITCH 3 meet the row gap, and 68-beat lines 0 to 3 of the
+    # next frame at ROW_FIRST 2 meet the frame gap, each with a cycle to
+    # spare at most. Most of each row is fill sites, whose issue sets the gap.
+    case = Case("stream_bound")
+    rng = random.Random(1904)
+    cfg = base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0, sites=vm.max_sites(LANES), rows=5,
+                      row_pitch=3, row_first=2, repeat=1, report_all=1)
+    row_beats, frame_beats = vm.least_line_beats(cfg.sites, cfg.row_pitch, cfg.row_first, LANES)
+    assert (row_beats, frame_beats) == by_lanes((66, 68), (66, 68))
+    case.commit_now(cfg)
+    for _frame in range(3):
+        image = lattice_image(rng, cfg, frame_beats, x0=3.0, pitch_px=cfg.pitch / ONE, noise=4,
+                              defects=random_defects(rng, cfg, 6, sites=range(1, 190)))
+        image = [pixels if number < cfg.row_first + 2 else pixels[:8 * row_beats]
+                 for number, pixels in enumerate(image)]
+        idles = sum(1 for word in case.stream if word >> 56 == PIX_IDLE)
+        case.frame(image)
+        if sum(1 for word in case.stream if word >> 56 == PIX_IDLE) != idles:
+            raise AssertionError("stream_bound: the stream waited for a gap")
     case.check_status()
     return case
 

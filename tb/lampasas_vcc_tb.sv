@@ -199,7 +199,11 @@ module lampasas_vcc_tb;
       end
     join_none
 
+    run_latency_max = -1;
     for (int i = 0; i < case_names.size(); i++) run_case(case_names[i], i == 0);
+
+    // Latency over every case of the run that had no backpressure
+    if (run_latency_max >= 0) $display("FIGURE latency_cycles %0d", run_latency_max);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -239,6 +243,7 @@ module lampasas_vcc_tb;
   int frames_taken;
 
   // Latency and rate
+  int run_latency_max;
   int latency_max;
   int latency_group;
   int latency_last_site;
@@ -318,6 +323,7 @@ module lampasas_vcc_tb;
     latency = int'(first_valid - beat_cycle[int'(completing) - 1]);
     if (latency > MAX_LATENCY) fail($sformatf("latency %0d cycles above %0d for %s", latency, MAX_LATENCY, describe(index)));
     if (latency > latency_max) latency_max = latency;
+    if (latency > run_latency_max) run_latency_max = latency;
 
     // A record whose completing site was placed a cycle after its beat leaves
     // exactly one cycle later than the others
@@ -871,7 +877,6 @@ module lampasas_vcc_tb;
     // Figures come from the run's first case alone
     if (first) begin
       $display("FIGURE cycles %0d", cycle);
-      if (!lossy && latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
       if (measure_rate) $display("FIGURE sites_per_cycle %0.3f", best_run_rate);
     end
     $display("case %s passed", name);
