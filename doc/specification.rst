@@ -1124,3 +1124,130 @@ buffer at each clock pin. Sign-off meets setup at +20.0 ps at SS and hold at
 639 hold cells (5 for shift ends), clock insertion of at most 285.8 ps at SS
 and a drop of 1.22% (``runs/10_release_3_0_column.rst``). The integration
 trial on its views passes.
+
+The 1k-line derivative
+----------------------
+
+Release 4.0 takes image lines of up to 1,024 pixels (128 beats) and rows of up
+to 384 sites. The line and row buffers become 128-word register files, and
+the history becomes 256 x 256 RAMs whose words hold 16 sites of one parity
+(Memories). What changes at
+the ports and registers is listed in the table of release differences in
+Lampasas-VCC interface. Positions grow to 11.6, so a site just past the end of
+a 1,024-pixel line is a fill site and never wraps to the start of the line.
+
+Bench cases
+~~~~~~~~~~~
+
+The reference model follows the Lampasas-VCC interface of release 4.0, and
+every case is regenerated from it with the seeds of release 3.0. Each release
+3.0 case stays, and its copy differs from release 3.0's only where the
+release differs. Every record beat now carries its first column in bits 54:46
+and bit 45 is zero, and the testbench counts a beat's sites from its slots
+that are not all zero. Apart from that, 23 of the 29 cases are release 3.0's
+beat for beat, and so is ``workload_512``, which is release 3.0's
+``workload`` renamed. The others differ as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Case
+     - Difference from release 3.0
+     - Reason
+   * - ``apb_errors``
+     - ``ID`` reads 0x4C560403. The commits with ``ORIGIN`` = 0x7F40, with
+       ``SITES`` = 193, and with ``SITES`` = 192 at ``REPEAT`` = 11 are taken,
+       and ``COMMIT`` then reads 0. ``SITES`` reads back 0x1FF after a write
+       of all ones.
+     - ``ID`` version 4, the ``ORIGIN``, ``SITES`` and ``REPEAT`` limits,
+       and the 9-bit ``SITES`` field
+   * - ``apb_reset``
+     - ``ID`` reads 0x4C560403
+     - ``ID`` version 4
+   * - ``history_limit``
+     - The commit of 192 sites at ``REPEAT`` = 11 is taken, so the frame's
+       own settings (``REPEAT`` = 10) wait for its frame start
+     - ``REPEAT`` limit on ``ceil(S / 32)``
+   * - ``framing``
+     - Line 1 of frame 0 has 129 beats in place of 70
+     - Lines of up to 128 beats are no framing error
+   * - ``long_lines``
+     - The long lines have 129 beats in place of 70
+     - As for ``framing``
+   * - ``workload_512``
+     - Release 3.0's ``workload``, renamed
+     - The bench run named ``workload`` measures the rate on 1,024-pixel
+       lines and gives the power workload
+
+In ``framing`` and ``long_lines`` the beats past the 70th come from a random
+generator of their own, so every other pixel stays as in release 3.0. The
+expected beats of these two cases differ only in the index of the pixel beat
+that completes each record, since more beats come before it.
+
+The new cases run in the existing bench runs, so the runs stay at twelve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Case
+     - Run (first case)
+     - What it covers
+   * - ``workload``
+     - ``workload``
+     - Two frames of 128-beat lines at ``PITCH`` 171/64 with 384 sites, of
+       which the last two of each row are fill sites, and opens and shorts
+       above column 255. Every beat after the first places three sites, so
+       the record beats of a row leave back to back at 3.0 sites a cycle.
+   * - ``line_lengths``
+     - ``framing``
+     - Placement lines of 65, 127, 128 and 129 beats, with a site due on each
+       beat. The 129-beat line is one framing error, and its row ends like the
+       128-beat one. Then frames of 65-beat lines, and a frame whose every
+       line has 129 beats.
+   * - ``origin_end``
+     - ``commits``
+     - ``ORIGIN`` 0xFF3F (just below 1,021.0) at the least pitch, 1016.0 at
+       ``PITCH`` 8.0, and 990.0 at 3.0, with the sites past pixel 1020 filled
+       at the line end
+   * - ``limits_1k``
+     - ``apb_errors``
+     - ``SITES`` 384 taken and 385 refused (``pslverr``, ``COMMIT`` bit 1),
+       ``ORIGIN`` 0xFF3F taken and 0xFF40 refused, ``REPEAT`` 10 and 11 at 384
+       sites, 16 at 256 and 257 sites, 11 and 12 at 352 sites, and ``SITES``
+       read back in nine bits
+   * - ``history_1k``
+     - ``short_rows``
+     - ``REPEAT`` 11 at 384 sites refused, then frames of 2R + 3 rows at
+       ``REPEAT`` 10 with 384 sites and at 16 with 256 sites, so that the last
+       rows take sisters from R and 2R rows above, with opens and shorts above
+       column 255
+   * - ``stream_bound``
+     - ``apb_reset``
+     - 384 sites at ``ROW_PITCH`` 3 and ``ROW_FIRST`` 2 on 66-beat lines, with
+       lines 0 to 3 of each frame 68 beats, the least lengths that meet the
+       stream rule. The case builder fails if the stream had to wait.
+
+The ``workload`` run prints ``FIGURE sites_per_cycle`` from its longest run
+of back-to-back record beats, and every run without backpressure prints
+``FIGURE latency_cycles``, the longest latency over its cases. The goals are
+at least 3.0 sites a cycle and at most 24 cycles. The model's tests check
+each new limit at its bound and one past it, and each of them fails with the
+release 3.0 rule put back in the model.
+
+Release 3.0's RTL cannot run these cases. Its memory wrappers name the
+64-word register file and the 128-bit RAM, which the sign-off configuration
+of release 4.0 no longer models, so the bench does not elaborate. With those
+models and a testbench copy that turns release 3.0's record beats and ``ID``
+into release 4.0's, the copies of release 3.0's cases pass on release 3.0's
+RTL except ``apb_errors`` (``SITES`` reads 0xFF) and ``history_limit``
+(``REPEAT`` 11 refused), and every new case fails, as it should. The rate on
+1,024-pixel lines has therefore been worked out from the expected beats only,
+and no case has yet run on release 4.0's RTL.
+
+These are not covered yet: cases at one or two lanes, a ``tuser`` in mid-line
+or a core reset on a line of more than 64 beats, backpressure and drops on
+1,024-pixel lines, and rows of more than 192 sites whose steps are limited at
+the least pitch (the model's test covers these). Mutants and coverage have
+not been run on the new cases.
