@@ -199,7 +199,11 @@ module lampasas_vcc_tb;
       end
     join_none
 
+    run_latency_max = -1;
     for (int i = 0; i < case_names.size(); i++) run_case(case_names[i], i == 0);
+
+    // Latency over every case of the run that had no backpressure
+    if (run_latency_max >= 0) $display("FIGURE latency_cycles %0d", run_latency_max);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -239,6 +243,7 @@ module lampasas_vcc_tb;
   int frames_taken;
 
   // Latency and rate
+  int run_latency_max;
   int latency_max;
   int latency_group;
   int latency_last_site;
@@ -318,6 +323,7 @@ module lampasas_vcc_tb;
     latency = int'(first_valid - beat_cycle[int'(completing) - 1]);
     if (latency > MAX_LATENCY) fail($sformatf("latency %0d cycles above %0d for %s", latency, MAX_LATENCY, describe(index)));
     if (latency > latency_max) latency_max = latency;
+    if (latency > run_latency_max) run_latency_max = latency;
 
     // A record whose completing site was placed a cycle after its beat leaves
     // exactly one cycle later than the others
@@ -333,11 +339,19 @@ module lampasas_vcc_tb;
     end
   endtask
 
+  // A record beat has no count: its sites fill slots 0 upward, and an absent
+  // slot reads all zero, which a present site never does
+  function automatic int record_sites(logic [63:0] data);
+    if (data[44:30] != 15'd0) return 3;
+    if (data[29:15] != 15'd0) return 2;
+    return 1;
+  endfunction
+
   // Runs of back-to-back record beats that pixel beats complete, so not the flush row's
   task automatic note_rate(logic [63:0] data, logic last, bit from_line);
     int sites;
     real rate;
-    sites = last ? 0 : int'(data[46:45]);
+    sites = last ? 0 : record_sites(data);
     if (!from_line) begin
       run_length = 0;
       return;
@@ -704,8 +718,8 @@ module lampasas_vcc_tb;
         APB_READ: begin
           apb_transfer(1'b0, address, 32'h0, rdata, error);
           if (error !== 1'b0) fail($sformatf("read 0x%03h: pslverr", address));
-          if (address[11:2] == 10'd0 && rdata[31:8] !== 24'h4C5603)
-            fail($sformatf("ID reads %08h, expected version 3 (4c5603xx)", rdata));
+          if (address[11:2] == 10'd0 && rdata[31:8] !== 24'h4C5604)
+            fail($sformatf("ID reads %08h, expected version 4 (4c5604xx)", rdata));
           if (flags[1]) begin
             if (rdata === data) alternative = 0;
             else if (rdata === data2) alternative = 1;
@@ -863,7 +877,6 @@ module lampasas_vcc_tb;
     // Figures come from the run's first case alone
     if (first) begin
       $display("FIGURE cycles %0d", cycle);
-      if (!lossy && latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
       if (measure_rate) $display("FIGURE sites_per_cycle %0.3f", best_run_rate);
     end
     $display("case %s passed", name);
