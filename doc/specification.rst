@@ -83,8 +83,9 @@ more never need more than ``LANES`` placements in one cycle. Two lanes would
 classify two sites a cycle, 2.25 G sites/s at 1.125 GHz, which covers any
 lattice pitch of four pixels or more; three lanes classify three, 3.375 G
 sites/s at 1.125 GHz and 3.75 G sites/s at 1.25 GHz, down to a pitch of 8/3
-pixels. A row holds at most 128 sites at one or
-two lanes and 192 at three, so the site index is 8 bits.
+pixels. A row holds at most 256 sites at one or two lanes and 384 at three
+on a 1,024-pixel line, so the site index is 9 bits (release 3.0 took 128 and
+192 on 512-pixel lines, with an 8-bit index).
 
 The tracker's position accumulator is the one loop that must close in a cycle.
 It places up to ``LANES`` sites a cycle. The possible steps (``PITCH + GAIN``,
