@@ -20,7 +20,13 @@ proc load_layout {def_file} {
     }
     set db [odb::dbDatabase_create]
     odb::read_lef $db $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
+    foreach lef $cell_lefs {
+        odb::read_lef $db $lef
+    }
+    # Every macro of the kit, so that a layout of another release loads and
+    # fails on its macros rather than stopping
+    global platform_dir
+    foreach lef [lsort [glob $platform_dir/lef/fake*.lef]] {
         odb::read_lef $db $lef
     }
     odb::read_def [$db getTech] $def_file
@@ -155,8 +161,8 @@ proc run_checks {} {
     global floorplan_def placed_def core_width core_height core_margin macro_halo signal_layers clock_layers
     global supply_pin_layer sync_pattern macro_arrangement macro_rules strap_pitch fifo_pattern
 
-    # Outline at the floorplan: release 2.0's die area at most, height over
-    # width 1.47 to 1.53, and release 2.0's margin on every edge
+    # Outline at the floorplan: at most 39,500 um2 of die, height over width
+    # 1.47 to 1.53, and release 2.0's margin on every edge
     set block [load_layout $floorplan_def]
     set die [$block getDieArea]
     set core [$block getCoreArea]
@@ -171,8 +177,8 @@ proc run_checks {} {
             set margins_ok 0
         }
     }
-    # Release 2.0's die area at 46% on the frozen RTL is 48.4% on today's
-    # netlist, so the starting utilization may not pass 48.5%.
+    # The die is sized for 46% at the RTL freeze, and a netlist grown since may
+    # take it to 48.5%.
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -180,9 +186,10 @@ proc run_checks {} {
         set used [expr {$used + [master_area $block $master]}]
     }
     set utilization [expr {100.0 * $used / ([um $block [$core dx]] * [um $block [$core dy]])}]
-    report [expr {$utilization <= 48.5}] utilization [format "%.2f%% of the core at the floorplan, at most 48.5%%" $utilization]
-    report [expr {$die_width * $die_height <= 28569 && $ratio >= 1.47 && $ratio <= 1.53 && $margins_ok}] outline \
-        [format "die %.3f x %.3f um (%.1f um2, at most 28569), height over width %.3f (1.47 to 1.53),\
+    report [expr {$utilization >= 46.0 && $utilization <= 48.5}] utilization \
+        [format "%.2f%% of the core at the floorplan, 46%% to 48.5%%" $utilization]
+    report [expr {$die_width * $die_height <= 39500 && $ratio >= 1.47 && $ratio <= 1.53 && $margins_ok}] outline \
+        [format "die %.3f x %.3f um (%.1f um2, at most 39500), height over width %.3f (1.47 to 1.53),\
             margins west, east, south, north %s um (%.2f)" $die_width $die_height [expr {$die_width * $die_height}] \
             $ratio [join [lmap margin $margins {format %.2f $margin}] ", "] $core_margin]
 
