@@ -63,16 +63,18 @@ set macro_halo 2.16
 # width, row buffers in the east corners. Line buffers stand in a column on
 # the west edge in both, two either side of the pixel pins.
 set macro_arrangement [setting MACRO_ARRANGEMENT corners]
-set line_buffer_gap 12.0
+set line_buffer_gap 13.44
 set fifo_pattern {u_fifo[./].*}
 set fifo_region_depth 34.0
 
 # Pins on M4 tracks of the west and east edges, in bus order from south to
 # north. The pixel stream and clk take the gap in the line-buffer column.
+# Release 3.0's pitches of 0.288 and 0.384 um grow by one track for the
+# taller edges.
 set pin_layer M4
 set pin_depth 0.084
-set pin_pitch 0.288
-set record_pin_pitch 0.384
+set pin_pitch 0.336
+set record_pin_pitch 0.432
 set west_pin_groups {
     test {scan_in[*] scan_out[*] scan_en test_mode}
     pixel {rst_n s_axis_pix_tdata[0:31] clk s_axis_pix_tdata[32:63] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast}
