@@ -1137,6 +1137,159 @@ the ports and registers is listed in the table of release differences in
 Lampasas-VCC interface. Positions grow to 11.6, so a site just past the end of
 a 1,024-pixel line is a fill site and never wraps to the start of the line.
 
+Trial synthesis and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the release 4.0 RTL gave 61,514 cells, 16,678
+registers and 9,494 um2 of cells besides the 7,271.4 um2 of macros, against
+release 3.0's 56,887 cells, 15,335 registers and 8,812 um2. The 1,343 new
+registers are the doubled history words, their prefetch and slots, and the
+wider indexes, and the area is 1% above the plan's estimate of 9,400 um2
+(review L5). Synthesis timed its worst path at -74 ps with ideal clocks and
+wires by fanout, against -66 ps for release 3.0, whose layout met 800 ps.
+
+The outline follows from the netlist at the RTL freeze. At 46% starting
+utilization the core must hold ``(cells + 7,271.4) / 0.46`` um2, and the die
+adds the 2.16 um margin on every edge. Its height is a whole number of
+eight-row steps (2.16 um), which keeps the macros' M4 pins on tracks, its
+width a whole number of sites, and the die's height over width lies between
+1.47 and 1.53. The figures at the freeze are in `RTL freeze`_.
+
+Floor plan
+~~~~~~~~~~
+
+The floor plan is release 3.0's at the new size. The four line buffers stand
+in a column against the west edge with their pins facing east, the inner pair
+13.44 um from the middle, where the pixel pins enter. The history macros are
+now 33.25 x 84 um and the register files 8.36 x 33.6 um. Two arrangements of
+the history macros and row buffers are placed and routed globally, and timed
+after the tree (see `Arrangement study`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Arrangement
+     - History macros
+     - Row buffers
+   * - corners
+     - East edge, north and south corners, pins facing west (MX, R0)
+     - North and south edges just west of the middle, pins facing east
+       (R180, MY)
+   * - middle
+     - North and south edges in the middle of the width, pins facing west
+       (MX, R0), about 20 um nearer the gather and rank units than in the
+       corners
+     - East edge, north and south corners, pins facing west (MX, R0)
+
+Each history macro now has 523 signal pins on its west edge, twice
+release 3.0's, so the mouths of those edges are where the congestion map is
+read first. The record FIFO keeps its exclusive region against the middle of
+the east edge, 34.0 um deep, with the record ports' buffers. In the corners
+arrangement the region is the 61 um between the history macros' halos.
+
+Pins keep release 3.0's groups, order and edges: 170 on the west edge (test,
+then the pixel group with ``clk`` on the track nearest the middle, then APB)
+and 67 record pins on the east edge, none on the north or south edge. Each
+pin is a 0.024 x 0.084 um shape on an M4 track. The taller edges leave room
+for one more track between pins, so the west pins stand 0.336 um apart and
+the record pins 0.432 um.
+
+The power grid keeps release 3.0's rules. M9 straps of 0.4 um run the die's
+full height at a 6.48 um pitch, VSS centred 3.36 um from the west die edge
+and VDD 6.60 um, so that abutted instances' straps meet. M8 straps run over
+the rails every 11.34 um, and each macro keeps its own M5 and M6 straps. The
+static drop assumes 3 mW for each 128 x 64 register file and 8 mW for each
+256 x 256 RAM, 34 mW in all, because the kit's views model every macro
+alike.
+
+Clock, shift and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the middle of the west edge through a buffer at its pin,
+and the SRAM clock pins hang on the register tree with release 3.0's lead.
+Release 3.0's insertion of 286 ps, scaled by the longer path from the pin,
+becomes about 327 ps against 350 ps, within the 30 ps that placement alone
+moved it in release 3.0 (review L5). Insertion is therefore read after the
+tree in both study layouts, and not only on the final layout.
+
+Shift is timed as in release 3.0: ``scan_en`` is free with input delays
+against both clocks, the reset crossings are listed by mode, and hold is
+repaired in both modes at both corners from the tree on, keeping 10 ps at FF
+on the extracted wires. The eight chains are stitched again by location and
+clock arrival, with chain 7 holding the ``pclk`` flops.
+
+Plan and costs
+~~~~~~~~~~~~~~
+
+The block grows by about 1,340 registers and 680 um2 of cells, so the
+figures move against the goals as follows, scaled from release 3.0's run
+10c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 3.0
+     - Release 4.0, expected
+     - Goal
+   * - Cell area after layout
+     - 10,766.0 um2
+     - about 11,500 um2 (x 1.21 from synthesis)
+     - at most 11,700 um2
+   * - Logic power on the workload
+     - 18.23 mW
+     - about 19.6 mW
+     - at most 20.0 mW
+   * - Leakage at SS
+     - 1.45 mW
+     - about 1.5 mW
+     - at most 2.0 mW
+   * - Hold cells, both modes
+     - 639
+     - about 700
+     - at most 1,800
+   * - Clock insertion at SS
+     - 285.8 ps
+     - about 327 ps
+     - at most 350 ps
+   * - SLVT cells
+     - 2.2%
+     - a few percent
+     - at most 35%
+
+Cell area and logic power are the goals with the least room. Release 3.0's
+layout added 21% to its synthesized cell area, in scan flops, repair and
+hold cells, clock buffers and spare cells, and the same share leaves about
+200 um2. The new registers load only when a history word is read or written,
+about once in 11 cycles, and sit behind clock gates, so their clock and
+sequential power should stay below their share of the count. The workload
+also changes: its 1,024-pixel lines with 384 sites keep the lanes busy for
+longer than release 3.0's, which raises the power that it measures. Should
+either goal fail, the hold margin, the spare groups and the drive of the
+repair are the costs that can be cut without touching the RTL.
+
+The tracker's position add gains a bit, and it is the loop that must close
+in a cycle. The trial placement times it with the other path classes
+(``make path-classes``) before the RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+Release 4.0's RTL is frozen at the netlist that the floor plan counts as
+9,610.3 um2 of cells and 7,271.4 um2 of macros, 16,881.7 um2 in all. At 46%
+that needs a core of 36,699 um2. We use 2,880 sites by 872 rows (109 steps
+of eight rows), a core of 155.520 x 235.440 um (36,615.6 um2, 46.11%) and a
+die of 159.840 x 239.760 um (38,323.2 um2, at most 39,500) with height over
+width 1.500. After the freeze, an RTL change needs a reason from a report, a
+review finding or a failing test, and is listed in the run record.
+
+The trial placement of that netlist on this outline (corners arrangement,
+scan flops, clock gates, the 5% derates and the clock uncertainty, ideal
+clocks) met 800 ps at SS with +19.7 ps after the placement's repair, 66,090
+cells and 5.7% SLVT, so no path was shortened in the RTL before the freeze.
+
 Bench cases
 ~~~~~~~~~~~
 

@@ -44,11 +44,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* I
 
 # Floorplan
 set site_name asap7sc7p5t
-# Provisional core of about 46% for 9,400 um2 of cells: 2,853 sites by 864
-# rows (108 steps of eight rows, which keeps the macros' M4 pins on tracks)
-# inside a 2.16 um margin, a die of 158.382 x 237.600 um.
-set core_width [setting CORE_WIDTH 154.062]
-set core_height [setting CORE_HEIGHT 233.280]
+# Release 4.0's core holds its frozen netlist at 46%: 2,880 sites by 872
+# rows (109 steps of eight rows, which keeps the macros' M4 pins on tracks)
+# inside a 2.16 um margin, a die of 159.840 x 239.760 um with height over
+# width 1.500.
+set core_width 155.520
+set core_height 235.440
 set core_margin 2.16
 set regfile_master fakeregfile_128x64
 set ram_master fakeram7_256x256
