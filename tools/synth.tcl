@@ -31,8 +31,8 @@ set liberty [list \
     $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
-    $lib_dir/fakeregfile_64x64.lib \
-    $lib_dir/fakeram_256x128.lib]
+    $lib_dir/fakeregfile_128x64.lib \
+    $lib_dir/fakeram7_256x256.lib]
 read_liberty {*}$liberty
 set listing [open $out_dir/lampasas_vcc_liberty.txt w]
 puts $listing [join $liberty \n]
@@ -46,7 +46,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $lef_dir/fakeregfile_64x64.lef $lef_dir/fakeram_256x128.lef
+    $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeram7_256x256.lef
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 read_rtl -top lampasas_vcc {*}$rtl_options $rtl_files
