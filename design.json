@@ -5,8 +5,8 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/ram_1r1w_64x64.sv",
-    "rtl/ram_1p_256x128.sv",
+    "rtl/ram_1r1w_128x64.sv",
+    "rtl/ram_1p_256x256.sv",
     "rtl/pixel_in.sv",
     "rtl/line_buffers.sv",
     "rtl/window_slab.sv",

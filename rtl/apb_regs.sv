@@ -51,11 +51,11 @@ module apb_regs #(
   localparam logic [9:0] ADDR_DROPPED_RECORDS = 10'h024;
   localparam logic [9:0] ADDR_DROPPED_FRAMES = 10'h025;
 
-  localparam logic [31:0] ID_VALUE = {16'h4C56, 8'h03, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4C56, 8'h04, 8'(LANES)};
 
   // Commit limits that follow from the lane count (10.6 for MIN_STEP)
   localparam logic [15:0] MIN_STEP = LANES == 1 ? 16'd512 : LANES == 2 ? 16'd256 : 16'd171;
-  localparam logic [7:0] MAX_SITES = LANES == 3 ? 8'd192 : 8'd128;
+  localparam logic [8:0] MAX_SITES = LANES == 3 ? 9'd384 : 9'd256;
 
   // Transfer decode
   logic [9:0] word;
@@ -92,7 +92,7 @@ module apb_regs #(
   logic [15:0] origin;
   logic [15:0] pitch;
   logic [15:0] gain;
-  logic [7:0] sites;
+  logic [8:0] sites;
   logic [9:0] rows;
   logic [7:0] row_first;
   logic [7:0] row_pitch;
@@ -184,9 +184,9 @@ module apb_regs #(
 
   always_ff @(posedge sites_clk) begin
     if (!rst_n)
-      sites <= 8'd64;
+      sites <= 9'd64;
     else
-      sites <= pwdata[7:0];
+      sites <= pwdata[8:0];
   end
 
   clock_gate u_gate_rows (
@@ -288,20 +288,20 @@ module apb_regs #(
   end
 
   // Commit rules, on the staging registers. The history check can only fail
-  // above 128 sites, because R is at most 16 and a row then needs at most 8
+  // above 256 sites, because R is at most 16 and a row then needs at most 8
   // words.
   logic [4:0] site_words;
   logic [9:0] history_words;
   logic history_fits;
 
-  assign site_words = 5'({1'b0, sites[7:4]} + {4'd0, |sites[3:0]});
+  assign site_words = 5'({1'b0, sites[8:5]} + {4'd0, |sites[4:0]});
   assign history_words = 10'(repeat_rows * site_words);
-  assign history_fits = MAX_SITES <= 8'd128 || history_words <= 10'd128;
+  assign history_fits = MAX_SITES <= 9'd256 || history_words <= 10'd128;
 
   assign rules_met = pitch >= MIN_STEP && pitch <= 16'h1000
                      && gain <= 16'h0200
-                     && origin >= 16'h00C0 && origin < 16'h7F40
-                     && sites != 8'd0 && sites <= MAX_SITES
+                     && origin >= 16'h00C0 && origin < 16'hFF40
+                     && sites != 9'd0 && sites <= MAX_SITES
                      && rows != 10'd0 && rows <= 10'd512
                      && row_first >= 8'd2
                      && row_pitch >= 8'd3
@@ -430,7 +430,7 @@ module apb_regs #(
       ADDR_ORIGIN: prdata[15:0] = origin;
       ADDR_PITCH: prdata[15:0] = pitch;
       ADDR_GAIN: prdata[15:0] = gain;
-      ADDR_SITES: prdata[7:0] = sites;
+      ADDR_SITES: prdata[8:0] = sites;
       ADDR_ROWS: prdata[9:0] = rows;
       ADDR_ROW_FIRST: prdata[7:0] = row_first;
       ADDR_ROW_PITCH: prdata[7:0] = row_pitch;

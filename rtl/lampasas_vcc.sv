@@ -36,14 +36,14 @@ module lampasas_vcc
   // Pixel path
   logic read_valid;
   logic read_first;
-  logic [5:0] read_col;
+  logic [6:0] read_col;
   logic beat_valid;
   logic beat_first;
   logic beat_start;
   logic beat_end;
   logic beat_mid_line;
   logic beat_long_line;
-  logic [5:0] beat_col;
+  logic [6:0] beat_col;
   logic [63:0] beat_data;
   logic [4:0][63:0] lines;
   logic lines_valid;

@@ -22,7 +22,7 @@ module lattice_tracker
   input  logic beat_end,
   input  logic beat_mid_line,
   input  logic beat_long_line,
-  input  logic [5:0] beat_col,
+  input  logic [6:0] beat_col,
   input  slot_t [LANES-1:0] peak_slot,
   input  logic [LANES-1:0][1:0] peak,
   output slot_t [LANES-1:0] place_slot,
@@ -40,9 +40,11 @@ module lattice_tracker
 
   localparam int FRAMES = 8;
 
-  // Positions are kept 3.0 pixels on, so that bits 15:9 give the beat that
-  // holds the window's right-hand column and bits 8:6 its place in that beat
-  localparam logic [15:0] BIAS = 16'h00C0;
+  // Positions are 11.6 and kept 3.0 pixels on, so that bits 16:9 give the beat
+  // that holds the window's right-hand column and bits 8:6 its place in that
+  // beat. A site up to three steps past the line end stays below 2,048 pixels
+  // and never reads as due on an early beat.
+  localparam logic [16:0] BIAS = 17'h000C0;
 
   // With m the first site not yet placed, the loop reads the codes of sites
   // m + LANES - 23 onwards from the correction queue, which at the row start
@@ -110,8 +112,8 @@ module lattice_tracker
   logic [9:0] rows_issued;
   logic [9:0] cur_row;
   logic flush;
-  logic [7:0] site;
-  logic [7:0] left;
+  logic [8:0] site;
+  logic [8:0] left;
   logic [1:0] since_site;
   logic [3:0] end_wait;
   logic owed;
@@ -130,8 +132,8 @@ module lattice_tracker
   logic [1:0] lane_base;
   logic row_finished;
   logic draining;
-  logic [5:0] last_col;
-  logic [5:0] col_now;
+  logic [6:0] last_col;
+  logic [6:0] col_now;
   logic behind;
   logic lagging;
   logic in_row;
@@ -141,10 +143,10 @@ module lattice_tracker
   logic close_emit;
 
   // Position loop
-  logic [LANES-1:0][15:6] pos;
+  logic [LANES-1:0][16:6] pos;
   logic [5:0] pos_fraction;
-  logic [15:0] pos_base;
-  logic [LANES:1][15:0] pos_sum;
+  logic [16:0] pos_base;
+  logic [LANES:1][16:0] pos_sum;
   logic [LANES:1][15:0] ahead;
   logic [LANES:1][15:0] ahead_next;
   logic [4:0] read_ptr;
@@ -155,7 +157,7 @@ module lattice_tracker
 
   // Steps of the current configuration
   logic [2:0] derive_left;
-  logic [LANES-1:0][15:6] start_pos;
+  logic [LANES-1:0][16:6] start_pos;
   logic [5:0] start_fraction;
   logic [16:0] step_diff;
   logic [15:0] step_sum [1:LANES][0:LANES][0:LANES];
@@ -207,7 +209,7 @@ module lattice_tracker
   // sums with the short step held to MIN_STEP; the two differ only for q > 0.
   always_ff @(posedge derive_clk) begin
     for (int j = 0; j < LANES; j++) begin
-      start_pos[j] <= 10'((cfg.origin + BIAS + 16'(j) * cfg.pitch) >> 6);
+      start_pos[j] <= 11'((cfg.origin + BIAS + 16'(j) * cfg.pitch) >> 6);
     end
     start_fraction <= 6'(cfg.origin + BIAS + 16'(LANES - 1) * cfg.pitch);
 
@@ -415,11 +417,11 @@ module lattice_tracker
     placed = 2'd0;
     issued = 2'd0;
     for (int j = 0; j < LANES; j++) begin
-      reach[j] = pos[j][15:9] <= {1'b0, col_now};
-      due = due && left > 8'(j) && reach[j];
+      reach[j] = pos[j][16:9] <= {1'b0, col_now};
+      due = due && left > 9'(j) && reach[j];
       place[j] = due;
-      late[j] = (state == ENGINE_PLACE || draining) && beat_valid && pos[j][15:9] <= {1'b0, last_col};
-      fill[j] = filling && left > 8'(j) && !place[j];
+      late[j] = (state == ENGINE_PLACE || draining) && beat_valid && pos[j][16:9] <= {1'b0, last_col};
+      fill[j] = filling && left > 9'(j) && !place[j];
       issue[j] = place[j] || fill[j];
       placed = placed + 2'(place[j]);
       issued = issued + 2'(issue[j]);
@@ -429,10 +431,10 @@ module lattice_tracker
   // Sites still due after a cycle that placed LANES of them. When the next
   // LANES are all due, a whole cycle of sites waits, and the steps chosen in
   // this cycle are limited.
-  assign behind = placed == 2'(LANES) && pos_sum[1][15:9] <= {1'b0, col_now};
-  assign lagging = placed == 2'(LANES) && pos_sum[LANES][15:9] <= {1'b0, col_now};
+  assign behind = placed == 2'(LANES) && pos_sum[1][16:9] <= {1'b0, col_now};
+  assign lagging = placed == 2'(LANES) && pos_sum[LANES][16:9] <= {1'b0, col_now};
 
-  assign row_finished = left == {6'd0, issued};
+  assign row_finished = left == {7'd0, issued};
   assign in_row = state == ENGINE_PLACE || state == ENGINE_FILL;
 
   assign start_row = live_start || (state == ENGINE_OPEN && owed && since_site != 2'd0);
@@ -564,11 +566,11 @@ module lattice_tracker
 
   always_ff @(posedge count_clk) begin
     if (!issue[0]) begin
-      site <= 8'd0;
+      site <= 9'd0;
       left <= cfg.sites;
     end else begin
-      site <= site + 8'(issued);
-      left <= left - 8'(issued);
+      site <= site + 9'(issued);
+      left <= left - 9'(issued);
     end
   end
 
@@ -668,12 +670,14 @@ module lattice_tracker
 
   // Position loop. pos holds X(m) to X(m + LANES - 1), biased, and ahead[j]
   // the sum of the j steps that follow, so that one adder on the last position
-  // gives each new one. Between rows the loop holds the row start.
+  // gives each new one. Three steps stay below 1,024 pixels, so ahead keeps 16
+  // bits and the top bit of the sum is the adder's carry. Between rows the
+  // loop holds the row start.
   assign pos_base = {pos[LANES-1], pos_fraction};
 
   always_comb begin
     for (int j = 1; j <= LANES; j++) begin
-      pos_sum[j] = pos_base + ahead[j];
+      pos_sum[j] = pos_base + {1'b0, ahead[j]};
     end
   end
 
@@ -700,7 +704,7 @@ module lattice_tracker
             if (i + k < LANES) begin
               pos[i] <= pos[(i + k) % LANES];
             end else begin
-              pos[i] <= pos_sum[i + k - LANES + 1][15:6];
+              pos[i] <= pos_sum[i + k - LANES + 1][16:6];
             end
           end
           pos_fraction <= pos_sum[k][5:0];
@@ -732,8 +736,8 @@ module lattice_tracker
           slot_next[l].valid = 1'b1;
           slot_next[l].fill = fill[j];
           slot_next[l].row = site_row;
-          slot_next[l].col = site + 8'(j);
-          slot_next[l].last = left == 8'(j + 1);
+          slot_next[l].col = site + 9'(j);
+          slot_next[l].last = left == 9'(j + 1);
           offset_next[l] = fill[j] ? 4'd0 : {!late[j], pos[j][8:6]};
         end
       end

@@ -8,9 +8,9 @@ module line_buffers (
   input  logic rst_n,
   input  logic read_valid,
   input  logic read_first,
-  input  logic [5:0] read_col,
+  input  logic [6:0] read_col,
   input  logic beat_valid,
-  input  logic [5:0] beat_col,
+  input  logic [6:0] beat_col,
   input  logic [63:0] beat_data,
   output logic [4:0][63:0] lines,
   output logic lines_valid,
@@ -54,7 +54,7 @@ module line_buffers (
     end
   end
 
-  ram_1r1w_64x64 u_line_0 (
+  ram_1r1w_128x64 u_line_0 (
     .clk(clk),
     .read_enable(read_enable[0]),
     .read_address(read_col),
@@ -64,7 +64,7 @@ module line_buffers (
     .write_data(beat_data)
   );
 
-  ram_1r1w_64x64 u_line_1 (
+  ram_1r1w_128x64 u_line_1 (
     .clk(clk),
     .read_enable(read_enable[1]),
     .read_address(read_col),
@@ -74,7 +74,7 @@ module line_buffers (
     .write_data(beat_data)
   );
 
-  ram_1r1w_64x64 u_line_2 (
+  ram_1r1w_128x64 u_line_2 (
     .clk(clk),
     .read_enable(read_enable[2]),
     .read_address(read_col),
@@ -84,7 +84,7 @@ module line_buffers (
     .write_data(beat_data)
   );
 
-  ram_1r1w_64x64 u_line_3 (
+  ram_1r1w_128x64 u_line_3 (
     .clk(clk),
     .read_enable(read_enable[3]),
     .read_address(read_col),

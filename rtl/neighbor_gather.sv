@@ -3,7 +3,7 @@
 // history banks hold the sister rows r-R and r-2R. The arrival of (r+1, c+1)
 // classifies (r, c) in the next cycle, so we read the row buffers two groups of
 // four columns ahead into a ring of four groups, and the history one word of
-// sixteen columns ahead.
+// thirty-two columns ahead.
 module neighbor_gather #(parameter int LANES = 2) (
   input  logic clk,
   input  logic rst_n,
@@ -46,7 +46,7 @@ module neighbor_gather #(parameter int LANES = 2) (
   assign last_arrives = |ends;
 
   // Configuration copy
-  logic [7:0] write_from;
+  logic [8:0] write_from;
   logic [4:0] row_words;
   logic [8:0] half_ring;
   logic [5:0] sister_span;
@@ -55,7 +55,7 @@ module neighbor_gather #(parameter int LANES = 2) (
   logic config_enable;
   logic config_clk;
 
-  assign cfg_row_words = 5'((9'(cfg.sites) + 9'd15) >> 4);
+  assign cfg_row_words = 5'((10'(cfg.sites) + 10'd31) >> 5);
   assign config_enable = load_marker || !rst_n;
 
   clock_gate u_gate_config (.clk(clk), .enable(config_enable), .test_enable(scan_en), .gated_clk(config_clk));
@@ -68,7 +68,7 @@ module neighbor_gather #(parameter int LANES = 2) (
       sister_span <= '0;
       repeat_one <= 1'b0;
     end else begin
-      write_from <= (cfg.sites > 8'd2) ? cfg.sites - 8'd2 : 8'd0;
+      write_from <= (cfg.sites > 9'd2) ? cfg.sites - 9'd2 : 9'd0;
       row_words <= cfg_row_words;
       half_ring <= 9'(cfg.repeat_rows * cfg_row_words);
       sister_span <= {cfg.repeat_rows, 1'b0};
@@ -81,8 +81,8 @@ module neighbor_gather #(parameter int LANES = 2) (
   logic [2:1] closing;
   logic [1:0] end_lane;
   logic [1:0] end_lane_next;
-  logic [7:0] end_col;
-  logic [7:0] end_col_next;
+  logic [8:0] end_col;
+  logic [8:0] end_col_next;
   logic [9:0] end_row;
   logic [9:0] end_row_next;
   logic end_clk;
@@ -178,13 +178,13 @@ module neighbor_gather #(parameter int LANES = 2) (
   // older row in its low half and the newer row in its high half. The two words
   // at one address form group w.
   logic rowbuf_read_enable;
-  logic [5:0] rowbuf_read_address;
+  logic [6:0] rowbuf_read_address;
   logic [63:0] rowbuf_read_data [2];
   logic [1:0] rowbuf_write_enable;
-  logic [5:0] rowbuf_write_address [2];
+  logic [6:0] rowbuf_write_address [2];
   logic [63:0] rowbuf_write_data [2];
   logic ahead;
-  logic [5:0] ahead_group;
+  logic [6:0] ahead_group;
 
   // Column 4g+2 reads group g+2, which is then at the read port by the time
   // column 4g+8 can arrive. Groups 0 and 1 are read in the two empty cycles.
@@ -194,15 +194,15 @@ module neighbor_gather #(parameter int LANES = 2) (
     for (int j = 0; j < LANES; j++) begin
       if (arrives[j] && fresh_slot[j].col[1:0] == 2'b10) begin
         ahead = 1'b1;
-        ahead_group = fresh_slot[j].col[7:2] + 6'd2;
+        ahead_group = fresh_slot[j].col[8:2] + 7'd2;
       end
     end
   end
 
   assign rowbuf_read_enable = ahead || closing[1] || closing[2];
-  assign rowbuf_read_address = ahead ? ahead_group : {5'd0, closing[2]};
+  assign rowbuf_read_address = ahead ? ahead_group : {6'd0, closing[2]};
 
-  ram_1r1w_64x64 u_rowbuf_0 (
+  ram_1r1w_128x64 u_rowbuf_0 (
     .clk(clk),
     .read_enable(rowbuf_read_enable),
     .read_address(rowbuf_read_address),
@@ -212,7 +212,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     .write_data(rowbuf_write_data[0])
   );
 
-  ram_1r1w_64x64 u_rowbuf_1 (
+  ram_1r1w_128x64 u_rowbuf_1 (
     .clk(clk),
     .read_enable(rowbuf_read_enable),
     .read_address(rowbuf_read_address),
@@ -287,9 +287,9 @@ module neighbor_gather #(parameter int LANES = 2) (
     logic [LANES-1:0] single;
     logic [LANES-1:0] chosen;
     logic late;
-    logic [5:0] late_address;
+    logic [6:0] late_address;
     logic [31:0] late_data;
-    logic [5:0] chosen_address;
+    logic [6:0] chosen_address;
     logic [63:0] chosen_data;
 
     for (genvar j = 0; j < LANES; j++) begin : g_lane
@@ -304,7 +304,7 @@ module neighbor_gather #(parameter int LANES = 2) (
       chosen_data = '0;
       for (int j = 0; j < LANES; j++) begin
         if (chosen[j]) begin
-          chosen_address = fresh_slot[j].col[7:2];
+          chosen_address = fresh_slot[j].col[8:2];
           chosen_data = fresh_word[j];
         end
       end
@@ -316,7 +316,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     if (LANES == 3) begin : g_late
       logic late_next;
       logic late_clk;
-      logic [5:0] single_address;
+      logic [6:0] single_address;
       logic [31:0] single_data;
 
       assign late_next = (|second) && (|single);
@@ -326,7 +326,7 @@ module neighbor_gather #(parameter int LANES = 2) (
         single_data = '0;
         for (int j = 0; j < LANES; j++) begin
           if (single[j]) begin
-            single_address = fresh_slot[j].col[7:2];
+            single_address = fresh_slot[j].col[8:2];
             single_data = fresh_word[j][31:0];
           end
         end
@@ -364,7 +364,7 @@ module neighbor_gather #(parameter int LANES = 2) (
   logic [LANES-1:0] live;
   logic [LANES-1:0] deferred;
   logic [LANES-1:0] site;
-  logic [7:0] column [LANES];
+  logic [8:0] column [LANES];
   logic [9:0] row_below [LANES];
   logic [31:0] left_column [LANES];
   logic [31:0] here_column [LANES];
@@ -379,9 +379,9 @@ module neighbor_gather #(parameter int LANES = 2) (
     logic [3:0] right_index;
 
     assign deferred[l] = closing[1] && end_lane == 2'(l) && end_row != 10'd0;
-    assign live[l] = fresh_slot[TRIGGER].valid && fresh_slot[TRIGGER].col != 8'd0 && fresh_slot[TRIGGER].row != 10'd0;
+    assign live[l] = fresh_slot[TRIGGER].valid && fresh_slot[TRIGGER].col != 9'd0 && fresh_slot[TRIGGER].row != 10'd0;
     assign site[l] = live[l] || deferred[l];
-    assign column[l] = closing[1] ? end_col : fresh_slot[TRIGGER].col - 8'd1;
+    assign column[l] = closing[1] ? end_col : fresh_slot[TRIGGER].col - 9'd1;
     assign row_below[l] = closing[1] ? end_row : fresh_slot[TRIGGER].row;
 
     assign here_index = column[l][3:0];
@@ -436,37 +436,37 @@ module neighbor_gather #(parameter int LANES = 2) (
     end
   end
 
-  // History banks. Word w of bank k holds columns 16w+k+2i of a row in slot i.
+  // History banks. Word w of bank k holds columns 32w+k+2i of a row in slot i.
   // Each word is read twice ahead of use, row r-R into sister_next and then row
   // r-2R, which stays at the read port until its word begins. Row r overwrites
   // that word, so the word's own values are collected in its place.
   logic [1:0] boundary;
-  logic [127:0] sister_next [2];
-  logic [127:0] sister_current [2];
-  logic [127:0] far_current [2];
+  logic [255:0] sister_next [2];
+  logic [255:0] sister_current [2];
+  logic [255:0] far_current [2];
   logic [1:0] hist_enable;
   logic [1:0] hist_write;
   logic [7:0] hist_address [2];
-  logic [127:0] hist_write_data [2];
-  logic [127:0] hist_read_data [2];
+  logic [255:0] hist_write_data [2];
+  logic [255:0] hist_read_data [2];
 
   for (genvar k = 0; k < 2; k++) begin : g_bank
-    logic [LANES-1:0] hit [8];
-    logic [15:0] own_slot [8];
+    logic [LANES-1:0] hit [16];
+    logic [15:0] own_slot [16];
     logic [3:0] start_word;
     logic handoff;
     logic [3:0] bank_word;
-    logic [127:16] sister_word;
-    logic [127:0] collected;
-    logic [127:0] finished;
-    logic [127:0] sister_ahead;
+    logic [255:16] sister_word;
+    logic [255:0] collected;
+    logic [255:0] finished;
+    logic [255:0] sister_ahead;
     logic sister_clk;
     logic sister_next_clk;
 
     // Slots classified in this cycle, at most two of one bank
-    for (genvar i = 0; i < 8; i++) begin : g_hit
+    for (genvar i = 0; i < 16; i++) begin : g_hit
       for (genvar l = 0; l < LANES; l++) begin : g_lane
-        assign hit[i][l] = live[l] && column[l][0] == 1'(k) && column[l][3:1] == 3'(i);
+        assign hit[i][l] = live[l] && column[l][0] == 1'(k) && column[l][4:1] == 4'(i);
       end
     end
 
@@ -474,10 +474,10 @@ module neighbor_gather #(parameter int LANES = 2) (
       start_word = '0;
       for (int l = 0; l < LANES; l++) begin
         if (hit[0][l]) begin
-          start_word = column[l][7:4];
+          start_word = column[l][8:5];
         end
       end
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 16; i++) begin
         own_slot[i] = '0;
         for (int l = 0; l < LANES; l++) begin
           if (hit[i][l]) begin
@@ -487,7 +487,7 @@ module neighbor_gather #(parameter int LANES = 2) (
       end
     end
 
-    // A word begins with its slot 0. Slot 7 of the word before can end in the
+    // A word begins with its slot 0. Slot 15 of the word before can end in the
     // same cycle, and slot 1 of the new word can begin in it.
     assign boundary[k] = |hit[0];
     assign handoff = boundary[k] && start_word != 4'd0;
@@ -495,19 +495,19 @@ module neighbor_gather #(parameter int LANES = 2) (
     clock_gate u_gate_sister_word (.clk(clk), .enable(boundary[k]), .test_enable(scan_en), .gated_clk(sister_clk));
 
     always_ff @(posedge sister_clk) begin
-      sister_word <= sister_next[k][127:16];
+      sister_word <= sister_next[k][255:16];
     end
 
     assign sister_current[k] = {sister_word, sister_next[k][15:0]};
 
     // Far values of the word in use, replaced by its own values as they are used
-    for (genvar i = 0; i < 8; i++) begin : g_slot
+    for (genvar i = 0; i < 16; i++) begin : g_slot
       logic slot_enable;
       logic slot_clk;
       logic take_own;
       logic [15:0] value;
 
-      assign take_own = (|hit[i]) && !(i == 7 && boundary[k]);
+      assign take_own = (|hit[i]) && !(i == 15 && boundary[k]);
       assign slot_enable = boundary[k] || (|hit[i]);
 
       clock_gate u_gate_slot (.clk(clk), .enable(slot_enable), .test_enable(scan_en), .gated_clk(slot_clk));
@@ -519,8 +519,8 @@ module neighbor_gather #(parameter int LANES = 2) (
       assign collected[16*i +: 16] = value;
     end
 
-    assign far_current[k] = {collected[127:16], hist_read_data[k][15:0]};
-    assign finished = {(|hit[7]) ? own_slot[7] : collected[127:112], collected[111:0]};
+    assign far_current[k] = {collected[255:16], hist_read_data[k][15:0]};
+    assign finished = {(|hit[15]) ? own_slot[15] : collected[255:240], collected[239:0]};
 
     // Port schedule: the pass end reads the next pass's first sister word at
     // once and its far word next, ahead of any write, since the next row can
@@ -535,7 +535,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     logic write_last;
     logic held_waiting;
     logic last_waiting;
-    logic [127:0] held_word;
+    logic [255:0] held_word;
     logic [7:0] held_address;
     logic [7:0] last_address;
     logic held_clk;
@@ -649,7 +649,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) boundary[k] |-> !last_waiting || write_last);
   end
 
-  ram_1p_256x128 u_hist_0 (
+  ram_1p_256x256 u_hist_0 (
     .clk(clk),
     .enable(hist_enable[0]),
     .write_enable(hist_write[0]),
@@ -658,7 +658,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     .read_data(hist_read_data[0])
   );
 
-  ram_1p_256x128 u_hist_1 (
+  ram_1p_256x256 u_hist_1 (
     .clk(clk),
     .enable(hist_enable[1]),
     .write_enable(hist_write[1]),
@@ -672,7 +672,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     localparam int TRIGGER = (l + 1) % LANES;
 
     logic bank;
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic [15:0] near_history;
     logic [15:0] far_history;
     logic [15:0] near;
@@ -682,11 +682,11 @@ module neighbor_gather #(parameter int LANES = 2) (
     slot_t next_slot;
 
     assign bank = column[l][0];
-    assign slot = column[l][3:1];
+    assign slot = column[l][4:1];
 
     // Slot 1 of a word that begins in this cycle is not in the slots yet
     always_comb begin
-      if (slot == 3'd1 && boundary[bank]) begin
+      if (slot == 4'd1 && boundary[bank]) begin
         near_history = sister_next[bank][31:16];
         far_history = hist_read_data[bank][31:16];
       end else begin
@@ -705,7 +705,7 @@ module neighbor_gather #(parameter int LANES = 2) (
     assign missing[10] = own[l] == VALUE_INVALID;
 
     // First and last column, and rows below 2R, lack a reference
-    assign outside = column[l] == 8'd0 || deferred[l] || row_below[l] <= 10'(sister_span);
+    assign outside = column[l] == 9'd0 || deferred[l] || row_below[l] <= 10'(sister_span);
 
     always_comb begin
       next_slot = '0;

@@ -12,14 +12,14 @@ module pixel_in (
   input  logic s_axis_pix_tlast,
   output logic read_valid,
   output logic read_first,
-  output logic [5:0] read_col,
+  output logic [6:0] read_col,
   output logic beat_valid,
   output logic beat_first,
   output logic beat_start,
   output logic beat_end,
   output logic beat_mid_line,
   output logic beat_long_line,
-  output logic [5:0] beat_col,
+  output logic [6:0] beat_col,
   output logic [63:0] beat_data
 );
 
@@ -28,9 +28,9 @@ module pixel_in (
   logic pin_user;
   logic pin_last;
   logic seen_user;
-  logic [6:0] count;
+  logic [7:0] count;
   logic taken;
-  logic [6:0] index;
+  logic [7:0] index;
   logic long_line;
   logic mid_line;
 
@@ -46,30 +46,30 @@ module pixel_in (
     pin_last <= s_axis_pix_tlast;
   end
 
-  // Beat index in the line. count holds the beats taken so far, up to 65, so
-  // that the 65th beat is flagged once and later ones are ignored.
+  // Beat index in the line. count holds the beats taken so far, up to 129, so
+  // that the 129th beat is flagged once and later ones are ignored.
   assign taken = pin_valid && (seen_user || pin_user);
-  assign index = pin_user ? 7'd0 : count;
-  assign long_line = taken && !pin_user && count == 7'd64;
-  assign mid_line = taken && pin_user && count != 7'd0;
+  assign index = pin_user ? 8'd0 : count;
+  assign long_line = taken && !pin_user && count == 8'd128;
+  assign mid_line = taken && pin_user && count != 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_user <= 1'b0;
-      count <= 7'd0;
+      count <= 8'd0;
     end else if (taken) begin
       seen_user <= 1'b1;
       if (pin_last) begin
-        count <= 7'd0;
-      end else if (index != 7'd65) begin
-        count <= index + 7'd1;
+        count <= 8'd0;
+      end else if (index != 8'd129) begin
+        count <= index + 8'd1;
       end
     end
   end
 
-  assign read_valid = taken && !index[6];
-  assign read_first = taken && index == 7'd0;
-  assign read_col = index[5:0];
+  assign read_valid = taken && !index[7];
+  assign read_first = taken && index == 8'd0;
+  assign read_col = index[6:0];
 
   // Beat to the tracker and the line buffer write
   always_ff @(posedge clk) begin
@@ -88,7 +88,7 @@ module pixel_in (
       beat_mid_line <= mid_line;
       beat_long_line <= long_line;
     end
-    beat_col <= index[5:0];
+    beat_col <= index[6:0];
     beat_data <= pin_data;
   end
 

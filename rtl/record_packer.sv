@@ -73,22 +73,18 @@ module record_packer #(
   // Record beat in column order
   logic [MAX_LANES-1:0][14:0] site_field;
   logic [8:0] first_row;
-  logic [7:0] first_col;
-  logic [1:0] site_count;
+  logic [8:0] first_col;
   logic [63:0] record;
 
   always_comb begin
     site_field = '0;
     first_row = '0;
     first_col = '0;
-    site_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_first[lane]) begin
         first_row = site_slot[lane].row[8:0];
         first_col = site_slot[lane].col;
       end
-      if (lane_valid[lane])
-        site_count = site_count + 2'd1;
     end
     for (int position = 0; position < LANES; position++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -98,7 +94,9 @@ module record_packer #(
     end
   end
 
-  assign record = {first_row, first_col, site_count, site_field[2], site_field[1], site_field[0]};
+  // Absent slots stay zero, which no present site reads, so the beat needs no
+  // count of its sites
+  assign record = {first_row, first_col, 1'b0, site_field[2], site_field[1], site_field[0]};
 
   // Beat selection
   logic report_all;

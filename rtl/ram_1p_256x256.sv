@@ -1,17 +1,17 @@
-// 256 x 128 single-port SRAM. Read data is registered at the macro's pins, so
+// 256 x 256 single-port SRAM. Read data is registered at the macro's pins, so
 // a read returns two cycles after its address.
-module ram_1p_256x128 (
+module ram_1p_256x256 (
   input  logic clk,
   input  logic enable,
   input  logic write_enable,
   input  logic [7:0] address,
-  input  logic [127:0] write_data,
-  output logic [127:0] read_data
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
 );
 
-  logic [127:0] macro_read_data;
+  logic [255:0] macro_read_data;
 
-  fakeram_256x128 u_macro (
+  fakeram7_256x256 u_macro (
     .clk(clk),
     .ce_in(enable),
     .we_in(write_enable),
