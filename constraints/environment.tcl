@@ -20,7 +20,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM macros come with a typical view only, so they get twice the margin.
-set sram_masters [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+set sram_masters [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_masters
 set_timing_derate -late -cell_delay 1.10 $sram_masters
 # Their setup and hold times come from the same typical view, so both checks
