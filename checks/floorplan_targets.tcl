@@ -159,7 +159,7 @@ set macro_rules {
 
 proc run_checks {} {
     global floorplan_def placed_def core_width core_height core_margin macro_halo signal_layers clock_layers
-    global supply_pin_layer sync_pattern macro_arrangement macro_rules strap_pitch fifo_pattern
+    global supply_pin_layer sync_pattern macro_arrangement macro_rules strap_pitch fifo_pattern strap_offset
 
     # Outline at the floorplan: at most 39,500 um2 of die, height over width
     # 1.47 to 1.53, and release 2.0's margin on every edge
@@ -192,6 +192,13 @@ proc run_checks {} {
         [format "die %.3f x %.3f um (%.1f um2, at most 39500), height over width %.3f (1.47 to 1.53),\
             margins west, east, south, north %s um (%.2f)" $die_width $die_height [expr {$die_width * $die_height}] \
             $ratio [join [lmap margin $margins {format %.2f $margin}] ", "] $core_margin]
+
+    # Core in whole sites across and whole steps of eight rows up, which keeps
+    # the macros' M4 pins on tracks
+    set site_count [expr {[um $block [$core dx]] / 0.054}]
+    set step_count [expr {[um $block [$core dy]] / 2.16}]
+    report [expr {abs($site_count - round($site_count)) < 1e-6 && abs($step_count - round($step_count)) < 1e-6}] grid_steps \
+        [format "core %.3f sites across (whole wanted), %.3f steps of eight rows up (whole wanted)" $site_count $step_count]
 
     # Everything else on the placed layout
     set block [load_layout $placed_def]
@@ -349,6 +356,26 @@ proc run_checks {} {
         south [dict get $counts south], off the edges [dict get $counts inside], unplaced [dict get $counts unplaced]"
     report [expr {[llength $misplaced] == 0}] pin_groups \
         "[llength $misplaced] pins off their edge or place [lrange $misplaced 0 4]"
+
+    # Pixel pins face the gap between the inner line buffers, clear of their
+    # keep-outs, so that their nets enter the rows straight on M4
+    set blocked {}
+    foreach entry $macros {
+        lassign $entry kind inst
+        if {$kind ne "line"} continue
+        set box [$inst getBBox]
+        set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+        foreach bterm [$block getBTerms] {
+            if {![regexp {^(s_axis_pix_|clk$|rst_n$)} [$bterm getName]]} continue
+            set pin_box [$bterm getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            if {$pin_y > [$box yMin] - $halo_dbu && $pin_y < [$box yMax] + $halo_dbu} {
+                lappend blocked [$bterm getName]
+            }
+        }
+    }
+    report [expr {[llength $blocked] == 0}] pixel_gap \
+        "[llength $blocked] pixel pins facing a line buffer or its keep-out [lrange $blocked 0 3]"
     set layer_names [dict keys $layers]
     report [expr {[llength $layer_names] > 0 && [llength [lsearch -all -inline -not -regexp $layer_names {^M[46]$}]] == 0}] \
         pin_layers "pins on [join [lmap {layer count} $layers {string cat $layer " " $count}] {, }] (M4 or M6 wanted)"
@@ -446,10 +473,13 @@ proc run_checks {} {
                 incr irregular
             }
         }
-        report [expr {[llength $strap_centres] > 1 && $irregular == 0 && $short_straps == 0}] "supply_pins_$net_name" \
-            [format "%d M9 straps from %.3f um off the west edge at %.2f um pitch, %d steps off the pitch,\
+        set first_wanted [expr {$core_margin + $strap_offset + ($net_name eq "VDD" ? $strap_pitch / 2.0 : 0.0)}]
+        set first [expr {[llength $strap_centres] ? [um $block [lindex $strap_centres 0]] : -1.0}]
+        report [expr {[llength $strap_centres] > 1 && $irregular == 0 && $short_straps == 0 && abs($first - $first_wanted) < 0.001}] \
+            "supply_pins_$net_name" \
+            [format "%d M9 straps from %.3f um off the west edge (%.3f wanted) at %.2f um pitch, %d steps off the pitch,\
                 %d short of the north or south die edge" \
-                [llength $strap_centres] [um $block [lindex $strap_centres 0]] $strap_pitch $irregular $short_straps]
+                [llength $strap_centres] $first $first_wanted $strap_pitch $irregular $short_straps]
     }
 
     # Scan chains from scan_in[k] to scan_out[k]. Spare flops stay off the
