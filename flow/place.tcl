@@ -66,6 +66,7 @@ set block [ord::get_db_block]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set ram_height [[[ord::get_db] findMaster $ram_master] getHeight]
 set slot [expr {[$core dy] - 2 * ($ram_height + [ord::microns_to_dbu $macro_halo])}]
+set slot [expr {min($slot, [ord::microns_to_dbu $fifo_region_height])}]
 set fifo_region [odb::dbRegion_create $block record_fifo]
 odb::dbBox_create $fifo_region [expr {[$core xMax] - [ord::microns_to_dbu $fifo_region_depth]}] \
     [expr {$middle_y - $slot / 2}] [$core xMax] [expr {$middle_y + $slot / 2}]

@@ -64,9 +64,12 @@ set macro_halo 2.16
 # width, row buffers in the east corners. Line buffers stand in a column on
 # the west edge in both, two either side of the pixel pins.
 set macro_arrangement [setting MACRO_ARRANGEMENT corners]
-set line_buffer_gap 13.44
+set line_buffer_gap 13.92
 set fifo_pattern {u_fifo[./].*}
 set fifo_region_depth 34.0
+# The slot between the history macros is 63 um tall, which the FIFO would
+# fill to only 27%, so its region keeps release 3.0's share at about 50%
+set fifo_region_height 34.0
 
 # Pins on M4 tracks of the west and east edges, in bus order from south to
 # north. The pixel stream and clk take the gap in the line-buffer column.
@@ -97,7 +100,7 @@ set clock_layers M4-M7
 set rail_width 0.018
 set strap_width 0.4
 set strap_pitch 6.48
-set strap_offset 1.2
+set strap_offset [setting STRAP_OFFSET 1.2]
 # The M8 straps run along the rails, each narrow and centred on a rail of its
 # own net (flow/pdn.tcl draws them): the first VDD strap on the VDD rail 13
 # rows above the core's lower edge, each VSS strap on the VSS rail half a pitch
