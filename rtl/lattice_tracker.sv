@@ -670,9 +670,9 @@ module lattice_tracker
 
   // Position loop. pos holds X(m) to X(m + LANES - 1), biased, and ahead[j]
   // the sum of the j steps that follow, so that one adder on the last position
-  // gives each new one. Three steps stay below 1,024 pixels, so ahead keeps 16
-  // bits and the top bit of the sum is the adder's carry. Between rows the
-  // loop holds the row start.
+  // gives each new one. Three steps stay below 1,024 pixels and ahead keeps 16
+  // bits, which leaves the top bit of the sum to the adder's carry. Between
+  // rows the loop holds the row start.
   assign pos_base = {pos[LANES-1], pos_fraction};
 
   always_comb begin

@@ -94,8 +94,8 @@ module record_packer #(
     end
   end
 
-  // Absent slots stay zero, which no present site reads, so the beat needs no
-  // count of its sites
+  // Absent slots stay zero, which no present site reads. The beat carries no
+  // count of its sites.
   assign record = {first_row, first_col, 1'b0, site_field[2], site_field[1], site_field[0]};
 
   // Beat selection
