@@ -912,6 +912,158 @@ test now asks that every correction is applied, as an unlimited tracker would,
 and that the sites turn back through the lattice after the overshoot. The
 swing itself follows from the required gain and delay and is not changed.
 
+Release 4.0, the 1k-line derivative
+-----------------------------------
+
+The plan for release 4.0 came with five faults found in it (L1 to L5). After
+the trial synthesis and the first placement of the frozen netlist, and before
+the study layouts, the specification's plan was read against the locked
+limits, the sign-off configuration, the constraints, the layout settings and
+scripts, the floorplan check and release 3.0's run record, by a reader who
+had no part in the plan (N1 to N11). That reading ran no tool. It found sound
+the outline and pin arithmetic, the macro fits, the strap offsets across
+abutted instances, the macro power behind the drop, the shift constraints and
+the reset crossings by mode, and the hold and SLVT estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With three lanes, pitch 171/64, ``ORIGIN`` 3.0, 384 sites and
+       1,024-pixel lines, sites 382 and 383 lie at 1,023.66 and 1,026.33 px.
+       Three pitches and the 3-pixel offset ahead, 16-bit positions wrap to
+       2.66 and 5.33 px, read as due on beat 0, and are placed as live sites.
+     - high
+     - 11.6 positions inside the tracker with an 8-bit beat compare, six
+       fraction bits and truncation kept. The position add takes the carry
+       of the extra bit and closes at +67.5 ps in the trial placement.
+     - ``workload`` and ``origin_end`` (fill sites at the line end against
+       the model); the model fails if a position reaches 1,240 px
+   * - L2
+     - The record beat has no room for a 9-bit column: an open at (r, 300)
+       with 384 sites would be reported at column 44.
+     - high
+     - The count field is dropped, the column moves to 54:46 and bit 45 is
+       zero. An absent slot reads class 0 with value 0, which no present
+       site carries, and ``ID`` version 4 names the format.
+     - ``workload`` and ``history_1k`` (flags above column 255), and every
+       release 3.0 case's copy in the new format
+   * - L3
+     - The long-line and framing cases send 70-beat lines and expect framing
+       errors, but such lines are legal in release 4.0.
+     - medium
+     - Lines of 65 to 128 beats are a listed difference, the two cases' copies
+       send 129-beat lines, and a new case sends 65, 127, 128 and 129 beats.
+     - ``framing`` (with ``long_lines`` and ``line_lengths``)
+   * - L4
+     - The interface said lines of 40 beats or more always meet the stream
+       rule, but 384 sites need 66-beat lines at ``ROW_PITCH`` 3 and 68 at the
+       frame gap.
+     - medium
+     - The rule is restated in the interface as two inequalities in S,
+       ``ROW_PITCH`` and ``ROW_FIRST``.
+     - ``stream_bound`` (66 and 68-beat lines at 384 sites); the model's
+       tests of both inequalities
+   * - L5
+     - The cell estimate left out the doubled history words, so 46% would
+       have passed the first die ceiling.
+     - low
+     - The estimate is 9,400 um2 and the ceiling 39,500 um2. The first
+       synthesis gave 9,494 um2 and the floor plan counts 9,610.3 um2.
+     - The trial synthesis and the outline in the specification (The 1k-line
+       derivative), ``make floorplan-check``
+   * - N1
+     - The cell-area estimate came from the first synthesis, not the frozen
+       netlist. Scaled by release 3.0's 1.21, the frozen netlist gives about
+       11,630 um2 of 11,700, and the spare grid grows to about 54 groups.
+     - high
+     - The plan's table takes the frozen netlist and states the margin of
+       about 70 um2. Cell area is read at each stage of the study layouts.
+     - The sign-off goal on the final layout, and each study stage's area in
+       run 11's record
+   * - N2
+     - Logic power scales to 19.7 to 19.8 mW of 20.0 before the new workload
+       (1,024-pixel lines) and the longer tree are counted.
+     - high
+     - Logic power is measured on both study layouts by the sign-off
+       command's power check before the final passes.
+     - The sign-off goal, and the study's figures in run 11's record
+   * - N3
+     - The outline's text said the netlist needed 36,699 um2 at 46% but used
+       36,615.6 um2 (46.11%), and the check's lower bound of 46% forbids a
+       core that holds it at or below 46%.
+     - medium
+     - The rule is stated as the check applies it: the largest core of whole
+       sites and steps that the netlist fills to 46% or a little more.
+     - ``make floorplan-check`` (utilization item)
+   * - N4
+     - The FIFO's region took the whole 63.1 um slot, twice release 3.0's,
+       so the FIFO filled 27% of it, and the text said 61 um.
+     - medium
+     - The region is 34.0 x 34.0 um, centred on the record pins.
+     - ``fifo_region`` of ``make floorplan-check``; the ``tready`` class of
+       ``make path-classes`` in the study
+   * - N5
+     - Each history macro has 523 signal pins at about 0.16 um on one edge,
+       and the plan gave no pass figure for their escapes.
+     - medium
+     - The study passes only with no global-route overflow, and the
+       congestion map is read at those edges.
+     - Both study layouts' global routes and congestion pictures
+   * - N6
+     - Insertion is expected at about 327 ps, 23 ps under the limit, less
+       than the 30 ps that placement alone moved it in release 3.0.
+     - medium
+     - An arrangement whose insertion after the tree passes 335 ps is not
+       kept without a change to the tree's root and clustering.
+     - ``make clock-insertion`` after the tree in both study layouts and on
+       the final layout
+   * - N7
+     - The macro power behind the drop rises from 20 to 34 mW, and the plan
+       gave no expected drop.
+     - medium
+     - The plan expects up to about 2.5% at the register files, with denser
+       macro straps as the remedy.
+     - The sign-off ``ir`` check on both study layouts and the final layout
+   * - N8
+     - The rate and latency goals were missing from the plan's table, and
+       the bench section still said no case had run on the new RTL.
+     - medium
+     - Both goals are in the table with the bench's figures (3.0 sites a
+       cycle, 21 cycles), and the bench section is brought up to date.
+     - The bench runs ``workload`` and every run without backpressure
+   * - N9
+     - At 13.44 um from the middle to the inner line buffers, ``tuser`` and
+       ``tlast`` faced the north buffer's keep-out.
+     - low
+     - 13.92 um.
+     - ``pixel_gap`` of ``make floorplan-check``, seen failing at 13.44 um
+   * - N10
+     - The floorplan check did not test the first M9 strap's offset, whole
+       sites and eight-row steps, or macro pins on tracks.
+     - low
+     - The first two are items of the check now. Macro pins on tracks are
+       not tested by the check. The floor plan's placement by pin sets them,
+       and the sign-off command's route and DRC checks would see a pin off
+       its track.
+     - ``supply_pins_*`` (seen failing at a strap offset of 1.0 um) and
+       ``grid_steps`` (seen failing with one row removed)
+   * - N11
+     - A link to a missing study section, the hold repair said to start at
+       the tree (it starts on the global routes), the middle arrangement's
+       distance understated, and the limits' "about 50,000 placed cells"
+       against 66,090 in the trial placement.
+     - low
+     - The text is corrected, and the study section written. The limits'
+       comment cannot be changed; the cell ceiling of 100,000 holds.
+     - The specification (The 1k-line derivative); run 11's record
+
 Surviving mutants
 -----------------
 

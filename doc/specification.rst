@@ -1148,19 +1148,21 @@ wider indexes, and the area is 1% above the plan's estimate of 9,400 um2
 (review L5). Synthesis timed its worst path at -74 ps with ideal clocks and
 wires by fanout, against -66 ps for release 3.0, whose layout met 800 ps.
 
-The outline follows from the netlist at the RTL freeze. At 46% starting
-utilization the core must hold ``(cells + 7,271.4) / 0.46`` um2, and the die
-adds the 2.16 um margin on every edge. Its height is a whole number of
-eight-row steps (2.16 um), which keeps the macros' M4 pins on tracks, its
-width a whole number of sites, and the die's height over width lies between
-1.47 and 1.53. The figures at the freeze are in `RTL freeze`_.
+The outline follows from the netlist at the RTL freeze. Its core is the
+largest of whole sites across and whole eight-row steps (2.16 um) up, which
+keep the macros' M4 pins on tracks, that the netlist fills to 46% or a little
+more, with the die's height over width as near 1.50 as the steps allow. The
+die adds the 2.16 um margin on every edge. The floorplan check holds the
+starting utilization between 46% and 48.5%. The figures at the freeze are in
+`RTL freeze`_.
 
 Floor plan
 ~~~~~~~~~~
 
 The floor plan is release 3.0's at the new size. The four line buffers stand
 in a column against the west edge with their pins facing east, the inner pair
-13.44 um from the middle, where the pixel pins enter. The history macros are
+13.92 um from the middle, so that the 69 pixel pins enter between their
+keep-outs. The history macros are
 now 33.25 x 84 um and the register files 8.36 x 33.6 um. Two arrangements of
 the history macros and row buffers are placed and routed globally, and timed
 after the tree (see `Arrangement study`_):
@@ -1178,15 +1180,18 @@ after the tree (see `Arrangement study`_):
        (R180, MY)
    * - middle
      - North and south edges in the middle of the width, pins facing west
-       (MX, R0), about 20 um nearer the gather and rank units than in the
-       corners
+       (MX, R0). Their pin edges stand at x = 63.3 um instead of 124.4 um,
+       nearer the gather and rank units in the centre
      - East edge, north and south corners, pins facing west (MX, R0)
 
 Each history macro now has 523 signal pins on its west edge, twice
 release 3.0's, so the mouths of those edges are where the congestion map is
-read first. The record FIFO keeps its exclusive region against the middle of
-the east edge, 34.0 um deep, with the record ports' buffers. In the corners
-arrangement the region is the 61 um between the history macros' halos.
+read first, and the study passes only with no global-route overflow. The
+record FIFO keeps its exclusive region against the middle of the east edge
+with the record ports' buffers. The slot between the history macros' halos
+is 63.1 um tall, but the region takes 34.0 x 34.0 um of it, centred on the
+record pins, so that the FIFO fills it to about half as in release 3.0 and
+the ``m_axis_rec_tready`` fan-out stays short (review N4).
 
 Pins keep release 3.0's groups, order and edges: 170 on the west edge (test,
 then the pixel group with ``clk`` on the track nearest the middle, then APB)
@@ -1211,20 +1216,22 @@ and the SRAM clock pins hang on the register tree with release 3.0's lead.
 Release 3.0's insertion of 286 ps, scaled by the longer path from the pin,
 becomes about 327 ps against 350 ps, within the 30 ps that placement alone
 moved it in release 3.0 (review L5). Insertion is therefore read after the
-tree in both study layouts, and not only on the final layout.
+tree in both study layouts, and not only on the final layout. An arrangement
+whose insertion after the tree passes 335 ps is not kept without a change to
+the tree's root and clustering first (review N6).
 
 Shift is timed as in release 3.0: ``scan_en`` is free with input delays
-against both clocks, the reset crossings are listed by mode, and hold is
-repaired in both modes at both corners from the tree on, keeping 10 ps at FF
-on the extracted wires. The eight chains are stitched again by location and
+against both clocks, the reset crossings are listed by mode, and both modes
+are timed at both corners from the tree on. Hold is repaired in both modes on
+the global routes and again on the extracted wires, keeping 10 ps at FF. The eight chains are stitched again by location and
 clock arrival, with chain 7 holding the ``pclk`` flops.
 
 Plan and costs
 ~~~~~~~~~~~~~~
 
-The block grows by about 1,340 registers and 680 um2 of cells, so the
-figures move against the goals as follows, scaled from release 3.0's run
-10c.
+The block grows by 1,343 registers and, at the floor plan, by 712 um2 of
+cells (9,610.3 against 8,898), so the figures move against the goals as
+follows, scaled from release 3.0's run 10c.
 
 .. list-table::
    :header-rows: 1
@@ -1236,11 +1243,11 @@ figures move against the goals as follows, scaled from release 3.0's run
      - Goal
    * - Cell area after layout
      - 10,766.0 um2
-     - about 11,500 um2 (x 1.21 from synthesis)
+     - about 11,630 um2 (x 1.21 from the floor plan)
      - at most 11,700 um2
    * - Logic power on the workload
      - 18.23 mW
-     - about 19.6 mW
+     - 19.7 to 19.8 mW (by cells or by registers)
      - at most 20.0 mW
    * - Leakage at SS
      - 1.45 mW
@@ -1258,11 +1265,25 @@ figures move against the goals as follows, scaled from release 3.0's run
      - 2.2%
      - a few percent
      - at most 35%
+   * - Static drop, worst net
+     - 1.22% (1.68% in the study)
+     - up to about 2.5%, the register files drawing half again as much
+     - at most 3%
+   * - Sites a cycle, workload
+     - 3.0
+     - 3.0 (bench on the RTL, 1,024-pixel lines)
+     - at least 3.0
+   * - Latency, cycles
+     - 21
+     - 21 (bench on the RTL)
+     - at most 24
 
-Cell area and logic power are the goals with the least room. Release 3.0's
-layout added 21% to its synthesized cell area, in scan flops, repair and
-hold cells, clock buffers and spare cells, and the same share leaves about
-200 um2. The new registers load only when a history word is read or written,
+Cell area and logic power are the goals with the least room (review N1 and
+N2). Release 3.0's layout added 21% to its cell area at the floor plan, in
+scan flops, repair and hold cells, clock buffers and spare cells, and the
+same share leaves about 70 um2. The spare grid also grows from 40 to about 54
+groups over the larger core, some 30 um2. Cell area is therefore read at
+each stage of the study layouts, and logic power on both of them. The new registers load only when a history word is read or written,
 about once in 11 cycles, and sit behind clock gates, so their clock and
 sequential power should stay below their share of the count. The workload
 also changes: its 1,024-pixel lines with 384 sites keep the lanes busy for
@@ -1278,11 +1299,12 @@ RTL freeze
 ~~~~~~~~~~
 
 Release 4.0's RTL is frozen at the netlist that the floor plan counts as
-9,610.3 um2 of cells and 7,271.4 um2 of macros, 16,881.7 um2 in all. At 46%
-that needs a core of 36,699 um2. We use 2,880 sites by 872 rows (109 steps
-of eight rows), a core of 155.520 x 235.440 um (36,615.6 um2, 46.11%) and a
-die of 159.840 x 239.760 um (38,323.2 um2, at most 39,500) with height over
-width 1.500. After the freeze, an RTL change needs a reason from a report, a
+9,610.3 um2 of cells and 7,271.4 um2 of macros, 16,881.7 um2 in all, so a
+core of at most 36,699 um2 keeps 46%. We use 2,880 sites by 872 rows (109
+steps of eight rows), a core of 155.520 x 235.440 um (36,615.6 um2, 46.11%)
+and a die of 159.840 x 239.760 um (38,323.2 um2, at most 39,500) with height
+over width 1.500. A core of 2,887 sites would come nearest 36,699 um2
+(45.99%), but at height over width 1.497 and below the check's 46%. After the freeze, an RTL change needs a reason from a report, a
 review finding or a failing test, and is listed in the run record.
 
 The trial placement of that netlist on this outline (corners arrangement,
@@ -1397,8 +1419,10 @@ models and a testbench copy that turns release 3.0's record beats and ``ID``
 into release 4.0's, the copies of release 3.0's cases pass on release 3.0's
 RTL except ``apb_errors`` (``SITES`` reads 0xFF) and ``history_limit``
 (``REPEAT`` 11 refused), and every new case fails, as it should. The rate on
-1,024-pixel lines has therefore been worked out from the expected beats only,
-and no case has yet run on release 4.0's RTL.
+1,024-pixel lines was first worked out from the expected beats only. On
+release 4.0's RTL every case of the twelve runs passes (``make bench``, the
+sign-off command's lock, design and bench checks), with 3.0 sites a cycle on
+the workload and a latency of 19 to 21 cycles.
 
 These are not covered yet: cases at one or two lanes, a ``tuser`` in mid-line
 or a core reset on a line of more than 64 beats, backpressure and drops on
