@@ -65,7 +65,7 @@
       "+test=random +then=close_scores,workload_512",
       "+test=backpressure +then=drops_holding,drops_lost_frame",
       "+test=backpressure +seed=2 +then=drops_saturation,drops_across_end",
-      "+test=framing +then=long_lines,crowded_rows,line_lengths",
+      "+test=framing +then=long_lines,crowded_rows,line_lengths,overlong_lines",
       "+test=core_reset +then=drops_core_reset,drops_reset_waiting",
       "+test=apb_reset +then=zero_blank_row,stream_bound",
       "+test=commits +then=commit_retry,origin_end",

@@ -2090,6 +2090,44 @@ def case_stream_bound():
     return case
 
 
+# Beats past the line limit
+
+def case_overlong_lines():
+    # Placement lines of 130, 200, 257 and 300 beats, with a site every eight
+    # pixels and two sites due on the 129th and 130th beats. However far a
+    # line runs past 128 beats, its row ends like a 128-beat one, with those
+    # two as fill sites, and the line is one framing error. A line of 257
+    # beats or more would show a length count that wraps in eight bits. Then
+    # a frame whose every line has 200 beats, and one of 128-beat lines
+    # without an error.
+    case = Case("overlong_lines")
+    rng = random.Random(1906)
+    cfg = base_config(origin=3 * ONE, pitch=8 * ONE, gain=0, sites=vm.LINE_BEATS + 2, rows=4, row_pitch=5,
+                      repeat=1, report_all=1)
+    case.commit_now(cfg)
+    lengths = (130, 200, 257, 300)
+    image = lattice_image(rng, cfg, vm.LINE_BEATS, defects=random_defects(rng, cfg, 6, sites=range(1, 127)))
+    long_image = list(image)
+    for r, beats in enumerate(lengths):
+        line = cfg.row_first + r * cfg.row_pitch + 2
+        long_image[line] = image[line] + noise_beats(rng, beats - vm.LINE_BEATS)
+    start = len(case.items)
+    case.frame(long_image)
+    sites, end = record_sites(case.items[start:])
+    for r in range(cfg.rows):
+        valid = [c for c in range(cfg.sites) if sites[(r, c)][1] != vm.VALUE_INVALID]
+        assert valid == list(range(vm.LINE_BEATS)), f"overlong_lines: row {r} places {len(valid)} sites"
+    assert (end.data >> 48) & 0xFF == len(lengths), "overlong_lines: not one framing error a long line"
+
+    for extra, errors in ((200 - vm.LINE_BEATS, len(image)), (0, 0)):
+        start = len(case.items)
+        case.frame([pixels + noise_beats(rng, extra) for pixels in image])
+        _sites, end = record_sites(case.items[start:])
+        assert (end.data >> 48) & 0xFF == errors, f"overlong_lines: {(end.data >> 48) & 0xFF} framing errors"
+    case.check_status()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
