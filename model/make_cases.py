@@ -2128,6 +2128,76 @@ def case_overlong_lines():
     return case
 
 
+# MASK taken at a frame start close behind the old frame
+
+CENTRE_MASK = 0x000739C0
+CENTRE_TAP = 1 << 12
+
+
+def case_mask_at_frame_end():
+    # During each frame we commit the next frame's settings, whose MASK
+    # swaps the centre 3 x 3 for its centre tap or back, and the next frame's
+    # tuser follows the last placement line at once. Each row's sites are
+    # due on the line's last beats, LANES to a beat, so the last row is still
+    # in the pipeline on every lane when the new frame starts, and it must be
+    # valued with the old MASK. Lines 0 to 3 of each frame bring its first
+    # placement line to the frame gap with a cycle to spare at most. Rows of
+    # three sites have a flush row of a single cycle.
+    case = Case("mask_at_frame_end")
+    rng = random.Random(1905)
+    pitch = vm.min_step(LANES)
+    plans = [(6, CENTRE_MASK), (6, CENTRE_TAP), (6, CENTRE_MASK), (3, CENTRE_TAP), (3, CENTRE_MASK), (3, CENTRE_TAP)]
+    beats = max(vm.least_line_beats(sites, 3, 2, LANES)[1] for sites, _mask in plans)
+    configs = [base_config(origin=(8 * beats - 4) * ONE - (sites - 1) * pitch, pitch=pitch, gain=0, template_pos=0,
+                           template_neg=0, sites=sites, rows=8, row_first=2, row_pitch=3, repeat=1, report_all=1,
+                           mask=mask)
+               for sites, mask in plans]
+    case.commit_now(configs[0])
+    previous_sites = 0
+    for number, cfg in enumerate(configs):
+        following = configs[number + 1] if number + 1 < len(configs) else None
+        image = [noise_beats(rng, beats) for _ in range(frame_lines(cfg))]
+        lines = [_whole_line(pixels) for pixels in image]
+        last_row = cfg.row_first + (cfg.rows - 1) * cfg.row_pitch
+        sites, groups = vm.place_row(cfg, lines, last_row, LANES)
+        due = [(cols, index) for cols, index in groups if index is not None]
+        assert [index for _cols, index in due] == list(range(beats - len(due), beats)) and \
+            [cols for cols, _index in due] == [list(range(n, min(n + LANES, cfg.sites)))
+                                               for n in range(0, cfg.sites, LANES)], \
+            f"mask_at_frame_end: frame {number} places its last row as {due}"
+        spare = (cfg.row_first + 2) * beats + 1 - vm.frame_gap_cycles(max(cfg.sites, previous_sites), LANES)
+        assert number == 0 or spare in (0, 1), f"mask_at_frame_end: frame {number} has {spare} cycles to spare"
+        previous_sites = cfg.sites
+
+        # Both MASKs must give each site of the last row a value of its own
+        wait = None
+        commit_following = None
+        if following is not None:
+            swapped, _groups = vm.place_row(cfg.copy(mask=following.mask), lines, last_row, LANES)
+            assert all(old.value != new.value for old, new in zip(sites, swapped)), \
+                f"mask_at_frame_end: frame {number} has a last-row site that MASK does not change"
+
+            # The commit is made after line ROW_FIRST + 2, so that waiting for
+            # it leaves the frame gap alone
+            ready = case.reserve_apb_event()
+            wait = {cfg.row_first + 3: ready}
+            assert (len(image) - cfg.row_first - 3) * beats >= COMMIT_MARGIN, \
+                f"mask_at_frame_end: frame {number} is too short for its commit to reach the core"
+
+            def commit_following(following=following, ready=ready):
+                case.configure(following)
+                committed = case.commit()
+                case.apb_signal(ready)
+                if case.core_commit(committed):
+                    raise AssertionError("mask_at_frame_end: commit taken at once")
+
+        case.frame(image, poll=number > 0, wait_before=wait, apb_after_start=commit_following)
+    if any(word >> 56 == PIX_IDLE for word in case.stream):
+        raise AssertionError("mask_at_frame_end: the stream waited for a gap")
+    case.check_status()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
