@@ -1382,6 +1382,20 @@ The new cases run in the existing bench runs, so the runs stay at twelve:
      - 384 sites at ``ROW_PITCH`` 3 and ``ROW_FIRST`` 2 on 66-beat lines, with
        lines 0 to 3 of each frame 68 beats, the least lengths that meet the
        stream rule. The case builder fails if the stream had to wait.
+   * - ``overlong_lines``
+     - ``framing``
+     - Placement lines of 130, 200, 257 and 300 beats, whose sites due on
+       the 129th and 130th beats are fill sites. Each long line is one
+       framing error, and its row ends like a 128-beat one. Then a frame
+       whose every line has 200 beats, and one of 128-beat lines.
+   * - ``mask_at_frame_end``
+     - ``history_limit``
+     - Six frames whose commits swap ``MASK`` between the centre 3 x 3 and
+       the centre tap. Each new frame's ``tuser`` follows the old frame's
+       last placement line at once, and its line 4 comes at the frame gap,
+       with a cycle to spare at most. The rows have six or three sites,
+       due on the line's last beats, so the old frame's last row is still
+       in the pipeline on every lane and must keep the old ``MASK``.
 
 The ``workload`` run prints ``FIGURE sites_per_cycle`` from its longest run
 of back-to-back record beats, and every run without backpressure prints
