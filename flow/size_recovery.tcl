@@ -52,7 +52,18 @@ proc swap_drive {margin thresholds} {
             dict set swapped [$inst getName] [list $inst $master $twin]
             $inst swapMaster $twin
         }
-        set taken_back [take_back_late swapped $floor]
+        set taken_back 0
+        for {set pass 0} {$pass < 50} {incr pass} {
+            set late [cells_on_late_paths $floor]
+            set undo [lmap name $late { expr {[dict exists $swapped $name] ? $name : [continue]} }]
+            if {![llength $undo]} break
+            foreach name $undo {
+                lassign [dict get $swapped $name] inst master
+                $inst swapMaster $master
+                dict unset swapped $name
+                incr taken_back
+            }
+        }
         # Half a picosecond of noise in the worst slack does not take a
         # round back
         if {[worst_slack_at max SS] < $floor - 0.5} {

@@ -104,25 +104,6 @@ proc keep_port_paths_lvt {} {
     return $count
 }
 
-# Takes back the swaps, a dict of name {inst master ..} in the caller, that
-# lie on setup paths under the floor, until none do. Returns the count.
-proc take_back_late {swapped_name floor} {
-    upvar $swapped_name swapped
-    set taken_back 0
-    for {set pass 0} {$pass < 50} {incr pass} {
-        set late [cells_on_late_paths $floor]
-        set undo [lmap name $late { expr {[dict exists $swapped $name] ? $name : [continue]} }]
-        if {![llength $undo]} break
-        foreach name $undo {
-            lassign [dict get $swapped $name] inst master
-            $inst swapMaster $master
-            dict unset swapped $name
-            incr taken_back
-        }
-    }
-    return $taken_back
-}
-
 # Moves cells from flavour 'from' to flavour 'to' in rounds of falling slack.
 # A round swaps every candidate whose slack exceeds its threshold, then
 # takes back its own swaps on the paths that fell under the margin, until
@@ -153,7 +134,18 @@ proc swap_vt {from to margin thresholds} {
             dict set swapped [$inst getName] [list $inst $master]
             $inst swapMaster $twin
         }
-        set taken_back [take_back_late swapped $floor]
+        set taken_back 0
+        for {set pass 0} {$pass < 50} {incr pass} {
+            set late [cells_on_late_paths $floor]
+            set undo [lmap name $late { expr {[dict exists $swapped $name] ? $name : [continue]} }]
+            if {![llength $undo]} break
+            foreach name $undo {
+                lassign [dict get $swapped $name] inst master
+                $inst swapMaster $master
+                dict unset swapped $name
+                incr taken_back
+            }
+        }
         # A miss that no swap of the round lies on (a flop's clock pin load
         # moves its leaf's arrival) takes the whole round back and ends the
         # swaps
