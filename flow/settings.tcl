@@ -174,13 +174,6 @@ set sram_clock_lead [setting SRAM_CLOCK_LEAD 60]
 # 19 ps later, so a cell with over 215 ps of slack can go whatever the rest
 # of its path does.
 set vt_margin_tree [setting VT_MARGIN_TREE 25]
-
-# Drive by slack (flow/size_recovery.tcl): after the tree and ahead of the
-# threshold swaps, cells step one drive down in rounds of falling slack. The
-# repairs leave release 4.0 about 50 um2 over the 11,700 um2 goal in the
-# middle arrangement, and one round above 150 ps gave back 49.5 um2 there.
-set size_margin_tree 25
-set size_thresholds {150 120 100}
 set vt_thresholds {215 170 130 100 75 55 40}
 
 # Hold repair at both corners, first on the global routes. After the tree,
