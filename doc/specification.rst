@@ -1295,6 +1295,76 @@ The tracker's position add gains a bit, and it is the loop that must close
 in a cycle. The trial placement times it with the other path classes
 (``make path-classes``) before the RTL freeze.
 
+Arrangement study
+~~~~~~~~~~~~~~~~~
+
+Both arrangements were laid out to the final stage from the frozen netlist
+with release 3.0's flow, changed in nothing but the outline, pins, macros,
+FIFO region and grid, and timed on each stage's own wires (run 11's study,
+``runs/11_release_4_0_1k.rst``). Setup is at SS with the 5% derates. Power
+and drop are the sign-off command's ``power`` and ``ir`` checks on the
+workload with every M9 pin fed, and cell area is its ``placement`` figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - corners
+     - middle
+   * - Setup slack after placement (ideal clocks)
+     - +15.7 ps
+     - +13.2 ps
+   * - ``clk`` insertion at SS after the tree (placement estimates)
+     - 198.2 to 343.4 ps
+     - 186.4 to 324.9 ps
+   * - Global route, first pass: gcell edges over capacity
+     - 2,618
+     - 3,731
+   * - Global route wire, routed wire
+     - 782,172 um, 635,236 um
+     - 829,142 um, 678,171 um
+   * - Setup slack on the final layout
+     - +9.7 ps
+     - +14.2 ps
+   * - ``clk`` insertion at SS on the final layout
+     - 184.2 to 318.7 ps
+     - 176.2 to 306.2 ps
+   * - Rank paths: worst slack, wire delay on the median path
+     - +9.7 ps, 77.3 ps
+     - +16.4 ps, 71.7 ps
+   * - ``m_axis_rec_tready`` class on the final layout
+     - +19.0 ps
+     - +28.0 ps
+   * - Cell area on the final layout
+     - 11,682.5 um2
+     - 11,751.4 um2
+   * - Hold cells
+     - 1,051
+     - 853
+   * - Logic power (clock, sequential, combinational)
+     - 19.43 mW (6.04, 10.38, 3.00)
+     - 19.67 mW (6.05, 10.52, 3.10)
+   * - Leakage at SS
+     - 1.44 mW
+     - 1.47 mW
+   * - Static drop, worst net
+     - 1.03%
+     - 1.29%
+
+We keep the corners arrangement, because the middle one misses the cell area
+goal by 51 um2 and takes 0.24 mW more logic power, 6.8% more wire and 43%
+more gcell edges over capacity at the first global route. The middle
+arrangement times better, by 4.5 ps of setup and 6.7 ps on the rank paths,
+because its history macros stand nearer the rank units, but it splits the
+logic into an east and a west half joined by the 63 um neck between the
+macros. The extra wire there costs the area and power that decide the
+choice. The corners arrangement's insertion after the tree, 343.4 ps, is over
+the 335 ps at which the plan asked for a change to the tree's root and
+clustering before keeping it (review N6). No such change was made. Its
+insertion on the final layout is 318.7 ps, 31 ps inside the limit, and it
+is read again on the release layout by ``make clock-insertion``.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -228,8 +228,13 @@ repair_timing -setup -setup_margin $setup_margin
 step_done repair_setup
 
 # Threshold voltage by slack, ahead of hold repair: the slower flavours
-# lengthen the short paths too, so that hold needs fewer cells
+# lengthen the short paths too, so that hold needs fewer cells. Drives step
+# down first, where the slack is widest, for the cell area goal, and the
+# design repair then mends any slew or load that a smaller drive broke.
 source flow/vt_swap.tcl
+source flow/size_recovery.tcl
+puts [format "Drive steps gave back %.1f um2" [swap_drive $size_margin_tree $size_thresholds]]
+repair_design
 report_vt_mix tree
 swap_vt SL L $vt_margin_tree $vt_thresholds
 swap_vt L R $vt_margin_tree $vt_thresholds

@@ -49,7 +49,7 @@ FINAL_DIR := build/final
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_ENV += LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-STAGE_SCRIPTS := flow/settings.tcl flow/stage_open.tcl flow/stages.tcl flow/netlist_edits.tcl flow/vt_swap.tcl $(LAYOUT_HOOKS) $(FLOW_SDC) $(wildcard constraints/*.tcl)
+STAGE_SCRIPTS := flow/settings.tcl flow/stage_open.tcl flow/stages.tcl flow/netlist_edits.tcl flow/vt_swap.tcl flow/size_recovery.tcl $(LAYOUT_HOOKS) $(FLOW_SDC) $(wildcard constraints/*.tcl)
 STAGE_SUMMARY := '^(Timing|Clock|Cells|Router violations|Routed block|ECO|Limit violations|Step)'
 
 .PHONY: cts route final gds route-picture congestion-picture

@@ -174,6 +174,14 @@ set sram_clock_lead [setting SRAM_CLOCK_LEAD 60]
 # 19 ps later, so a cell with over 215 ps of slack can go whatever the rest
 # of its path does.
 set vt_margin_tree [setting VT_MARGIN_TREE 25]
+
+# Drive by slack (flow/size_recovery.tcl): after the tree and ahead of the
+# threshold swaps, logic cells step one drive down in rounds of falling
+# slack. The study's corners layout ended 17.5 um2 inside the 11,700 um2 cell
+# area goal, and these rounds gave back 66.6 um2 on its tree, of which the
+# repair that follows took 24 um2 again.
+set size_margin_tree 25
+set size_thresholds {150 120 100 80}
 set vt_thresholds {215 170 130 100 75 55 40}
 
 # Hold repair at both corners, first on the global routes. After the tree,

@@ -46,10 +46,13 @@ proc cell_setup_slack {inst} {
     return $worst
 }
 
-# Setup ends under the margin at the slow corner, and the cells on their
-# worst paths or on the nets of those paths, whose input load the swap may
-# have changed
-proc cells_on_late_paths {margin} {
+# Cells near the setup ends under the margin at the slow corner: those on
+# their worst paths, and those on the nets of the paths' output pins, whose
+# input load a swap may have changed. With reach 'near', every cell that
+# shares any net with a path cell, because a smaller drive changes the load
+# and slew on every net of its cell, and a cell with two outputs (a full
+# adder) slows on both.
+proc cells_on_late_paths {margin {reach on}} {
     set cells {}
     set nets {}
     foreach path_end [find_timing_paths -path_delay max -scenes SS -slack_max $margin -group_path_count 100000 \
@@ -57,15 +60,25 @@ proc cells_on_late_paths {margin} {
         foreach point [$path_end points] {
             set pin [$point pin]
             if {[get_property $pin is_port]} continue
-            dict set cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-            if {[get_property $pin direction] eq "output"} {
-                dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+            set cell [get_cells -of_objects $pin]
+            dict set cells [[sta::sta_to_db_inst $cell] getName] 1
+            set cell_pins [expr {$reach eq "near" ? [get_pins -of_objects $cell] : [list $pin]}]
+            foreach cell_pin $cell_pins {
+                if {$reach ne "near" && [get_property $cell_pin direction] ne "output"} continue
+                if {[get_property $cell_pin is_clock]} continue
+                set net [get_nets -quiet -of_objects $cell_pin]
+                if {$net ne ""} {
+                    dict set nets [get_full_name $net] $net
+                }
             }
         }
     }
     dict for {name net} $nets {
         foreach pin [get_pins -of_objects $net] {
-            dict set cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst ne "NULL"} {
+                dict set cells [$inst getName] 1
+            }
         }
     }
     return [dict keys $cells]
@@ -104,13 +117,38 @@ proc keep_port_paths_lvt {} {
     return $count
 }
 
-# Moves cells from flavour 'from' to flavour 'to' in rounds of falling slack.
-# A round swaps every candidate whose slack exceeds its threshold, then
-# takes back its own swaps on the paths that fell under the margin, until
-# none do. Hold is judged by the stage afterwards.
-proc swap_vt {from to margin thresholds} {
+# Takes back the swaps, a dict of name {inst master ..} in the caller, that
+# lie on setup paths under the floor (or beside them, with 'near'), until
+# none do. Returns the count.
+proc take_back_late {swapped_name floor {reach on}} {
+    upvar $swapped_name swapped
+    set taken_back 0
+    for {set pass 0} {$pass < 50} {incr pass} {
+        set late [cells_on_late_paths $floor $reach]
+        set undo [lmap name $late { expr {[dict exists $swapped $name] ? $name : [continue]} }]
+        if {![llength $undo]} break
+        foreach name $undo {
+            lassign [dict get $swapped $name] inst master
+            $inst swapMaster $master
+            dict unset swapped $name
+            incr taken_back
+        }
+    }
+    return $taken_back
+}
+
+# Swaps cells to the master that 'twin_command' names for each (an empty
+# name skips the cell) in rounds of falling slack. A round swaps every
+# candidate whose slack exceeds its threshold, then takes back its own swaps
+# on the paths that fell under the margin, until none do. A miss that no swap
+# of the round lies on (a flop's clock pin load moves its leaf's arrival)
+# takes the whole round back, and ends the rounds unless 'go_on' is set.
+# Returns the count of cells swapped and the area given back (um2). Hold is
+# judged by the stage afterwards.
+proc swap_in_rounds {label twin_command margin thresholds reach go_on skip_pattern} {
     set block [ord::get_db_block]
     set total 0
+    set saved 0
     set kept_out [port_path_cells]
     foreach threshold $thresholds {
         # A block that already has less slack than the margin keeps what it has
@@ -120,10 +158,9 @@ proc swap_vt {from to margin thresholds} {
         set candidates {}
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [vt_flavour [$master getName]] ne $from} continue
-            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+            if {[$master isBlock] || [regexp $skip_pattern [$master getName]]} continue
             if {[$inst isDoNotTouch] || [is_clock_cell $inst] || [dict exists $kept_out [$inst getName]]} continue
-            set twin [vt_twin [$master getName] $to]
+            set twin [{*}$twin_command [$master getName]]
             if {$twin eq ""} continue
             if {[cell_setup_slack $inst] < $threshold} continue
             lappend candidates [list $inst $master $twin]
@@ -131,39 +168,44 @@ proc swap_vt {from to margin thresholds} {
         set swapped {}
         foreach candidate $candidates {
             lassign $candidate inst master twin
-            dict set swapped [$inst getName] [list $inst $master]
+            dict set swapped [$inst getName] [list $inst $master $twin]
             $inst swapMaster $twin
         }
-        set taken_back 0
-        for {set pass 0} {$pass < 50} {incr pass} {
-            set late [cells_on_late_paths $floor]
-            set undo [lmap name $late { expr {[dict exists $swapped $name] ? $name : [continue]} }]
-            if {![llength $undo]} break
-            foreach name $undo {
-                lassign [dict get $swapped $name] inst master
-                $inst swapMaster $master
-                dict unset swapped $name
-                incr taken_back
-            }
-        }
-        # A miss that no swap of the round lies on (a flop's clock pin load
-        # moves its leaf's arrival) takes the whole round back and ends the
-        # swaps
-        if {[worst_slack_at max SS] < $floor} {
+        set taken_back [take_back_late swapped $floor $reach]
+        # Half a picosecond of noise in the worst slack does not take a round back
+        if {[worst_slack_at max SS] < $floor - 0.5} {
             dict for {name record} $swapped {
                 lassign $record inst master
                 $inst swapMaster $master
             }
-            puts [format "Vt %s to %s above %s ps of slack: round taken back, setup WNS %.1f ps" \
-                $from $to $threshold [worst_slack_at max SS]]
+            puts [format "%s above %s ps of slack: round taken back, setup WNS %.1f ps" \
+                $label $threshold [worst_slack_at max SS]]
+            if {$go_on} continue
             break
         }
-        set kept [dict size $swapped]
-        incr total $kept
-        puts [format "Vt %s to %s above %s ps of slack: %d cells, %d taken back; setup WNS %.1f ps" \
-            $from $to $threshold $kept $taken_back [worst_slack_at max SS]]
+        set area 0
+        dict for {name record} $swapped {
+            lassign $record inst master twin
+            incr area [expr {([$master getWidth] - [$twin getWidth]) * [$master getHeight]}]
+        }
+        set area [expr {$area / double([$block getDbUnitsPerMicron]) / [$block getDbUnitsPerMicron]}]
+        incr total [dict size $swapped]
+        set saved [expr {$saved + $area}]
+        puts [format "%s above %s ps of slack: %d cells, %d taken back, %.1f um2; setup WNS %.1f ps" \
+            $label $threshold [dict size $swapped] $taken_back $area [worst_slack_at max SS]]
     }
-    return $total
+    return [list $total $saved]
+}
+
+# Master of the flavour 'to' for a cell of flavour 'from', or ""
+proc vt_step {from to master_name} {
+    expr {[vt_flavour $master_name] eq $from ? [vt_twin $master_name $to] : ""}
+}
+
+# Moves cells from flavour 'from' to flavour 'to' in rounds of falling slack,
+# and returns the count
+proc swap_vt {from to margin thresholds} {
+    lindex [swap_in_rounds "Vt $from to $to" [list vt_step $from $to] $margin $thresholds on 0 {^(FILLER|DECAP|TAPCELL)}] 0
 }
 
 # Flavour mix of the standard cells, fill, decap and taps left out
