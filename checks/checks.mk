@@ -117,7 +117,7 @@ spare-cells-test:
 
 # Port timing of the built models against an earlier release's, for the
 # integration notes
-COMPARE_REFERENCE ?= views/2.0
+COMPARE_REFERENCE ?= views/3.0
 .PHONY: compare-views
 compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
 	@mkdir -p $(REPORTS_DIR)
@@ -192,16 +192,16 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views of release 3.0: the LEF, both timing models and the scan
-# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 2.0
-# (views/1.1/ to views/2.0/) stay as released. make views
+# Committed views of release 4.0: the LEF, both timing models and the scan
+# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 3.0
+# (views/1.1/ to views/3.0/) stay as released. make views
 # puts the line that names the target and the layout at the top of each, so
 # that the sign-off command's check of [[rebuilt]] views finds them equal.
 COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CTS_DIR)/lampasas_vcc.scan_chains
-	mkdir -p views/3.0
-	cp $^ views/3.0/
+	mkdir -p views/4.0
+	cp $^ views/4.0/
 
 # The views as a chip would use them: the timing models in a top of their own
 # against the block's own timing in OpenROAD, and the LEF against the DEF

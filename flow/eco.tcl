@@ -80,7 +80,10 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
     }
     remove_fillers
     global_route -start_incremental
-    repair_design
+    # The round's own new wires left one pin of run 11b at 320.1 ps against
+    # its 320 ps slew limit after a repair without a margin, so the repair
+    # keeps 10% of slew and load in hand.
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair_setup]
     repair_hold $eco_hold_margin {*}[tool_options eco_repair_hold]
 
