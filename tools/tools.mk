@@ -49,6 +49,9 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) \
 	    $(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log | tail -20; rm -f $@; exit 1; }
+	@# gatesyn ends with exit 0 on an SDC line that names nothing (SDC-002)
+	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then \
+	    grep 'SDC-002' $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@tail -2 $(SYNTH_UNITS)
 
