@@ -1129,6 +1129,24 @@ cycles, made by hand, is caught by ``framing``. The proofs are rerun by
      - Equivalent at the ports by reasoning; the check over the tracker finds
        a difference at ``cfg_take`` itself, so no proof at that scope
 
+Release 4.0's draw, on its RTL and bench (``make function``), catches 26 of
+30 mutants, 18 of 20 in control logic, and proves one of each draw
+equivalent (a window-slab register bit held at 0, and a rank unit's reset
+test inverted). Mutant 30 of that draw, the footprint integrator's ``MASK``
+copy enabled on every cycle, survived the first 4.0 bench, which then read 25
+of 30, and ``mask_at_frame_end`` now catches it: a ``MASK`` commit is taken
+as a frame of short rows closes at the stream rule's bound, so the old
+frame's last sites would take the new mask. Of the six survivors, five are
+the mutants of the table above under new numbers (2, 7, 22, 25 and 93). The
+sixth, 92 in the control draw, holds the gather's test that a trigger site
+is not in column 0 at 1, in lane 1, whose trigger is lane 2. The tracker
+gives site ``n`` to lane ``n mod 3``, so lane 2 never carries column 0, and
+the test never decides anything. A scratch assertion that a fresh site's
+column mod 3 equals its lane held in every bench run and failed at once when
+made wrong, and a scratch case of rows of 1, 2, 4 and 5 sites with
+``REPORT_ALL`` set passed with and without the mutant. It is equivalent at
+the ports by that reasoning; the tool's own proof did not decide.
+
 Draws of other mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2,13 +2,107 @@ Integration notes
 =================
 
 Lampasas-VCC is delivered as a flat ASAP7 hard macro, ``lampasas_vcc``.
-Release 3.0 stands in the column slot of the next inspector ASIC, which
-stacks four instances between the digitizer interface and the aggregator.
-Releases 1.0 to 2.0 stand side by side in the first ASIC's 3:2 slot. This
-page gives chip integration what it needs beyond the port and register
-description in the interface. Figures in the Release 3.0 section come from
-run 10, and those in the sections after it from run 09b, the release 2.0
-layout, unless another run is named.
+Release 4.0 stands in the column slot of the wide-field inspector's ASIC,
+which stacks four instances between the digitizer interface and the
+aggregator, as release 3.0 does in the next inspector's. Releases 1.0 to 2.0
+stand side by side in the first ASIC's 3:2 slot. This page gives chip
+integration what it needs beyond the port and register description in the
+interface. Figures in the Release 4.0 section come from run 11c, those in
+the Release 3.0 section from run 10, and those in the sections after it from
+run 09b, the release 2.0 layout, unless another run is named.
+
+Release 4.0
+-----------
+
+Release 4.0 takes image lines of up to 1,024 pixels and rows of up to 384
+sites. Its ports, pin groups, clocks and modes are release 3.0's, and its
+die is 159.840 x 239.760 um (height over width 1.500), so the column's slot
+grows from 137.7 to 159.8 um across and each instance from 207.4 to
+239.8 um in height.
+
+Pins. Every pin is a 0.024 x 0.084 um shape on M4, on an M4 track, in bus
+order from south to north, as in release 3.0. The pitches grow by one track
+for the taller edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 30
+
+   * - Edge
+     - Pins, south to north
+     - Pitch
+     - Pin centres
+   * - West
+     - ``scan_in[0:7]``, ``scan_out[0:7]``, ``scan_en``, ``test_mode``
+     - 0.336 um
+     - 14.364 to 20.076 um
+   * - West
+     - ``rst_n``, ``s_axis_pix_tdata[0:31]``, ``clk``,
+       ``s_axis_pix_tdata[32:63]``, ``s_axis_pix_tvalid``, ``tuser``,
+       ``tlast``
+     - 0.336 um
+     - 108.780 to 131.628 um
+   * - West
+     - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``,
+       ``pwrite``, ``pwdata[0:31]``, ``prdata[0:31]``, ``pready``,
+       ``pslverr``
+     - 0.336 um
+     - 208.764 to 236.316 um
+   * - East
+     - ``m_axis_rec_tdata[0:63]``, ``m_axis_rec_tvalid``, ``tlast``,
+       ``tready``
+     - 0.432 um
+     - 105.612 to 134.124 um
+   * - North, south
+     - none
+     -
+     -
+
+Abutment and supply. The core sits 2.16 um inside every die edge. The supply
+pins are the M9 straps, 0.4 um wide at a 6.48 um pitch over the die's full
+height, VSS centred 3.36 um from the west edge and VDD 6.60 um, then every
+6.48 um (24 of each). The offsets from the west edge are release 3.0's, so
+in a column of release 4.0 instances the straps meet at each abutted edge.
+The block's drop, 0.86% on run 11c's layout, was judged with every
+strap fed and with 3 mW for each 128 x 64 register file and 8 mW for each
+256 x 256 RAM, 34 mW of macros, because the kit's views model every macro
+alike. The chip's bump pitch adds its own share.
+
+Clock. ``clk`` enters at (0.042, 119.868) um, the M4 track nearest the
+middle of the west edge, through a buffer at its pin, and ``pclk`` at
+(0.042, 208.764) um. ``clk`` reaches its flops and SRAMs in 183.9 to
+319.0 ps at SS and 109.9 to 202.5 ps at FF, and ``pclk`` in 141.5 to
+203.6 ps and 88.8 to 123.2 ps. Port budgets count from the mean arrival, as
+before.
+
+Scan. The chains are stitched again by location and clock arrival, so their
+order is new (``views/4.0/lampasas_vcc.scan_chains``), and chains 0 to 6
+hold 2,314 or 2,315 ``clk`` flops each. Chain 7 holds the 478 ``pclk``
+flops, two more than release 3.0's for the ninth bit of ``SITES``. Shift is
+timed and held as in release 3.0.
+
+Records. The record beat carries the first column in bits 54:46 and has no
+count of sites, and bit 45 is zero (Lampasas-VCC interface, Record beats). An
+absent slot reads class 0 with value 0, which no present site carries. The
+aggregator tells the two formats apart by ``ID``: version 4 (0x4C560403)
+has this beat, version 3 release 3.0's.
+
+Timing models (``views/4.0/``). ``make compare-views`` against release
+3.0's, at the tables' first point, gives ``clk``'s tree delay in the model
+29 to 31 ps longer at SS and 22 to 26 ps at FF, the record outputs' median
+9.7 ps earlier at SS (56 ps earlier to 45 ps later), and
+``m_axis_rec_tready`` within 17 ps.
+
+``make integration-trial`` fails on release 4.0's views. Nine port slacks
+differ from the block's own timing by more than 15 ps, all with the model on
+the pessimistic side: ``paddr`` and ``prdata`` setup at SS by up to 20.5 ps
+(1.23 ns of slack left), ``prdata`` hold at SS by 15.3 ps, and
+``m_axis_rec_tready`` hold at SS by 15.1 ps (32.2 ps left through the
+model). Every other port agrees within 12.2 ps at both corners. The ``clk``
+ports read as if the model's clock latency were about 10 ps longer than the
+block's. The cause was not traced, so a top should keep the model's figures,
+which are the safe side.
+
 
 Release 3.0
 -----------

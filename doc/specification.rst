@@ -1156,6 +1156,23 @@ die adds the 2.16 um margin on every edge. The floorplan check holds the
 starting utilization between 46% and 48.5%. The figures at the freeze are in
 `RTL freeze`_.
 
+RTL freeze
+~~~~~~~~~~
+
+Release 4.0's RTL is frozen at the netlist that the floor plan counts as
+9,610.3 um2 of cells and 7,271.4 um2 of macros, 16,881.7 um2 in all, so a
+core of at most 36,699 um2 keeps 46%. We use 2,880 sites by 872 rows (109
+steps of eight rows), a core of 155.520 x 235.440 um (36,615.6 um2, 46.11%)
+and a die of 159.840 x 239.760 um (38,323.2 um2, at most 39,500) with height
+over width 1.500. A core of 2,887 sites would come nearest 36,699 um2
+(45.99%), but at height over width 1.497 and below the check's 46%. After the freeze, an RTL change needs a reason from a report, a
+review finding or a failing test, and is listed in the run record.
+
+The trial placement of that netlist on this outline (corners arrangement,
+scan flops, clock gates, the 5% derates and the clock uncertainty, ideal
+clocks) met 800 ps at SS with +19.7 ps after the placement's repair, 66,090
+cells and 5.7% SLVT, so no path was shortened in the RTL before the freeze.
+
 Floor plan
 ~~~~~~~~~~
 
@@ -1365,22 +1382,17 @@ clustering before keeping it (review N6). No such change was made. Its
 insertion on the final layout is 318.7 ps, 31 ps inside the limit, and it
 is read again on the release layout by ``make clock-insertion``.
 
-RTL freeze
-~~~~~~~~~~
+Release layout
+~~~~~~~~~~~~~~
 
-Release 4.0's RTL is frozen at the netlist that the floor plan counts as
-9,610.3 um2 of cells and 7,271.4 um2 of macros, 16,881.7 um2 in all, so a
-core of at most 36,699 um2 keeps 46%. We use 2,880 sites by 872 rows (109
-steps of eight rows), a core of 155.520 x 235.440 um (36,615.6 um2, 46.11%)
-and a die of 159.840 x 239.760 um (38,323.2 um2, at most 39,500) with height
-over width 1.500. A core of 2,887 sites would come nearest 36,699 um2
-(45.99%), but at height over width 1.497 and below the check's 46%. After the freeze, an RTL change needs a reason from a report, a
-review finding or a failing test, and is listed in the run record.
-
-The trial placement of that netlist on this outline (corners arrangement,
-scan flops, clock gates, the 5% derates and the clock uncertainty, ideal
-clocks) met 800 ps at SS with +19.7 ps after the placement's repair, 66,090
-cells and 5.7% SLVT, so no path was shortened in the RTL before the freeze.
+Run 11c, the release 4.0 layout, is the corners arrangement with the drive
+steps after the tree and the ECO round's repair keeping 10% of slew and load
+in hand. Sign-off meets setup at +16.9 ps at SS and hold at +8.1 ps at FF in
+both modes, with shift setup at +1.266 ns, logic power 19.51 mW, leakage
+1.50 mW and 11,655.9 um2 of cells. It has 69,341 cells (816 spare), 2.7% SLVT
+cells, 880 hold cells (3 for shift ends), clock insertion of at most
+319.0 ps at SS and a drop of 0.86% (``runs/11_release_4_0_1k.rst``). Cell
+area and logic power keep 44 um2 and 0.49 mW to their goals.
 
 Bench cases
 ~~~~~~~~~~~

@@ -11,7 +11,7 @@ tree with ``make signoff SIGNOFF_FLAGS=--record`` at commit 90aea84, its
 layout copied from a build of the same flow in a second folder, and ended
 ``SIGNOFF PASS`` for ``lampasas_vcc_column`` (29 checks) with every own check passing. The final DEF has the SHA-256 prefix c39afa67d24fc0eb.
 
-.. image:: ../doc/layout.png
+.. image:: 10_layout.png
 
 The picture is run 10c's routed layout (``make record-pictures RUN=10``),
 beside ``10_placed.png`` and ``10_congestion.png`` from the same command.

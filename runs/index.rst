@@ -379,3 +379,54 @@ runs against.
      - 27,081 um2
      - 10,766 um2
      - ``10_release_3_0_column.rst``
+   * - 11a
+     - 8320f99
+     - Release 4.0 study, corners arrangement (final stage; sign-off's
+       placement, power, ir, drc, lvs, routing, grid, macros and structure
+       checks)
+     - +9.7 ps
+     - 0
+     - +10.2 ps
+     - 0; 0 router violations
+     - 0 (drc check passed)
+     - 36,616 um2
+     - 11,682 um2
+     - ``11_release_4_0_1k.rst``, ``11_study_corners_congestion.png``
+   * - 11a
+     - 8320f99
+     - Release 4.0 study, middle arrangement (final stage; sign-off's
+       placement, power and ir checks)
+     - +14.2 ps
+     - 0
+     - +10.2 ps
+     - 0; 0 router violations
+     - not run
+     - 36,616 um2
+     - 11,751 um2
+     - ``11_release_4_0_1k.rst``, ``11_study_middle_congestion.png``
+   * - 11b
+     - e6de849
+     - Corners with the drive steps (final stage; one slew pin 0.1 ps over
+       its limit)
+     - +15.9 ps
+     - 0
+     - +10.3 ps
+     - 0; 0 router violations
+     - not run
+     - 36,616 um2
+     - not recorded
+     - ``11_release_4_0_1k.rst``
+   * - 11c
+     - bef39ca
+     - Release 4.0 layout (17 sign-off checks with ``--record`` in the
+       working tree, all passing; own checks passing)
+     - +16.9 ps
+     - 0
+     - +8.1 ps
+     - 0; 0 router violations
+     - on 11a's corners layout
+     - 36,616 um2
+     - 11,656 um2
+     - ``11_release_4_0_1k.rst``, ``11_placed.png``,
+       ``11_congestion.png``, ``11_rank_paths.rpt``,
+       ``11_path_classes.rpt``
