@@ -34,7 +34,7 @@ Everything runs on the core clock ``clk`` except the APB registers on ``pclk``
        framing errors
    * - Line buffers
      - ``line_buffers``
-     - Four 1R1W 64x64 register files, one line each, rotated by line; give a
+     - Four 1R1W 128x64 register files, one line each, rotated by line; give a
        column of five lines (four stored and the live one) each beat
    * - Window
      - ``window_slab``
@@ -59,7 +59,7 @@ Everything runs on the core clock ``clk`` except the APB registers on ``pclk``
      - APB completer, commit of the configuration and status snapshot across
        the clocks
    * - Wrappers
-     - ``ram_1r1w_64x64``, ``ram_1p_256x128``, ``clock_gate``, ``sync_2ff``,
+     - ``ram_1r1w_128x64``, ``ram_1p_256x256``, ``clock_gate``, ``sync_2ff``,
        ``reset_sync``
      - The only modules that name kit cells or macros
 
@@ -261,8 +261,8 @@ A beat carries every site classified in one cycle, at most ``LANES`` sites of
 one row, and the packer makes at most one beat a cycle, so records never queue
 while ``m_axis_rec_tready`` is high and the latency is fixed. The FIFO absorbs
 backpressure, and its overflow rules keep every packet closed by its own
-frame-end beat. The record output registers sit under the record pins on the
-north edge.
+frame-end beat. The record output registers sit in the FIFO's region by the
+record pins on the east edge (on the north edge in releases 1.0 to 2.0).
 
 Configuration, clocks and resets
 --------------------------------
