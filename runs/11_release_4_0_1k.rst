@@ -11,11 +11,12 @@ from ``signoff run --only`` with ``--record`` in the working tree, on 17
 checks (bench, placement, size, crossings, parasitics, electrical, slack,
 corners, power, ir, routing, exceptions, constrained, clocks, sdc, rebuilt
 and goals), all passing, and from the project's own checks, all passing.
-The drawn checks (drc, lvs) and the grid, macro, structure and routing
-checks passed on the study's corners layout (11a), which differs from 11c
-only in the drive steps and the last ECO round. The whole command runs on
-11c in the release run. Run 11c's final DEF has the SHA-256 prefix
-4b286703590a34fd.
+Run 11c's final DEF has the SHA-256 prefix 4b286703590a34fd. Release 4.0 is
+commit 1eabd51: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of it, with an empty HOME, rebuilt the final DEF to that digest and
+ended ``SIGNOFF PASS`` for ``lampasas_vcc_1k`` (30 checks; frozen, antenna,
+levels and faults not applicable) with every own check passing, in 51 min
+33 s beside a CI run (see Release run).
 
 .. image:: 11_layout.png
 
@@ -287,12 +288,31 @@ in the model would give, but the cause was not traced.
 Not checked
 -----------
 
-- The working tree ran 17 of the command's checks on run 11c, and the drawn
-  checks on run 11a's corners layout. The whole command on 11c runs in the
-  release run.
+- The working tree ran 17 of the command's checks on run 11c; the whole
+  command ran on it in the release run. The DRC deck ran on 77 of the die's
+  384 windows, as the command draws them.
 - The integration trial's differences above were not traced.
 - No flat timing of a column of four and no crosstalk timing were run.
 - The 236 hold cells that the final wires do not need stay in.
 - The corners arrangement was kept with 343.4 ps of insertion after the
   tree, over the plan's decision figure of 335 ps, without the change to the
   tree that the plan asked for first.
+
+Release run
+-----------
+
+Commit 1eabd51 was cloned afresh and built with an empty HOME by ``make
+signoff SIGNOFF_FLAGS=--release``, while CI ran on a second clone.
+
+.. code-block:: text
+
+   sha256 build/final/lampasas_vcc.def: 4b286703590a34fd...
+   PASS  drc          3 of 3 items passed (77 of 384 windows)
+   PASS  mutants      86.667 % (at least 85), 26 of 30; control 18 of 20
+   PASS  coverage     99.18 % of lines, 98.169 % of branches
+   PASS  record       every figure within 2% of runs/signoff.csv
+   SIGNOFF PASS lampasas_vcc_1k: 30 passed; not applicable: frozen, antenna, levels, faults
+   real 51m33.171s
+
+CI (``.ci/run``, empty HOME) passed on the clean clone of 1eabd51 in 14 min
+28 s.

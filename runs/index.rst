@@ -430,3 +430,14 @@ runs against.
      - ``11_release_4_0_1k.rst``, ``11_placed.png``,
        ``11_congestion.png``, ``11_rank_paths.rpt``,
        ``11_path_classes.rpt``
+   * - 11r
+     - 1eabd51
+     - Release 4.0 (SIGNOFF PASS with ``--release``, clean checkout)
+     - +16.9 ps
+     - 0
+     - +8.1 ps
+     - 0; 0 router violations
+     - 0 (77 of 384 windows)
+     - 36,616 um2
+     - 11,656 um2
+     - ``11_release_4_0_1k.rst``

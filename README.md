@@ -57,8 +57,8 @@ the project's own checks measure.
 | Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0 to 4.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 | 10,766.0 um2 | 11,655.9 um2 |
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
-| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean on run 11a's corners layout; run on 11c in the release run |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | 17 checks passed in the working tree (`--only`, `lampasas_vcc_1k`); the whole command in the release run |
+| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add (4.0: 3 mW and 8 mW). Release 4.0's workload runs
@@ -81,14 +81,15 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
 | 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
 | 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 | `runs/10_release_3_0_column.rst` | `views/3.0/` |
-| 4.0 | main | `make signoff SIGNOFF_FLAGS=--release` (main) | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
+| 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 (main) | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
 
-Release 4.0 is run 11c's layout. In the working tree 17 of the sign-off
-command's checks passed on it (`signoff run --only` with `--record`: the
-timing, power, drop, placement, routing and bench groups), the drawn checks
-passed on the study's corners layout (run 11a), and every own check passed
-apart from `make integration-trial` (see Open items). The whole command runs
-on it in the release run from a clean checkout. It is release 3.0 with 128 x 64 register files for the line and row
+Release 4.0 is commit 1eabd51. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` for
+`lampasas_vcc_1k` (30 checks; frozen, antenna, levels and faults not
+applicable) in 51 minutes beside a CI run, with every own check passing and
+the final DEF's SHA-256 prefix 4b286703590a34fd, run 11c's. `make
+integration-trial`, which `make signoff` does not run, fails on its views
+(see Open items). It is release 3.0 with 128 x 64 register files for the line and row
 buffers and 256 x 256 RAMs for the history, so that it takes lines of up to
 1,024 pixels and rows of up to 384 sites, in a 159.840 x 239.760 um die for
 the column slot with release 3.0's pin groups and edges
