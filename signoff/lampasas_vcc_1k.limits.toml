@@ -2,13 +2,15 @@
 # derivative's limits for lines of up to 1,024 pixels, with 128-word line and
 # row buffers and 256x256 history RAMs. Clocks, modes, port budgets, pin edges
 # and goals are the column derivative's; the outline grows with the macros.
-# The pin edges and the starting utilization are measured by the project's own
-# checks.
+# Release 4.1 recovers power on the same function, outline and pins, and holds
+# the area, so its goals are tighter than release 4.0's. The pin edges and the starting
+# utilization are measured by the project's own checks.
 
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this ceiling is twice that.
+# Release 4.0 places about 69,000 cells with its spares; the ceiling leaves
+# some 45% above that.
 cells = 100000
 
 [limits]
@@ -110,18 +112,18 @@ value = "die_height_um / die_width_um"
 min = 1.47
 max = 1.53
 
-# Power and area budgets of the 1.25 GHz grade, held for the derivative:
-# leakage is 1.03 mW of SRAM models and 0.97 mW for cells; cell area leaves
-# the macros out
+# Power of release 4.1, recovered from release 4.0's 19.51 mW of logic power
+# on the same workload, with 1.50 mW of leakage and 11,656 um2 of cells held:
+# leakage holds 1.03 mW of SRAM models; cell area leaves the macros out
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.0
+max = 1.60
 
 [[goal]]
 figure = "logic_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
-max = 20.0
+max = 18.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11700
+max = 11650
