@@ -651,6 +651,7 @@ module neighbor_gather #(parameter int LANES = 2) (
 
   ram_1p_256x256 u_hist_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(hist_enable[0]),
     .write_enable(hist_write[0]),
     .address(hist_address[0]),
@@ -660,6 +661,7 @@ module neighbor_gather #(parameter int LANES = 2) (
 
   ram_1p_256x256 u_hist_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(hist_enable[1]),
     .write_enable(hist_write[1]),
     .address(hist_address[1]),
@@ -720,10 +722,18 @@ module neighbor_gather #(parameter int LANES = 2) (
       end
     end
 
-    always_ff @(posedge clk) begin
-      cls_slot[l] <= next_slot;
+    // The rank unit's operands load only with a site
+    logic operands_clk;
+
+    clock_gate u_gate_operands (.clk(clk), .enable(next_slot.valid), .test_enable(scan_en), .gated_clk(operands_clk));
+
+    always_ff @(posedge operands_clk) begin
       cls_value[l] <= own[l];
       cls_refs[l] <= refs;
+    end
+
+    always_ff @(posedge clk) begin
+      cls_slot[l] <= next_slot;
       cls_invalid[l] <= !site[l] || outside || (|missing);
       if (!rst_n) begin
         cls_slot[l].valid <= 1'b0;

@@ -59,13 +59,21 @@ module site_classifier (
   assign band = {17'd0, spread} * {5'd0, in_v8} + {3'd0, offset, 2'b00};
   assign spread_low = {17'd0, spread} * {5'd0, in_v3};
 
-  always_ff @(posedge clk) begin
+  // Both sides and the value load only with a site
+  logic test_clk;
+
+  clock_gate u_gate_test (.clk(clk), .enable(in_slot.valid), .test_enable(scan_en), .gated_clk(test_clk));
+
+  always_ff @(posedge test_clk) begin
     band_q <= band;
     spread_low_q <= spread_low;
     distance_q <= distance;
     below_q <= below;
-    slot_q <= in_slot;
     value_q <= in_value;
+  end
+
+  always_ff @(posedge clk) begin
+    slot_q <= in_slot;
     invalid_q <= in_invalid;
     if (!rst_n) begin
       slot_q.valid <= 1'b0;
@@ -94,10 +102,17 @@ module site_classifier (
     end
   end
 
+  logic value_clk;
+
+  clock_gate u_gate_value (.clk(clk), .enable(slot_q.valid), .test_enable(scan_en), .gated_clk(value_clk));
+
+  always_ff @(posedge value_clk) begin
+    out_value <= value_q;
+  end
+
   always_ff @(posedge clk) begin
     out_class <= site_class;
     out_slot <= slot_q;
-    out_value <= value_q;
     if (!rst_n) begin
       out_slot.valid <= 1'b0;
       out_slot.frame_start <= 1'b0;

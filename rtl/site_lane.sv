@@ -70,6 +70,7 @@ module site_lane
   peak_select u_peak (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_slot(score_slot),
     .in_scores(scores),
     .in_window(score_window),
@@ -97,6 +98,7 @@ module site_lane
   rank_unit u_rank (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_slot(cls_slot),
     .in_value(cls_value),
     .in_invalid(cls_invalid),
