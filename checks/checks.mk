@@ -148,6 +148,16 @@ path-classes:
 	@mkdir -p $(REPORTS_DIR)
 	$(call run_check,path_classes,PATH_CLASS_REPORT=$(REPORTS_DIR)/path_classes.rpt $(call LAYOUT_CHECK,path_classes),$(CHECKS_DIR)/path_classes.log)
 
+# Power of a sign-off run by unit and kind, from its instance powers and
+# activity, for the run records
+POWER_RUN ?= build/signoff/lampasas_vcc_1k
+.PHONY: power-table
+power-table:
+	@mkdir -p $(REPORTS_DIR)
+	$(call run_check,power_table,python3 checks/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(FINAL_DIR)/lampasas_vcc.v \
+	    --tsv $(REPORTS_DIR)/power_table.tsv --rst $(REPORTS_DIR)/power_table.rst,$(CHECKS_DIR)/power_table.log)
+
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
 	@mkdir -p $(REPORTS_DIR)
