@@ -68,11 +68,59 @@ set limit_count [limit_violations]
 puts [format "Routed block: setup %.1f ps, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limit_count]
 step_done check
 
+# Hold cells that the extracted wires don't need
+#
+# Hold is repaired on the global routes, where 236 of release 4.0's 880 hold
+# cells padded paths that met hold with the margin on the final wires. A cell
+# goes when the worst hold path through it, in either mode at either corner,
+# keeps the margin with every hold cell of that path taken out. Cells on one
+# path go together, and a path that shares them with another is repaired
+# below if it falls short.
+set hold_cell_pattern {^hold[0-9]+$}
+lift_reset_hold_exceptions
+set unneeded_hold_cells {}
+set kept_hold_cells 0
+foreach inst [$block getInsts] {
+    if {![regexp $hold_cell_pattern [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/A]
+    set needed 0
+    set timed 0
+    foreach scene {SS FF shift_SS shift_FF} {
+        set path_ends [find_timing_paths -path_delay min -through $pin -scenes $scene -group_path_count 1]
+        if {![llength $path_ends]} continue
+        incr timed
+        set path_end [lindex $path_ends 0]
+        set padding 0.0
+        set previous ""
+        foreach point [$path_end points] {
+            set point_pin [$point pin]
+            if {$previous ne "" && ![get_property $point_pin is_port] && [get_property $point_pin direction] eq "output"
+                && [regexp $hold_cell_pattern [get_full_name [get_cells -of_objects $point_pin]]]} {
+                set padding [expr {$padding + [$point arrival] - [$previous arrival]}]
+            }
+            set previous $point
+        }
+        if {[sta::time_sta_ui [expr {[$path_end slack] - $padding}]] < $eco_hold_margin} {
+            set needed 1
+            break
+        }
+    }
+    if {$needed || !$timed} {
+        incr kept_hold_cells
+    } else {
+        lappend unneeded_hold_cells $inst
+    }
+}
+restore_constraints
+puts "Hold cells: [expr {$kept_hold_cells + [llength $unneeded_hold_cells]}], [llength $unneeded_hold_cells] not needed on the extracted wires"
+step_done hold_cells
+
 # One round of repair where anything misses its margin. Cells move only where
 # they were resized or added, and every net whose pins changed or moved loses
 # its wires, which the incremental global route and the detailed route then
 # lay again.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_count > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_count > 0
+    || [llength $unneeded_hold_cells]} {
     set before [net_signatures]
     set masters {}
     foreach inst [$block getInsts] {
@@ -80,6 +128,23 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
     }
     remove_fillers
     global_route -start_incremental
+
+    # Each unneeded hold cell's loads go back to the net that fed it
+    foreach inst $unneeded_hold_cells {
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        if {[llength [$output_net getBTerms]]} {
+            error "hold cell [$inst getName] drives a port"
+        }
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+    puts "ECO: [llength $unneeded_hold_cells] hold cells taken out"
     # The round's own new wires left one pin of run 11b at 320.1 ps against
     # its 320 ps slew limit after a repair without a margin, so the repair
     # keeps 10% of slew and load in hand.
