@@ -34,6 +34,17 @@ foreach port_name {clk pclk} {
         [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
 }
+
+# Stronger clock gates
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr upsized
+    }
+}
+puts "Clock gates taken to $clock_gate_cell: $upsized"
 detailed_placement
 global_connect
 step_done clock_pin_buffers

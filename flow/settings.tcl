@@ -159,6 +159,12 @@ set clock_cluster_size 24
 set clock_skew_limit 30
 set clock_slew_limit 60
 set insertion_limit 350
+# The RTL's clock gates are ICGx1, which drove their subtrees' roots in 26 to
+# 45 ps with slews of 30 to 50 ps. The tree builder balances every branch
+# against the gated ones, so with release 4.1's 23 more gates the whole tree
+# came out at 382.0 ps after the tree (run 12a). Gates are taken to ICGx3
+# ahead of the tree, which gave 315.6 ps on the same placement.
+set clock_gate_cell ICGx3_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # SRAM clock pins run ahead of the median of their own flops by about this
 # much at SS (ps), to within half a tree level. The lead pays for the 50 ps
