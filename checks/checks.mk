@@ -27,7 +27,7 @@ LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK
 .PHONY: scan-shift xprop clock-insertion slvt-share rank-paths path-classes hold-cells spare-cells spare-cells-test spare-list \
     own-checks views
 
-own-checks: xprop scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
+own-checks: xprop cosim clock-gates scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
@@ -47,9 +47,9 @@ clock-insertion:
 slvt-share:
 	$(call run_check,slvt_share,$(call LAYOUT_CHECK,slvt_share),$(CHECKS_DIR)/slvt_share.log)
 
-# Hold cells by end, unit and cause, against the release 1.2 target.
+# Hold cells by end, unit and cause, against release 4.1's target of 700.
 # HOLD_CELLS_MARGIN replaces the flow's last hold margin (release 1.1: 5 ps).
-HOLD_CELL_LIMIT ?= 1800
+HOLD_CELL_LIMIT ?= 700
 hold-cells:
 	$(call run_check,hold_cells,HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(if $(HOLD_CELLS_MARGIN),HOLD_CELLS_MARGIN=$(HOLD_CELLS_MARGIN)) $(call LAYOUT_CHECK,hold_cells),$(CHECKS_DIR)/hold_cells.log)
 
@@ -157,6 +157,51 @@ power-table:
 	$(call run_check,power_table,python3 checks/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
 	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(FINAL_DIR)/lampasas_vcc.v \
 	    --tsv $(REPORTS_DIR)/power_table.tsv --rst $(REPORTS_DIR)/power_table.rst,$(CHECKS_DIR)/power_table.log)
+
+# Working tree's RTL beside release 4.0's, every output port on every cycle of
+# both clocks
+COSIM_FAULTS := number_reset count_reset drop_reset select_reset total_reset status_reset origin_reset \
+    stage_1_narrow stage_2_narrow peak_window_narrow rank_stage_1_narrow operands_narrow history_read_narrow
+
+.PHONY: cosim cosim-fault-test cosim-reference clock-gates clock-gates-test midframe
+cosim:
+	$(call run_check,cosim,SIM="$(SIM)" python3 checks/cosim --design $(DESIGN_JSON) \
+	    --out $(CHECKS_DIR)/cosim --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/cosim.log)
+
+# The co-simulation's own test: each fault, made in a copy of the RTL, must
+# show at a port
+cosim-fault-test:
+	$(call run_check,cosim_fault_test,SIM="$(SIM)" python3 checks/cosim --design $(DESIGN_JSON) \
+	    --out $(CHECKS_DIR)/cosim_fault_test --timeout $(CHECK_TIMEOUT_S) $(addprefix --fault ,$(COSIM_FAULTS)), \
+	    $(CHECKS_DIR)/cosim_fault_test.log)
+
+# The renamed copy of release 4.0 that the co-simulation compiles beside rtl/
+cosim-reference:
+	python3 checks/cosim_reference/reference.py --out checks/cosim_reference/release_4_0
+
+# Clock gates of the RTL against the test rule: scan_en on every test enable,
+# and a reset term wherever the gated group has a synchronous reset.
+# CLOCK_GATES_RTL points the check at a copy of rtl/.
+CLOCK_GATES_RTL ?=
+clock-gates:
+	$(call run_check,clock_gates,python3 checks/clock_gates --design $(DESIGN_JSON) \
+	    $(if $(CLOCK_GATES_RTL),--rtl-dir $(CLOCK_GATES_RTL)) --threads $(TOOL_THREADS) \
+	    --out $(CHECKS_DIR)/clock_gates --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/clock_gates.log)
+
+# The clock-gate check's own test. Copies of the RTL with the reset term of
+# the correlator's template gate dropped, the status snapshot gate's test
+# enable tied low, and the APB status gate's reset term turned into && rst_n
+# must each fail their gate.
+clock-gates-test:
+	$(call run_check,clock_gates_test,python3 checks/clock_gates --design $(DESIGN_JSON) --self-test \
+	    --threads $(TOOL_THREADS) --out $(CHECKS_DIR)/clock_gates_test --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/clock_gates_test.log)
+
+# A stream that stops in mid-frame (tests/midframe) on the RTL, judged against
+# the record beats that the interface makes due, with the model's and the
+# bench's outcome beside it
+midframe:
+	$(call run_check,midframe,SIM="$(SIM)" python3 checks/midframe --design $(DESIGN_JSON) \
+	    --out $(CHECKS_DIR)/midframe --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/midframe.log)
 
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:

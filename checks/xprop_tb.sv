@@ -7,12 +7,22 @@ module xprop_tb;
   localparam realtime PCLK_PERIOD = 10ns;
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE_CYCLES = 4;
-  localparam int LINE_BEATS = 64;
+  localparam int LINE_BEATS = 128;
   localparam int FRAME_LINES = 22;
   localparam int CLOSE_LIMIT = 4000;
 
+  // Full 1,024-pixel rows: 384 sites at the least pitch from pixel 3.0, so
+  // the last two sites fall past the line end and are fill sites
+  localparam logic [15:0] ORIGIN = 16'h00C0;
+  localparam logic [15:0] PITCH = 16'h00AB;
+  localparam logic [8:0] SITES = 9'd384;
+  localparam int WIDE_COLUMN = 256;
+
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_ORIGIN = 12'h010;
+  localparam logic [11:0] ADDR_PITCH = 12'h014;
+  localparam logic [11:0] ADDR_SITES = 12'h01C;
   localparam logic [11:0] ADDR_FRAME = 12'h080;
 
   logic clk = 1'b0;
@@ -86,6 +96,7 @@ module xprop_tb;
   int apb_checks = 0;
   int frame_ends = 0;
   int records = 0;
+  int last_column = -1;
   bit done = 0;
 
   task automatic note_unknown(string name, logic value, string clock_name, longint cycle);
@@ -108,8 +119,11 @@ module xprop_tb;
       if (m_axis_rec_tvalid === 1'b1 && m_axis_rec_tready) begin
         if (m_axis_rec_tlast === 1'b1)
           frame_ends++;
-        else
+        else begin
           records++;
+          if (!$isunknown(m_axis_rec_tdata[54:46]) && int'(m_axis_rec_tdata[54:46]) > last_column)
+            last_column = int'(m_axis_rec_tdata[54:46]);
+        end
       end
     end
   end
@@ -156,6 +170,10 @@ module xprop_tb;
     apb_transfer(1, ADDR_COMMIT, 32'h1, value);
     for (int poll = 0; poll < 100; poll++) begin
       apb_transfer(0, ADDR_COMMIT, '0, value);
+      if (value[1] !== 1'b0) begin
+        $display("FAIL xprop: commit refused (COMMIT = %h)", value);
+        $fatal(1, "commit refused");
+      end
       if (value[0] === 1'b0)
         return;
     end
@@ -163,7 +181,7 @@ module xprop_tb;
     $fatal(1, "commit pending");
   endtask
 
-  // Lines of 64 beats with a pixel ramp, one idle cycle between lines, and a
+  // Lines of 128 beats with a pixel ramp, one idle cycle between lines, and a
   // one-beat frame at the end, which closes the frame before it early
   task automatic send_frame(int lines);
     for (int line = 0; line < lines; line++) begin
@@ -214,7 +232,10 @@ module xprop_tb;
     send_frame(4);
     repeat (200) @(posedge clk);
 
-    // Commit of ENABLE and REPORT_ALL alone, then a short frame with every record reported
+    // Commit of ENABLE, REPORT_ALL and 384-site rows, then a short frame with every record reported
+    apb_transfer(1, ADDR_ORIGIN, 32'(ORIGIN), value);
+    apb_transfer(1, ADDR_PITCH, 32'(PITCH), value);
+    apb_transfer(1, ADDR_SITES, 32'(SITES), value);
     apb_transfer(1, ADDR_CTRL, 32'h3, value);
     commit();
     send_frame(FRAME_LINES);
@@ -225,11 +246,16 @@ module xprop_tb;
     repeat (SETTLE_CYCLES) @(posedge pclk);
     done = 1;
 
-    $display("Watched %0d clk and %0d pclk cycles, %0d record beats and %0d frame-end beats", core_checks, apb_checks,
-             records, frame_ends);
+    $display("Watched %0d clk and %0d pclk cycles, %0d record beats up to column %0d and %0d frame-end beats",
+             core_checks, apb_checks, records, last_column, frame_ends);
     if (frame_ends == 0) begin
       $display("FAIL xprop: the short frame never closed within %0d cycles", CLOSE_LIMIT);
       $fatal(1, "no frame-end beat");
+    end
+    if (last_column < WIDE_COLUMN) begin
+      $display("FAIL xprop: no record beat at column %0d or above, so the rows stopped short of the far half of the line",
+               WIDE_COLUMN);
+      $fatal(1, "short rows");
     end
     if (unknowns) begin
       $display("FAIL xprop: %0d unknown values on control outputs", unknowns);
@@ -238,23 +264,5 @@ module xprop_tb;
     $display("PASSED: control outputs known throughout");
     $finish;
   end
-
-endmodule
-
-// The kit's cell models carry RVT names only, so the LVT clock gate of the
-// RTL is taken from the model of the same cell in RVT.
-module ICGx1_ASAP7_75t_L (
-  output GCLK,
-  input  ENA,
-  input  SE,
-  input  CLK
-);
-
-  ICGx1_ASAP7_75t_R u_cell (
-    .GCLK(GCLK),
-    .ENA(ENA),
-    .SE(SE),
-    .CLK(CLK)
-  );
 
 endmodule
