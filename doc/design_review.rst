@@ -1064,6 +1064,85 @@ the reset crossings by mode, and the hold and SLVT estimates.
        comment cannot be changed; the cell ceiling of 100,000 holds.
      - The specification (The 1k-line derivative); run 11's record
 
+Release 4.1, power recovery
+---------------------------
+
+The plan for release 4.1 came with five faults found in it (P1 to P5). The
+stream that stops in mid-frame, seen while release 4.0's bench was written,
+is M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A cell area goal of 11,500 um2, 156 um2 under run 11c, has no lever
+       that reaches it: the hold cells and the drive step give some 40 to
+       55 um2, and each new clock gate costs 0.26 um2.
+     - high
+     - The goal holds the area at 11,650 um2, so that the hold cells and the
+       drive step pay for the gates.
+     - The sign-off's placement figure on each attempt's final layout:
+       11,691.9 um2 (12a), 11,557.7 um2 (12b)
+   * - P2
+     - Gains read before routing shrink by the end: release 4.0's drive step
+       gave back 73.5 um2 after the tree and kept 26.6 um2, and insertion
+       read 343.4 ps on estimates against 318.7 ps routed.
+     - high
+     - Every gain is read on a layout taken through the ECO round with the
+       sign-off's own power and placement figures; earlier readings are
+       screens.
+     - Run 12's attempts table, with ``signoff run --only
+       bench,placement,power,goals`` in an output folder of each attempt's own
+   * - P3
+     - New and cloned clock gates push insertion, skew hold cells and the
+       SRAM clock lead: an ICGx1 adds 41 to 75 ps at SS.
+     - medium
+     - Seen in run 12a: the tree builder padded every branch to the gated
+       ones and reached 382.0 ps after the tree. Every gate is taken to
+       ICGx3 ahead of the tree, which gave 315.6 ps after the tree and
+       302.2 ps on the final layout. The SRAM clock pins arrive 30.5 to
+       79.5 ps before the median flop at SS (release 4.0: 27.2 to 79.4 ps).
+     - ``make clock-insertion`` and ``make hold-cells`` on each attempt, and
+       the tree stage's insertion line against the 335 ps aim
+   * - P4
+     - The netlist's equivalence to a changed RTL does not hold the function
+       to release 4.0's, and a gate without its reset term can hide on long
+       lines from the locked bench.
+     - medium
+     - A co-simulation of release 4.0's RTL beside release 4.1's, and a
+       check of every gate's reset term and test enable.
+     - ``make cosim`` and ``make cosim-fault-test`` (13 faults caught, three
+       reset-term faults that no port shows are listed), ``make
+       clock-gates`` and ``make clock-gates-test`` (three faults caught)
+   * - P5
+     - A leakage cap of 1.55 mW leaves 50 uW for threshold repair.
+     - medium
+     - The cap is 1.60 mW, the repairs use no SLVT beyond the flow's own
+       choice, and leakage is read on each attempt.
+     - The sign-off's leakage on each attempt: 1.49 mW (12a), 1.43 mW (12b)
+   * - M1
+     - A stream that stops in mid-frame (three lanes, 12 sites, 6 rows,
+       ``REPORT_ALL`` set, 16-beat lines; frame 1 stops after its 15th line
+       with no ``tuser``). The RTL sends the 36 record beats of rows 0 to 2,
+       19 to 20 cycles after each site's last neighbor's pixel beat, and no
+       frame-end beat. The reference model sends no beat of frame 1, since
+       it forms a frame's records only when the frame closes.
+     - low
+     - The RTL is right: Lampasas-VCC interface, Record beats, makes a
+       record due at most 24 cycles after its last neighbor's pixel beat,
+       and Frames and site rows closes a frame only after its last row or
+       on a ``tuser``. The model is wrong. It and the bench are locked, so
+       neither is changed, and the model's error is an open item.
+     - ``make midframe`` (case ``tests/midframe``): passes release 4.0's and
+       release 4.1's RTL against the rows that the interface makes due; the
+       bench fails the case at beat 67 against the model
+
 Surviving mutants
 -----------------
 

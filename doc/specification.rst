@@ -1525,3 +1525,112 @@ or a core reset on a line of more than 64 beats, backpressure and drops on
 1,024-pixel lines, and rows of more than 192 sites whose steps are limited at
 the least pitch (the model's test covers these). Mutants and coverage have
 not been run on the new cases.
+
+Power recovery of the 1k-line derivative
+----------------------------------------
+
+Release 4.1 is release 4.0's function, ports, register map (``ID``
+0x4C560403), record format, latency, outline, pin positions, strap offsets,
+macros and their arrangement, laid out again with its power recovered. It
+replaces release 4.0 in the column slot. Its goals are logic power at most
+18.0 mW, cell area at most 11,650 um2 and leakage at most 1.60 mW, with
+insertion at most 335 ps after the tree on placement estimates and 350 ps on
+the final layout, and at most 700 hold cells.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Run 11c's power, summed by unit and kind from the sign-off's instance
+powers (``make power-table``), put 8.14 mW of its 19.51 mW of logic power in
+the flops' clock pins and 5.95 mW in the clock buffers. A flop clocked every
+cycle costs about 1.1 uW even with still data, and 5,639 of the 16,678 flops
+were clocked every cycle. A lane holds a site in 18% of cycles on the
+workload, and the correlators' and extractors' stages already load only with
+a site, but the stages after them did not. We gate those stages as the early
+ones are gated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Registers (three lanes where a lane's)
+     - Flops
+     - Run 11c
+     - Loaded
+   * - Peak select, window to the integrator
+     - 840
+     - 1.04 mW
+     - with a site (``valid`` and not ``fill``), as the correlator's stages
+   * - Rank units, order, references and values of each stage, and the
+       three selected values
+     - 1,473
+     - 1.81 mW
+     - with a site in the slot entering the stage (``valid``)
+   * - Classifiers, both sides of the test and the value
+     - 255
+     - 0.31 mW
+     - with a site in the slot entering the stage
+   * - Gather, the rank units' operands
+     - 528
+     - 0.68 mW
+     - with a site in the slot it forms
+   * - History RAMs' read registers
+     - 512
+     - 0.60 mW
+     - in the cycle after a read, since the macro's read data changes only
+       on a read
+
+That is 23 new clock gates on 3,608 flops. Every value that a gated register
+holds between sites is one that no later stage reads, so the ports see the
+same cycles as in release 4.0. The line buffers' read registers (0.44 mW)
+stay ungated because the line buffers are read in 90% of cycles, and the
+slot registers (1,000 flops, 1.29 mW) stay ungated because a gate on each
+of their 13 groups needs an enable over all 25 bits of the slot in and the
+slot held, which we estimate at about 50 um2 that the area goal does not have.
+
+Each new gate follows the design rule of section Test: its test enable is
+``scan_en``, and a group with a reset has the reset term in its enable. None
+of the new groups has a reset. ``make clock-gates`` proves both for every
+gate of the RTL.
+
+Clock gates and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances every branch against the branches behind gates.
+With release 4.0's ICGx1 gates, whose output reaches its subtree's root in
+26 to 45 ps with a slew of 30 to 50 ps, the 23 new gates made the builder
+pad the ungated leaves with chains of single-load buffers, and the tree came
+out at 382.0 ps after the tree on placement estimates (run 12a), over the
+350 ps limit. The layout flow now takes every gate to ICGx3 ahead of the
+tree (0.029 um2 more a gate). On the same placement the tree then reached
+315.6 ps with 279 fewer cells, and the final layout 302.2 ps.
+
+Hold cells on the final wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired on the global routes, where some cells pad paths that meet
+hold on the final wires. The ECO round now takes out, on the extracted
+wires, every hold cell whose worst path in either mode at either corner
+keeps 10 ps with the hold cells of that path taken out, and its repair then
+mends any path that shared them and falls short. On run 11c's routed
+database that took out 240 of 867 cells with hold kept at +10.3 ps. Most of
+release 4.0's skew cells stood between the correlator's gated stages and the
+peak select's ungated window. With that window gated too, run 12b's final
+layout has 357 hold cells, against 880.
+
+Function held to release 4.0's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is compared with the new RTL, so its equivalence does not show
+that the function is release 4.0's. The locked bench passes on the new RTL,
+and ``make cosim`` runs release 4.0's RTL (a renamed copy generated from
+commit 1eabd51) beside it on three seeds of six frames each, with 1,024-pixel
+lines at the least pitch and 384 sites, backpressure that drops records and
+frames, a core reset in mid-line of a 128-beat line, a ``tuser`` in
+mid-line, and APB writes, commits and an APB reset during traffic. Every
+output port is compared on every cycle of both clocks, valid or not, and
+they are equal. ``make cosim-fault-test`` shows that 13 faults in gated
+registers are caught, among them a narrowed enable on each new kind of gate.
+Dropping the reset term of the template, mask and frame-report gates shows at
+no port, because each of those registers is loaded again before anything
+reads it, so ``make clock-gates`` is what holds those terms.
