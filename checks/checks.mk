@@ -117,13 +117,13 @@ spare-cells-test:
 
 # Port timing of the built models against an earlier release's, for the
 # integration notes
-COMPARE_REFERENCE ?= views/3.0
+COMPARE_REFERENCE ?= views/4.0
 .PHONY: compare-views
-compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_SS.lib _FF.lib)
+compare-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,_func_SS.lib _func_FF.lib)
 	@mkdir -p $(REPORTS_DIR)
 	for corner in SS FF; do \
 	    python3 checks/compare_views.py --old $(COMPARE_REFERENCE)/lampasas_vcc_$$corner.lib \
-	        --new $(VIEWS_DIR)/lampasas_vcc_$$corner.lib > $(REPORTS_DIR)/compare_views_$$corner.txt || exit 1; \
+	        --new $(VIEWS_DIR)/lampasas_vcc_func_$$corner.lib > $(REPORTS_DIR)/compare_views_$$corner.txt || exit 1; \
 	done
 	@grep -E '^(port|m_axis|s_axis|clk )' $(REPORTS_DIR)/compare_views_SS.txt
 
@@ -136,7 +136,7 @@ PROBE_RUN = mkdir -p $(PROBE_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
     echo "FAIL prdata_probe: the $(1) step in the $(2) timer stopped, see $(PROBE_DIR)/$(1)_$(2).log"; exit 1; }
 
 .PHONY: prdata-probe
-prdata-probe: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _SS.spef _func.sdc)
+prdata-probe: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _func_SS.lib _SS.spef _func.sdc)
 	@$(call PROBE_RUN,block,views,$(PNR))
 	@$(call PROBE_RUN,block,trial,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit)
 	@$(call PROBE_RUN,model,trial,$(OPENROAD) -threads $(TOOL_THREADS) -no_splash -exit)
@@ -211,31 +211,45 @@ rank-paths:
 # Hand-off views of the final layout
 #
 # GDS (the flow's own, in which the SRAM macros are their abstracts, as the kit
-# has no layout for them), LEF abstract, netlist with scan, SS and FF timing
-# models and parasitics, and the SDC of each mode. Each corner's Liberty model
-# is written in a session of its own, with only that corner's libraries
-# loaded, from the functional constraints without their port drivers.
+# has no layout for them), LEF abstract, netlist with scan, parasitics of each
+# corner, the SDC of each mode as signed off, and a timing model for each mode
+# and corner. Each model is written in a session of its own, with only that
+# corner's libraries and parasitics, from the mode's constraints without their
+# port drivers (flow/view_constraints.tcl).
 VIEWS_DB ?= build/final/lampasas_vcc.def
 VIEWS_GDS ?= build/final/lampasas_vcc.gds
 VIEWS_ALLOW_PLACED ?= 0
+VIEW_HOOKS ?= tools/view_hooks.tcl
 VIEW_MODES := func shift
-VIEW_INPUTS := $(VIEWS_DB) flow/views.tcl flow/settings.tcl $(wildcard constraints/*)
-VIEW_RUN = mkdir -p $(VIEWS_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$(1) \
+VIEW_CORNERS := SS FF
+view_models = $(foreach mode,$(1),$(foreach corner,$(VIEW_CORNERS),lampasas_vcc_$(mode)_$(corner).lib))
+VIEW_MODELS := $(call view_models,$(VIEW_MODES))
+VIEW_INPUTS := $(VIEWS_DB) flow/views.tcl flow/view_constraints.tcl flow/settings.tcl $(VIEW_HOOKS) $(wildcard constraints/*)
+VIEW_RUN = mkdir -p $(VIEWS_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=$(1) VIEW_HOOKS=$(VIEW_HOOKS) \
     VIEWS_ALLOW_PLACED=$(VIEWS_ALLOW_PLACED) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
     || { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $(2); exit 1; }
 
 .PHONY: views-commit integration-trial
 
-views: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.gds .lef .v _SS.lib _FF.lib _SS.spef _FF.spef) \
+views: $(addprefix $(VIEWS_DIR)/,lampasas_vcc.gds lampasas_vcc.lef lampasas_vcc.v $(VIEW_MODELS)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lampasas_vcc_$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lampasas_vcc_$(mode).sdc)
 
 $(VIEWS_DIR)/lampasas_vcc.lef $(VIEWS_DIR)/lampasas_vcc.v &: $(VIEW_INPUTS)
 	$(call VIEW_RUN,abstract,$(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef .v))
 	@tail -1 $(VIEWS_DIR)/abstract.log
 
-$(VIEWS_DIR)/lampasas_vcc_%.lib $(VIEWS_DIR)/lampasas_vcc_%.spef: $(VIEW_INPUTS)
-	$(call VIEW_RUN,$*,$(addprefix $(VIEWS_DIR)/lampasas_vcc_$*,.lib .spef))
+$(VIEWS_DIR)/lampasas_vcc_%.spef: $(VIEW_INPUTS)
+	$(call VIEW_RUN,$*,$@)
 	@tail -1 $(VIEWS_DIR)/$*.log
+
+$(VIEWS_DIR)/lampasas_vcc_%_SS.lib: $(VIEWS_DIR)/lampasas_vcc_SS.spef $(VIEW_INPUTS)
+	$(call VIEW_RUN,$*_SS,$@)
+	@tail -1 $(VIEWS_DIR)/$*_SS.log
+
+$(VIEWS_DIR)/lampasas_vcc_%_FF.lib: $(VIEWS_DIR)/lampasas_vcc_FF.spef $(VIEW_INPUTS)
+	$(call VIEW_RUN,$*_FF,$@)
+	@tail -1 $(VIEWS_DIR)/$*_FF.log
 
 # The constraints as written out, with each port budget's reference register
 # chosen on the slow corner's parasitics
@@ -247,28 +261,32 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views of release 4.0: the LEF, both timing models and the scan
-# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 3.0
-# (views/1.1/ to views/3.0/) stay as released. make views
-# puts the line that names the target and the layout at the top of each, so
-# that the sign-off command's check of [[rebuilt]] views finds them equal.
-COMMITTED_VIEWS := $(addprefix lampasas_vcc,.lef _SS.lib _FF.lib)
+# Committed views of release 4.1: the LEF, the four timing models and the scan
+# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 4.0
+# (views/1.1/ to views/4.0/) stay as released. make views puts the line that
+# names the target and the layout at the top of each, so that the sign-off
+# command's check of [[rebuilt]] views finds them equal.
+COMMITTED_VIEWS := lampasas_vcc.lef $(VIEW_MODELS)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CTS_DIR)/lampasas_vcc.scan_chains
-	mkdir -p views/4.0
-	cp $^ views/4.0/
+	mkdir -p views/4.1
+	cp $^ views/4.1/
 
-# The views as a chip would use them: the timing models in a top of their own
-# against the block's own timing in OpenROAD, and the LEF against the DEF
+# The views as a chip would use them: the timing models of each mode in a top
+# of their own against the block's own timing in OpenROAD, and the LEF against
+# the DEF
 TRIAL_DIR ?= $(CHECKS_DIR)/integration_trial
+TRIAL_MODES ?= $(VIEW_MODES)
 TRIAL = OPENROAD="$(OPENROAD) -threads $(TOOL_THREADS)" python3 checks/integration_trial $(1) --views $(VIEWS_DIR) \
-    --layout $(VIEWS_DB) --out $(TRIAL_DIR) --timeout $(CHECK_TIMEOUT_S)
+    --layout $(VIEWS_DB) --out $(TRIAL_DIR) --timeout $(CHECK_TIMEOUT_S) $(2)
 
 .PHONY: integration-timing integration-abstract
 integration-trial: integration-timing integration-abstract
 
-integration-timing: $(addprefix $(VIEWS_DIR)/lampasas_vcc,.lef _SS.lib _FF.lib _SS.spef _FF.spef _func.sdc)
-	$(call run_check,integration_trial_timing,$(call TRIAL,timing),$(TRIAL_DIR)/timing.log)
+integration-timing: $(addprefix $(VIEWS_DIR)/,lampasas_vcc.lef $(call view_models,$(TRIAL_MODES))) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lampasas_vcc_$(corner).spef) \
+    $(foreach mode,$(TRIAL_MODES),$(VIEWS_DIR)/lampasas_vcc_$(mode).sdc)
+	$(call run_check,integration_trial_timing,$(call TRIAL,timing,--modes $(TRIAL_MODES)),$(TRIAL_DIR)/timing.log)
 
 integration-abstract: $(VIEWS_DIR)/lampasas_vcc.lef
 	$(call run_check,integration_trial_abstract,$(call TRIAL,abstract),$(TRIAL_DIR)/abstract.log)

@@ -1,13 +1,15 @@
 # Sessions of the integration trial: the block's own timing, a top with the block's timing model, and the abstract's facts
 
 source flow/settings.tcl
+source flow/view_constraints.tcl
 
 set layout [setting VIEWS_DB $build_dir/final/$design.def]
 set views_dir [setting VIEWS_DIR $build_dir/views]
 set out_dir [setting TRIAL_DIR $build_dir/checks/integration_trial]
 set step [setting TRIAL_STEP ""]
 set corner [setting TRIAL_CORNER SS]
-set mode_sdc constraints/${design}_func.sdc
+set mode [setting TRIAL_MODE func]
+set run ${mode}_$corner
 file mkdir $out_dir
 
 proc need_file {path} {
@@ -80,9 +82,12 @@ proc rising_arrival {pin} {
 }
 
 # The register whose clock arrival the port budgets of each clock count from
-# (the SDC's -reference_pin), and its latency behind the clock port's load,
-# early and late. The port driver's delay is left out, as the top has its own.
-proc write_reference_latencies {sdc_path path} {
+# (the SDC's -reference_pin), and that arrival after the clock's edge, early
+# and late. It counts the port's driver and the port net, because the timer
+# puts the net's delay into the driver's arc: on release 4.0 at SS, clk reached
+# its first buffer at 30.4 ps in the block, where the same driver reached the
+# model's pin, a lumped load, at 23.2 ps.
+proc write_reference_arrivals {sdc_path path} {
     write_sdc $sdc_path
     set file [open $sdc_path r]
     set text [read $file]
@@ -96,15 +101,8 @@ proc write_reference_latencies {sdc_path path} {
             error "no port budget of $name counts from a register"
         }
         set reference_pin [get_pins [string map {[ \\[ ] \\]} $reference]]
-        lassign [rising_arrival $reference_pin] reference_early reference_late
-        set port [lindex [get_property $clock sources] 0]
-        set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
-        if {[llength $loads] != 1} {
-            error "the net of clock port [get_full_name $port] has [llength $loads] loads, and one is expected"
-        }
-        lassign [rising_arrival $loads] port_early port_late
-        puts $file [format "%s\t%s\t%.3f\t%.3f" $name $reference \
-            [expr {$reference_early - $port_early}] [expr {$reference_late - $port_late}]]
+        lassign [rising_arrival $reference_pin] early late
+        puts $file [format "%s\t%s\t%.3f\t%.3f" $name $reference $early $late]
     }
     close $file
 }
@@ -112,16 +110,17 @@ proc write_reference_latencies {sdc_path path} {
 # Timing as the block is signed off: the routed layout, its parasitics and
 # the mode's constraints, on-chip variation
 proc time_block {} {
-    global corner layout views_dir out_dir design mode_sdc
+    global corner mode run layout views_dir out_dir design view_free_ports
     read_corner_libraries $corner
     read_layout $layout
     read_spef [need_file $views_dir/${design}_$corner.spef]
     set ::clock_tree_built 1
-    read_sdc $mode_sdc
+    read_view_constraints $mode 1
     sta::set_analysis_type_cmd on_chip_variation
-    write_port_slacks $out_dir/block_$corner.tsv
-    write_reference_latencies $out_dir/block_$corner.sdc $out_dir/block_${corner}_reference.tsv
-    puts "Block at $corner: $layout, ${design}_$corner.spef, $mode_sdc"
+    write_port_slacks $out_dir/block_$run.tsv
+    write_reference_arrivals $out_dir/block_$run.sdc $out_dir/block_${run}_reference.tsv
+    set free [dict get $view_free_ports $mode]
+    puts "Block in $mode at $corner: $layout, ${design}_$corner.spef, [view_sdc $mode], free ports: [expr {[llength $free] ? $free : "none"}]"
 }
 
 # A Liberty table of one variable at a value, linear between its points and
@@ -193,13 +192,15 @@ proc write_top {path cell} {
 
 # The block's port constraints at the top, from the mode's SDC as written out
 # with the views. Its port budgets count from the clock arrival at one of the
-# block's registers (-reference_pin), which at the top is the clock at the
-# block's pin plus that register's latency, early for -min and late for -max,
-# so the latency is added to input delays and taken off output delays.
-# Commands on the block's inner pins and cells are left out, and so are the
-# SRAM derates, whose cells the top lacks. The model's arcs carry no derate,
-# so the top keeps the block's own, which then apply to whole arcs.
-proc apply_block_constraints {sdc_path latencies} {
+# block's registers (-reference_pin), early for -min and late for -max. The top
+# takes that arrival from the block's own timing and counts the budgets from
+# the clock's edge, so they stand at the same times in both. Commands on the
+# block's inner pins and cells are left out, and so is case analysis on the
+# mode's free ports and the SRAM derates, whose cells the top lacks. The
+# model's delay arcs carry no derate, so the top keeps the block's own, which
+# then apply to whole arcs. Its setup and hold arcs were written with the
+# derates in, and the top adds none to them.
+proc apply_block_constraints {sdc_path arrivals free_ports} {
     set file [open [need_file $sdc_path] r]
     set text [string map [list "\\\n" " "] [read $file]]
     close $file
@@ -216,17 +217,17 @@ proc apply_block_constraints {sdc_path latencies} {
         if {$line eq "" || [string index $line 0] eq "#" || [string match "current_design *" $line]} continue
         set command [lindex [split $line] 0]
         if {$command eq "set_timing_derate" && [string match *get_lib_cells* $line]} continue
+        if {$command eq "set_case_analysis" && [regexp {\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $free_ports} continue
         if {$command in {set_input_delay set_output_delay}} {
             if {![regexp {^(\S+) ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\]( -max| -min)?(.*?)-reference_pin \[get_pins \{[^\}]*\}\](.*)$} \
                       $line -> command value clock kind middle rest]} {
                 error "unexpected port budget: $line"
             }
-            set pin u_block/[dict get $clock_pins $clock]
             set lines {}
             foreach kind [expr {$kind eq "" ? {max min} : [string range $kind 2 end]}] {
-                set latency [dict get $latencies $clock [dict get {max late min early} $kind]]
-                set shifted [expr {$command eq "set_input_delay" ? $value + $latency : $value - $latency}]
-                lappend lines "$command $shifted -clock \[get_clocks {$clock}\] -$kind$middle-reference_pin \[get_pins {$pin}\]$rest"
+                set arrival [dict get $arrivals $clock [dict get {max late min early} $kind]]
+                set shifted [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+                lappend lines "$command $shifted -clock \[get_clocks {$clock}\] -$kind$middle$rest"
             }
             set line [join $lines \n]
         } elseif {[regexp {get_pins|get_cells|get_nets} $line]} {
@@ -238,46 +239,49 @@ proc apply_block_constraints {sdc_path latencies} {
     return [list $kept $clock_pins]
 }
 
-proc read_latencies {path} {
+proc read_arrivals {path} {
     set file [open [need_file $path] r]
-    set latencies {}
+    set arrivals {}
     foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
         lassign [split $line \t] clock reference early late
-        dict set latencies $clock [dict create reference $reference early $early late $late]
+        dict set arrivals $clock [dict create reference $reference early $early late $late]
     }
     close $file
-    return $latencies
+    return $arrivals
 }
 
 proc time_top {} {
-    global corner views_dir out_dir design tech_lef
+    global corner mode run views_dir out_dir design tech_lef view_free_ports
     read_lef $tech_lef
     read_lef [need_file $views_dir/$design.lef]
     read_corner_libraries $corner
-    set model $views_dir/${design}_$corner.lib
+    set model $views_dir/${design}_$run.lib
     read_liberty [need_file $model]
     set file [open $model r]
     set model_text [read $file]
     close $file
 
-    set top [write_top $out_dir/top_$corner.v $design]
-    read_verilog $out_dir/top_$corner.v
+    set top [write_top $out_dir/top_$run.v $design]
+    read_verilog $out_dir/top_$run.v
     link_design $top
-    set latencies [read_latencies $out_dir/block_${corner}_reference.tsv]
-    lassign [apply_block_constraints $views_dir/${design}_func.sdc $latencies] kept clock_pins
+    set arrivals [read_arrivals $out_dir/block_${run}_reference.tsv]
+    set sdc $views_dir/${design}_$mode.sdc
+    lassign [apply_block_constraints $sdc $arrivals [dict get $view_free_ports $mode]] kept clock_pins
     sta::set_analysis_type_cmd on_chip_variation
-    write_port_slacks $out_dir/top_$corner.tsv
+    write_port_slacks $out_dir/top_$run.tsv
 
-    # The model's clock tree delays, at the slew that the top gives each clock pin
-    set file [open $out_dir/top_${corner}_insertion.tsv w]
-    puts $file "clock\tslew\tmin\tmax"
+    # The clock's arrival at the model's pin and the model's clock tree
+    # delays, at the slew that the top gives each clock pin
+    set file [open $out_dir/top_${run}_insertion.tsv w]
+    puts $file "clock\tarrival\tslew\tmin\tmax"
     dict for {clock port} $clock_pins {
-        set slew [get_property [get_pins u_block/$port] slew_max]
-        puts $file [format "%s\t%.3f\t%.3f\t%.3f" $clock $slew [model_insertion $model_text $port min $slew] \
-            [model_insertion $model_text $port max $slew]]
+        set pin [get_pins u_block/$port]
+        set slew [get_property $pin slew_max]
+        puts $file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $clock [lindex [rising_arrival $pin] 1] $slew \
+            [model_insertion $model_text $port min $slew] [model_insertion $model_text $port max $slew]]
     }
     close $file
-    puts "Top at $corner: ${design}_$corner.lib in $top, $kept constraints of ${design}_func.sdc"
+    puts "Top in $mode at $corner: [file tail $model] in $top, $kept constraints of [file tail $sdc]"
 }
 
 proc microns {value units} {

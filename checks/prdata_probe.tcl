@@ -102,7 +102,8 @@ proc write_register_paths {file condition} {
 
 # The block as the views were written (no port drivers, so pclk has no slew)
 # and then with the constraints' drivers, as the integration trial times it.
-# Derates are removed, because the model's arcs carry none.
+# Derates are removed, because the model's arcs carry none, and the timer
+# that wrote the views takes the settings that it wrote them with.
 proc time_block {} {
     global corner layout views_dir out_dir design sdc_file timer
     read_corner_libraries $corner
@@ -118,6 +119,9 @@ proc time_block {} {
     rename sdc_set_driving_cell set_driving_cell
     unset_timing_derate
     set_operating_conditions -analysis_type on_chip_variation
+    if {$timer eq "views"} {
+        source [setting VIEW_HOOKS tools/view_hooks.tcl]
+    }
 
     set file [open $out_dir/block_$timer.tsv w]
     puts $file "condition\tport\tedge\tregister\tclock\tdata\tarrival"
@@ -145,7 +149,7 @@ proc time_model {} {
     read_lef $tech_lef
     read_lef [need_file $views_dir/$design.lef]
     read_corner_libraries $corner
-    read_liberty [need_file $views_dir/${design}_$corner.lib]
+    read_liberty [need_file $views_dir/${design}_func_$corner.lib]
     set bits {}
     foreach pin [get_lib_pins */$design/prdata*] {
         if {[regexp {\[(\d+)\]$} [get_name $pin] -> bit]} {

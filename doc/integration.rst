@@ -636,3 +636,42 @@ equal to the build. Release 1.0's stay in ``views/`` and those of releases
 
 The SRAMs have typical-only timing views and no layout, so every path, port
 slack and power figure that touches them is an estimate.
+
+Release 4.1
+-----------
+
+Release 4.1 drops into release 4.0's column slot unchanged at the top: the
+same outline, pins, M9 straps, clocks, ports, register map (``ID``
+0x4C560403) and record format, and the LEF in ``views/4.1`` equals release
+4.0's but for the line that names the layout. The scan chains are stitched
+again, so tester patterns come from ``views/4.1/lampasas_vcc.scan_chains``.
+On the workload the block takes 13.96 mW of logic power (release 4.0: 19.51
+mW), 1.43 mW of leakage and 96.3 mW in all with the macros' assumed power.
+
+There is now a Liberty model for each mode at each corner:
+``lampasas_vcc_func_SS.lib`` and ``_func_FF.lib`` hold ``scan_en`` and
+``test_mode`` at 0 as release 4.0's models did, and ``lampasas_vcc_shift_SS.lib``
+and ``_shift_FF.lib`` time the block as its shift constraints give it, with
+both clocks at 100 MHz and ``scan_en`` and ``test_mode`` free, so that they
+carry setup and hold arcs against ``clk`` and ``pclk``. A top loads one
+mode's pair per analysis. Each library is named after its mode and corner,
+and every one holds the cell ``lampasas_vcc``, so the top's netlist is the
+same in both analyses.
+
+Each model is written in a session of its own with only its corner's
+libraries and parasitics, without port drivers. The router now times the
+inputs of a gate that share one net one by one, as the Liberty tables and
+sign-off do. Release 4.0's models were written with them timed as switching
+together, which made an OA332x1 arc on the ``paddr`` to ``prdata`` path
+19.3 ps slower than the table at SS and moved other ``prdata`` arcs by -19 to
++27 ps. The integration trial had a fault of its own: it took the block's
+clock latency from the clock port's first load, while OpenROAD counts the
+long ``clk`` port net into the port driver (30.4 ps at SS in the block
+against 23.2 ps into the model's pin), so every ``clk`` budget in the trial's
+top stood 6 to 7 ps early and the model looked about 10 ps late. The trial
+now sets the top's budgets at the same times after the clock edge as the
+block's. On release 4.0's layout, with both fixes, ``make integration-trial``
+passed in both modes at both corners with every port within 4.5 ps, the
+model's side the more pessimistic. ``rst_n`` and ``presetn`` are compared in
+shift only, since ``func`` bounds them with ``-ignore_clock_latency``, which
+a model cannot hold.

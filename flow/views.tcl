@@ -1,20 +1,33 @@
 # Hand-off views of the final layout, one step a session
 
 source flow/settings.tcl
+source flow/view_constraints.tcl
 
 set layout [setting VIEWS_DB $build_dir/final/$design.def]
 set views_dir [setting VIEWS_DIR $build_dir/views]
 set step [setting VIEW_STEP abstract]
 file mkdir $views_dir
 
-set modes {func shift}
-if {$step ni [concat abstract SS FF $modes]} {
+set modes [dict keys $view_free_ports]
+set corners {SS FF}
+set model_steps {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend model_steps ${mode}_$corner
+    }
+}
+if {$step ni [concat abstract $corners $modes $model_steps]} {
     error "unknown view step $step"
 }
 
 # Libraries of one corner only. With several corners loaded, every timing
 # model would get the slow corner's clock to output.
-set corner [expr {$step in {SS FF} ? $step : "SS"}]
+set corner SS
+if {$step in $corners} {
+    set corner $step
+} elseif {$step in $model_steps} {
+    lassign [split $step _] mode corner
+}
 foreach lib $slow_libs {
     set lib [string map [list _SS_ _${corner}_] $lib]
     if {![file readable $lib]} {
@@ -82,16 +95,17 @@ if {$step eq "abstract"} {
     exit
 }
 
-# Parasitics of the slow corner, for the constraints of each mode
+# Constraints of each mode as signed off, with each port budget's reference
+# register chosen on the slow corner's parasitics
 if {$step in $modes} {
     set spef $views_dir/${design}_SS.spef
     if {![file readable $spef]} {
         error "cannot read $spef"
     }
     read_spef $spef
-    read_sdc constraints/${design}_$step.sdc
+    read_sdc [view_sdc $step]
     write_sdc $views_dir/${design}_$step.sdc
-    puts "Views: $views_dir/${design}_$step.sdc from constraints/${design}_$step.sdc and $layout"
+    puts "Views: $views_dir/${design}_$step.sdc from [view_sdc $step] and $layout"
     exit
 }
 
@@ -99,26 +113,32 @@ if {$step in $modes} {
 # has for all corners. A placed layout gets estimates, which serve only to try
 # the views out.
 set spef $views_dir/${design}_$corner.spef
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-} elseif {[setting VIEWS_ALLOW_PLACED 0]} {
-    puts "Views: $layout is not routed, so the parasitics are placement estimates"
-    estimate_parasitics -placement -spef_file $spef
-} else {
-    error "$layout is not routed (VIEWS_ALLOW_PLACED=1 takes placement estimates)"
+if {$step in $corners} {
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+    } elseif {[setting VIEWS_ALLOW_PLACED 0]} {
+        puts "Views: $layout is not routed, so the parasitics are placement estimates"
+        estimate_parasitics -placement -spef_file $spef
+    } else {
+        error "$layout is not routed (VIEWS_ALLOW_PLACED=1 takes placement estimates)"
+    }
+    puts "Views: $spef from $layout"
+    exit
+}
+
+# Timing model of one mode at one corner
+if {![file readable $spef]} {
+    error "cannot read $spef"
 }
 read_spef $spef
+read_view_constraints $mode 0
 
-# The timing model is read without the port drivers, because write_timing_model
-# would count the driving cell of the clock port into every arc.
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $sdc_file
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
+# The router's own settings for timing models, kept with the tools
+source [setting VIEW_HOOKS tools/view_hooks.tcl]
 
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-put_first_line $views_dir/${design}_$corner.lib "/* $provenance */"
-puts "Views: $views_dir/${design}_$corner.lib and ${design}_$corner.spef from $layout"
+set model $views_dir/${design}_$step.lib
+write_timing_model -library_name ${design}_$step $model
+put_first_line $model "/* $provenance */"
+puts "Views: $model from $layout and [view_sdc $mode], without port drivers"

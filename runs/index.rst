@@ -441,3 +441,28 @@ runs against.
      - 36,616 um2
      - 11,656 um2
      - ``11_release_4_0_1k.rst``
+   * - 12a
+     - a670b96
+     - RTL clock gates with ICGx1 and hold cells taken out in the ECO round
+       (placement, power and goals checks; cell area over its goal)
+     - +6.0 ps (flow)
+     - 0
+     - +10.1 ps (flow)
+     - not run
+     - not run
+     - 36,616 um2
+     - 11,692 um2
+     - ``12_release_4_1_power.rst``
+   * - 12b
+     - 249b556
+     - Release 4.1 layout: gates taken to ICGx3 ahead of the tree (whole
+       sign-off run with ``--record`` in the working tree: 27 passed,
+       mutants and rebuilt failed; own checks passing)
+     - +23.6 ps
+     - 0
+     - +7.9 ps
+     - 0; 0 router violations
+     - 0
+     - 36,616 um2
+     - 11,558 um2
+     - ``12_release_4_1_power.rst``

@@ -7,8 +7,8 @@ digitizer, tracks a lattice of contact sites across each image line, scores a
 brightness, and ranks it against eight lattice neighbors and two sister sites
 from earlier array repeats. Sites far darker than their neighborhood are
 reported as opens and far brighter ones as shorts, on a 64-bit record stream.
-The block is a flat ASAP7 hard macro with eight SRAM macros. Release 4.0,
-which main builds, takes image lines of up to 1,024 pixels and rows of up to
+The block is a flat ASAP7 hard macro with eight SRAM macros. Release 4.1,
+which main builds, is release 4.0 with its power recovered. Release 4.0 takes image lines of up to 1,024 pixels and rows of up to
 384 sites, at 1.25 GHz in a 2:3 outline for an ASIC that stacks four of them
 in a column. Release 3.0 is the 512-pixel design in the same kind of slot,
 release 2.0 the same at 1.25 GHz in the first ASIC's 3:2 slot, and release
@@ -18,7 +18,9 @@ release 2.0 the same at 1.25 GHz in the first ASIC's 3:2 slot, and release
 
 ## Targets and results
 
-Release 4.0 is measured by run 11c (`runs/11_release_4_0_1k.rst`), the
+Release 4.1 is measured by run 12b (`runs/12_release_4_1_power.rst`),
+release 4.0's function laid out again with 23 more clock gates. Release 4.0 is
+measured by run 11c (`runs/11_release_4_0_1k.rst`), the
 1k-line RTL laid out in its own column outline. Release 3.0 is measured by
 run 10c (`runs/10_release_3_0_column.rst`), release 2.0's RTL laid out in
 the column outline. Release 2.0 is measured by
@@ -35,30 +37,30 @@ OCV unless a corner is named. The sign-off command measures every row except
 the clock insertion, the SLVT share, the hold cells and the pin edges, which
 the project's own checks measure.
 
-| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) | Release 3.0 (run 10c) | Release 4.0 (run 11c) |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS, `func` | 889 ps (2.0 to 4.0: 800 ps), slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps | +27.4 ps | +22.1 ps | +20.0 ps | +16.9 ps |
-| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps | +8.8 ps | +8.6 ps | +8.6 ps, `scan_en` timed in shift | +8.1 ps, `scan_en` timed in shift |
-| Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns | +1.242 ns | +1.246 ns | +1.352 ns | +1.266 ns |
-| Placed cells | about 50,000 | 63,382 final | 63,439 final | 62,010 final: 61,330 functional and 680 spare | 62,010 final, unchanged: 46 spare cells now in use | 62,307 final: 61,627 functional and 680 spare | 63,137 final: 62,457 functional and 680 spare | 69,341 final: 68,525 functional and 816 spare |
-| Hold cells | 1.2 to 4.0: at most 1,800 | 3,645 | 3,645 | 922 | 922 | 576 | 639, 5 of them for shift ends | 880, 3 of them for shift ends |
-| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 | 3 | 3 | 3 | 3, on 1,024-pixel lines with 384 sites |
-| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
-| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) | 260 ps | 264 ps (flops 213 to 264 ps) | 286 ps | 319 ps |
-| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.3%, RVT 87.0%) | 1.7% | 1.8% (LVT 17.9%, RVT 80.3%) | 2.2% (LVT 21.0%, RVT 76.8%) | 2.7% |
-| Die | at most 28,569 um2; fixed at RTL freeze to 3:2; 3.0 and 4.0: height over width 1.47 to 1.53, 4.0: at most 39,500 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept | kept | kept | 137.7 x 207.4 um, 28,553 um2, height over width 1.506 | 159.8 x 239.8 um, 38,323 um2, height over width 1.500 |
-| Pins | south and north edges only; 3.0 and 4.0: west and east only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF | 170 west, 67 east, none north or south | 170 west, 67 east, none north or south |
-| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited | as limited | as limited |
-| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% | 0.84%, 0.86% |
-| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW | 101.8 mW, on 1,024-pixel lines |
-| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 to 4.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) | 19.51 mW (6.04, 10.42, 3.04) |
-| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW | 82.32 mW, with 34 mW of assumed array power |
-| Leakage, SRAM models' 1.03 mW in it | 1.2: at most 1.50 mW; 2.0 to 4.0: at most 2.0 mW | not recorded | 1.97 mW | 1.35 mW | 1.35 mW | 1.39 mW | 1.45 mW | 1.50 mW |
-| Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0 to 4.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 | 10,766.0 um2 | 11,655.9 um2 |
-| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
-| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
-| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` |
+| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) | Release 3.0 (run 10c) | Release 4.0 (run 11c) | Release 4.1 (run 12b) |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS, `func` | 889 ps (2.0 to 4.0: 800 ps), slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps | +27.4 ps | +22.1 ps | +20.0 ps | +16.9 ps | +23.6 ps |
+| Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps | +8.8 ps | +8.6 ps | +8.6 ps, `scan_en` timed in shift | +8.1 ps, `scan_en` timed in shift | +7.9 ps, `scan_en` timed in shift |
+| Scan shift at 100 MHz, setup at SS | slack at least 0 | not recorded as the command's figure | +1.354 ns | +1.262 ns | +1.242 ns | +1.246 ns | +1.352 ns | +1.266 ns | +1.157 ns |
+| Placed cells | about 50,000 | 63,382 final | 63,439 final | 62,010 final: 61,330 functional and 680 spare | 62,010 final, unchanged: 46 spare cells now in use | 62,307 final: 61,627 functional and 680 spare | 63,137 final: 62,457 functional and 680 spare | 69,341 final: 68,525 functional and 816 spare | 68,545 final: 67,729 functional and 816 spare |
+| Hold cells | 1.2 to 4.0: at most 1,800 | 3,645 | 3,645 | 922 | 922 | 576 | 639, 5 of them for shift ends | 880, 3 of them for shift ends | 357, 2 of them for shift ends; 4.1: at most 700 |
+| Sites per cycle, sustained workload | at least 3.0 | 3 | 3 | 3 | 3 | 3 | 3 | 3, on 1,024-pixel lines with 384 sites | 3, on 1,024-pixel lines with 384 sites |
+| Latency, last neighbor's pixel word to record | at most 24 cycles | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
+| Clock insertion, pin to every flop and SRAM | at most 350 ps | 271 ps | 271 ps | 260 ps (flops 217 to 260 ps) | 260 ps | 264 ps (flops 213 to 264 ps) | 286 ps | 319 ps | 302 ps (315.6 ps after the tree on estimates, aim 335 ps) |
+| SLVT share of cells | at most 35% | 1.9% | 1.9% | 1.7% (LVT 11.3%, RVT 87.0%) | 1.7% | 1.8% (LVT 17.9%, RVT 80.3%) | 2.2% (LVT 21.0%, RVT 76.8%) | 2.7% | 2.2% |
+| Die | at most 28,569 um2; fixed at RTL freeze to 3:2; 3.0 and 4.0: height over width 1.47 to 1.53, 4.0: at most 39,500 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept | kept | kept | 137.7 x 207.4 um, 28,553 um2, height over width 1.506 | 159.8 x 239.8 um, 38,323 um2, height over width 1.500 | 159.8 x 239.8 um, kept from 4.0 |
+| Pins | south and north edges only; 3.0 and 4.0: west and east only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF | 170 west, 67 east, none north or south | 170 west, 67 east, none north or south | kept, LEF equal to release 4.0's |
+| Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited | as limited | as limited | as limited |
+| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% | 0.84%, 0.86% | 0.84%, 0.86% |
+| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW | 101.8 mW, on 1,024-pixel lines | 96.3 mW, on 1,024-pixel lines |
+| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 to 4.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) | 19.51 mW (6.04, 10.42, 3.04) | 13.96 mW (4.12, 6.92, 2.93); 4.1: at most 18.0 mW |
+| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW | 82.32 mW, with 34 mW of assumed array power | 82.33 mW, with 34 mW of assumed array power |
+| Leakage, SRAM models' 1.03 mW in it | 1.2: at most 1.50 mW; 2.0 to 4.0: at most 2.0 mW | not recorded | 1.97 mW | 1.35 mW | 1.35 mW | 1.39 mW | 1.45 mW | 1.50 mW | 1.43 mW; 4.1: at most 1.60 mW |
+| Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0 to 4.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 | 10,766.0 um2 | 11,655.9 um2 | 11,557.7 um2; 4.1: at most 11,650 um2 |
+| Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
+| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 25 of 30, 18 of 20 (open, a `tool:` row) |
+| DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) | clean (DRC on the command's windows) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | 27 of 29 checks passed in the working tree; release run below |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add (4.0: 3 mW and 8 mW). Release 4.0's workload runs
@@ -69,7 +71,7 @@ command's figure for each.
 
 ## Releases
 
-Main builds release 4.0, the 1k-line derivative. Each earlier release is rebuilt
+Main builds release 4.1, release 4.0 with its power recovered. Each earlier release is rebuilt
 and signed off by `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its own commit, and its hand-off views stay here as released.
 
@@ -81,7 +83,22 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 1.3 | f09ba22 | `make signoff SIGNOFF_FLAGS=--release` at f09ba22, which builds 1.2 and applies the metal-only ECO | `runs/08_release_1_3_zero_sites.rst` | `views/1.3/` |
 | 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
 | 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 | `runs/10_release_3_0_column.rst` | `views/3.0/` |
-| 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 (main) | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
+| 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
+| 4.1 | main | `make signoff SIGNOFF_FLAGS=--release` on main | `runs/12_release_4_1_power.rst` | `views/4.1/` |
+
+Release 4.1 is release 4.0's function, ports, register map (`ID` still reads
+0x4C560403), record format, outline, pins, straps and macros, with the peak
+select's window, the rank units' and classifiers' operands, the gather's rank
+operands and the history RAMs' read registers loaded through clock gates only
+when a site or a read needs them, every clock gate taken to ICGx3 ahead of
+the tree, and the hold cells that the final wires don't need taken out in
+the ECO round (`doc/specification.rst`, Power recovery of the 1k-line
+derivative). A co-simulation against release 4.0's RTL (`make cosim`) holds
+the ports cycle for cycle. Its views add SS and FF models for the shift mode,
+with `scan_en` and `test_mode` free (`views/4.1/`, `doc/integration.rst`).
+The sign-off's mutant check stands at 25 of 30 against 26, with a `tool:`
+row in `signoff/pending` (see Open items), so the release run cannot end
+`SIGNOFF PASS`; its result is given in run 12's record.
 
 Release 4.0 is commit 1eabd51. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` for
@@ -193,20 +210,23 @@ layout on the same outline.
   release 1.0 logic, listed there too. Release 4.0's draw leaves these five
   and a sixth in the gather's trigger test, argued equivalent by the
   tracker's lane order.
-- `make integration-trial` fails on release 4.0's views: nine port slacks
-  differ by 15.1 to 20.5 ps from the block's own timing (`paddr` and `prdata`
-  setup, `prdata` and `m_axis_rec_tready` hold at SS), all with the model
-  the more pessimistic, and the `clk` ports read as if the model's clock
-  latency were about 10 ps longer. Not traced (run 11's record).
-- Release 4.0 kept the corners arrangement with 343.4 ps of insertion after
-  the tree, over the plan's decision figure of 335 ps, without the tree
-  change that the plan asked for first (review N6); its final insertion is
-  319.0 ps. Cell area and logic power keep 44 um2 and 0.49 mW to their
-  goals.
-- The release 4.0 bench has no case at one or two lanes, no backpressure or
-  drops on 1,024-pixel lines, no `tuser` in mid-line or core reset on a line
-  of more than 64 beats, and the four-state start-up check still drives
-  64-beat lines.
+- The sign-off's mutant check gives 25 of 30 on release 4.1 against its 26
+  (`tool:` row in `signoff/pending`). The new survivor, `'!write_enable'
+  stuck at 1` in the history RAMs' read gate, only reloads read data that the
+  macro's model holds through a write; the command's proof cuts the macro
+  out. The design was not changed for it.
+- Release 4.0's integration-trial misses came from the trial (it counted the
+  block's clock latency from the port's first load, 6 to 7 ps off) and from
+  the router's joint-input timing in the models (up to 19.3 ps on `paddr` to
+  `prdata`); both are fixed, and the trial passed within 4.5 ps on release
+  4.0's layout in both modes. Its run on release 4.1's views is in run 12's
+  record.
+- The locked bench has no case at one or two lanes, no backpressure or drops
+  on 1,024-pixel lines, no `tuser` in mid-line or core reset on a line of more
+  than 64 beats; `make cosim` covers the last three against release 4.0's
+  RTL, not against the model. The locked model sends no records of a frame
+  whose stream stops in mid-frame, where the interface makes them due (review
+  M1, `make midframe`).
 - `make integration-trial` failed on release 2.0 on `pwdata[2]`'s hold (25.1
   ps at SS, 16.1 ps at FF). A hand read of the AO332x1 arc on that path, on
   release 2.0's own layout, agrees with OpenROAD within 0.002 ps; the router
@@ -219,18 +239,17 @@ layout on the same outline.
   block's requirements, which give the band test alone (review row Z1), and
   a live site whose selected pixels all read 0 is now left unclassified like
   a blanked one (Z2).
-- Of release 4.0's 880 hold cells, 449 are for skew between tree branches
-  (461 of all end in the peak select), 174 for the port budgets, and 236
-  stand at ends that meet hold without them on the final wires. The block
+- Of release 4.1's 357 hold cells, 139 are for skew between tree branches
+  and 213 for the port budgets; one (`hold9100`) is kept that the final
+  wires don't need, by 0.6 ps (run 12's record). The block
   keeps 10 ps of hold in its own extraction (+8.1 ps at FF in sign-off's) for
   the chip; no flat timing of a column of four was run, and no tool here
   times crosstalk.
 - The static drop (0.86% in release 4.0) is judged with every M9 strap fed,
   and with assumed power for the larger macros; the share that the chip's
   bump pitch adds along the column's joined straps was not computed.
-- The timing models hold `scan_en` and `test_mode` at 0, so shift at the top
-  must be timed flat, and no capture mode beyond shift's capture edge is
-  timed; the limits name `func` and `shift` only.
+- No capture mode beyond shift's capture edge is timed; the limits name
+  `func` and `shift` only.
 - The tree builder's insertion moved by some 30 ps between placements of the
   same flow (run 10b), and read 343.4 ps on placement estimates against
   318.7 ps on the routed wires of the same layout (run 11a); the causes were
