@@ -675,3 +675,8 @@ passed in both modes at both corners with every port within 4.5 ps, the
 model's side the more pessimistic. ``rst_n`` and ``presetn`` are compared in
 shift only, since ``func`` bounds them with ``-ignore_clock_latency``, which
 a model cannot hold.
+
+On release 4.1's own views and layout (run 12b) the trial passes in both
+modes at both corners, with every compared port within 5.4 ps
+(``scan_out`` setup in ``func`` at SS) and the ``clk`` ports' differences
+between 3.6 and 5.4 ps, the model's side the more pessimistic.

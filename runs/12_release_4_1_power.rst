@@ -842,6 +842,22 @@ clock-gates``, ``make clock-gates-test``, ``make xprop`` (now on 128-beat
 lines) and ``make midframe`` pass on the RTL. ``make power-table`` was seen
 failing on an instance table without its header.
 
+Views and the integration trial
+-------------------------------
+
+``make views`` wrote the four models, each in a session of its own with the
+router's joint-input timing off, and ``make integration-trial`` on them and
+run 12b's layout passes in ``func`` and ``shift`` at SS and FF:
+
+.. code-block:: text
+
+   PASS integration_trial_timing: every compared port slack within 15 ps in func and shift at SS and FF
+   PASS integration_trial_abstract: outline, 237 signal pins and 2 supply pins of the LEF equal the DEF's
+
+The largest difference is 5.4 ps (``scan_out`` setup, ``func`` at SS); the
+``clk`` ports differ by 3.6 to 5.4 ps, with the model the more pessimistic,
+from the top's driver seeing the model's clock pin as a lumped load.
+
 Before and after
 ----------------
 

@@ -219,8 +219,8 @@ layout on the same outline.
   block's clock latency from the port's first load, 6 to 7 ps off) and from
   the router's joint-input timing in the models (up to 19.3 ps on `paddr` to
   `prdata`); both are fixed, and the trial passed within 4.5 ps on release
-  4.0's layout in both modes. Its run on release 4.1's views is in run 12's
-  record.
+  4.0's layout in both modes, and within 5.4 ps on release 4.1's views in
+  both modes at both corners.
 - The locked bench has no case at one or two lanes, no backpressure or drops
   on 1,024-pixel lines, no `tuser` in mid-line or core reset on a line of more
   than 64 beats; `make cosim` covers the last three against release 4.0's
