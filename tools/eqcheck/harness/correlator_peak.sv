@@ -31,6 +31,7 @@ module correlator_peak (
   peak_select u_peak (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_slot(score_slot),
     .in_scores(scores),
     .in_window(score_window),

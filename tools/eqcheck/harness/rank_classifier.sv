@@ -23,6 +23,7 @@ module rank_classifier (
   rank_unit u_rank (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_slot(in_slot),
     .in_value(in_value),
     .in_invalid(in_invalid),
