@@ -914,15 +914,19 @@ Surviving mutant
 The sign-off's mutant check draws a new mutant from the history RAMs' read
 gate: ``'!write_enable' stuck at 1`` in ``read_issued`` of
 ``ram_1p_256x256``. The register then loads also in the cycle after a write.
-The macro's model leaves its read data unchanged on a write, so the register
-loads the value it already holds, and no output changes. The command's own
-proof cuts the macro out, so it cannot show this, and none of its RAM rules
-sets the mutant aside. With the four survivors of release 4.0 the check gives
-25 of 30, under its 26. The design was not changed for it. ``make
-mutant-proofs`` proves the mutant equivalent on a harness whose macro holds
-its read data between reads, and shows the same mutation differing on a
-harness whose macro does not. The item stands in ``signoff/pending`` as a
-``tool:`` row.
+The macro's model leaves its read data unchanged on a write, so once a read
+has returned the register loads the value it already holds. The command's
+own proof cuts the macro out, so it cannot show this, and none of its RAM
+rules sets the mutant aside. With the four survivors of release 4.0 the
+check gives 25 of 30, under its 26. The design was not changed for it.
+``make mutant-proofs`` proves the mutant equivalent at the wrapper's read
+data, bit by bit (256 runs, 7 minutes), from the first read after reset on a
+harness whose macro holds its read data between reads, and shows the same
+mutation differing on a harness whose macro does not hold it and a write-only
+enable differing as well. Before the first read the two registers hold
+different power-up values, and whether the gather reads the history data
+before its first read was not checked. The item stands in
+``signoff/pending`` as a ``tool:`` row.
 
 What was not checked
 --------------------

@@ -212,9 +212,10 @@ layout on the same outline.
   tracker's lane order.
 - The sign-off's mutant check gives 25 of 30 on release 4.1 against its 26
   (`tool:` row in `signoff/pending`). The new survivor, `'!write_enable'
-  stuck at 1` in the history RAMs' read gate, only reloads read data that the
+  stuck at 1` in the history RAMs' read gate, reloads read data that the
   macro's model holds through a write; the command's proof cuts the macro
-  out. The design was not changed for it.
+  out. `make mutant-proofs` proves it equivalent at the wrapper from the
+  first read after reset, not before. The design was not changed for it.
 - Release 4.0's integration-trial misses came from the trial (it counted the
   block's clock latency from the port's first load, 6 to 7 ps off) and from
   the router's joint-input timing in the models (up to 19.3 ps on `paddr` to
