@@ -1226,6 +1226,17 @@ made wrong, and a scratch case of rows of 1, 2, 4 and 5 sites with
 ``REPORT_ALL`` set passed with and without the mutant. It is equivalent at
 the ports by that reasoning; the tool's own proof did not decide.
 
+Release 4.1's RTL adds one survivor to the draw, ``'!write_enable' stuck at
+1`` in the history RAMs' read gate (``ram_1p_256x256``), so the check gives
+25 of 30 against its 26 and stands as a ``tool:`` row in
+``signoff/pending``. The register then also loads after a write, when the
+macro's read data is unchanged. ``make mutant-proofs`` (``history_read_gate``)
+proves it equivalent at the wrapper's read data from the first read after
+reset, and the same mutation differs where the macro's model does not hold
+its data (``history_read_gate_free``). Before the first read the two
+registers hold different power-up values; whether the gather uses the
+history data then was not checked.
+
 Draws of other mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
