@@ -203,6 +203,26 @@ midframe:
 	$(call run_check,midframe,SIM="$(SIM)" python3 checks/midframe --design $(DESIGN_JSON) \
 	    --out $(CHECKS_DIR)/midframe --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/midframe.log)
 
+# clk's insertion after the tree against the routed, extracted wires, stage by
+# stage. The estimate is replayed in the layout tool, whose estimator the
+# clock tree stage used.
+TRACE_TOOL ?= $(PNR)
+TRACE_ESTIMATE ?= $(CTS_DIR)/lampasas_vcc.odb
+.PHONY: insertion-trace drop-trace
+insertion-trace:
+	$(call run_check,insertion_trace,TRACE_TOOL="$(TRACE_TOOL)" python3 checks/insertion_trace.py \
+	    --estimate $(TRACE_ESTIMATE) --routed $(FINAL_DIR)/lampasas_vcc.def --spef $(FINAL_DIR)/lampasas_vcc.final.spef \
+	    --out $(CHECKS_DIR)/insertion_trace --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/insertion_trace.log)
+
+# The sign-off's static drop traced to each macro node and compared with an
+# earlier release's sign-off run
+DROP_RUN ?= build/signoff/lampasas_vcc_1k
+DROP_REFERENCE ?=
+DROP_LIMITS ?= signoff/lampasas_vcc_1k.limits.toml
+drop-trace:
+	$(call run_check,drop_trace,timeout $(CHECK_TIMEOUT_S) python3 checks/drop_trace.py --run $(DROP_RUN) \
+	    $(if $(DROP_REFERENCE),--reference $(DROP_REFERENCE)) --limits $(DROP_LIMITS),$(CHECKS_DIR)/drop_trace.log)
+
 # Worst setup paths through the rank units, a report for the repository
 rank-paths:
 	@mkdir -p $(REPORTS_DIR)

@@ -858,6 +858,48 @@ The largest difference is 5.4 ps (``scan_out`` setup, ``func`` at SS); the
 ``clk`` ports differ by 3.6 to 5.4 ps, with the model the more pessimistic,
 from the top's driver seeing the model's clock pin as a lumped load.
 
+Traced: the static drop
+-----------------------
+
+``make drop-trace`` splits the sign-off's drop at every macro node into its
+levels, from the edge currents of the sign-off's own ``ir`` run and the kit's
+resistances, and reproduces each of the 32 macro nodes within 2%. The worst
+node of each net, in releases 3.0, 4.0 and 4.1, is a register file's own
+node, and its drop is almost all in that macro's local grid, not in the die's
+straps. Release 4.0's 128 x 64 register file has 44 VDD pins on M4 against
+the 64 x 64 file's 18, so 176 V4 vias against 72, and it is 33.6 um tall
+against 28.0, so 11 of its M6 straps cross the M9 strap above it, against 9.
+Its current rose only 11% (14.1 to 15.7 mA), since only the assumed array
+power grew (2 to 3 mW) and the Liberty power is the same. The drop follows
+drop = I x (2.77 ohm / stacks + 3.74 ohm / pins), which gives 5.29 mV for
+release 4.0 (sign-off 5.29) and 7.27 mV for release 3.0 (7.31). Release
+4.1's worst nodes are the same macros at 5.27 and 5.41 mV. By level at
+release 4.0's worst VDD macro: 0.79 mV on the M4 pins, 0.54 in V4, 0.23 on
+M5, 0.16 in V5, 0.97 on M6 and 2.60 in the V6 to V8 stacks (release 3.0:
+1.74, 1.16, 0.32, 0.17, 1.08 and 2.85). The limits give no bump pitch and no
+power sources, so the share of the chip's bump pitch was not computed.
+
+Traced: insertion on estimates against the routed wires
+-------------------------------------------------------
+
+``make insertion-trace`` times the latest sink's clock path stage by stage on
+the tree stage's estimate and on the final extracted wires. On release
+4.0 the estimate's 343.4 ps at ``u_pixel_in.pin_data[23]`` read 318.5 ps
+routed: 9.1 ps on the unbuffered 105 um ``clk`` port net, 9.6 ps in the
+tree's cells, mostly from larger input slews, and 6.2 ps in their wires. On
+release 4.1 the gap is 14.8 ps (5.0, 7.8 and 2.1 ps). The router puts three
+quarters of the trunk wire on M6 and M7, and the layout tool's estimator
+prices clock wires by the clock routing layers (M4 to M7), not by the flow's
+``set_wire_rc -clock -layer M5``: replays with M2, M7 or the extraction's own
+values give the same figure. Against the extraction the estimate holds 12%
+more capacitance on the trunks and the same resistance, because the tree
+builder's double-spacing rule gives about 0.13 fF/um, under every layer's
+kit value. The comment on ``clock_wire_layer`` in ``flow/settings.tcl`` is
+therefore wrong for this tool; it was not changed in this run, since the
+settings file is an input of every stage. The root buffer also stands on the
+port net 96 um from the pin, against the tree stage's comment, and holds 9.1
+of release 4.0's 24.9 ps.
+
 Before and after
 ----------------
 

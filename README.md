@@ -246,15 +246,19 @@ layout on the same outline.
   keeps 10 ps of hold in its own extraction (+8.1 ps at FF in sign-off's) for
   the chip; no flat timing of a column of four was run, and no tool here
   times crosstalk.
-- The static drop (0.86% in release 4.0) is judged with every M9 strap fed,
-  and with assumed power for the larger macros; the share that the chip's
-  bump pitch adds along the column's joined straps was not computed.
+- The static drop (0.86% in releases 4.0 and 4.1) is judged with every M9
+  strap fed, and with assumed power for the larger macros; it sits in the
+  register files' own grids (run 12's record). The limits give no bump
+  pitch, so the share that the chip's bump pitch adds was not computed.
 - No capture mode beyond shift's capture edge is timed; the limits name
   `func` and `shift` only.
 - The tree builder's insertion moved by some 30 ps between placements of the
-  same flow (run 10b), and read 343.4 ps on placement estimates against
-  318.7 ps on the routed wires of the same layout (run 11a); the causes were
-  not traced.
+  same flow (run 10b). The estimate's excess over the routed wires (24.9 ps
+  in release 4.0, 14.8 ps in 4.1) is traced in run 12's record: the long
+  `clk` port net ahead of the root buffer, which the tree stage does not
+  keep at the pin, and an estimator that prices clock wires by the routing
+  layers and ignores the flow's `set_wire_rc -clock`, whose comment in
+  `flow/settings.tcl` is wrong for it. Neither was changed.
 - The SRAMs have typical timing views only, so their paths and power are
   estimates, and the DRC deck runs on the windows that the sign-off command
   draws.
