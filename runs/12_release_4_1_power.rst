@@ -981,3 +981,26 @@ What was not checked
   through the sign-off.
 - Glitch power is not in the sign-off's figure, and the macros' power is
   their models' and the limits' assumption.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of bbd6112,
+with an empty HOME, rebuilt every stage to run 12b's final DEF (SHA-256
+prefix 3a5a246f9107ae1f) and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  mutants      1 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL lampasas_vcc_1k (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The release bars let nothing stay open, so the ``tool:`` row does not carry
+the mutant check there. Every own check passed (co-simulation, clock gates,
+scan shift on all eight chains, SLVT share, insertion, hold cells, spare
+cells against the 4.1 list, rank paths, the floorplan and scan target check
+and the layout's equivalence). CI (``.ci/run`` with an empty HOME) passed on
+a clean checkout of bbd6112 in 19 min 25 s beside it.

@@ -60,7 +60,7 @@ the project's own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 25 of 30, 18 of 20 (open, a `tool:` row) |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) | clean (DRC on the command's windows) |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | 27 of 29 checks passed in the working tree; release run below |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF FAIL` in the release run: 29 passed, `mutants` failed (`tool:` row) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add (4.0: 3 mW and 8 mW). Release 4.0's workload runs
@@ -84,7 +84,7 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
 | 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 | `runs/10_release_3_0_column.rst` | `views/3.0/` |
 | 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
-| 4.1 | main | `make signoff SIGNOFF_FLAGS=--release` on main | `runs/12_release_4_1_power.rst` | `views/4.1/` |
+| 4.1 | bbd6112, not signed off (mutants) | `make signoff SIGNOFF_FLAGS=--release` at bbd6112 (main) | `runs/12_release_4_1_power.rst` | `views/4.1/` |
 
 Release 4.1 is release 4.0's function, ports, register map (`ID` still reads
 0x4C560403), record format, outline, pins, straps and macros, with the peak
@@ -98,7 +98,12 @@ the ports cycle for cycle. Its views add SS and FF models for the shift mode,
 with `scan_en` and `test_mode` free (`views/4.1/`, `doc/integration.rst`).
 The sign-off's mutant check stands at 25 of 30 against 26, with a `tool:`
 row in `signoff/pending` (see Open items), so the release run cannot end
-`SIGNOFF PASS`; its result is given in run 12's record.
+`SIGNOFF PASS`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of bbd6112, with an empty HOME, rebuilt run 12b's final DEF (SHA-256 prefix
+3a5a246f9107ae1f) and ended `SIGNOFF FAIL` for `lampasas_vcc_1k` with 29
+checks passed and only `mutants` failed (frozen, antenna, levels and faults
+not applicable), with every own check passing, in 59 min 20 s beside
+CI. Release 4.1 is therefore built and measured but not signed off.
 
 Release 4.0 is commit 1eabd51. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` for
