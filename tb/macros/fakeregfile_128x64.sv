@@ -1,9 +1,16 @@
 // Behavioural model of the kit's 128 x 64 register file (one read port, one
-// write port, masked writes). A read of the address written on the same edge
-// is not defined by the macro: the model returns unknown data and reports an
-// error, so the bench catches any such access. Until the design's reset has
-// acted its enables are arbitrary, so the report starts from the first edge on
-// which neither port is enabled.
+// write port, masked writes). The kit has no behavioural model of these two
+// ports, so the read port follows the kit's single-port models: a read
+// returns the addressed word, and an edge without a read gives unknown data.
+// A read of the address written on the same edge is not defined by the
+// macro: the model returns unknown data and reports an error, so the bench
+// catches any such access. Until the design's reset has acted its enables are
+// arbitrary, so the report starts from the first edge on which neither port
+// is enabled.
+//
+// Unknown data is X in a four-state simulator. A two-state one turns the X
+// into a constant, so the word is also scrambled by a generator that moves on
+// every read edge: no word that the port held before can match it.
 module fakeregfile_128x64 (
   input  logic rclk,
   input  logic ren_in,
@@ -18,6 +25,13 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
   logic armed = 1'b0;
+  logic [63:0] scramble_state = 64'hC2B2_AE3D_27D4_EB4F;
+
+  // Galois shift register of the polynomial x^64 + x^4 + x^3 + x + 1
+  function automatic logic [63:0] scramble_step(input logic [63:0] state);
+    if (state == 64'd0) return 64'hC2B2_AE3D_27D4_EB4F;
+    return {state[62:0], 1'b0} ^ (state[63] ? 64'h1B : 64'h0);
+  endfunction
 
   always @(posedge wclk) begin
     if (wen_in) begin
@@ -26,6 +40,7 @@ module fakeregfile_128x64 (
   end
 
   always @(posedge rclk) begin
+    scramble_state <= scramble_step(scramble_state);
     if (!ren_in && !wen_in) begin
       armed <= 1'b1;
     end
@@ -38,6 +53,8 @@ module fakeregfile_128x64 (
       end else begin
         rdata_out <= mem[raddr_in];
       end
+    end else begin
+      rdata_out <= scramble_step(scramble_state) ^ {64{1'bx}};
     end
   end
 
