@@ -6,10 +6,12 @@ set input_stage place
 source flow/stage_open.tcl
 step_done setup
 
-# A buffer at each clock pin drives the trunk into the core. Left to the tree
-# builder, clk's root stood 115 um from its pin, on an unbuffered port net
-# that slowed the tree by about 20 ps and whose slew the timing model does not
-# reproduce. The spare flops' dont-touch is lifted while their clock pins move.
+# A buffer at each clock pin drives the trunk into the core. The tree builder
+# still puts its own root buffer ahead of it, near the trunk's middle: in run
+# 12b clk's root (clkbuf_0_clk) stands 96 um from the pin behind 105 um of
+# unbuffered port net, and this buffer has moved 71 um into the core. Moving
+# the root back to the pin changes the layout and waits for the next layout
+# release. The spare flops' dont-touch is lifted while their clock pins move.
 set block [ord::get_db_block]
 set trunk_ports {}
 foreach port_name {clk pclk} {

@@ -150,8 +150,11 @@ set layout_hooks [setting LAYOUT_HOOKS tools/layout_hooks.tcl]
 # typical views, which serve at both corners.
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 
-# Clock tree. Clock wires are estimated on M5 (19 ohm/um), where the
-# platform's default assumes 51 ohm/um.
+# Clock tree. The flow asks for clock wires on M5 (19 ohm/um) in place of the
+# platform's 51 ohm/um, but the router's estimator ignores that request and
+# prices clock wires by the clock routing layers, M4 to M7. Replays of run
+# 12's insertion trace with M2, M7 or the extraction's values gave the same
+# insertion.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
