@@ -12,6 +12,7 @@ RELEASE_COMMIT = "1eabd511a94aae368456383984f71ed5ab055502"
 PREFIX = "r40_"
 GENERATOR = "checks/cosim_reference/reference.py"
 FILE_LIST = "files.txt"
+MACRO_FOLDER = "tb/macros"
 
 DECLARATION = re.compile(r"\b(module|package|interface)\s+([A-Za-z_][A-Za-z0-9_$]*)")
 TOKEN = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"|[A-Za-z_][A-Za-z0-9_$]*|.', re.S)
@@ -47,18 +48,23 @@ def rename(text, names, prefix):
     return "".join(pieces)
 
 
+# The release's own macro models come along, because the bench's models
+# have changed since and the release's RTL relies on the ones it was run with.
 def generate(root, commit, prefix):
     design = json.loads(git_show(root, commit, "design.json"))
-    files = list(design["files"])
     if design.get("inc"):
         raise LookupError("include folders are not handled")
+    files = [f"{MACRO_FOLDER}/{macro}.sv" for macro in design.get("macros") or []] + list(design["files"])
+    if len({Path(path).name for path in files}) != len(files):
+        raise LookupError("two of the files share a name, which the copy cannot hold")
     sources = {path: git_show(root, commit, path) for path in files}
 
     names = set()
     for text in sources.values():
         names.update(name for _kind, name in DECLARATION.findall(code_without_comments(text)))
-    if design["top"] not in names:
-        raise LookupError(f"top {design['top']} is declared in none of the files")
+    for unit in [design["top"]] + list(design.get("macros") or []):
+        if unit not in names:
+            raise LookupError(f"{unit} is declared in none of the files")
 
     output = {}
     for path in files:

@@ -12,7 +12,7 @@ module r40_ram_1p_256x256 (
 
   logic [255:0] macro_read_data;
 
-  fakeram7_256x256 u_macro (
+  r40_fakeram7_256x256 u_macro (
     .clk(clk),
     .ce_in(enable),
     .we_in(write_enable),

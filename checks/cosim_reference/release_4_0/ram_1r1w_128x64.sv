@@ -15,7 +15,7 @@ module r40_ram_1r1w_128x64 (
 
   logic [63:0] macro_read_data;
 
-  fakeregfile_128x64 u_macro (
+  r40_fakeregfile_128x64 u_macro (
     .rclk(clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
