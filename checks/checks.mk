@@ -180,6 +180,23 @@ cosim-fault-test:
 cosim-reference:
 	python3 checks/cosim_reference/reference.py --out checks/cosim_reference/release_4_0
 
+# Read ports of the bench's macro models against the kit's definition.
+# SIM_TWO_STATE, a simulator command that runs the testbench's instances
+# u_ram and u_regfile in two states, adds a run that must see a changed word
+# where four states see X.
+SIM_TWO_STATE ?=
+.PHONY: macro-ports macro-ports-test
+macro-ports:
+	$(call run_check,macro_ports,SIM="$(SIM)" SIM_TWO_STATE="$(SIM_TWO_STATE)" python3 checks/macro_ports \
+	    --out $(CHECKS_DIR)/macro_ports --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/macro_ports.log)
+
+# The read-port test's own test: release 4.0's holding models, from the
+# co-simulation's reference copy, must fail it on the write and idle edges and
+# pass it on the rest
+macro-ports-test:
+	$(call run_check,macro_ports_test,SIM="$(SIM)" SIM_TWO_STATE="$(SIM_TWO_STATE)" python3 checks/macro_ports --old \
+	    --out $(CHECKS_DIR)/macro_ports_test --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/macro_ports_test.log)
+
 # Clock gates of the RTL against the test rule: scan_en on every test enable,
 # and a reset term wherever the gated group has a synchronous reset.
 # CLOCK_GATES_RTL points the check at a copy of rtl/.
