@@ -6,6 +6,7 @@ module xprop_tb;
   localparam realtime CLK_PERIOD = 0.889ns;
   localparam realtime PCLK_PERIOD = 10ns;
   localparam int RESET_CYCLES = 16;
+  localparam int PRESETN_LEAD_CYCLES = 4;
   localparam int SETTLE_CYCLES = 4;
   localparam int LINE_BEATS = 128;
   localparam int FRAME_LINES = 22;
@@ -87,6 +88,11 @@ module xprop_tb;
     repeat (SETTLE_CYCLES) @(posedge clk);
     $asserton;
   end
+
+  // pclk cycles with presetn low since it last fell
+  int presetn_low_cycles = 0;
+  always @(posedge pclk)
+    presetn_low_cycles = presetn ? 0 : presetn_low_cycles + 1;
 
   // Output watch from a few cycles into reset
   longint core_cycle = 0;
@@ -214,9 +220,12 @@ module xprop_tb;
 
     $timeformat(-9, 3, " ns", 0);
 
-    // Both resets from time 0
+    // Both resets from time 0. rst_n stays low until presetn has been low
+    // for four pclk cycles, or the core could take the APB side's power-up
+    // commit request.
     fork
       begin
+        wait (presetn_low_cycles >= PRESETN_LEAD_CYCLES);
         repeat (RESET_CYCLES) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
       end
