@@ -61,6 +61,10 @@ PNR := laypnr -threads $(TOOL_THREADS) -no_splash -exit
 # Simulation: $(SIM) [options] files.. compiles and runs a testbench in Poppy.
 SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
+# The macro models' read-port test also runs their instances in two states,
+# where unknown read data must come out as a scrambled word
+SIM_TWO_STATE := $(SIM) --two-state=0 --two-state-scope macro_ports_tb.u_ram --two-state-scope macro_ports_tb.u_regfile
+
 # Equivalence
 #
 # equiv-synth proves SYNTH_NETLIST equal to the RTL. equiv-layout proves
