@@ -27,7 +27,7 @@ LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK
 .PHONY: scan-shift xprop clock-insertion slvt-share rank-paths path-classes hold-cells spare-cells spare-cells-test spare-list \
     own-checks views
 
-own-checks: xprop cosim clock-gates scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
+own-checks: xprop cosim macro-ports clock-gates scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
