@@ -496,6 +496,8 @@ class Case:
             self._close_shadow(shadow)
         if self.world_b is not None:
             raise AssertionError(f"{self.name}: worlds never joined")
+        self.core.stream_end()
+        self._collect()
         watchdog = 4 * (self.cycle + CLOCKS_PER_PCLK * self.apb_cycles) + 200_000
         flags = int(self.lossy) | (int(self.measure_rate) << 1)
         self.stream.insert(0, _pixel_command(PIX_MODE, flags, ceil_div(watchdog, 1024), 0))

@@ -39,8 +39,8 @@ def lattice_line(width, first, pitch, bright=200, dark=20):
     return bytes(bright if column in columns else dark for column in range(width))
 
 
-def run_frame(cfg, lines, lanes, core=None, start_index=0):
-    """Feeds one frame of whole lines; returns the core and the next beat index."""
+def run_frame(cfg, lines, lanes, core=None, start_index=0, beats_sent=None):
+    """Feeds one frame of whole lines, or only its first beats_sent beats; returns the core and the next beat index."""
     core = core or vm.Core(lanes)
     if core.cfg is None:
         core.commit(cfg)
@@ -48,6 +48,8 @@ def run_frame(cfg, lines, lanes, core=None, start_index=0):
     for number, pixels in enumerate(lines):
         beats = len(pixels) // 8
         for j in range(beats):
+            if index - start_index == beats_sent:
+                return core, index
             data = int.from_bytes(pixels[8 * j:8 * j + 8], "little")
             core.beat(data, number == 0 and j == 0, j == beats - 1, index)
             index += 1
@@ -61,6 +63,17 @@ def frame_lines(cfg, line_pixels):
 
 def decode_record(data):
     return vm.record_fields(data)
+
+
+def _record_sites(beats):
+    """(class, value) by (row, column) from the record beats among beats."""
+    sites = {}
+    for beat in beats:
+        if not beat.last:
+            row, col, entries = decode_record(beat.data)
+            for offset, entry in enumerate(entries):
+                sites[(row, col + offset)] = entry
+    return sites
 
 
 CENTRE_TEMPLATE = dict(template_pos=(1 << 7) | (1 << 12) | (1 << 17),
@@ -455,11 +468,7 @@ def zero_site_in_frame(lanes):
     assert core.snapshots[-1].opens == core.snapshots[-1].shorts == 0
 
     core, _ = run_frame(cfg.copy(report_all=1), lines, lanes)
-    sites = {}
-    for beat in core.out[:-1]:
-        row, col, entries = decode_record(beat.data)
-        for offset, entry in enumerate(entries):
-            sites[(row, col + offset)] = entry
+    sites = _record_sites(core.out)
     assert sites[(3, 5)] == (vm.CLASS_UNCLASSIFIED, 0)
     assert all(sites[(r, c)] == (vm.CLASS_NORMAL, 720) for r in (2, 3, 4) for c in range(1, 11) if (r, c) != (3, 5))
     assert core.out[-1].data == 0
@@ -584,6 +593,59 @@ def framing_errors(lanes):
     core.beat(0, True, True, index)           # frame 1 with no row begun
     assert core.out[-1].data & 0xFFFF == 1 and core.framing_total == 3
     assert sum(1 for b in core.out if b.last) == 2
+
+
+# Streams that stop in mid-frame
+
+def _stopping_frame(lanes):
+    """Settings and lines of 16 beats on which rows of 48 sites end in fill sites."""
+    cfg = vm.Config(enable=1, report_all=1, origin=3 * vm.ONE, pitch=vm.min_step(lanes), gain=0, sites=48,
+                    rows=5, row_first=2, row_pitch=3, repeat=1, **CENTRE_TEMPLATE)
+    lines = frame_lines(cfg, lattice_line(128, 3, cfg.pitch / vm.ONE))
+    placement = cfg.row_first + 2 * cfg.row_pitch + 2
+    return cfg, lines, placement
+
+
+@test
+def stream_stops_at_line_end(lanes):
+    # The stream stops after the tlast beat of row 2's placement line. Rows 0
+    # and 1 are sent whole, including the records that row 2's fill sites
+    # complete, row 2 waits for row 3, and the frame never closes.
+    cfg, lines, placement = _stopping_frame(lanes)
+    whole, _ = run_frame(cfg, lines, lanes)
+    core, index = run_frame(cfg, lines, lanes, beats_sent=16 * (placement + 1))
+    core.stream_end()
+    sent = len(core.out)
+    core.stream_end()
+    assert len(core.out) == sent
+    assert not any(beat.last for beat in core.out) and not core.snapshots
+    sites = _record_sites(core.out)
+    assert set(sites) == {(r, c) for r in (0, 1) for c in range(cfg.sites)}
+    assert sites == {site: entry for site, entry in _record_sites(whole.out).items() if site[0] < 2}
+    assert any(beat.latency_index is None for beat in core.out), "no record from a fill site"
+    assert all(beat.latency_index < index for beat in core.out if beat.latency_index is not None)
+
+
+@test
+def stream_stops_inside_placement_line(lanes):
+    # The stream stops on beat 9 of row 2's placement line. Site (1, c) is due
+    # once row 2 has placed site c + 1, or site S - 1 for the last site, so
+    # row 1 is sent in part. Row 2's sites past the stop are not fill sites
+    # and complete nothing.
+    cfg, lines, placement = _stopping_frame(lanes)
+    stop_beat = 9
+    whole, _ = run_frame(cfg, lines, lanes)
+    core, index = run_frame(cfg, lines, lanes, beats_sent=16 * placement + stop_beat + 1)
+    core.stream_end()
+    placed = {n for n in range(cfg.sites) if vm.due_beat(cfg.origin + n * cfg.pitch) <= stop_beat}
+    due = {c for c in range(cfg.sites) if min(c + 1, cfg.sites - 1) in placed}
+    assert 0 < len(due) < cfg.sites
+    sites = _record_sites(core.out)
+    assert set(sites) == {(0, c) for c in range(cfg.sites)} | {(1, c) for c in due}
+    assert sites == {site: entry for site, entry in _record_sites(whole.out).items() if site in sites}
+    assert not any(beat.last for beat in core.out)
+    row_1 = [beat for beat in core.out if decode_record(beat.data)[0] == 1]
+    assert all(beat.latency_index is not None and beat.latency_index < index for beat in row_1)
 
 
 # Record FIFO

@@ -514,6 +514,7 @@ class Frame:
         self.complete = False
         self.errors = 0
         self.errors_unsure = False
+        self.stopped = False
 
 
 class Core:
@@ -601,6 +602,13 @@ class Core:
             self._finish(frame, index, early=True)
             frame.complete = True
 
+    def stream_end(self):
+        """The stream stops for good: a frame left open sends the records whose trigger beats have arrived."""
+        frame = self.frame
+        if frame is not None and not frame.complete and not frame.stopped:
+            frame.stopped = True
+            self.out.extend(finish_frame(frame, None, self.lanes))
+
     def _track_line(self, tlast):
         self.in_line = not tlast
 
@@ -648,21 +656,36 @@ class Core:
 
 
 def finish_frame(frame, trigger_index, lanes=LANES):
+    """Beats of a frame closed by the beat at trigger_index.
+
+    With trigger_index None the frame never closes. Each site's record is then
+    sent once the group that places its last neighbor has been placed, and
+    there is neither a flush row nor a frame-end beat."""
     cfg = frame.cfg
     rows = frame.rows_begun
     S = cfg.sites
+    lines = frame.lines
+    if trigger_index is None and frame.current is not None:
+        # The cycles without a beat after the last one place the sites still
+        # waiting. The sites past them are never placed, and are not fill sites.
+        partial = copy.copy(frame.current)
+        partial.gap_after = frame.current.gap_after | {partial.beats - 1}
+        lines = lines + [partial]
     placed = []
     groups = []
     for r in range(rows):
         y = cfg.row_first + r * cfg.row_pitch
-        sites, row_groups = place_row(cfg, frame.lines, y, lanes)
+        sites, row_groups = place_row(cfg, lines, y, lanes)
         for site in sites:
             site.row = r
         placed.append(sites)
-        end_index = frame.lines[y + 2].end_index
+        end_index = lines[y + 2].end_index
+        if end_index is None:
+            row_groups = [group for group in row_groups if group[1] is not None]
         groups.append([(group[0], group[1] if group[1] is not None else end_index, group.latency_index, group.late)
                        for group in row_groups])
-    groups.append([(cols, trigger_index, None, False) for cols, _ in flush_groups(S, lanes)])
+    if trigger_index is not None:
+        groups.append([(cols, trigger_index, None, False) for cols, _ in flush_groups(S, lanes)])
 
     def reference(r, c):
         if r < 0 or r >= rows or c < 0 or c >= S:
@@ -673,7 +696,7 @@ def finish_frame(frame, trigger_index, lanes=LANES):
     out = []
     opens = shorts = 0
     counts_unknown = False
-    for r in range(rows):
+    for r in range(len(groups) - 1):
         R = cfg.repeat
         results = {}
         for c in range(S):
@@ -726,6 +749,8 @@ def finish_frame(frame, trigger_index, lanes=LANES):
                 out.append(OutBeat(record_data(r, classified[0], entries), False, dontcare,
                                    latency_index, last_site, order_index, frame.number, len(classified),
                                    late=late))
+    if trigger_index is None:
+        return out
 
     dontcare = 0
     if frame.errors_unsure:
