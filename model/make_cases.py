@@ -479,6 +479,11 @@ class Case:
         done = self.apb_signal()
         self.pix_wait(done)
 
+    def stream_end(self):
+        """The stream stops for good, and a frame left open sends the records now due."""
+        self.core.stream_end()
+        self._collect()
+
     # Output
 
     def _flat(self):
@@ -496,8 +501,7 @@ class Case:
             self._close_shadow(shadow)
         if self.world_b is not None:
             raise AssertionError(f"{self.name}: worlds never joined")
-        self.core.stream_end()
-        self._collect()
+        self.stream_end()
         watchdog = 4 * (self.cycle + CLOCKS_PER_PCLK * self.apb_cycles) + 200_000
         flags = int(self.lossy) | (int(self.measure_rate) << 1)
         self.stream.insert(0, _pixel_command(PIX_MODE, flags, ceil_div(watchdog, 1024), 0))
@@ -2126,6 +2130,79 @@ def case_overlong_lines():
         case.frame([pixels + noise_beats(rng, extra) for pixels in image])
         _sites, end = record_sites(case.items[start:])
         assert (end.data >> 48) & 0xFF == errors, f"overlong_lines: {(end.data >> 48) & 0xFF} framing errors"
+    case.check_status()
+    return case
+
+
+# Streams that stop in mid-frame
+
+def open_frame_rows(beats, cfg):
+    """Columns of each row among the record beats of a frame that stays open."""
+    sites, end = record_sites(beats)
+    assert end is None, "the open frame sent a frame-end beat"
+    return {r: sorted(c for row, c in sites if row == r) for r in range(cfg.rows)}
+
+
+def case_midframe_line_end():
+    # A whole frame, then one that stops after the tlast beat of row 3's
+    # placement line with no tuser after it. That line ends after eleven
+    # beats, so row 3's last five sites are fill sites, and their issue
+    # completes row 2's last records. Rows 0 to 2 are due, row 3 waits for
+    # a row 4 that never comes, and the frame has no frame-end beat.
+    case = Case("midframe_line_end")
+    rng = random.Random(2001)
+    cfg = base_config(sites=16, rows=6, report_all=1)
+    beats = 17
+    case.commit_now(cfg)
+    case.frame(lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3)))
+    image = lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3, rows=range(3)))
+    stop = cfg.row_first + 3 * cfg.row_pitch + 2
+    image[stop] = image[stop][:11 * 8]
+    start = len(case.items)
+    for number, pixels in enumerate(image[:stop + 1]):
+        case.line(pixels, tuser=number == 0)
+    case.stream_end()
+    rows = open_frame_rows(case.items[start:], cfg)
+    assert all(rows[r] == list(range(cfg.sites)) for r in range(3)) and not any(rows[r] for r in range(3, cfg.rows)), \
+        f"midframe_line_end: rows sent {rows}"
+    assert any(beat.latency_index is None for beat in case.items[start:]), \
+        "midframe_line_end: no record completed by a fill site"
+    case.check_status()
+    return case
+
+
+def case_midframe_placement():
+    # A whole frame, then one that stops in mid-line, on beat 8 of row 3's
+    # placement line (beat 12 at two lanes). Contacts a pixel left of the
+    # sites make the steps short at the least pitch, so a site still waits
+    # after the last beat and is placed in the next cycle, which has no
+    # beat. Row 2's site c is due once row 3 has placed site c + 1, so row 2
+    # is sent only in part, and its last record comes from the waiting site.
+    case = Case("midframe_placement")
+    rng = random.Random(2002)
+    cfg = base_config(origin=5 * ONE, pitch=vm.min_step(LANES), gain=0x20, sites=48, rows=6, report_all=1,
+                      offset=80)
+    stop = by_lanes(12, 8)
+    beats = 24
+
+    def image(defects):
+        return lattice_image(rng, cfg, beats, x0=cfg.origin / ONE - 1.0, pitch_px=cfg.pitch / ONE, noise=4,
+                             defects=defects)
+
+    case.commit_now(cfg)
+    case.frame(image(random_defects(rng, cfg, 3, sites=range(cfg.sites - 24, cfg.sites - 1))))
+    cut = image(random_defects(rng, cfg, 3, rows=range(3), sites=range(cfg.sites - 24, cfg.sites - 1)))
+    placement = cfg.row_first + 3 * cfg.row_pitch + 2
+    start = len(case.items)
+    for number, pixels in enumerate(cut[:placement]):
+        case.line(pixels, tuser=number == 0)
+    case.line(cut[placement][:8 * (stop + 1)], tlast=False)
+    case.stream_end()
+    rows = open_frame_rows(case.items[start:], cfg)
+    assert rows[0] == rows[1] == list(range(cfg.sites)) and not rows[3], f"midframe_placement: rows sent {rows}"
+    assert 0 < len(rows[2]) < cfg.sites and rows[2] == list(range(len(rows[2]))), \
+        f"midframe_placement: row 2 sends {rows[2]}"
+    assert case.items[-1].late, "midframe_placement: no site waits at the stop"
     case.check_status()
     return case
 
