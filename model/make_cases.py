@@ -1732,6 +1732,17 @@ def check_frame(name, cfg, sites, end, classes, opens, shorts):
         assert sum(1 for klass, _value in sites.values() if klass == vm.CLASS_SHORT) == shorts
 
 
+def frames_both_reports(case, cfg, image, outcome, opens, shorts):
+    """Sends a frame with REPORT_ALL clear, then set, checks each and reads the status after it.
+
+    image makes the frame's pixels for the settings it is given."""
+    for report_all in (0, 1):
+        frame_cfg = cfg.copy(report_all=report_all)
+        sites, end = valued_frame(case, frame_cfg, image(frame_cfg))
+        check_frame(case.name, frame_cfg, sites, end, outcome, opens, shorts)
+        case.check_status()
+
+
 ZERO = (vm.CLASS_UNCLASSIFIED, 0)
 NORMAL = (vm.CLASS_NORMAL, 1000)
 
@@ -1816,11 +1827,7 @@ def case_zero_ref_thresholds():
                 (4, 18): (vm.CLASS_OPEN, 500), (6, 20): (vm.CLASS_SHORT, 2000),
                 (6, 23): (vm.CLASS_OPEN, 500), (4, 21): (vm.CLASS_SHORT, 2000),
                 (4, 1): (vm.CLASS_OPEN, 50), (4, 5): (vm.CLASS_OPEN, 50)}
-    for report_all in (0, 1):
-        frame_cfg = cfg.copy(report_all=report_all)
-        sites, end = valued_frame(case, frame_cfg, valued_image(rng, frame_cfg, 27, grid))
-        check_frame(case.name, frame_cfg, sites, end, outcome, 5, 3)
-        case.check_status()
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 27, grid), outcome, 5, 3)
     return case
 
 
@@ -1902,6 +1909,83 @@ def case_zero_beat_slots():
         check_frame(case.name, cfg, sites, end, outcome, len(pairs), 0)
         assert set(sites) == written, f"zero_beat_slots: beats other than the {len(pairs)} of the opens"
     case.check_status()
+    return case
+
+
+def blank_taps(image, cfg, row, col, taps):
+    """Sets the pixels of a site's window at taps (i, j) to zero, as a blank that covers them would."""
+    y = cfg.row_first + row * cfg.row_pitch
+    x = (cfg.origin + col * cfg.pitch) >> 6
+    for i, j in taps:
+        image[y - 2 + i][x - 2 + j] = 0
+
+
+def case_zero_partial_blank():
+    # Sites only partly in a blank keep a value above zero and are classified
+    # as usual. With the top line of its centre 3 x 3 blanked, site (4, 5)
+    # reads 666 and is an open against lower = 936, and one blanked pixel
+    # makes site (5, 9) an open of 888. Site (6, 3) of 1060 loses 118 to one
+    # blanked pixel and stays normal at 942.
+    case = Case("zero_partial_blank")
+    rng = random.Random(1806)
+    cfg = zero_config(sites=14, rows=8)
+    grid = value_grid(cfg, {(6, 3): 1060})
+    top_line = [(1, 1), (1, 2), (1, 3)]
+    outcome = {(r, c): NORMAL for r in range(4, 7) for c in range(1, 13)}
+    outcome |= {(4, 5): (vm.CLASS_OPEN, 666), (5, 9): (vm.CLASS_OPEN, 888), (6, 3): (vm.CLASS_NORMAL, 942)}
+
+    def image(frame_cfg):
+        pixels = [bytearray(line) for line in valued_image(rng, frame_cfg, 15, grid)]
+        blank_taps(pixels, frame_cfg, 4, 5, top_line)
+        blank_taps(pixels, frame_cfg, 5, 9, top_line[:1])
+        blank_taps(pixels, frame_cfg, 6, 3, top_line[:1])
+        return [bytes(line) for line in pixels]
+
+    frames_both_reports(case, cfg, image, outcome, 2, 0)
+    return case
+
+
+def case_zero_blank_row_r1():
+    # Row 4 is blank at R = 1, so row 5 is both row r + 1 and row r + R and
+    # has four zero references: three neighbors and its near sister. Its band
+    # is 0 to 2064, as for row 3 with three, so 2065 is a short and 2064 and 1
+    # are normal. Row 6 has the blank row only as its far sister and keeps
+    # its open and short.
+    case = Case("zero_blank_row_r1")
+    rng = random.Random(1807)
+    cfg = zero_config(sites=14, rows=9, repeat=1)
+    blank = {(4, c): 0 for c in range(cfg.sites)}
+    live = {(3, 2): 2065, (3, 6): 500, (3, 10): 2064,
+            (5, 3): 2065, (5, 7): 2064, (5, 11): 1,
+            (6, 5): 500, (6, 9): 1500}
+    grid = value_grid(cfg, blank | live)
+    outcome = {(r, c): NORMAL for r in range(2, 8) for c in range(1, 13)}
+    outcome |= {site: ZERO for site in blank}
+    outcome |= {site: (vm.CLASS_NORMAL, value) for site, value in live.items()}
+    outcome[(3, 2)] = outcome[(5, 3)] = (vm.CLASS_SHORT, 2065)
+    outcome[(6, 5)] = (vm.CLASS_OPEN, 500)
+    outcome[(6, 9)] = (vm.CLASS_SHORT, 1500)
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 15, grid), outcome, 1, 3)
+    return case
+
+
+def case_zero_eight_refs():
+    # At R = 1 rows 2, 3 and 5 are blank, so each site of row 4 has six zero
+    # neighbors and two zero sisters, and the zero site (4, 6) gives its own
+    # neighbors nine. The band is 0 to OFFSET, so every live site of row 4
+    # above 64 is a short, 65 and 1000 alike, while 64 and 1 are normal.
+    case = Case("zero_eight_refs")
+    rng = random.Random(1808)
+    cfg = zero_config(sites=14, rows=9, repeat=1)
+    blank = {(r, c): 0 for r in (2, 3, 5) for c in range(cfg.sites)}
+    live = {(4, 4): 64, (4, 6): 0, (4, 8): 65, (4, 11): 1}
+    grid = value_grid(cfg, blank | live)
+    outcome = {(r, c): NORMAL for r in (6, 7) for c in range(1, 13)}
+    outcome |= {site: ZERO for site in blank}
+    outcome |= {(4, c): (vm.CLASS_SHORT, 1000) for c in range(1, 13)}
+    outcome |= {(4, 4): (vm.CLASS_NORMAL, 64), (4, 6): ZERO, (4, 8): (vm.CLASS_SHORT, 65),
+                (4, 11): (vm.CLASS_NORMAL, 1)}
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 15, grid), outcome, 0, 9)
     return case
 
 
