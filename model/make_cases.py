@@ -1551,6 +1551,23 @@ def case_rising_rows():
     return case
 
 
+def case_history_alternate():
+    # Rows of one history word at R = 1 and K = 4 alternate between 1000 and
+    # 600, so each site has seven references of the other level and three of
+    # its own, and sits inside its band. A far sister read from one row
+    # further up (a read register that also loads after a write, which then
+    # holds the old word) gives eight references of the other level, and each
+    # bright site turns into a short and each dark one into an open.
+    case = Case("history_alternate")
+    rng = random.Random(1704)
+    cfg = zero_config(sites=16, rows=10, repeat=1)
+    assert vm.history_words(cfg.sites) == 1
+    grid = [[1000 if r % 2 else 600] * cfg.sites for r in range(cfg.rows)]
+    inner = {(r, c): (vm.CLASS_NORMAL, grid[r][c]) for r in range(2, cfg.rows - 1) for c in range(1, cfg.sites - 1)}
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, cfg.sites + 1, grid), inner, 0, 0)
+    return case
+
+
 def case_crowded_rows():
     # Lines 9 to 14 are one beat long, so rows 1 and 2 hold fill sites only.
     # Row 2's placement line then begins while row 1's fill sites are still
