@@ -479,6 +479,11 @@ class Case:
         done = self.apb_signal()
         self.pix_wait(done)
 
+    def stream_end(self):
+        """The stream stops for good, and a frame left open sends the records now due."""
+        self.core.stream_end()
+        self._collect()
+
     # Output
 
     def _flat(self):
@@ -496,6 +501,7 @@ class Case:
             self._close_shadow(shadow)
         if self.world_b is not None:
             raise AssertionError(f"{self.name}: worlds never joined")
+        self.stream_end()
         watchdog = 4 * (self.cycle + CLOCKS_PER_PCLK * self.apb_cycles) + 200_000
         flags = int(self.lossy) | (int(self.measure_rate) << 1)
         self.stream.insert(0, _pixel_command(PIX_MODE, flags, ceil_div(watchdog, 1024), 0))
@@ -1545,6 +1551,23 @@ def case_rising_rows():
     return case
 
 
+def case_history_alternate():
+    # Rows of one history word at R = 1 and K = 4 alternate between 1000 and
+    # 600, so each site has seven references of the other level and three of
+    # its own, and sits inside its band. A far sister read from one row
+    # further up (a read register that also loads after a write, which then
+    # holds the old word) gives eight references of the other level, and each
+    # bright site turns into a short and each dark one into an open.
+    case = Case("history_alternate")
+    rng = random.Random(1704)
+    cfg = zero_config(sites=16, rows=10, repeat=1)
+    assert vm.history_words(cfg.sites) == 1
+    grid = [[1000 if r % 2 else 600] * cfg.sites for r in range(cfg.rows)]
+    inner = {(r, c): (vm.CLASS_NORMAL, grid[r][c]) for r in range(2, cfg.rows - 1) for c in range(1, cfg.sites - 1)}
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, cfg.sites + 1, grid), inner, 0, 0)
+    return case
+
+
 def case_crowded_rows():
     # Lines 9 to 14 are one beat long, so rows 1 and 2 hold fill sites only.
     # Row 2's placement line then begins while row 1's fill sites are still
@@ -1726,6 +1749,17 @@ def check_frame(name, cfg, sites, end, classes, opens, shorts):
         assert sum(1 for klass, _value in sites.values() if klass == vm.CLASS_SHORT) == shorts
 
 
+def frames_both_reports(case, cfg, image, outcome, opens, shorts):
+    """Sends a frame with REPORT_ALL clear, then set, checks each and reads the status after it.
+
+    image makes the frame's pixels for the settings it is given."""
+    for report_all in (0, 1):
+        frame_cfg = cfg.copy(report_all=report_all)
+        sites, end = valued_frame(case, frame_cfg, image(frame_cfg))
+        check_frame(case.name, frame_cfg, sites, end, outcome, opens, shorts)
+        case.check_status()
+
+
 ZERO = (vm.CLASS_UNCLASSIFIED, 0)
 NORMAL = (vm.CLASS_NORMAL, 1000)
 
@@ -1810,11 +1844,7 @@ def case_zero_ref_thresholds():
                 (4, 18): (vm.CLASS_OPEN, 500), (6, 20): (vm.CLASS_SHORT, 2000),
                 (6, 23): (vm.CLASS_OPEN, 500), (4, 21): (vm.CLASS_SHORT, 2000),
                 (4, 1): (vm.CLASS_OPEN, 50), (4, 5): (vm.CLASS_OPEN, 50)}
-    for report_all in (0, 1):
-        frame_cfg = cfg.copy(report_all=report_all)
-        sites, end = valued_frame(case, frame_cfg, valued_image(rng, frame_cfg, 27, grid))
-        check_frame(case.name, frame_cfg, sites, end, outcome, 5, 3)
-        case.check_status()
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 27, grid), outcome, 5, 3)
     return case
 
 
@@ -1896,6 +1926,83 @@ def case_zero_beat_slots():
         check_frame(case.name, cfg, sites, end, outcome, len(pairs), 0)
         assert set(sites) == written, f"zero_beat_slots: beats other than the {len(pairs)} of the opens"
     case.check_status()
+    return case
+
+
+def blank_taps(image, cfg, row, col, taps):
+    """Sets the pixels of a site's window at taps (i, j) to zero, as a blank that covers them would."""
+    y = cfg.row_first + row * cfg.row_pitch
+    x = (cfg.origin + col * cfg.pitch) >> 6
+    for i, j in taps:
+        image[y - 2 + i][x - 2 + j] = 0
+
+
+def case_zero_partial_blank():
+    # Sites only partly in a blank keep a value above zero and are classified
+    # as usual. With the top line of its centre 3 x 3 blanked, site (4, 5)
+    # reads 666 and is an open against lower = 936, and one blanked pixel
+    # makes site (5, 9) an open of 888. Site (6, 3) of 1060 loses 118 to one
+    # blanked pixel and stays normal at 942.
+    case = Case("zero_partial_blank")
+    rng = random.Random(1806)
+    cfg = zero_config(sites=14, rows=8)
+    grid = value_grid(cfg, {(6, 3): 1060})
+    top_line = [(1, 1), (1, 2), (1, 3)]
+    outcome = {(r, c): NORMAL for r in range(4, 7) for c in range(1, 13)}
+    outcome |= {(4, 5): (vm.CLASS_OPEN, 666), (5, 9): (vm.CLASS_OPEN, 888), (6, 3): (vm.CLASS_NORMAL, 942)}
+
+    def image(frame_cfg):
+        pixels = [bytearray(line) for line in valued_image(rng, frame_cfg, 15, grid)]
+        blank_taps(pixels, frame_cfg, 4, 5, top_line)
+        blank_taps(pixels, frame_cfg, 5, 9, top_line[:1])
+        blank_taps(pixels, frame_cfg, 6, 3, top_line[:1])
+        return [bytes(line) for line in pixels]
+
+    frames_both_reports(case, cfg, image, outcome, 2, 0)
+    return case
+
+
+def case_zero_blank_row_r1():
+    # Row 4 is blank at R = 1, so row 5 is both row r + 1 and row r + R and
+    # has four zero references: three neighbors and its near sister. Its band
+    # is 0 to 2064, as for row 3 with three, so 2065 is a short and 2064 and 1
+    # are normal. Row 6 has the blank row only as its far sister and keeps
+    # its open and short.
+    case = Case("zero_blank_row_r1")
+    rng = random.Random(1807)
+    cfg = zero_config(sites=14, rows=9, repeat=1)
+    blank = {(4, c): 0 for c in range(cfg.sites)}
+    live = {(3, 2): 2065, (3, 6): 500, (3, 10): 2064,
+            (5, 3): 2065, (5, 7): 2064, (5, 11): 1,
+            (6, 5): 500, (6, 9): 1500}
+    grid = value_grid(cfg, blank | live)
+    outcome = {(r, c): NORMAL for r in range(2, 8) for c in range(1, 13)}
+    outcome |= {site: ZERO for site in blank}
+    outcome |= {site: (vm.CLASS_NORMAL, value) for site, value in live.items()}
+    outcome[(3, 2)] = outcome[(5, 3)] = (vm.CLASS_SHORT, 2065)
+    outcome[(6, 5)] = (vm.CLASS_OPEN, 500)
+    outcome[(6, 9)] = (vm.CLASS_SHORT, 1500)
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 15, grid), outcome, 1, 3)
+    return case
+
+
+def case_zero_eight_refs():
+    # At R = 1 rows 2, 3 and 5 are blank, so each site of row 4 has six zero
+    # neighbors and two zero sisters, and the zero site (4, 6) gives its own
+    # neighbors nine. The band is 0 to OFFSET, so every live site of row 4
+    # above 64 is a short, 65 and 1000 alike, while 64 and 1 are normal.
+    case = Case("zero_eight_refs")
+    rng = random.Random(1808)
+    cfg = zero_config(sites=14, rows=9, repeat=1)
+    blank = {(r, c): 0 for r in (2, 3, 5) for c in range(cfg.sites)}
+    live = {(4, 4): 64, (4, 6): 0, (4, 8): 65, (4, 11): 1}
+    grid = value_grid(cfg, blank | live)
+    outcome = {(r, c): NORMAL for r in (6, 7) for c in range(1, 13)}
+    outcome |= {site: ZERO for site in blank}
+    outcome |= {(4, c): (vm.CLASS_SHORT, 1000) for c in range(1, 13)}
+    outcome |= {(4, 4): (vm.CLASS_NORMAL, 64), (4, 6): ZERO, (4, 8): (vm.CLASS_SHORT, 65),
+                (4, 11): (vm.CLASS_NORMAL, 1)}
+    frames_both_reports(case, cfg, lambda frame_cfg: valued_image(rng, frame_cfg, 15, grid), outcome, 0, 9)
     return case
 
 
@@ -2124,6 +2231,79 @@ def case_overlong_lines():
         case.frame([pixels + noise_beats(rng, extra) for pixels in image])
         _sites, end = record_sites(case.items[start:])
         assert (end.data >> 48) & 0xFF == errors, f"overlong_lines: {(end.data >> 48) & 0xFF} framing errors"
+    case.check_status()
+    return case
+
+
+# Streams that stop in mid-frame
+
+def open_frame_rows(beats, cfg):
+    """Columns of each row among the record beats of a frame that stays open."""
+    sites, end = record_sites(beats)
+    assert end is None, "the open frame sent a frame-end beat"
+    return {r: sorted(c for row, c in sites if row == r) for r in range(cfg.rows)}
+
+
+def case_midframe_line_end():
+    # A whole frame, then one that stops after the tlast beat of row 3's
+    # placement line with no tuser after it. That line ends after eleven
+    # beats, so row 3's last five sites are fill sites, and their issue
+    # completes row 2's last records. Rows 0 to 2 are due, row 3 waits for
+    # a row 4 that never comes, and the frame has no frame-end beat.
+    case = Case("midframe_line_end")
+    rng = random.Random(2001)
+    cfg = base_config(sites=16, rows=6, report_all=1)
+    beats = 17
+    case.commit_now(cfg)
+    case.frame(lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3)))
+    image = lattice_image(rng, cfg, beats, defects=random_defects(rng, cfg, 3, rows=range(3)))
+    stop = cfg.row_first + 3 * cfg.row_pitch + 2
+    image[stop] = image[stop][:11 * 8]
+    start = len(case.items)
+    for number, pixels in enumerate(image[:stop + 1]):
+        case.line(pixels, tuser=number == 0)
+    case.stream_end()
+    rows = open_frame_rows(case.items[start:], cfg)
+    assert all(rows[r] == list(range(cfg.sites)) for r in range(3)) and not any(rows[r] for r in range(3, cfg.rows)), \
+        f"midframe_line_end: rows sent {rows}"
+    assert any(beat.latency_index is None for beat in case.items[start:]), \
+        "midframe_line_end: no record completed by a fill site"
+    case.check_status()
+    return case
+
+
+def case_midframe_placement():
+    # A whole frame, then one that stops in mid-line, on beat 8 of row 3's
+    # placement line (beat 12 at two lanes). Contacts a pixel left of the
+    # sites make the steps short at the least pitch, so a site still waits
+    # after the last beat and is placed in the next cycle, which has no
+    # beat. Row 2's site c is due once row 3 has placed site c + 1, so row 2
+    # is sent only in part, and its last record comes from the waiting site.
+    case = Case("midframe_placement")
+    rng = random.Random(2002)
+    cfg = base_config(origin=5 * ONE, pitch=vm.min_step(LANES), gain=0x20, sites=48, rows=6, report_all=1,
+                      offset=80)
+    stop = by_lanes(12, 8)
+    beats = 24
+
+    def image(defects):
+        return lattice_image(rng, cfg, beats, x0=cfg.origin / ONE - 1.0, pitch_px=cfg.pitch / ONE, noise=4,
+                             defects=defects)
+
+    case.commit_now(cfg)
+    case.frame(image(random_defects(rng, cfg, 3, sites=range(cfg.sites - 24, cfg.sites - 1))))
+    cut = image(random_defects(rng, cfg, 3, rows=range(3), sites=range(cfg.sites - 24, cfg.sites - 1)))
+    placement = cfg.row_first + 3 * cfg.row_pitch + 2
+    start = len(case.items)
+    for number, pixels in enumerate(cut[:placement]):
+        case.line(pixels, tuser=number == 0)
+    case.line(cut[placement][:8 * (stop + 1)], tlast=False)
+    case.stream_end()
+    rows = open_frame_rows(case.items[start:], cfg)
+    assert rows[0] == rows[1] == list(range(cfg.sites)) and not rows[3], f"midframe_placement: rows sent {rows}"
+    assert 0 < len(rows[2]) < cfg.sites and rows[2] == list(range(len(rows[2]))), \
+        f"midframe_placement: row 2 sends {rows[2]}"
+    assert case.items[-1].late, "midframe_placement: no site waits at the stop"
     case.check_status()
     return case
 
