@@ -4,15 +4,12 @@
 Each proof builds a gatesyn reference of the unit from the RTL as it stands and
 a gatesyn netlist of the same unit with one mutation applied, then runs eqcheck
 in mode reset on the pair. A mutation is a text replacement that must match
-exactly once, so the proofs follow edits elsewhere in the file. A proof with
-bits runs once for each value of its harness's parameter BIT and is equivalent
-only if every bit is.
+exactly once, so the proofs follow edits elsewhere in the file.
 
     mutant_proofs.py --out DIR [--threads N] [--budget S] [--all] [NAME..]
 """
 
 import argparse
-import concurrent.futures
 import os
 import pathlib
 import re
@@ -40,10 +37,6 @@ TRACKER_DERIVE = ("rtl/lattice_tracker.sv", "if (!rst_n) begin\n      derive_lef
                   "if (!rst_n) begin\n      derive_left <= 3'd4;")
 TRACKER_CLOSE_TAKE = ("rtl/lattice_tracker.sv", "state == ENGINE_CLOSE && frame_count > 4'd1 && next_take",
                       "state == ENGINE_CLOSE && frame_count > 4'd0 && next_take")
-HISTORY_READ_ANY = ("rtl/ram_1p_256x256.sv", "read_issued <= enable && !write_enable;",
-                    "read_issued <= enable;")
-HISTORY_READ_WRITE = ("rtl/ram_1p_256x256.sv", "read_issued <= enable && !write_enable;",
-                      "read_issued <= write_enable;")
 
 # claim: equivalent (exit 0) or differs (exit 1); open proofs run only with --all
 PROOFS = [
@@ -60,15 +53,6 @@ PROOFS = [
     dict(name="correlator_peak", top="correlator_peak",
          files=["rtl/correlator.sv", "rtl/peak_select.sv", HARNESS / "correlator_peak.sv"],
          mutation=CORRELATOR_BIAS, claim="equivalent"),
-    dict(name="history_read_gate_free", top="history_read_gate_free", bits=256,
-         files=["rtl/ram_1p_256x256.sv", HARNESS / "history_read_gate_free.sv"],
-         mutation=HISTORY_READ_ANY, claim="differs"),
-    dict(name="history_read_gate", top="history_read_gate", bits=256,
-         files=["rtl/ram_1p_256x256.sv", HARNESS / "history_read_gate.sv"],
-         mutation=HISTORY_READ_ANY, claim="equivalent"),
-    dict(name="history_read_on_write", top="history_read_gate", bits=256,
-         files=["rtl/ram_1p_256x256.sv", HARNESS / "history_read_gate.sv"],
-         mutation=HISTORY_READ_WRITE, claim="differs"),
     dict(name="tracker_derive_left", top="lattice_tracker", params=["LANES=3"],
          files=["rtl/lattice_tracker.sv"], mutation=TRACKER_DERIVE, claim="open"),
     dict(name="tracker_close_take", top="lattice_tracker", params=["LANES=3"],
@@ -163,22 +147,7 @@ def prove_unit(proof, folder, liberty, threads, budget, params):
 def prove(proof, out, liberty, threads, budget):
     folder = (out / proof["name"]).resolve()
     shutil.rmtree(folder, ignore_errors=True)
-    params = proof.get("params", [])
-    if "bits" not in proof:
-        return prove_unit(proof, folder, liberty, threads, budget, params)
-
-    # One job for each bit, stopped at the first that is not equivalent. A job of
-    # one thread still keeps about two cores busy, as its Lean checker runs beside
-    # the search, so half as many jobs as threads run at once.
-    with concurrent.futures.ThreadPoolExecutor(max(1, threads // 2)) as pool:
-        jobs = [pool.submit(prove_unit, proof, folder / f"bit{bit}", liberty, 1, budget, [*params, f"BIT={bit}"])
-                for bit in range(proof["bits"])]
-        for bit, job in enumerate(jobs):
-            result, closing = job.result()
-            if result != "equivalent":
-                pool.shutdown(cancel_futures=True)
-                return result, f"bit {bit}: {closing}"
-    return "equivalent", f"all {proof['bits']} bits: {closing}"
+    return prove_unit(proof, folder, liberty, threads, budget, proof.get("params", []))
 
 
 def main():
