@@ -214,9 +214,9 @@ clock-gates-test:
 	$(call run_check,clock_gates_test,python3 checks/clock_gates --design $(DESIGN_JSON) --self-test \
 	    --threads $(TOOL_THREADS) --out $(CHECKS_DIR)/clock_gates_test --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/clock_gates_test.log)
 
-# A stream that stops in mid-frame (tests/midframe) on the RTL, judged against
-# the record beats that the interface makes due, with the model's and the
-# bench's outcome beside it
+# A stream that stops in mid-frame (tests/midframe): the RTL and the model must
+# both give the record beats that the interface makes due, and the bench must
+# pass the case
 midframe:
 	$(call run_check,midframe,SIM="$(SIM)" python3 checks/midframe --design $(DESIGN_JSON) \
 	    --out $(CHECKS_DIR)/midframe --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/midframe.log)

@@ -60,10 +60,10 @@ lampasas_vcc_1k,die_height_over_width,1.5
 lampasas_vcc_1k,excepted_endpoints,1144
 lampasas_vcc_1k,exceptions,15
 lampasas_vcc_1k,hold_slack_ns,0.007864
-lampasas_vcc_1k,logic_power_mw,13.9617
+lampasas_vcc_1k,logic_power_mw,14.4953
 lampasas_vcc_1k,max_delays_ns,10.8
 lampasas_vcc_1k,period_ns,0.8
-lampasas_vcc_1k,power_mw,96.292
+lampasas_vcc_1k,power_mw,97.9664
 lampasas_vcc_1k,setup_slack_ns,0.023648
 lampasas_vcc_1k,synth_cells,61619
 lampasas_vcc_1k,timed_endpoints,86057
