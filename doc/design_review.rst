@@ -541,7 +541,9 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        reset mask).
      - medium
      - Stated in the interface. Such a site is classified as in release 1.2.
-     - No case of its own
+     - ``zero_partial_blank`` (one blanked line of the centre 3 x 3 reads
+       666, an open against ``lower`` = 936; one blanked pixel reads 888, an
+       open, or 942, normal)
    * - Z4
      - "Its column's place" in a beat reads either as the column's lane or
        as its position after the beat's first column, which differ when a
@@ -556,7 +558,8 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        it has four zero references, not three, and is not unchanged.
      - low
      - The table states the case (same band, 0 to 2064).
-     - No case at ``R`` = 1; ``zero_blank_row`` runs at ``R`` = 2
+     - ``zero_blank_row_r1`` (``R`` = 1: 2065 is a short, 2064 and 1 are
+       normal); ``zero_blank_row`` runs at ``R`` = 2
    * - Z6
      - The rule as first framed held that a zero reference lowers ``v3``
        and widens the band, so that a live site beside a blank is flagged
@@ -589,8 +592,9 @@ run that covers it. Run names are the testbench's ``+test=`` runs.
        live site above 64 is a short, and the table stopped at three.
      - low
      - Added to the table.
-     - No bench case; the model test ``zero_reference_lowers_ranks`` checks
-       the ranks
+     - ``zero_eight_refs`` (eight or nine zero references give the band 0
+       to 64, so 65 and 1000 are shorts and 64 and 1 normal); the model test
+       ``zero_reference_lowers_ranks`` checks the ranks
    * - Z10
      - ``OPENS`` and ``SHORTS`` did not say whether they saturate, and at
        ``R`` = 1 and ``S`` = 192 a frame can hold 96,710 classified sites.
@@ -1137,11 +1141,87 @@ is M1.
      - The RTL is right: Lampasas-VCC interface, Record beats, makes a
        record due at most 24 cycles after its last neighbor's pixel beat,
        and Frames and site rows closes a frame only after its last row or
-       on a ``tuser``. The model is wrong. It and the bench are locked, so
-       neither is changed, and the model's error is an open item.
-     - ``make midframe`` (case ``tests/midframe``): passes release 4.0's and
-       release 4.1's RTL against the rows that the interface makes due; the
-       bench fails the case at beat 67 against the model
+       on a ``tuser``. Closed at release 4.1's sign-off, once the bench and
+       model were no longer locked: the model sends each site's record once
+       the beat that completes its last neighbor has arrived, whether or not
+       the frame closes (Q4).
+     - ``make midframe`` (case ``tests/midframe``): the RTL and the model
+       both give the 36 record beats that the interface makes due, and the
+       bench passes the case; with release 4.1's first model the check fails
+       (model 0 beats, bench at beat 67). Bench cases
+       ``midframe_line_end`` and ``midframe_placement``
+
+Sign-off of release 4.1
+-----------------------
+
+The plan for signing off release 4.1 took the bench and the reference model
+out of the lock, kept the bench's macro models to the kit's read ports, and
+corrected the model for streams that stop in mid-frame. It came with four
+faults found in it (Q1 to Q4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - ``make cosim`` builds release 4.0's renamed copy against the same
+       macro models as the working RTL. Release 4.0's history wrapper loads
+       its read register on every cycle and its gather keeps the word of row
+       r-2R at the read port across writes and idle edges, so with the kit's
+       read port its side changes classes and beats, and the check fails for
+       a reason outside release 4.1.
+     - high
+     - The reference copy holds release 4.0's own holding macro models,
+       generated from 1eabd51 under renamed modules
+       (``r40_fakeram7_256x256``, ``r40_fakeregfile_128x64``); the working
+       RTL runs on the corrected models. The README and the integration
+       notes state that releases 1.0 to 4.0 need history macros that hold
+       their read data.
+     - ``make cosim`` (failed at clk cycle 3221 on ``m_axis_rec_tdata``
+       before the fix, passes after) and ``make cosim-fault-test`` (13
+       faults caught); the corrected bench on release 4.0's RTL fails 9 of
+       its 12 runs (run 13's record)
+   * - Q2
+     - The corrected bench could still miss the history read-gate survivor,
+       which loads the old contents of the address just written. A port
+       shows that only where the swapped far sister moves the 3rd, 5th or
+       8th value across a band edge.
+     - medium
+     - ``history_alternate``: one-word rows at ``R`` = 1 and ``K`` = 4 that
+       alternate between 1000 and 600, under which the mutant turns bright
+       sites into shorts and dark ones into opens.
+     - The drawn mutant's own run (``+signoff_mutant=16``) fails the
+       workload at beat 517; the same build fails ``history_alternate`` at
+       its first beat (a short of 1000), and ``history_limit``,
+       ``history_1k`` and ``rising_rows`` as well. The plan expected the last
+       three to miss it.
+   * - Q3
+     - The scrambled word on idle edges toggles the macros' read data, their
+       long nets and the registers behind them through the power workload,
+       which could move logic power past the record's 2% window.
+     - medium
+     - Run 12b's power read with the old and the corrected models in output
+       folders of their own, and the figures recorded again.
+     - ``signoff run --only bench,power,goals`` on both models: logic power
+       13.96 mW with the holding models, 14.50 mW with the corrected ones
+       (run 13's record)
+   * - Q4
+     - A model that sent a finished row's records when the stream stops
+       would fail a correct RTL on a stream that stops inside row r+1's
+       placement line, where some of row r's records are due and others
+       are not.
+     - low
+     - The model sends each site's record once the beat that completes its
+       last neighbor has arrived, as it did for a core reset, and a frame
+       that never closes sends no frame-end beat.
+     - ``midframe_line_end`` (stops after a placement line's ``tlast``) and
+       ``midframe_placement`` (stops on beat 8 of a placement line with a
+       site still waiting); model tests for both; ``make midframe``
 
 Surviving mutants
 -----------------
@@ -1226,16 +1306,19 @@ made wrong, and a scratch case of rows of 1, 2, 4 and 5 sites with
 ``REPORT_ALL`` set passed with and without the mutant. It is equivalent at
 the ports by that reasoning; the tool's own proof did not decide.
 
-Release 4.1's RTL adds one survivor to the draw, ``'!write_enable' stuck at
-1`` in the history RAMs' read gate (``ram_1p_256x256``), so the check gives
-25 of 30 against its 26 and stands as a ``tool:`` row in
-``signoff/pending``. The register then also loads after a write, when the
-macro's read data is unchanged. ``make mutant-proofs`` (``history_read_gate``)
-proves it equivalent at the wrapper's read data from the first read after
-reset, and the same mutation differs where the macro's model does not hold
-its data (``history_read_gate_free``). Before the first read the two
-registers hold different power-up values; whether the gather uses the
-history data then was not checked.
+Release 4.1's RTL added one survivor to the draw, ``'!write_enable' stuck
+at 1`` in the history RAMs' read gate (``ram_1p_256x256``), while the bench's
+macro model held its read data through a write, and the check read 25 of 30.
+With the macro models kept to the kit's read port, the register loads the
+old contents of the address just written, and the bench catches the mutant
+in the workload run (Q2). The draw then reads 26 of 30 over all modules and
+18 of 20 in control logic. Its six survivors are release 4.0's, numbered 2,
+7, 21 and 24 in the draw over all modules and 91 and 92 in the control draw,
+and each was run again against the corrected bench and survived. None of
+them touches a macro's read port, so the reasons above stand. The two proofs
+(``make mutant-proofs``: the classifier's bit 0 and the correlator's bias
+bit) work on units without a macro and run from reset; the two tracker
+mutants and the gather's trigger test still rest on reasoning alone.
 
 Draws of other mutants
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1321,3 +1404,9 @@ that remain are below. None has a proof, and they rest on the reasoning given.
      - In pass 0 it makes a stray history write to a stale address, which
        the new frame's rows appear to rewrite before any read.
      - Argued only in part
+
+Both draws were run again on release 4.1's RTL with the corrected bench.
+Seed 3 catches 30 of 30 and 20 of 20. Seed 2 catches 26 of 30 and 18 of 20,
+and five of its six survivors are in the table above. The sixth, bit 13 of
+lane 2's own value held at 1 in bank 1's ``own_slot`` in the gather, is not
+in the table and was not analysed.

@@ -680,3 +680,42 @@ On release 4.1's own views and layout (run 12b) the trial passes in both
 modes at both corners, with every compared port within 5.4 ps
 (``scan_out`` setup in ``func`` at SS) and the ``clk`` ports' differences
 between 3.6 and 5.4 ps, the model's side the more pessimistic.
+
+Read ports of the history macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 4.0 need history macros that hold their read data through
+writes and idle cycles. The kit's behavioural model of those macros does not
+do this: on a write its read port returns the addressed word as it was before
+the write, and with ``ce_in`` low it returns unknown data. In each of those
+releases the history wrapper loads its read register on every cycle (read at
+each release's commit), and the gather keeps the word of row r-2R at the
+macro's read port until its word begins, across that word's writes and idle
+edges. A chip that uses one of them must
+take a macro whose read port holds, or the block's classes and record beats
+change on every frame with rows past 2R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - Commit
+     - History macros that must hold their read data
+   * - 1.0 to 1.3
+     - ddfa005 to f09ba22
+     - Two 256 x 128 single-port RAMs (``fakeram_256x128``)
+   * - 2.0, 3.0
+     - 7ef4bc0, c0c3ca5
+     - Two 256 x 128 single-port RAMs (``fakeram_256x128``)
+   * - 4.0
+     - 1eabd51
+     - Two 256 x 256 single-port RAMs (``fakeram7_256x256``)
+
+Release 4.1 loads the history read register only in the cycle after a read,
+so it holds the word itself, and its register-file wrappers feed units that
+take the data in the cycle after the read. Its bench runs the macros' read
+ports as the kit's model defines them (a write returns the old word, an idle
+edge gives unknown data), and it passes. The same bench fails release 4.0's
+RTL in 9 of its 12 runs. Releases 1.0 to 3.0 were not run on it; their
+wrappers were read at their commits and load every cycle like release 4.0's.
