@@ -202,6 +202,18 @@ row ``r`` overwrites it. Per 32 site columns each history macro makes three
 accesses, which takes 10.7 cycles at three lanes, so the single port keeps up
 with a prefetch of one word.
 
+A macro's read data is defined only in the cycle after a read. On a write
+the history RAM returns the addressed word as it was before the write, and
+after an edge without a read every macro's read data is unknown, as in the
+kit's behavioral model of the RAM (the register files' two ports have no
+such model, so we take the single-port rule for them). The history wrappers
+therefore load their read registers only in the cycle after a read and hold
+the word. The register-file wrappers still load on every cycle, and the
+window slab and the gather's ring take their data only in the cycle in which
+it holds the word read. Releases up to 4.0 loaded the history read
+registers on every cycle and needed macros that hold their read data through
+writes and idle cycles.
+
 Every memory's read data is registered at its pins inside its wrapper, so a
 read returns two cycles after its address. The macros' timing views are
 typical-only, so their timing carries a 10% derate, and figures that rest on
@@ -1577,8 +1589,8 @@ ones are gated:
    * - History RAMs' read registers
      - 512
      - 0.60 mW
-     - in the cycle after a read, since the macro's read data changes only
-       on a read
+     - in the cycle after a read, the only cycle in which the macro's read
+       data is the word read
 
 That is 23 new clock gates on 3,608 flops. Every value that a gated register
 holds between sites is one that no later stage reads, so the ports see the

@@ -19,7 +19,9 @@ release 2.0 the same at 1.25 GHz in the first ASIC's 3:2 slot, and release
 ## Targets and results
 
 Release 4.1 is measured by run 12b (`runs/12_release_4_1_power.rst`),
-release 4.0's function laid out again with 23 more clock gates. Release 4.0 is
+release 4.0's function laid out again with 23 more clock gates, and signed
+off on that layout by run 13 (`runs/13_release_4_1_signoff.rst`) with a
+bench whose macro models follow the kit's read ports. Release 4.0 is
 measured by run 11c (`runs/11_release_4_0_1k.rst`), the
 1k-line RTL laid out in its own column outline. Release 3.0 is measured by
 run 10c (`runs/10_release_3_0_column.rst`), release 2.0's RTL laid out in
@@ -52,13 +54,13 @@ the project's own checks measure.
 | Pins | south and north edges only; 3.0 and 4.0: west and east only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF | 170 west, 67 east, none north or south | 170 west, 67 east, none north or south | kept, LEF equal to release 4.0's |
 | Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited | as limited | as limited | as limited |
 | Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% | 0.84%, 0.86% | 0.84%, 0.86% |
-| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW | 101.8 mW, on 1,024-pixel lines | 96.3 mW, on 1,024-pixel lines |
-| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 to 4.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) | 19.51 mW (6.04, 10.42, 3.04) | 13.96 mW (4.12, 6.92, 2.93); 4.1: at most 18.0 mW |
-| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW | 82.32 mW, with 34 mW of assumed array power | 82.33 mW, with 34 mW of assumed array power |
+| Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW | 101.8 mW, on 1,024-pixel lines | 98.0 mW with the bench's corrected macro models (run 13); 96.3 mW with the holding ones |
+| Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 to 4.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) | 19.51 mW (6.04, 10.42, 3.04) | 14.50 mW (4.12, 7.30, 3.07) with the corrected macro models (run 13); 13.96 mW (4.12, 6.92, 2.93) with the holding ones; 4.1: at most 18.0 mW |
+| Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW | 82.32 mW, with 34 mW of assumed array power | 83.47 mW with the corrected macro models, 82.33 mW with the holding ones, with 34 mW of assumed array power |
 | Leakage, SRAM models' 1.03 mW in it | 1.2: at most 1.50 mW; 2.0 to 4.0: at most 2.0 mW | not recorded | 1.97 mW | 1.35 mW | 1.35 mW | 1.39 mW | 1.45 mW | 1.50 mW | 1.43 mW; 4.1: at most 1.60 mW |
 | Cell area, spare cells in it | 1.2: at most 10,720.5 um2; 2.0 to 4.0: at most 11,700 um2 | 10,712.6 um2 | 10,720.5 um2 | 10,622.2 um2 | 10,622.2 um2 | 10,650.7 um2 | 10,766.0 um2 | 11,655.9 um2 | 11,557.7 um2; 4.1: at most 11,650 um2 |
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
-| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 25 of 30, 18 of 20 (open, a `tool:` row) |
+| Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 with the corrected bench (run 13); 25 of 30 with the holding macro models |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) | clean (DRC on the command's windows) |
 | Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF FAIL` in the release run: 29 passed, `mutants` failed (`tool:` row) |
 
@@ -96,14 +98,16 @@ the ECO round (`doc/specification.rst`, Power recovery of the 1k-line
 derivative). A co-simulation against release 4.0's RTL (`make cosim`) holds
 the ports cycle for cycle. Its views add SS and FF models for the shift mode,
 with `scan_en` and `test_mode` free (`views/4.1/`, `doc/integration.rst`).
-The sign-off's mutant check stands at 25 of 30 against 26, with a `tool:`
-row in `signoff/pending` (see Open items), so the release run cannot end
-`SIGNOFF PASS`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of bbd6112, with an empty HOME, rebuilt run 12b's final DEF (SHA-256 prefix
-3a5a246f9107ae1f) and ended `SIGNOFF FAIL` for `lampasas_vcc_1k` with 29
-checks passed and only `mutants` failed (frozen, antenna, levels and faults
-not applicable), with every own check passing, in 59 min 20 s beside
-CI. Release 4.1 is therefore built and measured but not signed off.
+Release 4.1 is signed off on run 12b's layout with a corrected bench (run 13,
+`runs/13_release_4_1_signoff.rst`). The bench's macro models now follow the
+kit's read ports (a write returns the old word, an idle edge gives unknown
+data), the reference model sends a stream's records by site when the stream
+stops in mid-frame, and six cases are new. The corrected bench passes
+release 4.1's RTL, catches the history read-gate mutant that release 4.1's
+first release run could not (26 of 30 and 18 of 20), and fails release
+4.0's RTL, which relies on history macros that hold their read data (see
+Open items). On the corrected models the workload's logic power reads 14.50
+mW, against 13.96 mW on the holding ones.
 
 Release 4.0 is commit 1eabd51. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` for
@@ -179,10 +183,10 @@ To build from a clean checkout:
 | `make gds views` | every stage to the final database, GDS and views in `build/` |
 | `make signoff` | the same, then the sign-off command and the project's own checks |
 | `make` | the final database and views |
-| `make views-commit` | copies the LEF, the Liberty models and the scan chains into `views/4.0/` |
+| `make views-commit` | copies the LEF, the Liberty models and the scan chains into `views/4.1/` |
 | `make spare-list SPARE_RELEASE=4.0` | writes `doc/spare_cells.csv` from the final layout |
 | `make path-classes` | setup slack by path class on the latest layout, for the study |
-| `make compare-views` | the built models' port arcs against release 3.0's |
+| `make compare-views` | the built models' port arcs against release 4.0's |
 | `make floorplan-check` | the floorplan and placed layout against the outline, pin, macro, grid and scan targets |
 | `make integration-trial` | the views in a small top, and the LEF against the DEF |
 | `make prdata-probe` | tests the model's `prdata` arcs against the block's register paths |
@@ -209,30 +213,36 @@ layout on the same outline.
   arbitrary power-up state one can fire before the core's reset has acted
   (review item D6). Sign-off's RTL runs start from zeros and do not show it,
   and no clean guard was found.
-- Five mutants survive the bench, none visible at the ports: two are proved
-  equal by the equivalence check at a narrower scope and three are argued
-  only (review table, Surviving mutants). Further draws left six survivors in
-  release 1.0 logic, listed there too. Release 4.0's draw leaves these five
-  and a sixth in the gather's trigger test, argued equivalent by the
-  tracker's lane order.
-- The sign-off's mutant check gives 25 of 30 on release 4.1 against its 26
-  (`tool:` row in `signoff/pending`). The new survivor, `'!write_enable'
-  stuck at 1` in the history RAMs' read gate, reloads read data that the
-  macro's model holds through a write; the command's proof cuts the macro
-  out. `make mutant-proofs` proves it equivalent at the wrapper from the
-  first read after reset, not before. The design was not changed for it.
+- Six mutants survive the bench, none visible at the ports: two are proved
+  equal by the equivalence check at a narrower scope from reset, and four
+  (three in the tracker, one in the gather's trigger test) are argued only
+  (review table, Surviving mutants). Each was run again against the
+  corrected bench and survived. The review's further draws, run again on the
+  corrected bench, leave six survivors under seed 2 (none under seed 3): five
+  are in the review's table, and one, a bit of lane 2's own value in the
+  gather's bank 1 held at 1, was not analysed.
+- Releases 1.0 to 4.0 need history macros that hold their read data through
+  writes and idle cycles, which the kit's behavioural model does not do (it
+  returns the old word on a write and unknown data with `ce_in` low). Their
+  history wrappers load the read register on every cycle, and the corrected
+  bench fails release 4.0's RTL in 9 of its 12 runs (run 13's record,
+  `doc/integration.rst`, Read ports of the history macros). Release 4.1 does
+  not depend on it.
+- The tree builder puts `clk`'s root buffer (`clkbuf_0_clk`) 96 um from the
+  pin, behind 105 um of unbuffered port net that held 9.1 ps of release
+  4.0's 24.9 ps insertion excess and 5.0 ps of release 4.1's 14.8 ps (run
+  12's record). Moving it to the pin changes the layout and is left for the
+  next layout release; the tree stage's comment now says where it stands.
 - Release 4.0's integration-trial misses came from the trial (it counted the
   block's clock latency from the port's first load, 6 to 7 ps off) and from
   the router's joint-input timing in the models (up to 19.3 ps on `paddr` to
   `prdata`); both are fixed, and the trial passed within 4.5 ps on release
   4.0's layout in both modes, and within 5.4 ps on release 4.1's views in
   both modes at both corners.
-- The locked bench has no case at one or two lanes, no backpressure or drops
-  on 1,024-pixel lines, no `tuser` in mid-line or core reset on a line of more
+- The bench has no case at one or two lanes, no backpressure or drops on
+  1,024-pixel lines, no `tuser` in mid-line or core reset on a line of more
   than 64 beats; `make cosim` covers the last three against release 4.0's
-  RTL, not against the model. The locked model sends no records of a frame
-  whose stream stops in mid-frame, where the interface makes them due (review
-  M1, `make midframe`).
+  RTL, not against the model.
 - `make integration-trial` failed on release 2.0 on `pwdata[2]`'s hold (25.1
   ps at SS, 16.1 ps at FF). A hand read of the AO332x1 arc on that path, on
   release 2.0's own layout, agrees with OpenROAD within 0.002 ps; the router
@@ -262,8 +272,8 @@ layout on the same outline.
   in release 4.0, 14.8 ps in 4.1) is traced in run 12's record: the long
   `clk` port net ahead of the root buffer, which the tree stage does not
   keep at the pin, and an estimator that prices clock wires by the routing
-  layers and ignores the flow's `set_wire_rc -clock`, whose comment in
-  `flow/settings.tcl` is wrong for it. Neither was changed.
+  layers and ignores the flow's `set_wire_rc -clock`. The comments in
+  `flow/settings.tcl` and `flow/cts.tcl` now say so; no setting changed.
 - The SRAMs have typical timing views only, so their paths and power are
   estimates, and the DRC deck runs on the windows that the sign-off command
   draws.
@@ -273,13 +283,13 @@ layout on the same outline.
 `make views` writes, from the final layout, the GDS (macros as abstracts), the
 LEF abstract, the netlist with scan, Liberty timing models and SPEF at SS and
 FF, and the SDC of each mode into `build/views`. `make views-commit` copies the
-LEF, the two Liberty models and the chain list into `views/4.0/`, which the
-sign-off command holds equal to the build. `views/1.1/` to `views/3.0/` hold
+LEF, the four Liberty models and the chain list into `views/4.1/`, which the
+sign-off command holds equal to the build. `views/1.1/` to `views/4.0/` hold
 the earlier releases' LEF and models, and `views/` release 1.0's.
-`make compare-views` compares the Liberty models with release 3.0's, and
+`make compare-views` compares the functional models with release 4.0's, and
 `make integration-trial` times a small top through the models and reads the
-LEF back against the DEF. The models hold `scan_en` and `test_mode` at 0, so
-a top times shift flat from the netlist, the SPEF and the shift SDC.
+LEF back against the DEF. The `func` models hold `scan_en` and `test_mode`
+at 0, and the `shift` models leave them free.
 
 ## Documents
 
@@ -313,12 +323,16 @@ are what the model generates, runs the sign-off command's lock, design, bench,
 mutant and coverage checks, synthesizes, proves the netlist equal to the RTL,
 places the block with its spare cells, holds it to the floorplan and scan
 targets, runs the early sign-off on the placed layout, the four-state start-up
-simulation, the scan shift through every chain and the SLVT share, and proves
-the placed netlist equal to the RTL, all against the release 4.0
-configuration.
+simulation, the co-simulation against release 4.0 with its fault test, the
+macro models' read-port test with its failing case on the old models, the
+clock-gate check with its test, the mid-frame stream, the scan shift through
+every chain and the SLVT share, and proves the placed netlist equal to the
+RTL, all against the release 4.1 configuration
+(`signoff/lampasas_vcc_1k.toml`).
 
 `make signoff` builds every stage from a clean checkout to GDS and runs the
-sign-off command and the project's own checks: scan shift, start-up, SLVT
-share, clock insertion, the rank-path report, hold cells by cause and mode,
+sign-off command and the project's own checks: scan shift, start-up, the
+co-simulation, the macro models' read ports, clock gates, SLVT share, clock
+insertion, the rank-path report, hold cells by cause and mode,
 spare cells and that check's own test, the floorplan and scan targets, and
 the layout's equivalence. `make views` writes the hand-off views.
