@@ -645,8 +645,11 @@ same outline, pins, M9 straps, clocks, ports, register map (``ID``
 0x4C560403) and record format, and the LEF in ``views/4.1`` equals release
 4.0's but for the line that names the layout. The scan chains are stitched
 again, so tester patterns come from ``views/4.1/lampasas_vcc.scan_chains``.
-On the workload the block takes 13.96 mW of logic power (release 4.0: 19.51
-mW), 1.43 mW of leakage and 96.3 mW in all with the macros' assumed power.
+On the workload the block takes 14.50 mW of logic power (release 4.0: 19.51
+mW), 1.43 mW of leakage and 98.0 mW in all with the macros' assumed power,
+with the bench's macro models giving unknown read data on idle edges (run
+13); with read data held through idle edges the figures are 13.96 mW and
+96.3 mW.
 
 There is now a Liberty model for each mode at each corner:
 ``lampasas_vcc_func_SS.lib`` and ``_func_FF.lib`` hold ``scan_en`` and

@@ -970,6 +970,11 @@ different power-up values, and whether the gather reads the history data
 before its first read was not checked. The item stands in
 ``signoff/pending`` as a ``tool:`` row.
 
+Run 13 answers this survivor: with the bench's macro models kept to the
+kit's read ports, the register loads the old contents of the address just
+written and the workload catches the mutant, so the ``tool:`` row and the
+proof are gone.
+
 What was not checked
 --------------------
 

@@ -303,6 +303,42 @@ The limit of 18.0 mW holds either way. The corrected models give a new word
 on every idle edge, the most toggling that unknown data allows; a real
 macro's idle read port may toggle less.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of a773058,
+with an empty HOME, rebuilt every stage to run 12b's final DEF (SHA-256
+prefix 3a5a246f9107ae1f) in 53 min 23 s and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 5 s
+   PASS  slack        36 of 36 items passed, 715 s
+   PASS  power        4 of 4 items passed, 1157 s
+   PASS  bench        16 of 16 items passed, 1215 s
+   PASS  ir           2 of 2 items passed, 1687 s
+   PASS  gatesim      24 of 24 items passed, 1708 s
+   PASS  drc          3 of 3 items passed, 1968 s
+   PASS  mutants      2 of 2 items passed, 2079 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lampasas_vcc_1k: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures: setup +23.6 ps at SS, hold +7.9 ps at FF, shift setup +1.157
+ns, logic power 14.50 mW (4.12, 7.30, 3.07), power 97.97 mW, leakage 1.43
+mW, cell area 11,557.7 um2, 68,545 placed cells, static drop 0.84% on VDD
+and 0.88% on VSS (0.86% on VSS with the holding models, since the drop
+follows the power), mutants 26 of 30 and 18 of 20, coverage 99.2% and 98.2%.
+Every own check passed: the start-up check, the co-simulation, the macros'
+read ports, clock gates, scan shift on all eight chains, SLVT share (2.2%),
+clock insertion (302.2 ps), rank paths, hold cells (357), spare cells with
+their test, the floorplan and scan targets, and the layout's equivalence.
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of a773058 in
+17 min 47 s beside it. The picture is the release run's final layout
+(``13_layout.png``), the same as run 12b's.
+
+.. image:: 13_layout.png
+
 What was not checked
 --------------------
 

@@ -466,3 +466,16 @@ runs against.
      - 36,616 um2
      - 11,558 um2
      - ``12_release_4_1_power.rst``
+   * - 13
+     - a773058
+     - Release 4.1 signed off on run 12b's layout with the bench's macro
+       models kept to the kit's read ports (release run from a clean
+       checkout: ``SIGNOFF PASS``, 30 passed; own checks passing)
+     - +23.6 ps
+     - 0
+     - +7.9 ps
+     - 0; 0 router violations
+     - 0
+     - 36,616 um2
+     - 11,558 um2
+     - ``13_release_4_1_signoff.rst``

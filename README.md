@@ -39,7 +39,7 @@ OCV unless a corner is named. The sign-off command measures every row except
 the clock insertion, the SLVT share, the hold cells and the pin edges, which
 the project's own checks measure.
 
-| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) | Release 3.0 (run 10c) | Release 4.0 (run 11c) | Release 4.1 (run 12b) |
+| Target | Limit | Release 1.0 (run 04) | Release 1.1 (run 05) | Release 1.2 (run 07) | Release 1.3 (run 08) | Release 2.0 (run 09b) | Release 3.0 (run 10c) | Release 4.0 (run 11c) | Release 4.1 (run 12b, signed off by run 13) |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock, setup at SS, `func` | 889 ps (2.0 to 4.0: 800 ps), slack at least 0 | +52.0 ps | +51.8 ps | +27.4 ps | +27.4 ps | +22.1 ps | +20.0 ps | +16.9 ps | +23.6 ps |
 | Hold at FF, `func` and `shift` | slack at least 0 | +6.0 ps | +6.0 ps | +8.8 ps | +8.8 ps | +8.6 ps | +8.6 ps, `scan_en` timed in shift | +8.1 ps, `scan_en` timed in shift | +7.9 ps, `scan_en` timed in shift |
@@ -53,7 +53,7 @@ the project's own checks measure.
 | Die | at most 28,569 um2; fixed at RTL freeze to 3:2; 3.0 and 4.0: height over width 1.47 to 1.53, 4.0: at most 39,500 um2 | 206.7 x 138.2 um, 28,568 um2 | kept | kept | kept | kept | 137.7 x 207.4 um, 28,553 um2, height over width 1.506 | 159.8 x 239.8 um, 38,323 um2, height over width 1.500 | 159.8 x 239.8 um, kept from 4.0 |
 | Pins | south and north edges only; 3.0 and 4.0: west and east only | 170 south, 67 north | kept, LEF unchanged | kept, equal to release 1.1's LEF | kept, LEF equal to release 1.2's | kept, equal to release 1.3's LEF | 170 west, 67 east, none north or south | 170 west, 67 east, none north or south | kept, LEF equal to release 4.0's |
 | Layers | signals M1 to M7, power M8 and M9 | as limited | as limited | as limited | as limited | as limited | as limited | as limited | as limited |
-| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% | 0.84%, 0.86% | 0.84%, 0.86% |
+| Static IR drop per rail | at most 3% | 1.21% VDD, 1.23% VSS | 1.21%, 1.23% | 1.21%, 1.23% | 1.21%, 1.23% | 1.31%, 1.33% | 1.16%, 1.22% | 0.84%, 0.86% | 0.84%, 0.88% with the corrected macro models; 0.84%, 0.86% with the holding ones |
 | Power, workload at SS | none set | 81.1 mW | 81.1 mW | 79.7 mW | 79.7 mW | 86.2 mW | 86.5 mW | 101.8 mW, on 1,024-pixel lines | 98.0 mW with the bench's corrected macro models (run 13); 96.3 mW with the holding ones |
 | Logic power (clock, sequential, combinational) | 1.2: at most 17.68 mW; 2.0 to 4.0: at most 20.0 mW | not recorded | 17.68 mW (4.95, 9.55, 3.19) | 16.28 mW (4.97, 8.79, 2.51) | 16.28 mW (4.97, 8.80, 2.51) | 17.98 mW (5.42, 9.77, 2.79) | 18.23 mW (5.52, 9.85, 2.86) | 19.51 mW (6.04, 10.42, 3.04) | 14.50 mW (4.12, 7.30, 3.07) with the corrected macro models (run 13); 13.96 mW (4.12, 6.92, 2.93) with the holding ones; 4.1: at most 18.0 mW |
 | Macro power | none set | not recorded | 63.43 mW | 63.45 mW | 63.45 mW | 68.22 mW | 68.27 mW | 82.32 mW, with 34 mW of assumed array power | 83.47 mW with the corrected macro models, 82.33 mW with the holding ones, with 34 mW of assumed array power |
@@ -62,7 +62,7 @@ the project's own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 with the corrected bench (run 13); 25 of 30 with the holding macro models |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) | clean (DRC on the command's windows) |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF FAIL` in the release run: 29 passed, `mutants` failed (`tool:` row) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF PASS`, 30 checks passed in the release run at a773058 (`lampasas_vcc_1k`); at bbd6112, with the holding macro models, `SIGNOFF FAIL` on `mutants` alone |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add (4.0: 3 mW and 8 mW). Release 4.0's workload runs
@@ -86,7 +86,7 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 2.0 | 7ef4bc0 | `make signoff SIGNOFF_FLAGS=--release` at 7ef4bc0 | `runs/09_release_2_0_1g25.rst` | `views/2.0/` |
 | 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 | `runs/10_release_3_0_column.rst` | `views/3.0/` |
 | 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
-| 4.1 | bbd6112, not signed off (mutants) | `make signoff SIGNOFF_FLAGS=--release` at bbd6112 (main) | `runs/12_release_4_1_power.rst` | `views/4.1/` |
+| 4.1 | a773058 | `make signoff SIGNOFF_FLAGS=--release` at a773058 (main) | `runs/13_release_4_1_signoff.rst`, with `runs/12_release_4_1_power.rst` | `views/4.1/` |
 
 Release 4.1 is release 4.0's function, ports, register map (`ID` still reads
 0x4C560403), record format, outline, pins, straps and macros, with the peak
@@ -107,7 +107,14 @@ release 4.1's RTL, catches the history read-gate mutant that release 4.1's
 first release run could not (26 of 30 and 18 of 20), and fails release
 4.0's RTL, which relies on history macros that hold their read data (see
 Open items). On the corrected models the workload's logic power reads 14.50
-mW, against 13.96 mW on the holding ones.
+mW, against 13.96 mW on the holding ones. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of a773058, with an empty
+HOME, rebuilt run 12b's final DEF (SHA-256 prefix 3a5a246f9107ae1f) and
+ended `SIGNOFF PASS` for `lampasas_vcc_1k` (30 checks; frozen, antenna,
+levels and faults not applicable) with nothing pending and every own check
+passing, in 53 min 23 s beside CI (17 min 47 s). The first release run, at
+bbd6112 with the holding models, had failed the mutant check alone (25 of
+30).
 
 Release 4.0 is commit 1eabd51. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of it, with an empty HOME, ended `SIGNOFF PASS` for
