@@ -71,7 +71,7 @@
       "+test=commits +then=commit_retry,origin_end",
       "+test=apb_errors +then=zero_lone_sites,limits_1k,zero_eight_refs",
       "+test=clamp_origin +then=tall_frame,zero_edges_mask,history_alternate",
-      "+test=history_limit +then=rising_rows,zero_ref_thresholds,mask_at_frame_end",
+      "+test=history_limit +then=rising_rows,zero_ref_thresholds,mask_at_frame_end,far_column_sisters",
       "+test=short_rows +then=fill_sisters,zero_beat_slots,history_1k"
     ]
   },

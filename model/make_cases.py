@@ -1551,6 +1551,24 @@ def case_rising_rows():
     return case
 
 
+def case_far_column_sisters():
+    # Column 87 is slot 11 of the odd bank in the third history word, and at
+    # three lanes it is lane 0's column there, which rows of 42 sites never
+    # reach. Site (4, 87) of 1100 has two neighbors of 2000 above it and eight
+    # references of 1000, so v8 = 1000, the band is 936 to 1064 and the site
+    # is a short. Sisters read back too large move v8 to 2000 and widen the
+    # band to 0 to 2064, and the site turns normal.
+    case = Case("far_column_sisters")
+    rng = random.Random(1705)
+    cfg = zero_config(sites=90, rows=6, pitch=4 * ONE)
+    assert vm.history_words(cfg.sites) == 3
+    grid = value_grid(cfg, {(3, 86): 2000, (3, 88): 2000, (4, 87): 1100})
+    sites, end = valued_frame(case, cfg, valued_image(rng, cfg, 46, grid))
+    check_frame(case.name, cfg, sites, end, {(4, 87): (vm.CLASS_SHORT, 1100)}, 0, 1)
+    case.check_status()
+    return case
+
+
 def case_history_alternate():
     # Rows of one history word at R = 1 and K = 4 alternate between 1000 and
     # 600, so each site has seven references of the other level and three of
