@@ -1407,6 +1407,10 @@ that remain are below. None has a proof, and they rest on the reasoning given.
 
 Both draws were run again on release 4.1's RTL with the corrected bench.
 Seed 3 catches 30 of 30 and 20 of 20. Seed 2 catches 26 of 30 and 18 of 20,
-and five of its six survivors are in the table above. The sixth, bit 13 of
-lane 2's own value held at 1 in bank 1's ``own_slot`` in the gather, is not
-in the table and was not analysed.
+and five of its six survivors are in the table above. The sixth, bit 13 held
+at 1 on the gather's bank 1 ``own_slot`` mux (the netlist shows slot 11 and
+lane 0, so column 87 and every 96th after it), stores odd sisters 8192 too
+large, and no case had rows of 90 sites or more with values that differ
+there. ``far_column_sisters`` now catches it: site (4, 87) of 1100 with two
+neighbors of 2000 is a short with ``v8`` = 1000, and the raised sisters move
+``v8`` to 2000 and make it normal. The seed 2 draw then catches 27 of 30 and 18 of 20.

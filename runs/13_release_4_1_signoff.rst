@@ -235,9 +235,19 @@ The review's two further draws (``--seed 2`` and ``--seed 3``, ``signoff run
 20. Five of its survivors are in the review's table of other draws (the
 correlator's negative tap count, the record packer's invalid value, the
 integrator's mask gate at a core reset, ``write_access`` ignoring the APB
-reset and the gather's ``first_pass`` term). The sixth, bit 13 of lane 2's
-own value held at 1 in bank 1's ``own_slot`` (``neighbor_gather.sv`` line
-484), is not in that table and was not analysed in this run.
+reset and the gather's ``first_pass`` term). The sixth, bit 13 held at 1 on
+bank 1's ``own_slot`` mux (``neighbor_gather.sv`` line 484), was not in that
+table. The draw's netlist puts it on slot 11 from lane 0, that is column 87
+and every 96th column after it, where stored odd sisters become 8192 too
+large; no case had rows that long with values that differ there. After the
+release run the case ``far_column_sisters`` (90 sites, ``R`` = 2, chained
+onto the ``history_limit`` run) was added: site (4, 87) of 1100 with
+neighbors of 2000 above it is a short with ``v8`` = 1000, and the raised
+sisters make it normal. The mutant fails it at its first beat, the
+unmutated bench passes, and the seed 2 draw then catches 27 of 30 and 18 of
+20. The sign-off's own draw is unchanged by it (26 of 30 and 18 of 20 in
+``make function``, 5.3 s of RTL simulation in all). The release run at
+a773058 ran without this case.
 
 Power with both models
 ----------------------

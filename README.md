@@ -225,9 +225,10 @@ layout on the same outline.
   (three in the tracker, one in the gather's trigger test) are argued only
   (review table, Surviving mutants). Each was run again against the
   corrected bench and survived. The review's further draws, run again on the
-  corrected bench, leave six survivors under seed 2 (none under seed 3): five
-  are in the review's table, and one, a bit of lane 2's own value in the
-  gather's bank 1 held at 1, was not analysed.
+  corrected bench, left six survivors under seed 2 (none under seed 3): five
+  are in the review's table, and the sixth, a stored sister bit in the
+  gather, is now caught by the case `far_column_sisters`, added after the
+  release run.
 - Releases 1.0 to 4.0 need history macros that hold their read data through
   writes and idle cycles, which the kit's behavioural model does not do (it
   returns the old word on a write and unknown data with `ce_in` low). Their
