@@ -20,6 +20,7 @@ module apb_regs #(
   output logic commit_request,
   output vcc_pkg::config_t committed,
   input  logic commit_ack,
+  input  logic core_restarted,
   input  logic status_request,
   input  vcc_pkg::status_t status_snapshot,
   output logic status_ack
@@ -336,10 +337,32 @@ module apb_regs #(
     committed.mask <= mask;
   end
 
-  // Commit handshake. An APB reset can leave the core's acknowledge of the
-  // dropped request high for a few clk cycles. It has fallen long before the
-  // next commit can be accepted, two pclk cycles after the reset at the least.
+  // Both handshakes wait three cycles after an APB reset before they act on
+  // the core's levels. Until then the acknowledge of a dropped commit, or a
+  // status request that was already answered, can still be in the
+  // synchronizers.
+  logic [1:0] reset_settle;
+  logic settled;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n)
+      reset_settle <= '0;
+    else if (!settled)
+      reset_settle <= reset_settle + 2'd1;
+  end
+
+  assign settled = reset_settle == 2'd3;
+
+  // Commit handshake. A core reset after the take loses the set, so a commit
+  // that the core has reset since its take is requested again. The commit
+  // ends once the acknowledge has read low on two edges, because the
+  // acknowledge falls and core_restarted rises on one clk edge at a core
+  // reset, and their synchronizers can resolve a cycle apart. The take clears
+  // core_restarted at least 20 clk cycles before its acknowledge rises, so a
+  // released commit never sees the flag of the reset that came before it.
   logic ack_sync;
+  logic ack_low;
+  logic restarted_sync;
   logic commit_released;
   logic commit_refused;
 
@@ -351,16 +374,29 @@ module apb_regs #(
     .q(ack_sync)
   );
 
+  sync_2ff u_sync_core_restarted (
+    .clk(pclk),
+    .d(core_restarted),
+    .q(restarted_sync)
+  );
+
+  always_ff @(posedge pclk) begin
+    ack_low <= !ack_sync;
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       commit_request <= 1'b0;
       commit_released <= 1'b0;
     end else if (commit_accept) begin
       commit_request <= 1'b1;
-    end else if (commit_request && ack_sync) begin
+    end else if (commit_released && restarted_sync) begin
+      commit_request <= 1'b1;
+      commit_released <= 1'b0;
+    end else if (commit_request && ack_sync && settled) begin
       commit_request <= 1'b0;
       commit_released <= 1'b1;
-    end else if (commit_released && !ack_sync) begin
+    end else if (commit_released && !ack_sync && ack_low) begin
       commit_released <= 1'b0;
     end
   end
@@ -372,12 +408,8 @@ module apb_regs #(
       commit_refused <= !rules_met;
   end
 
-  // Status registers, loaded together when the synchronized request rises.
-  // We wait three cycles after an APB reset before answering, because until
-  // then the request may be left over from a snapshot that was already taken,
-  // while the core is loading the next one.
+  // Status registers, loaded together when the synchronized request rises
   logic request_sync;
-  logic [1:0] status_settle;
   logic status_load;
   logic status_clk;
   status_t status;
@@ -388,14 +420,7 @@ module apb_regs #(
     .q(request_sync)
   );
 
-  always_ff @(posedge pclk) begin
-    if (!rst_n)
-      status_settle <= '0;
-    else if (status_settle != 2'd3)
-      status_settle <= status_settle + 2'd1;
-  end
-
-  assign status_load = request_sync && !status_ack && status_settle == 2'd3;
+  assign status_load = request_sync && !status_ack && settled;
 
   always_ff @(posedge pclk) begin
     if (!rst_n)

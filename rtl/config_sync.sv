@@ -10,6 +10,7 @@ module config_sync (
   input  logic commit_request,
   input  vcc_pkg::config_t committed,
   output logic commit_ack,
+  output logic core_restarted,
   output logic cfg_request,
   input  logic cfg_take,
   output vcc_pkg::config_t cfg,
@@ -74,6 +75,16 @@ module config_sync (
       else if (!request_sync)
         commit_ack <= 1'b0;
     end
+  end
+
+  // A core reset loses a set that was taken but whose handshake has not yet
+  // returned. This flag tells the APB side, which then raises its request
+  // again, and the next take clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_restarted <= 1'b1;
+    else if (take)
+      core_restarted <= 1'b0;
   end
 
   // Core copy

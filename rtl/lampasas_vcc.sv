@@ -84,6 +84,7 @@ module lampasas_vcc
   config_t committed;
   logic commit_request;
   logic commit_ack;
+  logic core_restarted;
   logic cfg_request;
   logic cfg_take;
   logic status_request;
@@ -273,6 +274,7 @@ module lampasas_vcc
     .commit_request(commit_request),
     .committed(committed),
     .commit_ack(commit_ack),
+    .core_restarted(core_restarted),
     .status_request(status_request),
     .status_snapshot(status_snapshot),
     .status_ack(status_ack)
@@ -285,6 +287,7 @@ module lampasas_vcc
     .commit_request(commit_request),
     .committed(committed),
     .commit_ack(commit_ack),
+    .core_restarted(core_restarted),
     .cfg_request(cfg_request),
     .cfg_take(cfg_take),
     .cfg(cfg),

@@ -390,9 +390,10 @@ module lattice_tracker
       && derive_left < DERIVE_CYCLES - 3'd1;
   // The loop also runs in cycles without a beat, which place only sites that
   // are already late, and in the first fill cycle after a tlast beat that
-  // left sites due (draining)
+  // left sites due (draining). A frame start blocks placement only in mid-line,
+  // so the draining cycle places its sites whatever beat it carries.
   assign loop_run = state == ENGINE_PLACE || live_start || draining;
-  assign placing = loop_run && !beat_start;
+  assign placing = loop_run && (draining || !beat_start);
   assign line_over = beat_end || beat_mid_line;
 
   assign filling = state == ENGINE_FILL;

@@ -55,8 +55,8 @@ reason = "no field lies above bit 24 and unused bits read as zero; of ID's const
 # Configuration, clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.commit_request", "u_apb.status_ack", "u_config.commit_ack", "u_config.status_request"]
-reason = "request and acknowledge levels of the commit and status handshakes, each held until the other side answers, into sync_2ff"
+from = ["u_apb.commit_request", "u_apb.status_ack", "u_config.commit_ack", "u_config.core_restarted", "u_config.status_request"]
+reason = "request and acknowledge levels of the commit and status handshakes, each held until the other side answers, and the core's flag of a reset since its last take, into sync_2ff"
 
 [[crossing]]
 scheme = "reset"
