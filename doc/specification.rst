@@ -124,7 +124,9 @@ that end on ``tlast`` and random cycles without a beat, at two and three lanes.
 The model stops on any site placed two cycles late.
 
 After a line's ``tlast`` beat the sites still waiting are placed in the next
-cycle, which is also the first cycle of the row's fill sites. A ``tuser`` in
+cycle, which is also the first cycle of the row's fill sites. That cycle
+places them even when it carries the next frame's ``tuser``, since a ``tuser``
+on a line's first beat is not in mid-line. A ``tuser`` in
 mid-line leaves no such cycle, and sites still waiting then become fill sites. At the
 minimum pitch the tracker therefore shortens steps as well as lengthening them,
 until a whole cycle of sites waits. The two cases of the design review at three
@@ -291,6 +293,20 @@ reaches it. The acknowledge rises only when the marker has reached the packer,
 so the core copy stays stable until the last stage has loaded. Sites of the
 previous frame that are still in flight keep their settings.
 
+A reset of either side can come in the middle of the handshake. After the
+acknowledge, the APB side drops its request and holds the commit released,
+with the committed set still, until the acknowledge has fallen. A core reset
+clears the acknowledge, possibly before the core has seen the request fall,
+and disables the core. So the core keeps a flag (``core_restarted``) from its
+reset until its next take, and a core with that flag takes the set again
+while the released level is high. That take ends without an acknowledge, like
+a dropped one. The APB side ends the commit only once the acknowledge has
+read low on two ``pclk`` edges and the flag is low, because the acknowledge
+falls on the ``clk`` edge on which the flag rises, and their synchronizers can
+resolve a cycle apart. After an APB reset both handshakes ignore the core's
+levels for three ``pclk`` cycles, because an acknowledge or a status request
+from before the reset can still be in the synchronizers.
+
 Status counters go the other way through a snapshot that no reset clears. The
 core takes the snapshot when it forms a frame-end beat, raises a request, and
 the APB side copies all six values on one edge.
@@ -300,8 +316,8 @@ asynchronous clear. Each reset pin passes ``reset_sync``, two plain flops on
 its own clock, and the output resets its domain within three cycles.
 ``test_mode`` selects each reset pin directly in place of its synchronizer.
 
-The crossings are few and named. The request and acknowledge levels of both
-handshakes pass ``sync_2ff``. The committed set and the status snapshot are
+The crossings are few and named. The request, released and acknowledge
+levels of the handshakes, and the core's reset flag, pass ``sync_2ff``. The committed set and the status snapshot are
 held data read only while their synchronized request says they are stable. Each
 is bounded in the constraints by a maximum delay of one destination period.
 

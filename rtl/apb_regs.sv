@@ -18,6 +18,7 @@ module apb_regs #(
   output logic pready,
   output logic pslverr,
   output logic commit_request,
+  output logic commit_released,
   output vcc_pkg::config_t committed,
   input  logic commit_ack,
   input  logic core_restarted,
@@ -353,17 +354,16 @@ module apb_regs #(
 
   assign settled = reset_settle == 2'd3;
 
-  // Commit handshake. A core reset after the take loses the set, so a commit
-  // that the core has reset since its take is requested again. The commit
-  // ends once the acknowledge has read low on two edges, because the
-  // acknowledge falls and core_restarted rises on one clk edge at a core
-  // reset, and their synchronizers can resolve a cycle apart. The take clears
-  // core_restarted at least 20 clk cycles before its acknowledge rises, so a
-  // released commit never sees the flag of the reset that came before it.
+  // Commit handshake. After the acknowledge the request falls, and the commit
+  // stays released until the acknowledge has fallen. A core reset in that
+  // time clears the acknowledge before the core has the set again, so the
+  // commit also waits for core_restarted to fall, which it does when the core
+  // takes the set again. The acknowledge must read low on two edges, because
+  // it falls on the clk edge on which core_restarted rises, and their
+  // synchronizers can resolve a cycle apart.
   logic ack_sync;
   logic ack_low;
   logic restarted_sync;
-  logic commit_released;
   logic commit_refused;
 
   assign commit_pending = commit_request || commit_released;
@@ -390,13 +390,10 @@ module apb_regs #(
       commit_released <= 1'b0;
     end else if (commit_accept) begin
       commit_request <= 1'b1;
-    end else if (commit_released && restarted_sync) begin
-      commit_request <= 1'b1;
-      commit_released <= 1'b0;
     end else if (commit_request && ack_sync && settled) begin
       commit_request <= 1'b0;
       commit_released <= 1'b1;
-    end else if (commit_released && !ack_sync && ack_low) begin
+    end else if (commit_released && !ack_sync && ack_low && !restarted_sync) begin
       commit_released <= 1'b0;
     end
   end

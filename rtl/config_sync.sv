@@ -8,6 +8,7 @@ module config_sync (
   input  logic rst_n,
   input  logic scan_en,
   input  logic commit_request,
+  input  logic commit_released,
   input  vcc_pkg::config_t committed,
   output logic commit_ack,
   output logic core_restarted,
@@ -29,12 +30,19 @@ module config_sync (
 
   // Crossings
   logic request_sync;
+  logic released_sync;
   logic status_ack_sync;
 
   sync_2ff u_sync_commit_request (
     .clk(clk),
     .d(commit_request),
     .q(request_sync)
+  );
+
+  sync_2ff u_sync_commit_released (
+    .clk(clk),
+    .d(commit_released),
+    .q(released_sync)
   );
 
   sync_2ff u_sync_status_ack (
@@ -44,12 +52,16 @@ module config_sync (
   );
 
   // Commit handshake. The committed set is read only while the synchronized
-  // request is high, when the APB side holds it still.
+  // request or released level is high, when the APB side holds it still.
+  // A core reset after the take would lose a set whose handshake has not yet
+  // returned, so a core that has been reset since its last take takes the set
+  // again while the APB side waits for the acknowledge to fall. That take
+  // finishes without an acknowledge, like a dropped one.
   logic taken;
   logic dropped;
   logic take;
 
-  assign cfg_request = request_sync && !taken && !commit_ack;
+  assign cfg_request = (request_sync || (released_sync && core_restarted)) && !taken && !commit_ack;
   assign take = cfg_take && cfg_request;
 
   // A request that falls while its load marker is in flight was dropped by an
@@ -77,9 +89,7 @@ module config_sync (
     end
   end
 
-  // A core reset loses a set that was taken but whose handshake has not yet
-  // returned. This flag tells the APB side, which then raises its request
-  // again, and the next take clears it.
+  // Reset since the last take
   always_ff @(posedge clk) begin
     if (!rst_n)
       core_restarted <= 1'b1;

@@ -83,6 +83,7 @@ module lampasas_vcc
   config_t cfg;
   config_t committed;
   logic commit_request;
+  logic commit_released;
   logic commit_ack;
   logic core_restarted;
   logic cfg_request;
@@ -272,6 +273,7 @@ module lampasas_vcc
     .pready(pready),
     .pslverr(pslverr),
     .commit_request(commit_request),
+    .commit_released(commit_released),
     .committed(committed),
     .commit_ack(commit_ack),
     .core_restarted(core_restarted),
@@ -285,6 +287,7 @@ module lampasas_vcc
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .commit_request(commit_request),
+    .commit_released(commit_released),
     .committed(committed),
     .commit_ack(commit_ack),
     .core_restarted(core_restarted),

@@ -55,8 +55,8 @@ reason = "no field lies above bit 24 and unused bits read as zero; of ID's const
 # Configuration, clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.commit_request", "u_apb.status_ack", "u_config.commit_ack", "u_config.core_restarted", "u_config.status_request"]
-reason = "request and acknowledge levels of the commit and status handshakes, each held until the other side answers, and the core's flag of a reset since its last take, into sync_2ff"
+from = ["u_apb.commit_request", "u_apb.commit_released", "u_apb.status_ack", "u_config.commit_ack", "u_config.core_restarted", "u_config.status_request"]
+reason = "request, released and acknowledge levels of the commit and status handshakes, each held until the other side answers, and the core's flag of a reset since its last take, into sync_2ff"
 
 [[crossing]]
 scheme = "reset"
@@ -90,7 +90,7 @@ reason = "with test_mode at 1 the tester drives presetn straight into the pclk r
 scheme = "qualified"
 from = ["u_apb.committed"]
 to = ["u_config.cfg"]
-reason = "the committed set is held still from the commit until the acknowledge returns, and the core loads it only after its synchronized commit request rises"
+reason = "the committed set is held still from the commit until the acknowledge has fallen, and the core loads it only while its synchronized commit request or released level is high"
 
 [[crossing]]
 scheme = "qualified"
