@@ -132,7 +132,11 @@ Pixel stream
 A beat is taken on every rising edge of ``clk`` at which ``s_axis_pix_tvalid``
 is high and the core is out of reset. A frame begins with the beat that carries
 ``tuser``, which is beat 0 of line 0. Each line ends with the beat that carries
-``tlast``. A line has at most 128 beats (1,024 pixels). Beats that arrive before
+``tlast``. A line has at most 128 beats (1,024 pixels), and the lines of a
+frame must all have one length, apart from a line cut short by a ``tuser``.
+Only the placement line's length decides which sites are fill sites, so a site
+whose window reaches past the end of a shorter line of its frame has an
+unspecified value. Beats that arrive before
 the first ``tuser`` after a core reset, or while the core is disabled, are
 ignored.
 
@@ -149,7 +153,8 @@ The block expects a regular stream and counts three framing errors:
        below), and this beat is beat 0 of a new frame.
    * - Line longer than 128 beats
      - Beats from the 129th up to and including the ``tlast`` beat are ignored.
-       The line ends with its ``tlast``.
+       The line ends with its ``tlast``. A ``tuser`` among the ignored beats
+       still starts a frame, and also counts as a ``tuser`` in mid-line.
    * - Frame ended early
      - A ``tuser`` arrives before the frame's last site row has been placed.
        Rows not yet begun are skipped, and the frame is closed as described
@@ -157,15 +162,19 @@ The block expects a regular stream and counts three framing errors:
 
 A ``tuser`` in mid-line that also ends a frame early counts as one error. A beat
 with both ``tuser`` and ``tlast`` is a frame whose line 0 has one beat, which is
-not an error.
+not an error. An error that comes after the frame's last row has been placed
+counts in ``FRAMING_ERRORS`` only, and in no frame-end beat.
 
 The block relies on the stream giving it time to finish each row. From the
 last beat of a row's placement line to the first beat of the next row's
 placement line there must be at least ``ceil(S / LANES) + 4`` cycles, and from
 the last row's placement line to line ``ROW_FIRST + 2`` of the next frame at
 least ``2 * ceil(S / LANES) + 16`` cycles and at least ``ceil(S / LANES) + 23``
-cycles. Lines of ``B`` beats sent without gaps give ``(ROW_PITCH - 1) * B + 1``
-cycles between rows and ``(ROW_FIRST + 2) * B + 1`` cycles to the next frame.
+cycles. For a frame that ends early, the gap counts from the later of its last
+begun row's placement line and the ``tuser`` that ends it, because its flush
+row cannot start before that ``tuser``. Lines of ``B`` beats sent without gaps
+give ``(ROW_PITCH - 1) * B + 1`` cycles between rows and
+``(ROW_FIRST + 2) * B + 1`` cycles to the next frame.
 With ``C = ceil(S / LANES)``, they therefore meet the rule when
 
 .. code-block:: text
@@ -179,9 +188,14 @@ second, and 192 sites need 34 and 36. Gaps between beats only add cycles.
 Where a stream breaks this rule, the values and
 classes of the affected sites are not specified, but every row still yields
 its sites in order and the frame still ends with its frame-end beat. Frames
-that come closer than the frame gap wait to be closed, up to eight of them;
-a frame beyond that is lost whole, with no records, no frame-end beat and no
-frame number, and ``DROPPED_FRAMES`` does not count it.
+that come closer than the frame gap wait to be closed, up to eight of them.
+The block also closes frames no faster than their frame-end beats can follow
+one another (`Frames and site rows`_), so frames that start closer than that
+wait too, even where no row was begun. A frame beyond the eight is lost
+whole, with no records, no frame-end beat and no frame number, and
+``DROPPED_FRAMES`` does not count it. A lost frame counts no error for its early end, but a ``tuser`` in
+mid-line or a line longer than 128 beats in it still counts in
+``FRAMING_ERRORS``.
 
 Frames and site rows
 --------------------
@@ -280,6 +294,14 @@ sites (the flush row), which lets the last row be classified like any other,
 and then closes the frame with a frame-end beat. The same happens when a frame
 ends early, after the last row that was begun. A frame in which no row was
 begun ends with the frame-end beat alone.
+
+A row ends with the cycle of its placement line's ``tlast`` beat, or with its
+last fill site after it. The flush row's fill sites are issued ``LANES`` per
+cycle from the second cycle after the last row ends, or from the third where
+the row's last cycle issued one of its sites. When a frame ends early, they
+start no sooner than the second cycle after the ``tuser`` that ends it.
+The frame-end beat is made two cycles after the last row's last
+classification, and at least 16 cycles after the previous frame-end beat.
 
 Site values
 -----------
@@ -731,8 +753,8 @@ Committing a configuration
 Software writes ``CTRL`` and the registers from 0x010 to 0x040, then writes 1
 to ``COMMIT``. The commit copies them into a committed set, which no reset
 clears, and raises a request to the core. ``COMMIT`` bit 0 reads 1 from that
-write until the core has taken the set and the handshake has returned, which
-takes a few ``pclk`` cycles once the core takes it.
+write until the core has taken the set and the handshake has returned, and
+returns to 0 within 12 ``pclk`` cycles after the take.
 
 A commit is refused, with ``pslverr`` high, ``COMMIT`` bit 1 set and nothing
 changed, if the registers break any of these rules:
@@ -768,12 +790,18 @@ A successful commit clears ``COMMIT`` bit 1. While a commit is pending, a write
 to ``CTRL``, to 0x010 to 0x040 or to ``COMMIT`` is refused with ``pslverr``
 and changes nothing. Reads are always allowed.
 
-The core takes a pending commit at the next frame start, or at once while it is
-disabled. Sites already in the pipeline keep the settings of their own frame,
+The core takes the committed set when the frame that found it waiting
+begins: at its frame start or, while an earlier frame is still in flight, as
+that frame closes after its flush row. While the core is disabled it takes the
+set at once. Sites already in the pipeline keep the settings of their own frame,
 because each stage loads its fields only when the frame-start marker that
 follows the old frame's last site reaches it. A frame therefore runs entirely
-on one configuration. A commit that arrives after a frame has started waits for
-the next frame start.
+on one configuration.
+
+A commit whose ``COMMIT`` write completes before the ``clk`` edge that samples
+a ``tuser`` is taken at that frame start, and one that completes after it waits
+for the next frame start. Within about one ``clk`` cycle of that edge either
+can happen.
 
 Status
 ------
@@ -782,15 +810,22 @@ When a frame-end beat is formed, the core copies the frame number, the frame's
 opens and shorts, and the three error totals into a snapshot that no reset
 clears, and sends it to the APB side with a four-phase handshake. The APB side
 updates ``FRAME`` to ``DROPPED_FRAMES`` together, on one ``pclk`` edge, so a
-read always returns a value from a single snapshot. If the previous snapshot is
-still crossing when a frame ends, the registers skip that frame. A status read
-that meets an update returns either the old or the new value of that register.
+read always returns a value from a single snapshot. The registers show a
+snapshot within four ``pclk`` cycles after its frame-end beat is made, and the
+crossing ends within eight. A frame that ends while the previous snapshot is
+still crossing is skipped by the registers. So is a frame that ends in the
+first 64 ``clk`` cycles after ``rst_n`` rises, because the core takes no
+snapshot then. An APB reset that comes before the registers show a snapshot
+runs its crossing again once the reset ends. A status read that meets an
+update returns either the old or the new value of that register.
 
 Resets
 ------
 
 Each reset pin is synchronized to its own clock and asserts its domain's
 synchronous reset within three cycles. The two domains reset independently.
+The core takes pixel beats from the third rising edge of ``clk`` that samples
+``rst_n`` high.
 
 At power-up, registers without a reset hold arbitrary values, and a domain's
 reset acts only on edges of its own clock. ``rst_n`` must therefore stay low
@@ -858,6 +893,10 @@ Requests that meet
      - As in `Pixel stream`_.
    * - ``tlast`` and ``tuser`` on one beat
      - A frame whose line 0 has one beat; not an error.
+   * - ``COMMIT`` write completing near the ``clk`` edge that samples a
+       ``tuser``
+     - Taken at that frame start if the write completes before the edge, and
+       at the next one if after (`Committing a configuration`_).
    * - Commit taken at a frame start while the previous frame is in flight
      - The previous frame's sites keep its settings; the new frame uses the
        new ones from its first site.
