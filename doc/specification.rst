@@ -283,8 +283,8 @@ Configuration, clocks and resets
 
 Software writes the registers and then commits them. The commit copies the
 registers into a committed set on ``pclk`` and raises a request, which crosses
-to ``clk`` through ``sync_2ff``. The tracker takes it at the next frame start
-(or at once while the core is disabled), and ``config_sync`` copies the
+to ``clk`` through ``sync_2ff``. The tracker takes it when the next frame
+begins (or at once while the core is disabled), and ``config_sync`` copies the
 committed set into the core copy on that edge. The committed set cannot change
 then, because the APB side refuses every write until the handshake has
 returned. The tracker then sends a marker with a load bit down every lane, and

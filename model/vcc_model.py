@@ -37,7 +37,9 @@ def row_gap_cycles(sites, lanes=LANES):
 
 
 def frame_gap_cycles(sites, lanes=LANES):
-    """Least cycles from the last row's placement line to line ROW_FIRST + 2 of the next frame."""
+    """Least cycles from the last row's placement line (or, for a frame ended early,
+    the later of its last begun row's placement line and the ending tuser) to line
+    ROW_FIRST + 2 of the next frame."""
     columns = -(-sites // lanes)
     return max(2 * columns + 16, columns + 23)
 
