@@ -2326,6 +2326,87 @@ def case_midframe_placement():
     return case
 
 
+# Frame starts in the cycle that places a row's waiting sites
+
+def falling_ramp(rng, lines, beats):
+    """Lines that fall from 250 to about 4 over every 64 pixels, with up to 2 of noise."""
+    return [bytes(max(0, min(255, round(250 - 3.9 * (x % 64) + rng.uniform(-2, 2)))) for x in range(8 * beats))
+            for _ in range(lines)]
+
+
+def ramp_config(rows):
+    # The -1 offset wins at most sites, so the steps are short and sites
+    # still wait after the last beat of every placement line
+    return base_config(origin=3 * ONE, pitch=vm.min_step(LANES), gain=0x0020, sites=vm.max_sites(LANES), rows=rows,
+                       row_first=2, row_pitch=3, repeat=1, k=4, offset=40, template_pos=0x00421084, template_neg=0)
+
+
+def waiting_at_tlast(case, row):
+    """Sites of a row of the core's last frame that are placed in the cycle after the row's tlast beat."""
+    frame = case.core.frame
+    cfg = frame.cfg
+    y = cfg.row_first + row * cfg.row_pitch
+    sites, groups = vm.place_row(cfg, frame.lines, y, LANES)
+    last = frame.lines[y + 2].beat_index[-1]
+    at_end = [cols for cols, index in groups if index == last]
+    return sum(1 for c in at_end[-1] if sites[c].placed) if len(at_end) > 1 else 0
+
+
+def next_frame_at_once(case, image):
+    """Sends a frame whose tuser beat follows the stream's last tlast beat in the next cycle."""
+    before = len(case.stream)
+    last = case.stream[-1]
+    case.frame(image)
+    first = case.stream[before]
+    assert last >> 56 == first >> 56 == PIX_LINE and (last >> 48) & 2 and (first >> 48) & 1, \
+        "the next frame's tuser beat does not follow the tlast beat at once"
+
+
+def placed_rows(case, cfg, number, rows):
+    """Checks that the given rows of a frame hold no fill site; returns the frame's sites."""
+    sites, end = record_sites([beat for beat in case.items if beat.frame == number])
+    assert end is not None, f"{case.name}: frame {number} has no frame-end beat"
+    for row in rows:
+        fills = [c for c in range(cfg.sites) if sites[(row, c)][1] == vm.VALUE_INVALID]
+        assert not fills, f"{case.name}: row {row} of frame {number} has fill sites at {fills}"
+    return sites
+
+
+def ramp_frames(name, seed, rows, last_row):
+    """Sends a ramp frame up to last_row's placement line and a whole frame right behind it.
+
+    Returns the case, its settings and the number of sites waiting after last_row's tlast beat."""
+    case = Case(name)
+    rng = random.Random(seed)
+    cfg = ramp_config(rows)
+    case.commit_now(cfg)
+    image = falling_ramp(rng, frame_lines(cfg), vm.LINE_BEATS)
+    case.frame(image[:cfg.row_first + last_row * cfg.row_pitch + 3])
+    waiting = waiting_at_tlast(case, last_row)
+    assert waiting, f"{name}: no site waits after row {last_row}'s tlast beat"
+    next_frame_at_once(case, falling_ramp(rng, frame_lines(cfg), vm.LINE_BEATS))
+    return case, cfg, waiting
+
+
+def case_waiting_next_frame():
+    """The next frame's tuser comes in the cycle after the last row's tlast beat, while sites still wait."""
+    case, cfg, waiting = ramp_frames("waiting_next_frame", 2003, 4, 3)
+    sites = placed_rows(case, cfg, 0, range(cfg.rows))
+    beside = range(cfg.sites - waiting - 1, cfg.sites - 1)
+    assert all(sites[(cfg.rows - 2, c)][0] != vm.CLASS_UNCLASSIFIED for c in beside), \
+        "waiting_next_frame: the row before the last is unclassified beside the waiting sites"
+    case.check_status()
+    return case
+
+
+def case_waiting_early_frame():
+    """A tuser on the first beat after row 1's placement line ends the frame while sites still wait."""
+    case, cfg, _waiting = ramp_frames("waiting_early_frame", 2004, 6, 1)
+    placed_rows(case, cfg, 0, range(2))
+    case.check_status()
+    return case
+
+
 # MASK taken at a frame start close behind the old frame
 
 CENTRE_MASK = 0x000739C0
