@@ -60,7 +60,8 @@ early-placed: $(PLACE_DIR)/lampasas_vcc.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/lampasas_vcc.def -j 4
 
 ci: model-test cases-check function synth equiv-synth place floorplan-check \
-    early-placed xprop cosim cosim-fault-test macro-ports macro-ports-test clock-gates clock-gates-test midframe
+    early-placed xprop cosim cosim-fault-test macro-ports macro-ports-test clock-gates clock-gates-test midframe \
+    commit-resets
 	$(MAKE) scan-shift slvt-share CHECK_DB=$(PLACE_DIR)/lampasas_vcc.odb SCAN_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PLACE_DIR)/lampasas_vcc.v
 

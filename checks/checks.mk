@@ -27,7 +27,7 @@ LAYOUT_CHECK = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS_DIR)/$(1) timeout $(CHECK
 .PHONY: scan-shift xprop clock-insertion slvt-share rank-paths path-classes hold-cells spare-cells spare-cells-test spare-list \
     own-checks views
 
-own-checks: xprop cosim macro-ports clock-gates scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
+own-checks: xprop cosim macro-ports clock-gates commit-resets scan-shift slvt-share clock-insertion rank-paths hold-cells spare-cells spare-cells-test
 
 # Scan shift through every chain of a stitched netlist
 scan-shift:
@@ -213,6 +213,15 @@ clock-gates:
 clock-gates-test:
 	$(call run_check,clock_gates_test,python3 checks/clock_gates --design $(DESIGN_JSON) --self-test \
 	    --threads $(TOOL_THREADS) --out $(CHECKS_DIR)/clock_gates_test --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/clock_gates_test.log)
+
+# Commit handshake across a core reset and an APB reset at every offset, at
+# four pclk phases. COMMIT_RESETS_RTL points the check at a copy of rtl/.
+COMMIT_RESETS_RTL ?=
+.PHONY: commit-resets
+commit-resets:
+	$(call run_check,commit_resets,SIM="$(SIM)" python3 checks/commit_resets --design $(DESIGN_JSON) \
+	    $(if $(COMMIT_RESETS_RTL),--rtl-dir $(COMMIT_RESETS_RTL)) --out $(CHECKS_DIR)/commit_resets \
+	    --timeout $(CHECK_TIMEOUT_S),$(CHECKS_DIR)/commit_resets.log)
 
 # A stream that stops in mid-frame (tests/midframe): the RTL and the model must
 # both give the record beats that the interface makes due, and the bench must
