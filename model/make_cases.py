@@ -333,6 +333,11 @@ class Case:
         self.core.reset()
         self.taken[id(self.core)] = len(self.core.out)
 
+        # The APB side still holds a commit that has not come back, so the
+        # disabled core takes it at once
+        if self.regs.pending:
+            self.core.commit(self.regs.committed)
+
     def fork(self, cfg):
         """A pending commit of cfg may or may not survive an APB reset: follow both outcomes."""
         self.world_b = copy.deepcopy(self.core)
