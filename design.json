@@ -66,8 +66,8 @@
       "+test=backpressure +then=drops_holding,drops_lost_frame,midframe_line_end",
       "+test=backpressure +seed=2 +then=drops_saturation,drops_across_end,midframe_placement",
       "+test=framing +then=long_lines,crowded_rows,line_lengths,overlong_lines",
-      "+test=core_reset +then=drops_core_reset,drops_reset_waiting,zero_partial_blank",
-      "+test=apb_reset +then=zero_blank_row,stream_bound,zero_blank_row_r1",
+      "+test=core_reset +then=drops_core_reset,drops_reset_waiting,zero_partial_blank,commit_core_reset",
+      "+test=apb_reset +then=zero_blank_row,stream_bound,zero_blank_row_r1,commit_apb_reset",
       "+test=commits +then=commit_retry,origin_end",
       "+test=apb_errors +then=zero_lone_sites,limits_1k,zero_eight_refs",
       "+test=clamp_origin +then=tall_frame,zero_edges_mask,history_alternate",

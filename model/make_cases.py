@@ -309,9 +309,13 @@ class Case:
         self.cycle += cycles
         self._gap = True
 
-    def wait_frames(self):
-        """Waits until every frame-end beat expected so far has been taken."""
-        count = sum(1 for item in self._flat() if item.last and item.world in (0, 1))
+    def wait_frames(self, cut=True):
+        """Waits until every frame-end beat expected so far has been taken.
+
+        Without cut, the beats of frames cut by a core reset, which need not
+        come, are left out of the count."""
+        items = self._flat() if cut else (item for item in self.items if not isinstance(item, Placeholder))
+        count = sum(1 for item in items if item.last and item.world in (0, 1))
         self.stream.append(_pixel_command(PIX_WAIT_FRAMES, 0, 0, count))
         self._gap = True
 
@@ -1658,6 +1662,83 @@ def case_commit_retry():
     case.check_status()
     return case
 
+
+
+# Commit handshake across a reset of either side
+
+def case_commit_core_reset():
+    # A one-beat frame start takes SITES 10 (or 9) and rst_n is low for two
+    # cycles once the APB side has seen the acknowledge and dropped its
+    # request, before the core has seen it fall. The reset core must take the
+    # set again at once. The offsets step across that window, which moves
+    # with the pclk phase.
+    case = Case("commit_core_reset")
+    rng = random.Random(1601)
+    cfg = base_config(sites=9, rows=3, row_first=2, row_pitch=3, repeat=1)
+    case.commit_now(cfg)
+    case.frame(lattice_image(rng, cfg, 16, defects=random_defects(rng, cfg, 2)))
+    start_beat = lattice_image(rng, cfg, 1)[0]
+
+    for offset in range(40, 63):
+        cfg = cfg.copy(sites=19 - cfg.sites)
+        case.wait_frames(cut=False)
+        case.commit_next(cfg)
+        case.line(start_beat, tuser=True)
+        case.idle(offset - 1)
+        case.core_reset(2)
+        case.idle(4)
+        case.apb_wait(case.pix_signal())
+        case.poll_commit_done()
+        case.pix_wait(case.apb_signal())
+        if not case.core.enabled or case.core.cfg.sites != cfg.sites:
+            raise AssertionError("commit_core_reset: the reset core did not take the pending set")
+        case.frame(lattice_image(rng, cfg, 16, defects=random_defects(rng, cfg, 2)))
+    case.wait_frames(cut=False)
+    case.check_status()
+    return case
+
+
+def case_commit_apb_reset():
+    # presetn is low at one pclk edge while the acknowledge of a commit taken
+    # at a frame start is up, and COMMIT is written in the first cycle after
+    # the reset, with the registers at their reset values. COMMIT must read 1
+    # through 40 pclk cycles without a frame start, and the next frame start
+    # then disables the core. The frame start follows the reset's event by a
+    # few delays, because the acknowledge is up for only two or three pclk
+    # cycles.
+    case = Case("commit_apb_reset")
+    rng = random.Random(1602)
+    running = base_config(sites=12, rows=2, row_first=2, row_pitch=3, repeat=1)
+    following = running.copy(sites=14)
+
+    def image(cfg):
+        return lattice_image(rng, cfg, 16, defects=random_defects(rng, cfg, 1))
+
+    for delay in (0, 6, 12, 18, 24):
+        case.commit_now(running)
+        case.frame(image(running))
+        case.wait_frames()
+        case.commit_next(following)
+
+        before = case.pix_signal()
+        case.idle(delay)
+        case.apb_wait(before)
+        case.apb_reset(1)
+        committed = case.commit()
+        for _ in range(14):
+            case.read(vm.ADDR_COMMIT)
+        quiet = case.apb_signal()
+        case.frame(image(following))
+        case.pix_wait(quiet)
+        if case.core_commit(committed):
+            raise AssertionError("commit_apb_reset: the reset values taken while the core runs")
+
+        case.frame(image(following), poll=True)
+        case.frame(image(following))
+        if case.core.enabled:
+            raise AssertionError("commit_apb_reset: the reset values left the core enabled")
+    case.check_status()
+    return case
 
 # Zero sites
 
