@@ -308,16 +308,16 @@ $(VIEWS_DIR)/lampasas_vcc.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Committed views of release 4.1: the LEF, the four timing models and the scan
-# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 4.0
-# (views/1.1/ to views/4.0/) stay as released. make views puts the line that
+# Committed views of release 4.2: the LEF, the four timing models and the scan
+# chains, copied as built. Those of releases 1.0 (views/) and 1.1 to 4.1
+# (views/1.1/ to views/4.1/) stay as released. make views puts the line that
 # names the target and the layout at the top of each, so that the sign-off
 # command's check of [[rebuilt]] views finds them equal.
 COMMITTED_VIEWS := lampasas_vcc.lef $(VIEW_MODELS)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(CTS_DIR)/lampasas_vcc.scan_chains
-	mkdir -p views/4.1
-	cp $^ views/4.1/
+	mkdir -p views/4.2
+	cp $^ views/4.2/
 
 # The views as a chip would use them: the timing models of each mode in a top
 # of their own against the block's own timing in OpenROAD, and the LEF against

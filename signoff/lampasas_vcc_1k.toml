@@ -98,24 +98,24 @@ from = ["u_config.status_snapshot"]
 to = ["u_apb.status"]
 reason = "the core holds the snapshot from the status request until the synchronized acknowledge returns, and the APB side loads it only after its synchronized status request rises"
 
-# Committed hand-off views of release 4.1 (make views-commit), equal to what
+# Committed hand-off views of release 4.2 (make views-commit), equal to what
 # make views builds
 [[rebuilt]]
-committed = "views/4.1/lampasas_vcc.lef"
+committed = "views/4.2/lampasas_vcc.lef"
 built = "build/views/lampasas_vcc.lef"
 
 [[rebuilt]]
-committed = "views/4.1/lampasas_vcc_func_SS.lib"
+committed = "views/4.2/lampasas_vcc_func_SS.lib"
 built = "build/views/lampasas_vcc_func_SS.lib"
 
 [[rebuilt]]
-committed = "views/4.1/lampasas_vcc_func_FF.lib"
+committed = "views/4.2/lampasas_vcc_func_FF.lib"
 built = "build/views/lampasas_vcc_func_FF.lib"
 
 [[rebuilt]]
-committed = "views/4.1/lampasas_vcc_shift_SS.lib"
+committed = "views/4.2/lampasas_vcc_shift_SS.lib"
 built = "build/views/lampasas_vcc_shift_SS.lib"
 
 [[rebuilt]]
-committed = "views/4.1/lampasas_vcc_shift_FF.lib"
+committed = "views/4.2/lampasas_vcc_shift_FF.lib"
 built = "build/views/lampasas_vcc_shift_FF.lib"
