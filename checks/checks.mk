@@ -175,8 +175,9 @@ cosim-fault-test:
 	    --out $(CHECKS_DIR)/cosim_fault_test --timeout $(CHECK_TIMEOUT_S) $(addprefix --fault ,$(COSIM_FAULTS)), \
 	    $(CHECKS_DIR)/cosim_fault_test.log)
 
-# The renamed copy of release 4.0 and of the macro models it was run with,
-# which the co-simulation compiles beside rtl/ and the bench's models
+# The renamed copy of release 4.0, with release 4.2's fixes, and of the macro
+# models it was run with, which the co-simulation compiles beside rtl/ and the
+# bench's models
 cosim-reference:
 	python3 checks/cosim_reference/reference.py --out checks/cosim_reference/release_4_0
 

@@ -1652,7 +1652,8 @@ Function held to release 4.0's
 The netlist is compared with the new RTL, so its equivalence does not show
 that the function is release 4.0's. The locked bench passes on the new RTL,
 and ``make cosim`` runs release 4.0's RTL (a renamed copy generated from
-commit 1eabd51) beside it on three seeds of six frames each, with 1,024-pixel
+commit 1eabd51, with release 4.2's fixes to the tracker and the commit
+handshake applied, so that both sides share them) beside it on three seeds of six frames each, with 1,024-pixel
 lines at the least pitch and 384 sites, backpressure that drops records and
 frames, a core reset in mid-line of a 128-beat line, a ``tuser`` in
 mid-line, and APB writes, commits and an APB reset during traffic. Every
