@@ -1223,6 +1223,67 @@ faults found in it (Q1 to Q4).
        ``midframe_placement`` (stops on beat 8 of a placement line with a
        site still waiting); model tests for both; ``make midframe``
 
+Release 4.2, faults of release 4.1
+----------------------------------
+
+Three faults of release 4.1's RTL lose sites or a configuration on legal
+input without any error (W1 to W3). Release 4.2 fixes each at its cause, and
+each has tests that fail on release 4.1's RTL and pass on release 4.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A frame's ``tuser`` in the cycle right after a placement line's
+       ``tlast``, with sites still waiting (the next frame behind the last
+       row, or a frame ended early on the next line's first beat). The
+       tracker blocked placement in that draining cycle because its beat
+       carried ``tuser``, so the waiting sites became fill sites and the row
+       beside them came out unclassified.
+     - high
+     - A frame start blocks placement only outside the draining cycle, since
+       a ``tuser`` on a line's first beat is not in mid-line. The reference
+       model already placed the waiting sites.
+     - ``waiting_next_frame`` (history_limit run) and
+       ``waiting_early_frame`` (backpressure run of seed 2); on release
+       4.1's RTL they fail at beats 386 and 257
+   * - W2
+     - ``rst_n`` while a taken commit's handshake returns, after the APB side
+       has dropped its request and before the acknowledge has fallen. The
+       reset cleared the acknowledge, the APB side ended the commit, and the
+       core stayed disabled with ``COMMIT`` reading 0. The model shared the
+       fault, since its core reset dropped a commit that the APB side still
+       held.
+     - high
+     - The core flags a reset until its next take (``core_restarted``) and
+       takes the committed set again while the APB side's released level is
+       high. The APB side ends a released commit once the acknowledge has
+       read low on two edges and the flag is low (Lampasas-VCC
+       specification, Configuration, clocks and resets). The model hands a
+       commit still pending from the APB side to the reset core.
+     - ``commit_core_reset`` (core_reset run, resets at clk offsets 40 to 62
+       after the take); ``make commit-resets``, a two-cycle core reset at
+       every clk offset from 0 to 129 at four ``pclk`` phases; on release
+       4.1's RTL both fail (offsets 47 to 49 in the sweep)
+   * - W3
+     - ``presetn`` for one cycle while the core acknowledges a commit, then
+       a ``COMMIT`` write in the first cycle after it. The acknowledge of the
+       dropped commit was still in the synchronizer and ended the new commit
+       at once, so the core never took the set.
+     - high
+     - Both handshakes ignore the core's levels for three ``pclk`` cycles
+       after an APB reset, as the status handshake already did.
+     - ``commit_apb_reset`` (apb_reset run); ``make commit-resets``, a
+       one-cycle APB reset at every ``pclk`` offset from 0 to 11 at four
+       phases; on release 4.1's RTL both fail (offsets 0 and 1 in the
+       sweep)
+
 Surviving mutants
 -----------------
 

@@ -900,3 +900,14 @@ Requests that meet
    * - Commit taken at a frame start while the previous frame is in flight
      - The previous frame's sites keep its settings; the new frame uses the
        new ones from its first site.
+   * - ``rst_n`` while ``COMMIT`` bit 0 reads 1, at any point of the
+       handshake
+     - The core takes the committed set at once after its reset, and
+       ``COMMIT`` bit 0 returns to 0 within 16 ``pclk`` cycles after
+       ``rst_n`` rises. A reset that starts within about two ``clk`` cycles
+       before bit 0 would fall can instead leave the core disabled with no
+       commit pending.
+   * - ``presetn`` while the core acknowledges a commit, and a ``COMMIT``
+       write in the first cycle after it
+     - The first commit is dropped as in `Resets`_. The write is accepted,
+       and ``COMMIT`` bit 0 reads 1 until a frame start takes the new set.
