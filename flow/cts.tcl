@@ -220,6 +220,117 @@ dict for {name pins} $sram_pins {
 global_connect
 step_done sram_clocks
 
+# Gated pipelines. The tree builder balances the clock gates' inputs, not
+# their flops, and can hang one gate of a pipeline a level deeper than the
+# gate of the stage before. Every register of such a stage then copies its
+# predecessor with its clock a buffer level late, and each needs a hold cell:
+# in run 14's first layout lane 2's correlator stage 2 gate sat 43 ps at FF
+# behind stage 1, for 279 hold cells. A gate whose flops take most of their
+# data from the flops of one other gate is fed from that gate's clock net
+# when its flops' median arrives more than gate_branch_tolerance after theirs.
+# Passes repeat, so that a pipeline's later stages follow the earlier ones.
+proc gated_flops {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match BUF* $master_name]} {
+            lappend found {*}[gated_flops [[$inst findITerm Y] getNet]]
+        } elseif {[string match SDF* $master_name]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc median_of {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set clock_gates {}
+set gate_of_flop {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set flops [gated_flops [[$inst findITerm GCLK] getNet]]
+        if {![llength $flops]} continue
+        lappend clock_gates $inst
+        foreach flop $flops {
+            dict set gate_of_flop [get_full_name [get_cells [$flop getName]]] $inst
+        }
+        dict set gate_flops [$inst getName] $flops
+    }
+}
+
+# The one gate whose flops launch into most of this gate's flops, if any
+set source_gates {}
+foreach inst $clock_gates {
+    set counts {}
+    set flops [dict get $gate_flops [$inst getName]]
+    foreach flop $flops {
+        foreach pin [get_fanin -to [get_pins [$flop getName]/D] -startpoints_only -flat] {
+            if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} continue
+            set launch_name [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $gate_of_flop $launch_name]} continue
+            set source [dict get $gate_of_flop $launch_name]
+            if {$source eq $inst} continue
+            dict incr counts [$source getName]
+        }
+    }
+    dict for {source_name count} $counts {
+        if {2 * $count > [llength $flops]} {
+            dict set source_gates [$inst getName] [$block findInst $source_name]
+        }
+    }
+}
+puts "Gated pipelines: [dict size $source_gates] of [llength $clock_gates] gates take most of their data from one other gate"
+
+proc gate_median {inst clock_name} {
+    global gate_flops
+    return [median_of [lmap flop [dict get $gate_flops [$inst getName]] {
+        late_arrival [get_pins [$flop getName]/CLK] $clock_name
+    }]]
+}
+
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    dict for {name source} $source_gates {
+        set inst [$block findInst $name]
+        set clock_name ""
+        foreach candidate {clk pclk} {
+            if {![catch {late_arrival [get_pins $name/CLK] $candidate}]} {
+                set clock_name $candidate
+                break
+            }
+        }
+        if {$clock_name eq "" || [catch {gate_median $source $clock_name} source_median]} continue
+        set lateness [expr {[gate_median $inst $clock_name] - $source_median}]
+        if {$lateness <= $gate_branch_tolerance} continue
+        set clock_iterm [$inst findITerm CLK]
+        set feed [$clock_iterm getNet]
+        set source_feed [[$source findITerm CLK] getNet]
+        if {$source_feed eq $feed} continue
+        $clock_iterm disconnect
+        $clock_iterm connect $source_feed
+        estimate_parasitics -placement
+        set trial [expr {[gate_median $inst $clock_name] - [gate_median $source $clock_name]}]
+        if {abs($trial) >= $lateness} {
+            $clock_iterm disconnect
+            $clock_iterm connect $feed
+            estimate_parasitics -placement
+            continue
+        }
+        remove_dead $feed
+        incr moved
+        puts [format "Gated pipeline %s fed from %s beside %s, pass %d: %.1f ps after it at SS, %.1f ps before" \
+            $name [$source_feed getName] [$source getName] $pass $trial $lateness]
+    }
+    if {!$moved} break
+}
+step_done gated_pipelines
+
 source flow/scan_reorder.tcl
 step_done scan_reorder
 

@@ -175,6 +175,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # 793 more hold buffers after the tree, 605 of them in front of SRAM inputs,
 # and the global route then overflowed.
 set sram_clock_lead [setting SRAM_CLOCK_LEAD 60]
+# A clock gate of a pipeline stage whose flops' median arrives later than
+# that of the stage before by more than this (ps at SS) is fed from that
+# stage's clock net (flow/cts.tcl, gated pipelines). Stage registers that
+# copy each other without logic already took a hold cell each at 17 to 24 ps
+# at FF, so the bound is well under that.
+set gate_branch_tolerance [setting GATE_BRANCH_TOLERANCE 10]
 
 # Threshold voltage by slack (flow/vt_swap.tcl): after the tree, cells move
 # from SLVT to LVT and from LVT to RVT in rounds of falling slack, each
