@@ -123,10 +123,10 @@ proc source_of {net} {
         }
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {![regexp {^(BUF|HB|INV)} $master_name -> kind]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master_name -> kind]} {
             return [list $master_name $inverted]
         }
-        set inverted [expr {$inverted ^ ($kind eq "INV")}]
+        set inverted [expr {$inverted ^ ($kind in {INV CKINV})}]
         set net [[$inst findITerm A] getNet]
     }
     return [list "" $inverted]
@@ -150,7 +150,7 @@ proc reaches_scan_input {net} {
                 if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
                     return 1
                 }
-                if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|HB|INV)} $master_name]} {
+                if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
                     foreach output [signal_iterms $inst] {
                         if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
