@@ -722,3 +722,26 @@ ports as the kit's model defines them (a write returns the old word, an idle
 edge gives unknown data), and it passes. The same bench fails release 4.0's
 RTL in 9 of its 12 runs. Releases 1.0 to 3.0 were not run on it; their
 wrappers were read at their commits and load every cycle like release 4.0's.
+
+Release 4.2
+-----------
+
+Release 4.2 drops into release 4.1's place unchanged at the top: the same
+outline, pins, M9 straps, clocks, ports, register map (``ID`` 0x4C560403) and
+record format, and the LEF in ``views/4.2`` equals release 4.1's but for the
+line that names the layout. The block was laid out again, so the scan chains
+are new and tester patterns come from ``views/4.2/lampasas_vcc.scan_chains``.
+On the workload the block takes 14.65 mW of logic power, 1.46 mW of leakage
+and 98.1 mW in all with the macros' assumed power (run 14b).
+
+Software sees three changes, all on legal input that release 4.1 handled
+wrongly. Sites still waiting after a placement line's ``tlast`` are placed
+even when the next frame's ``tuser`` follows at once. A core reset during a
+commit's handshake leaves the core running on the committed set, and a
+commit accepted in the first cycle after a one-cycle APB reset stays pending
+until a frame start takes it (Lampasas-VCC interface, Requests that meet).
+``COMMIT`` bit 0 falls a ``pclk`` cycle later than in release 4.1, within
+the 12 cycles that the interface gives. Like release 4.1, release 4.2 does
+not need history macros that hold their read data.
+
+``make integration-trial`` was not run on release 4.2's views.

@@ -479,3 +479,29 @@ runs against.
      - 36,616 um2
      - 11,558 um2
      - ``13_release_4_1_signoff.rst``
+   * - 14a
+     - a45182c
+     - Release 4.2's RTL by release 4.1's flow (whole sign-off run with
+       ``--record`` in the working tree: 29 passed; hold cells 846 against
+       700, spare list out of date)
+     - +10.6 ps
+     - 0
+     - +8.8 ps
+     - 0; 0 router violations
+     - 0
+     - 36,616 um2
+     - 11,602 um2
+     - ``14_release_4_2.rst``
+   * - 14b
+     - 91c7445
+     - Release 4.2 layout: gated pipelines aligned in the tree stage (whole
+       sign-off run with ``--record`` in the working tree at c68d1e0: 29
+       passed; own checks passing)
+     - +10.5 ps
+     - 0
+     - +8.0 ps
+     - 0; 0 router violations
+     - 0
+     - 36,616 um2
+     - 11,556 um2
+     - ``14_release_4_2.rst``

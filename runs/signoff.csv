@@ -50,24 +50,24 @@ lampasas_vcc_1g25,setup_slack_ns,0.022112
 lampasas_vcc_1g25,synth_cells,56879
 lampasas_vcc_1g25,timed_endpoints,63236
 lampasas_vcc_1g25,wire_length_um,529444
-lampasas_vcc_1k,bench_cycles,14205
+lampasas_vcc_1k,bench_cycles,14230
 lampasas_vcc_1k,bench_latency_cycles,19
 lampasas_vcc_1k,bench_sites_per_cycle,3
-lampasas_vcc_1k,cell_area_um2,11557.7
+lampasas_vcc_1k,cell_area_um2,11556.3
 lampasas_vcc_1k,core_area_um2,36615.6
 lampasas_vcc_1k,die_area_um2,38323.2
 lampasas_vcc_1k,die_height_over_width,1.5
-lampasas_vcc_1k,excepted_endpoints,1144
+lampasas_vcc_1k,excepted_endpoints,1152
 lampasas_vcc_1k,exceptions,15
-lampasas_vcc_1k,hold_slack_ns,0.007864
-lampasas_vcc_1k,logic_power_mw,14.4953
+lampasas_vcc_1k,hold_slack_ns,0.007993
+lampasas_vcc_1k,logic_power_mw,14.6515
 lampasas_vcc_1k,max_delays_ns,10.8
 lampasas_vcc_1k,period_ns,0.8
-lampasas_vcc_1k,power_mw,97.9664
-lampasas_vcc_1k,setup_slack_ns,0.023648
-lampasas_vcc_1k,synth_cells,61619
-lampasas_vcc_1k,timed_endpoints,86057
-lampasas_vcc_1k,wire_length_um,633792
+lampasas_vcc_1k,power_mw,98.1449
+lampasas_vcc_1k,setup_slack_ns,0.010506
+lampasas_vcc_1k,synth_cells,61346
+lampasas_vcc_1k,timed_endpoints,86087
+lampasas_vcc_1k,wire_length_um,650309
 lampasas_vcc_column,bench_cycles,7743
 lampasas_vcc_column,bench_latency_cycles,21
 lampasas_vcc_column,bench_sites_per_cycle,3
