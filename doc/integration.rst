@@ -744,4 +744,6 @@ until a frame start takes it (Lampasas-VCC interface, Requests that meet).
 the 12 cycles that the interface gives. Like release 4.1, release 4.2 does
 not need history macros that hold their read data.
 
-``make integration-trial`` was not run on release 4.2's views.
+On release 4.2's own views and layout (run 14b) ``make integration-trial``
+passes in both modes at both corners, with every compared port within 2.8 ps
+(``scan_out`` in ``func`` at SS).

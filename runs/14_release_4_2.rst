@@ -235,6 +235,39 @@ equivalence to the RTL. The RTL checks (start-up, co-simulation with its
 fault test, macro read ports with their test, clock gates with their test,
 the commit resets and the mid-frame stream) pass on release 4.2's RTL.
 
+``make integration-trial`` on run 14b's views and layout passes in both
+modes at both corners, every compared port within 2.8 ps (``scan_out`` in
+``func`` at SS).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ca124c0,
+with an empty HOME, rebuilt every stage to run 14b's final DEF (SHA-256
+prefix a3467d56f21c3cdb) in 30 min 28 s and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 232 s
+   PASS  bench        16 of 16 items passed, 528 s
+   PASS  power        4 of 4 items passed, 806 s
+   PASS  gatesim      24 of 24 items passed, 1069 s
+   PASS  ir           2 of 2 items passed, 1087 s
+   PASS  drc          3 of 3 items passed, 1090 s
+   PASS  mutants      2 of 2 items passed, 1194 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lampasas_vcc_1k: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures are run 14b's above. Every own check passed: the start-up
+check, the co-simulation, the macros' read ports, clock gates, the commit
+resets, scan shift on all eight chains, SLVT share (2.6%), clock insertion
+(291.7 ps), rank paths, hold cells (565), spare cells with their test, the
+floorplan and scan targets, and the layout's equivalence. CI (``.ci/run``
+with an empty HOME) passed on a clean checkout of ca124c0 in 10 min 10 s
+beside it. The picture at the top is that final layout.
+
 What was not checked
 --------------------
 

@@ -496,7 +496,8 @@ runs against.
      - 91c7445
      - Release 4.2 layout: gated pipelines aligned in the tree stage (whole
        sign-off run with ``--record`` in the working tree at c68d1e0: 29
-       passed; own checks passing)
+       passed; release run from a clean checkout of ca124c0: ``SIGNOFF
+       PASS``, 30 passed; own checks passing)
      - +10.5 ps
      - 0
      - +8.0 ps

@@ -65,7 +65,7 @@ the project's own checks measure.
 | Line and branch coverage | at least 90% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.4%, 98.4% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.2%, 98.2% | 99.8%, 98.9% |
 | Mutants caught, all and control | at least 85% and 70% | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 with the corrected bench (run 13); 25 of 30 with the holding macro models | 26 of 30, 18 of 20 |
 | DRC, LVS | clean | clean (DRC on the windows that the command draws) | clean | clean | clean | clean | clean | clean (DRC on 77 of 384 windows) | clean (DRC on the command's windows) | clean (DRC on the command's windows) |
-| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF PASS`, 30 checks passed in the release run at a773058 (`lampasas_vcc_1k`); at bbd6112, with the holding macro models, `SIGNOFF FAIL` on `mutants` alone | `SIGNOFF PASS`, 29 checks passed in the working tree (run 14b) |
+| Sign-off, `func` and `shift` at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.0 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 30 and 31 checks passed (1.2 and ECO configurations) | `SIGNOFF PASS`, 30 checks passed (`lampasas_vcc_1g25`, release run) | `SIGNOFF PASS`, 29 checks passed in the working tree, 30 in the release run (`lampasas_vcc_column`) | `SIGNOFF PASS`, 30 checks passed in the release run (`lampasas_vcc_1k`); 17 in the working tree with `--only` | `SIGNOFF PASS`, 30 checks passed in the release run at a773058 (`lampasas_vcc_1k`); at bbd6112, with the holding macro models, `SIGNOFF FAIL` on `mutants` alone | `SIGNOFF PASS`, 30 checks passed in the release run at ca124c0 (`lampasas_vcc_1k`) |
 
 The macro power is the kit SRAM models' own power plus the 2 mW and 4 mW per
 macro that the limits add (4.0: 3 mW and 8 mW). Release 4.0's workload runs
@@ -90,6 +90,7 @@ checkout of its own commit, and its hand-off views stay here as released.
 | 3.0 | c0c3ca5 | `make signoff SIGNOFF_FLAGS=--release` at c0c3ca5 | `runs/10_release_3_0_column.rst` | `views/3.0/` |
 | 4.0 | 1eabd51 | `make signoff SIGNOFF_FLAGS=--release` at 1eabd51 | `runs/11_release_4_0_1k.rst` | `views/4.0/` |
 | 4.1 | a773058 | `make signoff SIGNOFF_FLAGS=--release` at a773058 | `runs/13_release_4_1_signoff.rst`, with `runs/12_release_4_1_power.rst` | `views/4.1/` |
+| 4.2 | ca124c0 | `make signoff SIGNOFF_FLAGS=--release` at ca124c0 (main) | `runs/14_release_4_2.rst` | `views/4.2/` |
 
 Release 4.2 is release 4.1's ports, register map (`ID` still reads
 0x4C560403), record format, outline, pins, straps and macros, with three
@@ -108,9 +109,14 @@ stage now feeds a gated pipeline stage from the clock net of the stage before
 it where the tree builder hung it a level deeper. The scan chains and the
 spare cells' places are new (`views/4.2/lampasas_vcc.scan_chains`,
 `doc/spare_cells.csv`). No ECO or metal change was made on release 4.1's
-layout, so none stays behind for it. A whole `signoff run --record` in the
-working tree at c68d1e0 ended `SIGNOFF PASS` (29 checks) with every own
-check passing.
+layout, so none stays behind for it. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of ca124c0, with an empty HOME, rebuilt run 14b's
+final DEF (SHA-256 prefix a3467d56f21c3cdb) and ended `SIGNOFF PASS` for
+`lampasas_vcc_1k` (30 checks; frozen, antenna, levels and faults not
+applicable) with every own check passing, in 30 min 28 s beside CI (10 min
+10 s). `make integration-trial`, which `make signoff` does not run, passed
+on release 4.2's views in both modes at both corners, every compared port
+within 2.8 ps.
 
 Release 4.1 is release 4.0's function, ports, register map (`ID` still reads
 0x4C560403), record format, outline, pins, straps and macros, with the peak
@@ -278,8 +284,8 @@ layout on the same outline.
   the router's joint-input timing in the models (up to 19.3 ps on `paddr` to
   `prdata`); both are fixed, and the trial passed within 4.5 ps on release
   4.0's layout in both modes, and within 5.4 ps on release 4.1's views in
-  both modes at both corners. The trial was not run on release 4.2's
-  views.
+  both modes at both corners. On release 4.2's views it passed within 2.8
+  ps.
 - The bench has no case at one or two lanes, no backpressure or drops on
   1,024-pixel lines, no `tuser` in mid-line or core reset on a line of more
   than 64 beats; `make cosim` covers the last three against release 4.0's
