@@ -737,9 +737,10 @@ and 98.1 mW in all with the macros' assumed power (run 14b).
 Software sees three changes, all on legal input that release 4.1 handled
 wrongly. Sites still waiting after a placement line's ``tlast`` are placed
 even when the next frame's ``tuser`` follows at once. A core reset during a
-commit's handshake leaves the core running on the committed set, and a
-commit accepted in the first cycle after a one-cycle APB reset stays pending
-until a frame start takes it (Lampasas-VCC interface, Requests that meet).
+commit's handshake leaves the core running on the committed set unless it
+starts close to the handshake's end, and a commit accepted in the first cycle
+after a one-cycle APB reset stays pending until a frame start takes it
+(Lampasas-VCC interface, Requests that meet, which gives the window).
 ``COMMIT`` bit 0 falls a ``pclk`` cycle later than in release 4.1, within
 the 12 cycles that the interface gives. Like release 4.1, release 4.2 does
 not need history macros that hold their read data.

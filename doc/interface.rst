@@ -904,7 +904,7 @@ Requests that meet
        handshake
      - The core takes the committed set at once after its reset, and
        ``COMMIT`` bit 0 returns to 0 within 16 ``pclk`` cycles after
-       ``rst_n`` rises. A reset that starts within about two ``clk`` cycles
+       ``rst_n`` rises. A reset that starts less than three ``pclk`` cycles
        before bit 0 would fall can instead leave the core disabled with no
        commit pending.
    * - ``presetn`` while the core acknowledges a commit, and a ``COMMIT``

@@ -272,8 +272,8 @@ What was not checked
 --------------------
 
 - The sweep and the bench run on RTL without metastability. The two-edge
-  read of the acknowledge and the two clk cycles of the interface's core
-  reset row are reasoned from the synchronizers' latency.
+  read of the acknowledge and the window of the interface's core reset row
+  are reasoned from the synchronizers' latency.
 - The cases cover the draining cycle with two sites waiting and no fill
   site beside them. A draining cycle that mixes waiting sites and fill sites
   is not covered, and the fault's effect on frame-end counts is not shown.

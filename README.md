@@ -98,12 +98,13 @@ faults fixed that lost sites or a configuration on legal input (review rows
 W1 to W3). The tracker now places the sites still waiting after a
 placement line's `tlast` in the next cycle even when that cycle's beat
 carries the next frame's `tuser`. A core reset during the commit handshake
-no longer leaves the core disabled with `COMMIT` reading 0: the core takes
-the committed set again while the APB side waits for the acknowledge to
-fall. A one-cycle APB reset no longer lets the acknowledge of the dropped
-commit end a commit accepted in the first cycle after it (Lampasas-VCC
-specification, Configuration, clocks and resets; Lampasas-VCC interface,
-Requests that meet). `COMMIT` bit 0 now falls a `pclk` cycle later than in
+no longer leaves the core disabled with `COMMIT` reading 0, except close to
+the handshake's end as the interface states: the core takes the committed
+set again while the APB side waits for the acknowledge to fall. A one-cycle
+APB reset no longer lets the acknowledge of the dropped commit end a commit
+accepted in the first cycle after it (Lampasas-VCC specification,
+Configuration, clocks and resets; Lampasas-VCC interface, Requests that
+meet). `COMMIT` bit 0 now falls a `pclk` cycle later than in
 release 4.1. The block was laid out again from the RTL (run 14b), and the tree
 stage now feeds a gated pipeline stage from the clock net of the stage before
 it where the tree builder hung it a level deeper. The scan chains and the
@@ -271,10 +272,11 @@ layout on the same outline.
   its RTL fixes and kept the tree stage as it was apart from the gated
   pipelines, so the root's move is still open.
 - Release 4.1's faults W1 to W3 are fixed in release 4.2 only. A core reset
-  that starts within about two `clk` cycles before `COMMIT` bit 0 would fall
-  can still leave the core disabled with no commit pending (Lampasas-VCC
-  interface, Requests that meet); the sweep did not show it, and RTL
-  simulation has no metastability.
+  shortly before `COMMIT` bit 0 would fall can still leave the core disabled
+  with no commit pending, in the window that the interface gives
+  (Lampasas-VCC interface, Requests that meet). The window is reasoned from
+  the synchronizers' latency: `make commit-resets` holds `rst_n` low for two
+  `clk` cycles only, and RTL simulation has no metastability.
 - 371 of release 4.2's 565 hold cells are for skew between tree branches,
   188 of them between one lane's correlator output window and its peak
   select's window (11 to 18 ps at FF), which the gated-pipeline step left
